@@ -6,7 +6,7 @@ UNITS = tsu_clock_gen tsu_config tsu_window_writer tsu_correlator tsu_farrow tsu
 include flow/Makefile.inc
 include flow/handoff.mk
 
-.PHONY: ci test vectors test-model test-unit bench mutants early signoff
+.PHONY: ci test vectors test-model test-unit bench mutants early signoff integration-trial
 
 # continuous integration: model, unit benches, sign-off front end, flow through placement, early sign-off, floorplan
 ci: test-model test-unit bench mutants place check-floorplan flow-checks early
@@ -47,6 +47,12 @@ signoff: finish
 	tests/fourstate/run.sh $(FLOW_RESULTS)/6_final.v || status=1; \
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_CONFIG=flow/config.mk CHECK_CHAINS=1 \
 		openroad -exit -no_init -threads $(THREADS) tools/check_floorplan.tcl || status=1; \
+	LEVELS_DB=$(FLOW_RESULTS)/6_final.odb LEVELS_SPEF=$(FLOW_RESULTS)/6_final.spef LEVELS_LIBS="$(CLOCK_LIBS)" \
+		LEVELS_REPORT=build/clock_levels.txt openroad -exit -no_init -threads $(THREADS) tools/clock_levels.tcl || status=1; \
 	$(MAKE) handoff HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_GDS=$(FLOW_RESULTS)/6_final.gds \
 		HANDOFF_FLOW_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	tests/integration/run.sh build/handoff || status=1; \
 	exit $$status
+
+integration-trial:
+	tests/integration/run.sh build/handoff

@@ -39,12 +39,45 @@ set_timing_derate -late -cell_delay 1.10 $memories
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The timer counts a generated clock's port delays from its source, the clk_qtr mux, which the clock reaches through
+# the divider after the clk_core pin edge. The neighbours count from the pin edge, so once the tree is built the
+# ingress minimum moves earlier by that source latency (early arrival) and the egress maximum later by it (late
+# arrival). Both are measured here, the largest early and smallest late over the corners loaded.
+proc qtr_source_latency {} {
+    if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+        return {0 0}
+    }
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins u_clock_gen.u_hub.u_mux_qtr.u_mux/Y] vertices] 0]
+    set early {}
+    set late {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\d+ \S+ \^(?:min|max) clk_qtr \^ \(clock} [$path tag]]} {
+                if {$side eq "min"} {
+                    lappend early [expr {[$path arrival] * 1e12}]
+                } else {
+                    lappend late [expr {[$path arrival] * 1e12}]
+                }
+            }
+        }
+        $paths finish
+    }
+    if {![llength $early] || ![llength $late]} {
+        error "qtr_source_latency: no arrival of clk_qtr at its mux"
+    }
+    return [list [tcl::mathfunc::max {*}$early] [tcl::mathfunc::min {*}$late]]
+}
+lassign [qtr_source_latency] qtr_source_early qtr_source_late
+
 # ingress and egress, against clk_qtr at the pins
 set ingress [get_ports {ingress_data[*] ingress_valid}]
 set_input_delay -clock clk_qtr -max 1600 $ingress
-set_input_delay -clock clk_qtr -min 0 $ingress
+set_input_delay -clock clk_qtr -min [expr {0 - $qtr_source_early}] $ingress
 set egress [get_ports {egress_data[*] egress_valid egress_tag[*] egress_rdata[*] egress_rvalid}]
-set_output_delay -clock clk_qtr -max 2000 $egress
+set_output_delay -clock clk_qtr -max [expr {2000 + $qtr_source_late}] $egress
 set_output_delay -clock clk_qtr -min 0 $egress
 
 # divider phase, against clk_core at the pin

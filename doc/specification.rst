@@ -883,9 +883,17 @@ is a ``clk_qtr`` sink and its ``rclk`` a ``clk_core`` sink. Each macro clock pin
 macro, driven from the net that drives the nearest register leaf buffer, so the pin arrives with that leaf's registers
 and its load stays off the register leaves.
 
-After clock tree synthesis, a script measures the mean sink arrival of each domain at SS and adds delay at the roots of
-the earlier trees, so that all three reach one common mean. Insertion is measured from the ``clk_core`` pin to the latest
-sink with the 5% late derate, so the divided clocks' insertion includes the divider and its mux.
+After clock tree synthesis, a stage of its own measures the mean sink arrival of each domain at SS, with that corner
+alone loaded, and adds BUFx4 delay buffers at the roots of the earlier trees, so that all three reach the mean of the
+latest tree within 12 ps. After global route the same stage routes the block again, measures on global-route
+parasitics, and adds or removes root buffers. A session with both corners loaded gives a divided clock a latency that
+mixes the corners up to the divider, which left the divided clocks of the third routed pass about 40 ps later than the
+balance had measured. Insertion is measured from the ``clk_core`` pin to the latest sink with the 5% late derate, so
+the divided clocks' insertion includes the divider and its mux.
+
+The hub's two divider flops are ``DFFHQNx3`` SLVT cells and the inverter on the ``clk_qtr`` path an ``INVx4`` SLVT cell,
+and the clock gates are ``ICGx3`` SLVT cells. Synthesis maps them to x1 LVT cells, which the flow replaces before the
+tree is built.
 
 In shift the three trees start at their scan muxes from ``scan_clk``, without the divider's delay that the balance step
 matched on ``clk_core``. A second step, timed with the shift constraints alone, puts buffers on the ``scan_clk`` inputs
@@ -918,6 +926,67 @@ to the divider at the fast corner too, which hides some hold misses.
    * - Margin
      - 14
      - 79
+
+Delay budget by level
+~~~~~~~~~~~~~~~~~~~~~
+
+The common mean of 300 ps at SS is divided among the levels of each tree below. The measured column gives the mean
+over every sink of each level's cell and wire delay in the third routed pass, with its extracted parasitics and the
+late derate, as ``tools/clock_levels.tcl`` reports it. The tree column counts the levels that clock tree synthesis
+builds, clock gates included, down to the cluster buffers' inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget, ``clk_core``
+     - Budget, divided
+     - Third pass, ``clk_core``
+     - Third pass, ``clk_half``
+     - Third pass, ``clk_qtr``
+   * - Pin and trunk to the hub
+     - 15
+     - 15
+     - 14.5
+     - 14.5
+     - 14.5
+   * - Hub: scan mux, and for the divided clocks the divider flop and its mux
+     - 25
+     - 100
+     - 25.4
+     - 147.1
+     - 152.3
+   * - Root balance buffers
+     - 75
+     - 0
+     - 98.3
+     - 0
+     - 34.3
+   * - Tree levels, root buffer to the cluster buffers' inputs
+     - 155
+     - 155
+     - 186.8
+     - 202.8
+     - 168.0
+   * - Cluster buffers and leaf wire
+     - 30
+     - 30
+     - 31.8
+     - 32.1
+     - 34.8
+   * - Mean
+     - 300
+     - 300
+     - 357.1
+     - 396.4
+     - 404.0
+
+Two levels exceed their budget by most. The divider path of the divided clocks took 147 to 152 ps through x1 LVT flops
+and an x1 inverter. The tree levels took 170 to 200 ps in
+seven or eight buffer stages of 21 to 34 ps each, plus single wires of up to 30 ps from the last branch buffer to
+cluster buffers spread across the die, where the budget allows six stages. The root balance of ``clk_core`` only follows
+the divided trees. A macro clock pin's own buffer adds 10 to 45 ps to its leaf's arrival, and a macro pin was the
+latest ``clk_core`` sink.
 
 Only the trunk, about 50 ps of the mean, is common to both clocks of a crossing pair. The derates on the rest of both
 clock paths therefore add to the nominal spread.
@@ -1117,6 +1186,26 @@ Port delays count from the edge of the clock at the block's pins, before any tre
      - shift
      - ``scan_clk``
      - 3.0 in and out
+   * - ``ingress_data``, ``ingress_valid``, ``div_sync``, ``egress_*``
+     - shift
+     - ``scan_clk``
+     - 3.0 in and out, 0 min
+   * - ``scan_in``
+     - func
+     - ``clk_core``
+     - input 0.5 max, 0 min
+   * - ``scan_out``
+     - func
+     - ``clk_core``
+     - output 0.1 max, 0 min
+
+The last three rows are the tester's timing of the ports that carry no function in the mode. In ``shift`` and capture
+the tester drives and samples every data port against ``scan_clk`` with the same 3.0 ns as the scan ports, so capture
+cycles see the functional inputs as the tester applies them. In ``func`` the tester holds ``scan_in`` steady and ignores
+``scan_out``, but no case analysis holds the data ports, so they are timed against ``clk_core`` to stay constrained.
+Their budgets leave the whole cycle less 0.5 ns to the input paths and less 0.1 ns to the output paths, which the
+chains' first and last flops beside the pins meet with margin. Both sets count from the mean clock arrival at their
+registers, as the scan ports do in ``shift``.
 
 The divided clocks' insertion comes out of the 4 ns port budgets. At the input, the capture register's insertion adds to
 the setup window but must be matched by data delay for hold, because the inputs may change at the pin edge itself.

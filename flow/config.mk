@@ -30,10 +30,14 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 1.08 1.08 2.16 2.16
+# The outline was set at RTL freeze by the 2:1 die at 52% starting utilization of the frozen netlist, and is fixed here
+# so that synthesis or repair changes no longer move it.
+export DIE_AREA = 0 0 228.26 114.13
+export CORE_AREA = 2.16 1.08 226.098 112.86
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# the clock axis (south gap, clock pins, hub) west of the die centre, in um, and the tracker's region
+export CLOCK_AXIS_SHIFT ?= 0
+export TRACKER_REGION ?= none
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
@@ -51,20 +55,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/region_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 
 # clock tree
 # SLVT buffers, and BUFx12 at the roots and cluster leaves, take about 30 ps and 20 ps off each tree's delay at SS
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# Clusters of up to 30 sinks within 60 um take one level off the H-trees of the larger nets against the tool's own
+# choice of 10 within 50 um, and BUFx16f leaves drive them.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-	-root_buf BUFx12_ASAP7_75t_SL -sink_clustering_buffer BUFx12_ASAP7_75t_SL
+	-root_buf BUFx24_ASAP7_75t_SL -sink_clustering_buffer BUFx16f_ASAP7_75t_SL \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 
 # global route
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 982 "clock tree: [llength $counter] hub counter flops on the root net [$core_root getName]"
 
 # Each macro clock pin gets a buffer of its own beside the macro, fed from the net that feeds the nearest leaf buffer
-# of its own net's register tree. The pin then arrives with that leaf's registers and loads no register leaf.
+# of its own net's register tree. The pin then arrives with that leaf's registers and loads no register leaf. A pin
+# loads as much as 50 flops, so the buffer is a size above the leaves'.
+set macro_buffer_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set macro_buffers 0
 foreach entry $::macro_clock_pins {
     lassign $entry iterm name
@@ -89,7 +91,7 @@ foreach entry $::macro_clock_pins {
         utl::error FLW 983 "clock tree: no leaf of $name for [$macro getName]"
     }
     set leaf_buffer [[$best getFirstOutput] getInst]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "macro_clock_buffer_$macro_buffers"]
+    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$macro_buffers"]
     set leaf_input [lindex [lmap input [$leaf_buffer getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0]
     [$buffer findITerm A] connect [$leaf_input getNet]
     set pin_net [odb::dbNet_create $block "macro_clock_$macro_buffers"]
@@ -107,58 +109,9 @@ foreach entry $::macro_clock_pins {
 utl::info FLW 984 "clock tree: $macro_buffers macro clock pins on buffers of their own beside the macros"
 estimate_parasitics -placement
 
-# Balance: the trees whose mean sink arrival at the slow corner is early get buffers at their root, between the hub
-# and the tree, until the three means meet. The counter stays on the clk_core root.
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-set serial 0
-proc add_root_delay {block master root keep name} {
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-    foreach iterm [$root getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ni $keep} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
-    set driver [[$root getFirstOutput] getInst]
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    return $net
-}
-
-proc means {} {
-    set found {}
-    foreach clock {clk_core clk_half clk_qtr} {
-        dict set found $clock [mean_clock_arrival $clock slow]
-    }
-    return $found
-}
-set arrival [means]
-utl::info FLW 985 "clock tree: mean arrival at slow before balance [dict map {clock time} $arrival {format %.0f $time}] ps"
-set step 20.0
-for {set round 0} {$round < 40} {incr round} {
-    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-    set moved 0
-    foreach clock {clk_core clk_half clk_qtr} {
-        if {[dict get $arrival $clock] < $latest - $step / 2} {
-            set keep [expr {$clock eq "clk_core" ? $counter : {}}]
-            dict set roots $clock [add_root_delay $block $delay_master [dict get $roots $clock] $keep \
-                "${clock}_balance_[incr serial]"]
-            set moved 1
-        }
-    }
-    if {!$moved} break
-    estimate_parasitics -placement
-    set arrival [means]
-}
 global_connect
 detailed_placement
 estimate_parasitics -placement
-set arrival [means]
-set rounded [dict map {clock time} $arrival {format %.0f $time}]
-utl::info FLW 986 "clock tree: mean arrival at slow after $serial balance buffers $rounded ps"
 
 # Repair, setup at the slow corner and hold at the fast one. Hold repair may use the delay cells, which the platform's
 # pattern for the smallest cells also bars, since each input pin needs the fast corner's insertion delay.

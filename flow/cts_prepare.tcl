@@ -20,3 +20,34 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 981 "clock tree: [llength $::macro_clock_pins] macro clock pins taken off for the build"
+
+# The hub's divider flops and the inverter on the clk_qtr path are clock cells, so they get SLVT cells of the strongest
+# drive, as the tree buffers do. Synthesis mapped them to x1 LVT cells, which put about 120 ps between the clk_core
+# root and the divided roots. They leave their fixed sites, and the legalization after the build moves them to the
+# nearest free ones.
+set hub_flops 0
+foreach inst [$block getInsts] {
+    if {[string match "u_clock_gen.u_hub.count*" [$inst getName]] && [[$inst getMaster] getName] ne "DFFHQNx3_ASAP7_75t_SL"} {
+        $inst swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_SL]
+        $inst setPlacementStatus PLACED
+        incr hub_flops
+    }
+}
+set qtr_input [[[$block findInst u_clock_gen.u_hub.u_mux_qtr.u_mux] findITerm A1] getNet]
+set qtr_driver [[$qtr_input getFirstOutput] getInst]
+if {[string match "INV*" [[$qtr_driver getMaster] getName]]} {
+    $qtr_driver swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
+    $qtr_driver setPlacementStatus PLACED
+}
+utl::info FLW 980 "clock tree: $hub_flops divider flops and the clk_qtr inverter [$qtr_driver getName] sized up"
+
+# The clock gates drive the roots of their own trees, which x1 LVT gates did in 22 to 27 ps.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+        $inst setPlacementStatus PLACED
+        incr gates
+    }
+}
+utl::info FLW 979 "clock tree: $gates clock gates sized up"

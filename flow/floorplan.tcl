@@ -8,7 +8,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set die [$block getDieArea]
 # The centre is taken on the database grid, since a macro column that starts half a unit off is rounded by
 # place_macro towards its neighbour and then overlaps it.
-set center_x [expr {(([$die xMin] + [$die xMax]) / 2) / double($dbu)}]
+set center_x [expr {(([$die xMin] + [$die xMax]) / 2 - round($::env(CLOCK_AXIS_SHIFT) * $dbu)) / double($dbu)}]
 set center_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 
 # macros by master and instance name
@@ -83,6 +83,26 @@ utl::info FLW 913 [format "floorplan: %.1f um west of the window rows, %.1f um e
     $west_space $east_space]
 if {$west_space < $channel || $east_space < $channel} {
     utl::error FLW 914 "floorplan: the macro columns do not fit the core ([format %.1f [expr {$core_x1 - $core_x0}]] um wide)"
+}
+
+# The tracker takes the replicas' read data and the peak results from the east and sends its delay to the tagger at the
+# east edge, so global placement holds its registers east of the profile macros. The placer keeps every other cell out
+# of the region, so it is released before the first legalization (region_release.tcl), and the cells that repair adds
+# there later stay legal.
+if {$::env(TRACKER_REGION) eq "east"} {
+    set region [odb::dbRegion_create $block tracker]
+    $region setRegionType INCLUSIVE
+    set region_x [expr {$profile_x + $profile_width + 1.0}]
+    odb::dbBox_create $region [expr {round($region_x * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+    set group [odb::dbGroup_create $region tracker]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_tracker.*" [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    utl::info FLW 915 [format "floorplan: %d tracker cells held east of x = %.1f um" $members $region_x]
 }
 
 # keep-outs around every macro

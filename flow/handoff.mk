@@ -19,27 +19,41 @@ handoff_libs = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
 	$(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_PLATFORM)/lib/NLDM/$(macro).lib)
 handoff_reference = $(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_$(1)_nldm_*.lib)
 
-HANDOFF_VIEWS = akialoa_tsu.gds akialoa_tsu.lef akialoa_tsu.v akialoa_tsu_pins.txt func.sdc shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),akialoa_tsu_func_$(corner).lib akialoa_tsu_$(corner).spef)
+HANDOFF_VIEWS = akialoa_tsu.gds akialoa_tsu.lef akialoa_tsu.v akialoa_tsu_pins.txt akialoa_tsu_ports.txt func.sdc shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),akialoa_tsu_func_$(corner)_max.lib akialoa_tsu_func_$(corner)_min.lib \
+	akialoa_tsu_$(corner).spef)
+HANDOFF_RUN = $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)
+handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 
-# one session for each corner, with only that corner's libraries loaded
+# one session for each corner and step, with only that corner's libraries loaded: parasitics, the block's own port
+# timing in both modes, then the abstract
 define handoff_corner
 	test $(words $(call handoff_libs,$(1))) -eq 13 || { echo "handoff: libraries of $(1) incomplete"; exit 1; }
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$(1) HANDOFF_MODE=func \
-		HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc \
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" \
 		HANDOFF_RCX_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules HANDOFF_RC_TCL=$(HANDOFF_PLATFORM)/setRC.tcl \
-		HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef HANDOFF_LIBERTY=$(HANDOFF_DIR)/akialoa_tsu_func_$(1).lib \
-		$(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/timing.tcl > $(HANDOFF_WORK)/timing_$(1).log 2>&1 \
-		|| { tail -n 20 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }
+		HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
+		$(HANDOFF_RUN)/timing.tcl $(call handoff_log,timing_$(1))
+	$(foreach mode,func shift,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(mode) \
+		HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
+		HANDOFF_SDC=$(FLOW_ROOT)/constraints/$(mode).sdc HANDOFF_FACTS=$(HANDOFF_WORK)/facts_$(mode)_$(1).tcl \
+		$(HANDOFF_RUN)/facts.tcl $(call handoff_log,facts_$(mode)_$(1)) && grep '^handoff:' $(HANDOFF_WORK)/facts_$(mode)_$(1).log;)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$(1) \
+		HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
+		HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_FACTS=$(HANDOFF_WORK)/facts_func_$(1).tcl \
+		HANDOFF_REFERENCE_LIB=$(call handoff_reference,$(1)) HANDOFF_CONSTANT=$(HANDOFF_WORK)/constant_outputs.txt \
+		HANDOFF_LIBERTY_MAX=$(HANDOFF_DIR)/akialoa_tsu_func_$(1)_max.lib \
+		HANDOFF_LIBERTY_MIN=$(HANDOFF_DIR)/akialoa_tsu_func_$(1)_min.lib \
+		$(HANDOFF_RUN)/abstract.tcl $(call handoff_log,abstract_$(1))
+	grep '^handoff:' $(HANDOFF_WORK)/abstract_$(1).log
 
 endef
 
 define handoff_check_liberty
-	HANDOFF_LIBERTY=$(HANDOFF_DIR)/akialoa_tsu_func_$(1).lib HANDOFF_LIBRARY=akialoa_tsu_func_$(1) \
-		HANDOFF_PINS=$(HANDOFF_DIR)/akialoa_tsu_pins.txt HANDOFF_REFERENCE_LIB=$(call handoff_reference,$(1)) \
-		sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl > $(HANDOFF_WORK)/check_$(1).log 2>&1 \
-		|| { tail -n 20 $(HANDOFF_WORK)/check_$(1).log; exit 1; }
-	grep '^handoff:' $(HANDOFF_WORK)/check_$(1).log
+	$(foreach side,max min,HANDOFF_LIBERTY=$(HANDOFF_DIR)/akialoa_tsu_func_$(1)_$(side).lib \
+		HANDOFF_LIBRARY=akialoa_tsu_func_$(1)_$(side) HANDOFF_PINS=$(HANDOFF_DIR)/akialoa_tsu_pins.txt \
+		HANDOFF_CONSTANT=$(HANDOFF_WORK)/constant_outputs.txt HANDOFF_REFERENCE_LIB=$(call handoff_reference,$(1)) \
+		sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl $(call handoff_log,check_$(1)_$(side)) \
+		&& grep '^handoff:' $(HANDOFF_WORK)/check_$(1)_$(side).log;)
 
 endef
 
@@ -51,19 +65,25 @@ handoff:
 	mkdir -p $(HANDOFF_WORK)
 
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/akialoa_tsu.gds
-	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(HANDOFF_DIR)/
 
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$(HANDOFF_DIR)/akialoa_tsu.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/akialoa_tsu.v \
-		HANDOFF_PINS=$(HANDOFF_DIR)/akialoa_tsu_pins.txt \
-		$(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
-		|| { tail -n 20 $(HANDOFF_WORK)/views.log; exit 1; }
+		HANDOFF_PINS=$(HANDOFF_DIR)/akialoa_tsu_pins.txt HANDOFF_SUPPLY=$(HANDOFF_WORK)/supply_pins.txt \
+		HANDOFF_CONSTANT=$(HANDOFF_WORK)/constant_outputs.txt \
+		$(HANDOFF_RUN)/views.tcl $(call handoff_log,views)
 	grep '^handoff:' $(HANDOFF_WORK)/views.log
 
-# The models read a copy of func.sdc, made here without set_driving_cell, because write_timing_model counts the clock
-# port's driving cell into every arc.
+# The abstract is measured without the constraints' driving cells, because a driving cell on the clock port would
+# count into every arc, and the top level adds its own driver's delay at each pin.
 	grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
 	! grep -q 'set_driving_cell' $(HANDOFF_WORK)/func_model.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(corner)))
+
+	$(foreach mode,func shift,HANDOFF_SOURCE_SDC=$(FLOW_ROOT)/constraints/$(mode).sdc HANDOFF_MODE=$(mode) \
+		HANDOFF_FACTS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/facts_$(mode)_$(corner).tcl)" \
+		HANDOFF_OUT=$(HANDOFF_DIR)/$(mode).sdc tclsh $(HANDOFF_SCRIPTS)/constraints.tcl &&) true
+	! grep -n '/opt/signoff\|at_mean_arrival' $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+	HANDOFF_FACTS="$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/facts_$(mode)_$(corner).tcl))" \
+		HANDOFF_OUT=$(HANDOFF_DIR)/akialoa_tsu_ports.txt tclsh $(HANDOFF_SCRIPTS)/figures.tcl
 
 	cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
 		test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
@@ -78,9 +98,9 @@ handoff:
 		|| { echo "handoff: akialoa_tsu_$$corner.spef has no design or no nets"; exit 1; }; done
 
 	HANDOFF_LEF=$(HANDOFF_DIR)/akialoa_tsu.lef HANDOFF_PINS=$(HANDOFF_DIR)/akialoa_tsu_pins.txt \
+		HANDOFF_SUPPLY=$(HANDOFF_WORK)/supply_pins.txt \
 		HANDOFF_TECH_LEF=$(wildcard $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_*.lef) \
-		$(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/check_lef.tcl > $(HANDOFF_WORK)/check_lef.log 2>&1 \
-		|| { tail -n 20 $(HANDOFF_WORK)/check_lef.log; exit 1; }
+		$(HANDOFF_RUN)/check_lef.tcl $(call handoff_log,check_lef)
 	grep '^handoff:' $(HANDOFF_WORK)/check_lef.log
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check_liberty,$(corner)))
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"

@@ -2,7 +2,7 @@
 # registers of div_sync and the reset pins in the gap of the south macro row beside their pins.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set center_x [expr {([$die xMin] + [$die xMax]) / 2 - round($::env(CLOCK_AXIS_SHIFT) * [$block getDbUnitsPerMicron])}]
 set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set core [$block getCoreArea]
 

@@ -5,7 +5,7 @@ set die_x0 [expr {[$die xMin] / double($dbu)}]
 set die_y0 [expr {[$die yMin] / double($dbu)}]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
-set center_x [expr {($die_x0 + $die_x1) / 2}]
+set center_x [expr {($die_x0 + $die_x1) / 2 - $::env(CLOCK_AXIS_SHIFT)}]
 
 # ports by query, each bus in bit order
 proc bus_bits {block name} {

@@ -5,7 +5,7 @@
 # then repairs what hold is left in shift.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_1_cts.odb
+read_db $::env(RESULTS_DIR)/4_2_balanced.odb
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] shift.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -94,15 +94,17 @@ proc tcl::mathfunc::sum {args} {
 set means [shift_means $block $muxes]
 utl::info FLW 992 "shift balance: mean arrival at slow before [dict map {clock time} $means {format %.0f $time}] ps"
 
-# one buffer at a time ahead of each early mux's scan input, on a net of that mux's own
+# One buffer at a time goes ahead of each early mux's scan input, on a net of that mux's own. The target is the latest
+# mean before any buffer, so a tree that overshoots does not move the others' target.
 set master [$db findMaster BUFx2_ASAP7_75t_L]
 set step 12.0
 set serial 0
+set target [tcl::mathfunc::max {*}[dict values $means]]
+utl::info FLW 995 "shift balance: target [format %.0f $target] ps"
 for {set round 0} {$round < 12} {incr round} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
     set moved 0
     dict for {clock mux} $muxes {
-        if {[dict get $means $clock] >= $latest - $step / 2} continue
+        if {[dict get $means $clock] >= $target - $step / 2} continue
         set inst [$block findInst $mux]
         set scan_input [$inst findITerm B1]
         set feed [$scan_input getNet]

@@ -82,3 +82,8 @@ max = 6
 figure = "latency_spread_qtr_cycles"
 value = "bench_max_latency_qtr_cycles - bench_min_latency_qtr_cycles"
 max = 0
+
+# outline at RTL freeze: 228.26 x 114.13 um, the 2:1 die at 52% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 26052

@@ -55,6 +55,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
 
+# the tester timing of the ports without function in a mode (specification, Timing budgets)
 # functional data ports in shift, driven and sampled by the tester against the mean arrival of scan_clk
 [[timing.port]]
 name = "ingress_*"

@@ -29,8 +29,8 @@ close $config
 proc setting {key} {
     return [expr {[dict exists $::settings $key] ? [dict get $::settings $key] : "(unset)"}]
 }
-expect settings_utilization [expr {[setting CORE_UTILIZATION] eq "52"}] "CORE_UTILIZATION [setting CORE_UTILIZATION]"
-expect settings_aspect [expr {[setting CORE_ASPECT_RATIO] eq "0.5"}] "CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO]"
+expect settings_die [expr {[setting DIE_AREA] eq "0 0 228.26 114.13"}] "DIE_AREA [setting DIE_AREA]"
+expect settings_core [expr {[setting CORE_AREA] eq "2.16 1.08 226.098 112.86"}] "CORE_AREA [setting CORE_AREA]"
 expect settings_layers [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \
     "signal layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 
@@ -44,7 +44,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set center_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+set center_x [expr {[um [expr {([$die xMin] + [$die xMax]) / 2}]] - [setting CLOCK_AXIS_SHIFT]}]
 set center_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
 
 # outline and utilization

@@ -78,6 +78,9 @@ if {$spef ne ""} {
         fail "inputs: the layer RC file \"$rc\" is not a file"
     }
     set parasitics "estimated from placement with $rc"
+    if {[setting CLOCK_PARASITICS placement] eq "global_routing"} {
+        set parasitics "from a global route, with $rc"
+    }
 }
 foreach clock $domains {
     if {![dict exists $insertion_limits $clock]} {
@@ -108,7 +111,14 @@ if {[catch {
         read_spef $spef
     } else {
         source $rc
-        estimate_parasitics -placement
+        if {[setting CLOCK_PARASITICS placement] eq "global_routing"} {
+            set_global_routing_layer_adjustment M2-M7 0.25
+            set_routing_layers -signal M2-M7 -clock M4-M7
+            global_route -allow_congestion
+            estimate_parasitics -global_routing
+        } else {
+            estimate_parasitics -placement
+        }
     }
     set block [ord::get_db_block]
     say "Design       [$block getName]"

@@ -52,8 +52,14 @@ if {[dict size $found] != [dict size $expected]} {
     error "$name: [dict size $found] ports, the database has [dict size $expected]"
 }
 
-# arcs
-set timed {}
+# arcs by role, rise and fall, at each port
+set constant {}
+set channel [open $::env(HANDOFF_CONSTANT)]
+while {[gets $channel line] >= 0} {
+    lappend constant [lindex $line 0]
+}
+close $channel
+set arcs {}
 set tree {}
 foreach arc [$cell timing_arc_sets] {
     set role [$arc role]
@@ -61,21 +67,61 @@ foreach arc [$cell timing_arc_sets] {
         lappend tree $role
         continue
     }
-    dict set timed [[$arc from] name] 1
-    dict set timed [[$arc to] name] 1
+    if {$role ne "width" && [[$arc from] name] ne "clk_core"} {
+        error "$name: arc $role from [[$arc from] name] to [[$arc to] name], expected from clk_core"
+    }
+    foreach timing [$arc timing_arcs] {
+        dict set arcs [[$arc to] name] $role [$timing to_edge_name] 1
+    }
 }
 if {[llength [lsort -unique $tree]] != 2} {
     error "$name: the clock port lacks its minimum and maximum clock tree path"
 }
-set untimed {}
-dict for {port direction} $expected {
-    if {![dict exists $timed $port]} {
-        regsub {\[\d+\]$} $port {} group
-        dict incr untimed $group
+if {![dict exists $arcs clk_core width]} {
+    error "$name: clk_core has no pulse width check"
+}
+
+# every ingress and div_sync input needs setup and hold for both data edges, every reset a setup bound, and every
+# egress output a clock-to-output arc for both edges unless the layout ties it
+proc require {port role} {
+    upvar arcs arcs name name missing missing
+    foreach edge {rise fall} {
+        if {![dict exists $arcs $port $role $edge]} {
+            lappend missing "$port $role $edge"
+        }
     }
+}
+set missing {}
+set counts {}
+dict for {port direction} $expected {
+    regsub {\[\d+\]$} $port {} group
+    if {[string match ingress_* $port] || $port eq "div_sync" || [string match scan_in* $port]} {
+        require $port setup
+        require $port hold
+        dict incr counts $group
+    } elseif {$port in {rst_core_n rst_half_n rst_qtr_n}} {
+        require $port setup
+        dict incr counts $group
+    } elseif {[string match egress_* $port] || [string match scan_out* $port]} {
+        if {$port in $constant} {
+            if {[dict exists $arcs $port]} {
+                lappend missing "$port is tied in the layout but has an arc"
+            }
+            continue
+        }
+        require $port {Reg Clk to Q}
+        dict incr counts $group
+    } elseif {[dict exists $arcs $port] && $port ne "clk_core"} {
+        lappend missing "$port has an arc, but is not a timed port"
+    }
+}
+if {[llength $missing]} {
+    foreach line [lrange $missing 0 19] {
+        puts "handoff: $name: $line"
+    }
+    error "$name: [llength $missing] arcs missing or out of place"
 }
 puts "handoff: $name loads as $library at $operating (V, C), [dict size $found] ports,\
     [llength [$cell timing_arc_sets]] arc sets"
-if {[dict size $untimed]} {
-    puts "handoff: $name has no arc at [join [lmap {group count} $untimed {expr {$count > 1 ? "$group ($count bits)" : $group}}] {, }]"
-}
+puts "handoff: $name times [join [lmap {group count} $counts {expr {$count > 1 ? "$group ($count bits)" : $group}}] {, }];\
+    tied outputs without arcs: [expr {[llength $constant] ? [join $constant { }] : "none"}]"

@@ -1,0 +1,357 @@
+foreach file $::env(HANDOFF_LIBS) {
+    read_liberty $file
+}
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+source $::env(HANDOFF_FACTS)
+set channel [open $::env(HANDOFF_CONSTANT)]
+while {[gets $channel line] >= 0} {
+    dict set facts tied {*}$line
+}
+close $channel
+set corner $::env(HANDOFF_CORNER)
+
+# The block's constraints without the driving cells, and each input given the slew that its driving cell made there,
+# so that every arc starts at the pin and the integrator's own driver adds its delay into the pin capacitance.
+set ::clock_tree_built [expr {$::env(HANDOFF_STAGE) eq "routed"}]
+read_sdc $::env(HANDOFF_SDC)
+dict for {port sides} [dict get $facts slew] {
+    dict for {side edges} $sides {
+        dict for {edge slew} $edges {
+            set_input_transition -$side -$edge $slew [get_ports $port]
+        }
+    }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# signal ports only; the supplies are in the LEF
+proc signal_ports {} {
+    set block [ord::get_db_block]
+    set ports {}
+    foreach port [get_ports *] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}} continue
+        lappend ports $port
+    }
+    return $ports
+}
+
+proc ps {seconds} {
+    expr {$seconds * 1e12}
+}
+
+# The worst path end from or to a port for one data edge, or "" where none is constrained.
+proc worst_end {port direction edge side} {
+    set through [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
+    set worst ""
+    foreach end [find_timing_paths $through $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {[$end is_unconstrained]} continue
+        if {$worst eq "" || [$end slack] < [$worst slack]} {
+            set worst $end
+        }
+    }
+    return $worst
+}
+
+# Setup uncertainty of each clock in the constraints. The top level times the scan inputs against clk_core alone, so
+# their setup arcs carry the excess of a divided capture clock's uncertainty over clk_core's.
+set channel [open $::env(HANDOFF_SDC)]
+set uncertainty {}
+foreach {-> value clock} [regexp -all -inline {set_clock_uncertainty -setup (\S+) \[get_clocks (\w+)\]} [read $channel]] {
+    dict set uncertainty $clock $value
+}
+close $channel
+if {![dict exists $uncertainty clk_core]} {
+    error "no setup uncertainty of clk_core in $::env(HANDOFF_SDC)"
+}
+
+set resets {rst_core_n rst_half_n rst_qtr_n}
+set inputs {}
+set outputs {}
+set clocks {}
+foreach port [signal_ports] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            set end [worst_end $port $direction $edge $side]
+            if {$end eq ""} continue
+            set points [get_property $end points]
+            # Point arrivals count from the launch edge, which is not at 0 where a clk_core launch meets a slower
+            # capture clock, so every figure below is taken from the points.
+            set arrival [get_property [lindex $points end] arrival]
+            if {$direction eq "input"} {
+                # pin to register, less the capture clock's insertion from the clk_core pin. A port timed against a
+                # reference pin has that pin's clock path ahead of it in the points.
+                set start ""
+                foreach point $points {
+                    if {[get_full_name [get_property $point pin]] eq $name} {
+                        set start [get_property $point arrival]
+                    }
+                }
+                if {$start eq ""} {
+                    error "$name: the $side path does not pass the port"
+                }
+                set internal [expr {$arrival - $start}]
+                set margin [ps [$end margin]]
+                set insertion [ps [$end target_clk_delay]]
+                set capture [get_full_name [$end target_clk]]
+                if {$name in $resets} {
+                    # bounded by set_max_delay -ignore_clock_latency, so the arc carries no insertion
+                    if {$side eq "min"} continue
+                    set value [expr {$internal + $margin}]
+                } elseif {$side eq "max"} {
+                    set value [expr {$internal + $margin - $insertion}]
+                    if {[string match scan_in* $name]} {
+                        set value [expr {$value + [dict get $uncertainty $capture] - [dict get $uncertainty clk_core]}]
+                    }
+                } else {
+                    set value [expr {$insertion + $margin - $internal}]
+                }
+                dict set inputs $name [expr {$side eq "max" ? "setup" : "hold"}] $edge $value
+                dict set clocks $name $capture
+            } else {
+                # launch register's insertion from the clk_core pin, clock to output, wire and output buffer
+                set launch [get_full_name [get_property $end startpoint_clock]]
+                if {$arrival < 0 || $arrival >= 2000} {
+                    error "$name: $side arrival $arrival ps is not counted from the launch edge at 0"
+                }
+                dict set outputs $name $side $edge $arrival
+                dict set outputs $name slew $side $edge [get_property [sta::get_port_pin $port] slew_${side}_$edge]
+                dict set clocks $name $launch
+            }
+        }
+    }
+}
+
+# clock insertion to the sinks, the divider's own two flops aside
+set earliest ""
+set latest ""
+foreach pin [all_registers -clock_pins] {
+    if {[string match u_clock_gen.u_hub.count* [get_full_name $pin]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early == 0 && $late == 0} continue
+    if {$earliest eq "" || $early < $earliest} {
+        set earliest $early
+    }
+    if {$latest eq "" || $late > $latest} {
+        set latest $late
+    }
+}
+
+# operating point of the corner's own cell library
+set channel [open $::env(HANDOFF_REFERENCE_LIB)]
+set text [read $channel]
+close $channel
+regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $text -> temperature
+regexp {nom_process\s*:\s*([0-9.]+)} $text -> process
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+
+set buses {}
+foreach port [signal_ports] {
+    set name [get_full_name $port]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+        dict lappend buses $bus $bit
+    }
+}
+
+set pulse [dict get $facts pulse]
+set minimum_pulse [format %.2f [expr {500.0 - ([dict get $pulse actual] - [dict get $pulse required])}]]
+set minimum_period [format %.2f [expr {max([dict get $facts period minimum], 1000.0 - [dict get $facts internal_setup])}]]
+
+proc scalar {name value} {
+    format "%s (scalar) { values (\"%.2f\"); }" $name $value
+}
+
+proc pin_text {name direction side} {
+    upvar inputs inputs outputs outputs facts facts minimum_pulse minimum_pulse minimum_period minimum_period \
+        earliest earliest latest latest resets resets
+    set lines {}
+    lappend lines "pin (\"$name\") \{" "  direction : $direction;"
+    if {$direction eq "input"} {
+        lappend lines [format "  capacitance : %.4f;" [dict get $facts capacitance $name]]
+    }
+    if {$name in {clk_core scan_clk}} {
+        lappend lines "  clock : true;"
+    }
+    if {$name eq "clk_core"} {
+        lappend lines "  min_pulse_width_high : $minimum_pulse;" "  min_pulse_width_low : $minimum_pulse;" \
+            "  min_period : $minimum_period;"
+        foreach type {min_clock_tree_path max_clock_tree_path} value [list $earliest $latest] {
+            lappend lines "  timing () \{" "    timing_type : $type;" "    timing_sense : positive_unate;" \
+                "    [scalar cell_rise $value]" "    [scalar cell_fall $value]" "  \}"
+        }
+    }
+    if {[dict exists $inputs $name]} {
+        foreach check {setup hold} {
+            if {![dict exists $inputs $name $check]} continue
+            lappend lines "  timing () \{" "    related_pin : \"clk_core\";" "    timing_type : ${check}_rising;"
+            foreach edge {rise fall} {
+                if {[dict exists $inputs $name $check $edge]} {
+                    lappend lines "    [scalar ${edge}_constraint [dict get $inputs $name $check $edge]]"
+                }
+            }
+            lappend lines "  \}"
+        }
+    }
+    if {[dict exists $facts tied $name]} {
+        lappend lines "  function : \"[dict get $facts tied $name]\";"
+    }
+    if {[dict exists $outputs $name]} {
+        lappend lines "  max_capacitance : 10.0;" "  timing () \{" "    related_pin : \"clk_core\";" \
+            "    timing_type : rising_edge;" "    timing_sense : non_unate;"
+        foreach edge {rise fall} {
+            lappend lines "    [scalar cell_$edge [dict get $outputs $name $side $edge]]" \
+                "    [scalar ${edge}_transition [dict get $outputs $name slew $side $edge]]"
+        }
+        lappend lines "  \}"
+    }
+    lappend lines "\}"
+    return $lines
+}
+
+proc write_library {file side} {
+    upvar corner corner voltage voltage temperature temperature process process area area buses buses \
+        inputs inputs outputs outputs facts facts minimum_pulse minimum_pulse minimum_period minimum_period \
+        earliest earliest latest latest resets resets clocks clocks
+    set channel [open $file w]
+    puts $channel "/* akialoa_tsu timing abstract, func mode, $corner, [expr {$side eq "max" ? "late (setup) delays" : "early (hold) delays"}]."
+    puts $channel "   Written by flow/handoff/abstract.tcl from the routed database and its extracted parasitics. Read it with"
+    puts $channel "   read_liberty -$side, beside akialoa_tsu_func_${corner}_[expr {$side eq "max" ? "min" : "max"}].lib for the other side."
+    puts $channel ""
+    puts $channel "   Every arc counts from a rising edge of clk_core at the pin. clk_qtr rises on the clk_core edge k + 1 + 4n,"
+    puts $channel "   where k is the first edge that samples div_sync low after a pulse, and clk_half on k + 1 + 2n. The"
+    puts $channel "   ingress and egress arcs hold only at the clk_qtr edges, and the top level must time them as multicycle"
+    puts $channel "   paths of four clk_core periods (setup) and three (hold). div_sync and the scan ports in func count from"
+    puts $channel "   every clk_core edge. The reset arcs carry the delay to the first synchronizer stage only and serve a"
+    puts $channel "   set_max_delay -ignore_clock_latency bound. The scan_in setup arcs include the setup uncertainty of a"
+    puts $channel "   divided capture clock in excess of clk_core's."
+    puts $channel ""
+    puts $channel "   The arcs include the divided clocks' insertion from the clk_core pin, the 5% cell and net derates and the"
+    puts $channel "   10% macro derates of the block's sign-off, so no derate is applied to them again. They are scalar, at the"
+    puts $channel "   input slew that BUFx4_ASAP7_75t_L makes at each pin and at 10 fF on each output; the driver's own delay"
+    puts $channel "   is left to the top level. */"
+    puts $channel ""
+    puts $channel "library (akialoa_tsu_func_${corner}_$side) \{"
+    foreach line {
+        "delay_model : table_lookup;"
+        "time_unit : \"1ps\";"
+        "voltage_unit : \"1V\";"
+        "current_unit : \"1mA\";"
+        "pulling_resistance_unit : \"1kohm\";"
+        "leakage_power_unit : \"1pW\";"
+        "capacitive_load_unit (1, ff);"
+        "input_threshold_pct_rise : 50;"
+        "input_threshold_pct_fall : 50;"
+        "output_threshold_pct_rise : 50;"
+        "output_threshold_pct_fall : 50;"
+        "slew_lower_threshold_pct_rise : 10;"
+        "slew_lower_threshold_pct_fall : 10;"
+        "slew_upper_threshold_pct_rise : 90;"
+        "slew_upper_threshold_pct_fall : 90;"
+        "slew_derate_from_library : 1.0;"
+    } {
+        puts $channel "  $line"
+    }
+    puts $channel "  nom_process : $process;"
+    puts $channel "  nom_temperature : $temperature;"
+    puts $channel "  nom_voltage : $voltage;"
+    dict for {bus bits} $buses {
+        set high [tcl::mathfunc::max {*}$bits]
+        puts $channel "  type (\"$bus\") \{ base_type : array; data_type : bit; bit_width : [expr {$high + 1}];\
+            bit_from : $high; bit_to : 0; downto : true; \}"
+    }
+    puts $channel "  cell (\"akialoa_tsu\") \{"
+    puts $channel [format "    area : %.4f;" $area]
+    puts $channel "    is_macro_cell : true;"
+    puts $channel "    dont_touch : true;"
+    puts $channel "    dont_use : true;"
+    puts $channel "    interface_timing : true;"
+    set done {}
+    foreach port [signal_ports] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {[regexp {^(\w+)\[\d+\]$} $name -> bus]} {
+            if {$bus in $done} continue
+            lappend done $bus
+            set domain {}
+            foreach bit [dict get $buses $bus] {
+                if {[dict exists $clocks "$bus\[$bit\]"]} {
+                    lappend domain [dict get $clocks "$bus\[$bit\]"]
+                }
+            }
+            set domain [lsort -unique $domain]
+            if {![llength $domain]} {
+                set domain none
+            }
+            puts $channel "    /* $bus: [edge_note $domain] */"
+            puts $channel "    bus (\"$bus\") \{"
+            puts $channel "      bus_type : \"$bus\";"
+            puts $channel "      direction : $direction;"
+            foreach bit [lsort -integer [dict get $buses $bus]] {
+                foreach line [pin_text "$bus\[$bit\]" $direction $side] {
+                    puts $channel "      $line"
+                }
+            }
+            puts $channel "    \}"
+        } else {
+            set domain [expr {[dict exists $clocks $name] ? [dict get $clocks $name] : "none"}]
+            puts $channel "    /* $name: [edge_note $domain] */"
+            foreach line [pin_text $name $direction $side] {
+                puts $channel "    $line"
+            }
+        }
+    }
+    puts $channel "  \}"
+    puts $channel "\}"
+    close $channel
+}
+
+proc edge_note {domain} {
+    switch -- $domain {
+        clk_qtr { return "registered on clk_qtr, arcs at the clk_core edges k + 1 + 4n" }
+        clk_half { return "registered on clk_half, arcs at the clk_core edges k + 1 + 2n" }
+        clk_core { return "registered on clk_core, arcs at every clk_core edge" }
+        tied { return "tied in the layout, no arc" }
+        reset { return "asynchronous, delay to the first synchronizer stage for a max-delay bound" }
+        scan { return "scan data in func, timed at one clk_core period from every clk_core edge" }
+        clock { return "clock, from which clk_half and clk_qtr are divided on the block" }
+        none { return "no arc in func" }
+        default { return "registered on [join $domain {, }], arcs at the clk_core edges of the slowest" }
+    }
+}
+
+# The top level times ingress and egress over four clk_core periods, which holds only for clk_qtr registers.
+foreach name [dict keys $clocks] {
+    if {([string match ingress_* $name] || [string match egress_* $name]) && [dict get $clocks $name] ne "clk_qtr"} {
+        error "$name is registered on [dict get $clocks $name], not on clk_qtr"
+    }
+}
+
+# A reset pin is captured in its own domain, but its arc serves only the delay bound, and the scan ports in func are
+# timed at one clk_core period whichever domain their chain starts or ends in.
+dict set clocks clk_core clock
+if {[dict exists $facts tied]} {
+    foreach name [dict keys [dict get $facts tied]] {
+        dict set clocks $name tied
+    }
+}
+foreach name [dict keys $clocks] {
+    if {$name in $resets} {
+        dict set clocks $name reset
+    } elseif {[string match scan_* $name]} {
+        dict set clocks $name scan
+    }
+}
+
+write_library $::env(HANDOFF_LIBERTY_MAX) max
+write_library $::env(HANDOFF_LIBERTY_MIN) min
+puts "handoff: abstract at $corner, [dict size $inputs] inputs and [dict size $outputs] outputs with arcs,\
+    clock insertion [format %.1f $earliest] to [format %.1f $latest] ps"

@@ -1,0 +1,181 @@
+set handoff $::env(TRIAL_HANDOFF)
+set work $::env(TRIAL_WORK)
+set corner $::env(TRIAL_CORNER)
+set tolerance 5.0
+set instances {tsu0 tsu1 tsu2 tsu3}
+set static {scan_clk scan_mode scan_enable}
+
+# block ports and their widths, from the pin order
+set widths {}
+set directions {}
+set channel [open $handoff/akialoa_tsu_pins.txt]
+gets $channel
+while {[gets $channel line] >= 0} {
+    lassign $line port direction
+    if {[regexp {^(\w+)\[(\d+)\]$} $port -> bus bit]} {
+        set port $bus
+        dict set widths $bus [expr {max($bit + 1, [expr {[dict exists $widths $bus] ? [dict get $widths $bus] : 0}])}]
+    } elseif {![dict exists $widths $port]} {
+        dict set widths $port 0
+    }
+    dict set directions $port $direction
+}
+close $channel
+
+# Four blocks side by side. Each block's clk_core, div_sync and resets are top ports of their own, which stand for
+# the ends of the SoC's balanced tree, so that the edge at every block's pin is the same; the scan controls are
+# shared.
+set ports {}
+set declarations {}
+set body {}
+foreach port $static {
+    lappend ports $port
+    lappend declarations "  input $port;"
+}
+foreach instance $instances {
+    set connections {}
+    dict for {port width} $widths {
+        set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
+        if {$port in $static} {
+            lappend connections ".$port\($port\)"
+        } else {
+            lappend ports ${instance}_$port
+            lappend declarations "  [dict get $directions $port] $range${instance}_$port;"
+            lappend connections ".$port\(${instance}_$port\)"
+        }
+    }
+    lappend body "  akialoa_tsu $instance ([join $connections {, }]);"
+}
+set verilog $work/tsu_quad.v
+set channel [open $verilog w]
+puts $channel "module tsu_quad ([join $ports {, }]);"
+puts $channel [join $declarations \n]
+puts $channel [join $body \n]
+puts $channel "endmodule"
+close $channel
+
+# the kit's buffer at this corner, and the abstract's late and early views
+read_liberty [lindex [glob $::env(TRIAL_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*] 0]
+read_liberty -max $::env(TRIAL_LIBERTY_MAX)
+read_liberty -min $::env(TRIAL_LIBERTY_MIN)
+read_verilog $verilog
+link_design tsu_quad
+
+# scan data in func count from the clk_core register arrival that the block's constraints name
+set channel [open $handoff/func.sdc]
+set text [read $channel]
+close $channel
+if {![regexp -line {^set scan_tester_latency \[dict get (.*) \$::akialoa_tsu_corner\]$} $text -> table]} {
+    error "no scan_tester_latency in $handoff/func.sdc"
+}
+set scan_latency [dict get [lindex $table 0] $corner]
+read_sdc $::env(TRIAL_SDC)
+
+# every top port constrained, a constant, or a clock
+set clock_ports [lmap instance $instances {string cat ${instance}_clk_core}]
+set unconstrained {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} continue
+    set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set constrained 0
+    foreach side {max min} {
+        foreach end [find_timing_paths $through $port -path_delay $side] {
+            if {![$end is_unconstrained]} {
+                incr constrained
+            }
+        }
+    }
+    if {$constrained < 1 || (![string match *rst_* $name] && $constrained < 2)} {
+        lappend unconstrained $name
+    }
+}
+with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
+
+# worst slack of each instance's port groups, setup and hold
+set figures {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+        foreach end [find_timing_paths $through $port -path_delay $side -group_path_count 4 -endpoint_path_count 4] {
+            if {[$end is_unconstrained]} continue
+            set target [get_full_name [$end pin]]
+            if {![regexp {^(tsu\d)/(\w+)(\[\d+\])?$} $target -> instance group] &&
+                ![regexp {^(tsu\d)_(\w+?)(\[\d+\])?$} $name -> instance group]} {
+                error "$name: no block for the path to $target"
+            }
+            set key [list $instance $group [expr {$side eq "max" ? "setup" : "hold"}]]
+            set slack [expr {[$end slack] * 1e12}]
+            if {![dict exists $figures $key] || $slack < [dict get $figures $key]} {
+                dict set figures $key $slack
+            }
+        }
+    }
+}
+
+# the block's own figures at this corner
+set block {}
+set channel [open $handoff/akialoa_tsu_ports.txt]
+while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || [lindex $line 0] ne "func" || [lindex $line 1] ne $corner} continue
+    lassign $line mode row_corner group check signoff pin_edge
+    dict set block [list $group $check] [list $signoff $pin_edge]
+}
+close $channel
+if {![dict size $block]} {
+    error "no func figures at $corner in $handoff/akialoa_tsu_ports.txt"
+}
+
+set report [open $work/top_$corner.txt w]
+puts $report [format "%-8s %-14s %-6s %10s %10s %10s %8s  %s" instance group check top block signoff off result]
+set failures 0
+set compared 0
+foreach key [lsort [dict keys $figures]] {
+    lassign $key instance group check
+    set top [dict get $figures $key]
+    if {![dict exists $block [list $group $check]]} {
+        puts $report [format "%-8s %-14s %-6s %10.1f %10s %10s %8s  %s" $instance $group $check $top - - - "FAIL no block figure"]
+        incr failures
+        continue
+    }
+    lassign [dict get $block [list $group $check]] signoff pin_edge
+    set reference [expr {$pin_edge eq "-" ? $signoff : $pin_edge}]
+    set off [expr {$top - $reference}]
+    set result [expr {abs($off) <= $tolerance ? "ok" : "FAIL"}]
+    if {$result ne "ok"} {
+        incr failures
+    }
+    if {$top < 0} {
+        append result " negative"
+    }
+    puts $report [format "%-8s %-14s %-6s %10.1f %10.1f %10.1f %8.1f  %s" $instance $group $check $top $reference $signoff $off $result]
+    incr compared
+}
+foreach key [dict keys $block] {
+    foreach instance $instances {
+        if {![dict exists $figures [list $instance {*}$key]]} {
+            puts $report "$instance [join $key { }]: the block has a figure, the top level times no such path"
+            incr failures
+        }
+    }
+}
+close $report
+
+set channel [open $work/top_$corner.txt]
+puts [read $channel]
+close $channel
+if {[llength $unconstrained]} {
+    puts "integration: $corner: unconstrained top ports: [join [lrange $unconstrained 0 9] { }]\
+        ([llength $unconstrained] in all)"
+    incr failures
+}
+if {[regexp {Warning|unconstrained|no clock} $setup_text]} {
+    puts "integration: $corner: check_setup:\n$setup_text"
+    incr failures
+}
+if {$failures} {
+    puts "integration: FAIL at $corner, $failures of $compared port group figures or checks out of tolerance ($tolerance ps)"
+    exit 1
+}
+puts "integration: PASS at $corner, $compared port group figures within $tolerance ps of the block's, every port constrained"
