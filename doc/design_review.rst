@@ -163,6 +163,28 @@ Findings
      - The trunk keeps double spacing at the minimum width (Akialoa-TSU specification, Clock trees).
      - The sign-off drc check.
      - passed in the third routed pass
+   * - 16
+     - The balance step measured the trees' means in the flow's session with the slow and fast corners loaded. There
+       the timer gives a divided clock a latency up to its divider that mixes the corners, so the balance met within
+       5 ps on its estimate while the sign-off, one corner at a time, saw the divided clocks about 40 ps later than
+       ``clk_core`` in the third routed pass.
+     - medium
+     - The root balance runs in a stage of its own with the slow corner alone, after the tree on the placement
+       estimate and again after global route on its parasitics, and may remove root buffers as well as add them
+       (Akialoa-TSU specification, Clock trees).
+     - The project's clock script on the routed database.
+     - FINAL16
+   * - 17
+     - The constraints timed ingress and egress against ``clk_qtr``, whose edge the timer places at the divider's mux,
+       142 ps (early) to 167 ps (late) after the ``clk_core`` pin edge at SS. Ingress hold was credited with that
+       delay: counted from the pin edge, as the specification counts port delays, it missed by 69 ps at SS and 62 ps
+       at FF in the third routed pass, where the sign-off read +73.6 ps. The integration trial found it.
+     - high
+     - The ingress minimum delay moves earlier and the egress maximum later by ``clk_qtr``'s source latency, measured
+       in the constraints once the tree is built, so both count from the pin edge (Akialoa-TSU specification, Timing
+       budgets). Hold repair then adds the ingress delay that the budget table foresees.
+     - Sign-off hold in ``func`` at SS, TT and FF, and the integration trial's port figures.
+     - FINAL17
 
 Further cases
 -------------

@@ -867,8 +867,12 @@ the centre line, 10 um east of the rows, and the profile macros in a column of t
 The SSB replica and the profile of lags 0 to 255 are north of the centre line.
 
 With the rows centred on the south gap, only about 13 um of core remain east of the profile macros, against about
-48 um west of the window rows. The placer therefore puts the tracker in the west region beside the ingress band,
-rather than east of the peak search.
+48 um west of the window rows. The tracker is held to no region, and the placer spreads its registers along the band,
+from x = 40 to 220 um, close to the hub on average. The data flow would put it east of the peak search, but its gated
+``clk_half`` tree, the largest of the block, then starts about 100 um from the hub. A region east of the profile
+macros made ``clk_half``'s mean 29 ps later at the clock tree stage, which every other tree is balanced to, crowded
+the east end around the peak search and egress registers, and left global route with overflow. A region east of the
+window rows pushed the peak search to the west edge (run record Tracker region).
 
 Clock trees
 -----------
@@ -1156,7 +1160,9 @@ typical view. Hold is met at SS and at FF.
      - 10
 
 Port delays count from the edge of the clock at the block's pins, before any tree. For ``clk_qtr`` this is the
-``clk_core`` pin edge on which ``clk_qtr`` rises. Every input is driven by ``BUFx4_ASAP7_75t_L``, and every output drives
+``clk_core`` pin edge on which ``clk_qtr`` rises. The timer places a generated clock's edge at its source, the
+divider's mux, so once the tree is built the constraints move the ingress minimum earlier and the egress maximum later
+by ``clk_qtr``'s source latency (its early and late arrival at the mux). Every input is driven by ``BUFx4_ASAP7_75t_L``, and every output drives
 10 fF.
 
 .. list-table::

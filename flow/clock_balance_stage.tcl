@@ -20,8 +20,8 @@ if {$::env(BALANCE_PARASITICS) eq "global_routing"} {
     estimate_parasitics -global_routing
     clock_balance::run 12 {global_route -start_incremental} {detailed_placement; global_route -end_incremental} \
         {estimate_parasitics -global_routing}
-    global_route -start_incremental
     repair_timing -setup -setup_margin 0 -repair_tns 100
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing

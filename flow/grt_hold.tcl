@@ -15,8 +15,8 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

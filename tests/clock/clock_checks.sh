@@ -99,4 +99,15 @@ expect_fail wrong_root $? "FAIL  clk_core: no root pin"
 report no_crossings CLOCK_DOMAINS="${domains%% *}" CLOCK_SLVT_PCT=0
 expect_fail no_crossings $? "FAIL  no crossing pairs found" "FAIL  SLVT share"
 
+# the level breakdown on a database that does not exist
+LEVELS_DB="$scratch/none.odb" LEVELS_SDC="$CLOCK_SDC" LEVELS_LIBS="$CLOCK_LIBS" LEVELS_REPORT="$scratch/levels.txt" \
+    openroad -exit -no_init -threads 4 tools/clock_levels.tcl >"$scratch/levels.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] && grep -q '^FAIL  inputs' "$scratch/levels.txt" 2>/dev/null; then
+    echo "PASS  missing_database fails the level breakdown"
+else
+    echo "FAIL  missing_database: the level breakdown exited $status without its input failure"
+    failures=$((failures + 1))
+fi
+
 exit $((failures > 0))
