@@ -2,7 +2,8 @@
 # the corners in a divided clock's latency up to its divider, which put the balance of the third routed pass about
 # 40 ps off in clk_core once the sign-off timed each corner alone. After the clock tree the parasitics are estimated
 # from placement with clock wires on M5. After global route the stage routes the block again, balances on global-route
-# parasitics, routes the changed nets incrementally and repairs setup.
+# parasitics and routes the changed nets incrementally. Timing is repaired in later sessions, because the resizer
+# stops with EST-0104 once a balance buffer has been taken out in this one.
 source $::env(SCRIPTS_DIR)/util.tcl
 foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
@@ -20,20 +21,13 @@ if {$::env(BALANCE_PARASITICS) eq "global_routing"} {
     estimate_parasitics -global_routing
     clock_balance::run 12 {global_route -start_incremental} {detailed_placement; global_route -end_incremental} \
         {estimate_parasitics -global_routing}
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     clock_balance::run 12 {} {detailed_placement} {estimate_parasitics -placement}
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    detailed_placement
-    estimate_parasitics -placement
 }
 check_placement -verbose
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 write_db $::env(BALANCE_OUT)
 utl::info FLW 972 "clock balance: written to [file tail $::env(BALANCE_OUT)]"
