@@ -60,18 +60,19 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 
 # clock tree
 # SLVT buffers, and BUFx12 at the roots and cluster leaves, take about 30 ps and 20 ps off each tree's delay at SS
-# Clusters of up to 30 sinks within 60 um take one level off the H-trees of the larger nets against the tool's own
-# choice of 10 within 50 um, and BUFx16f leaves drive them.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-	-root_buf BUFx24_ASAP7_75t_SL -sink_clustering_buffer BUFx16f_ASAP7_75t_SL \
-	-sink_clustering_size 30 -sink_clustering_max_diameter 60
+	-root_buf BUFx12_ASAP7_75t_SL -sink_clustering_buffer BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 
 # global route
+# The flow's own repair at global route runs with both corners loaded, where the divided clocks' latency mixes the
+# corners: it put 3,553 hold buffers on ingress and div_sync paths and left div_sync 99 ps short of setup at SS. Repair
+# at global route is done by the project's stages instead, one corner a session.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
 
 # reports

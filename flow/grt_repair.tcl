@@ -16,7 +16,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Slew and capacitance at the slow corner, with scan_enable's case lifted as after global route, then setup.
 if {$::env(REPAIR_CORNER) eq "slow"} {
+    set case_pin [get_ports scan_enable]
+    unset_case_analysis $case_pin
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 $case_pin
     repair_timing -setup -setup_margin 0 -repair_tns 100
 } else {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
