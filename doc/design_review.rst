@@ -144,8 +144,8 @@ Findings
      - The tree buffers are SLVT, with BUFx12 at the roots and cluster leaves, which took about 30 to 40 ps off each
        tree at SS (Akialoa-TSU specification, Clock trees and Vt). The common mean of 300 ps stays a target.
      - The project's clock script on the routed database.
-     - open: the third routed pass reaches 402.4, 423.2 and 425.5 ps, so the divided clocks miss by 3 and 6 ps and
-       ``clk_core`` by 52 ps
+     - open: the final run reaches 456.4, 429.0 and 481.9 ps (third routed pass 402.4, 423.2 and 425.5 ps), after
+       three attempts recorded in the run record Clock closure
    * - 14
      - In shift every tree starts at its scan mux from ``scan_clk``, without the divider's delay that the balance step
        matched on ``clk_core``, so the divided trees ran about 80 ps early. Functional paths between domains then run
@@ -173,7 +173,8 @@ Findings
        estimate and again after global route on its parasitics, and may remove root buffers as well as add them
        (Akialoa-TSU specification, Clock trees).
      - The project's clock script on the routed database.
-     - FINAL16
+     - passed for the balance in the final run: the three means within 9 ps (403.1, 402.0 and 411.0 ps) and 4
+       crossing pairs over 80 ps, against 192 in the third routed pass
    * - 17
      - The constraints timed ingress and egress against ``clk_qtr``, whose edge the timer places at the divider's mux,
        142 ps (early) to 167 ps (late) after the ``clk_core`` pin edge at SS. Ingress hold was credited with that
@@ -184,7 +185,17 @@ Findings
        in the constraints once the tree is built, so both count from the pin edge (Akialoa-TSU specification, Timing
        budgets). Hold repair then adds the ingress delay that the budget table foresees.
      - Sign-off hold in ``func`` at SS, TT and FF, and the integration trial's port figures.
-     - FINAL17
+     - passed in the final run: hold met at SS, TT and FF in both modes (worst +7.9 ps), ingress included
+   * - 18
+     - The flow's own repair at global route runs with both corners loaded, where the divided clocks' latency mixes
+       the corners. With the ingress delays counted from the pin edge it saw ingress hold at -144.7 ps, inserted 3,553
+       hold buffers and put 12 delay cells on ``div_sync``, whose setup at SS then missed by 98.8 ps in the final
+       run.
+     - high
+     - The flow does no repair at global route (``SKIP_INCREMENTAL_REPAIR``). The project's stages repair slew and
+       setup at SS and hold at FF in each mode, one corner a session, after the balance at global route.
+     - Sign-off setup and hold in both modes at SS, TT and FF.
+     - open: the flow of commit 0c9e312 carries the fix, and no clean-checkout run has used it yet
 
 Further cases
 -------------

@@ -781,8 +781,10 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle, long west to east, at 52% starting utilization of standard cells and macros over the
-core. The first core is sized from the planned areas below. The outline is set again from the first synthesis, at the
-same ratio and utilization.
+core. The first core was sized from the planned areas below and set again from the frozen netlist at the same ratio
+and utilization, which gave a die of 228.26 x 114.13 um (26,051 um\ :sup:`2`) with the core at 2.16 um from the west and
+east edges and 1.08 um from the south and north edges. The flow settings fix the die and core at these dimensions, so
+that synthesis or repair no longer move them, and the limits hold the die area as a goal.
 
 .. list-table::
    :header-rows: 1
@@ -991,6 +993,11 @@ seven or eight buffer stages of 21 to 34 ps each, plus single wires of up to 30 
 cluster buffers spread across the die, where the budget allows six stages. The root balance of ``clk_core`` only follows
 the divided trees. A macro clock pin's own buffer adds 10 to 45 ps to its leaf's arrival, and a macro pin was the
 latest ``clk_core`` sink.
+
+In the final run (run record Final run of the closure flow) the hub took 25.5 ps for ``clk_core`` and 115.1 and
+130.0 ps for ``clk_half`` and ``clk_qtr`` with SLVT divider cells, the tree levels 175.5, 176.0 and 151.5 ps, the
+cluster buffers 33.9, 32.7 and 37.6 ps, and the root balance 153.6, 63.8 and 77.5 ps, for means of 403.1, 402.0 and
+411.0 ps.
 
 Only the trunk, about 50 ps of the mean, is common to both clocks of a crossing pair. The derates on the rest of both
 clock paths therefore add to the nominal spread.

@@ -70,3 +70,75 @@ stage did not produce the figure.
      - 0 (router)
      - 7,899 cells, 57.9%
      - ``route-third.rst``
+   * - ctsA, hub cells and tree buffers on the third pass placement
+     - clock tree, balance ran away (61 buffers)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure-clock.rst``
+   * - ctsB, the same with a fixed balance target
+     - clock tree (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure-clock.rst``
+   * - fpB, tracker region east of the window rows
+     - placement, DPL-0036 on 71 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``tracker-region.rst``
+   * - fpC, tracker region east of the profile macros
+     - global route, overflow left, stopped
+     - -
+     - -
+     - -
+     - 5.39% of tiles at placement
+     - -
+     - -
+     - ``tracker-region.rst``
+   * - ctsC, one-corner balance and repair stages, BUFx24 and BUFx16f tree
+     - global route
+     - +0.1 (SS, after the setup stage)
+     - -
+     - +20.0
+     - 0
+     - -
+     - -
+     - ``closure-clock.rst``
+   * - ctsD, as ctsC with the third pass's tree buffers and clustering
+     - global route (detailed route stopped)
+     - +0.1 (SS, after the setup stage)
+     - -
+     - +20.0
+     - 0
+     - -
+     - -
+     - ``closure-clock.rst``
+   * - ECO stage, second version, on the third pass
+     - GDS, sign-off lvs, electrical and slack
+     - +20.1
+     - -
+     - +9.0 (shift), -63 (ingress in func)
+     - 0
+     - 0 (router), LVS 8 wires
+     - -
+     - ``eco-stage.rst``
+   * - Final run, clean-checkout ``make signoff`` of b75b369 (release 1.0)
+     - GDS, full sign-off, project scripts
+     - -98.8 (``div_sync``)
+     - -98.8
+     - +7.9
+     - 0
+     - 0
+     - 7,999 um2 of cells, 58.9%
+     - ``route-final.rst``

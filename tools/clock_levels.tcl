@@ -55,6 +55,8 @@ if {[catch {
         set clock_layer [setting LEVELS_CLOCK_LAYER ""]
         if {$clock_layer ne ""} { set_wire_rc -clock -layer $clock_layer }
         if {$parasitics_from eq "global_routing"} {
+            set_global_routing_layer_adjustment M2-M7 0.25
+            set_routing_layers -signal M2-M7 -clock M4-M7
             global_route -allow_congestion
             estimate_parasitics -global_routing
         } else {

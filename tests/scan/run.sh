@@ -31,6 +31,12 @@ own=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' sim/cells.sv | tr '\n' ' ')
 yosys -q -p "$reads delete $own; write_verilog -noattr $scratch/cells.v" >"$scratch/cells.log" 2>&1 \
     || { tail -5 "$scratch/cells.log"; echo "FAIL scan_shift: cell models not generated"; exit 1; }
 
+# Clock gates that the flow sized up take the model of the RTL's clock gate under their own names.
+for gate in $(grep -o 'ICGx[0-9a-zA-Z]*_ASAP7_75t_[A-Z]*' "$scratch/netlist.v" | sort -u); do
+    grep -q "^module $gate " sim/cells.sv && continue
+    sed -n '/^module ICGx1_ASAP7_75t_L (/,/^endmodule/p' sim/cells.sv | sed "s/ICGx1_ASAP7_75t_L/$gate/" >>"$scratch/cells.v"
+done
+
 # chain lengths from the stitch order
 lengths=$(awk '{count[$1]++} END {for (chain = 0; chain < 8; chain++) printf "+length%d=%d ", chain, count[chain]}' "$chains")
 
