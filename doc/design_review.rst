@@ -195,7 +195,8 @@ Findings
      - The flow does no repair at global route (``SKIP_INCREMENTAL_REPAIR``). The project's stages repair slew and
        setup at SS and hold at FF in each mode, one corner a session, after the balance at global route.
      - Sign-off setup and hold in both modes at SS, TT and FF.
-     - open: the flow of commit 0c9e312 carries the fix, and no clean-checkout run has used it yet
+     - open: with the flow of commit 0c9e312, run from the final run's placement, ``div_sync`` setup improved to
+       -35.5 ps; the clock tree stage's own two-corner repair still puts about 10 delay cells on it
 
 Further cases
 -------------

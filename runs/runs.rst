@@ -142,3 +142,12 @@ stage did not produce the figure.
      - 0
      - 7,999 um2 of cells, 58.9%
      - ``route-final.rst``
+   * - Flow of 0c9e312 from the final run's placement (variant fix)
+     - GDS, full sign-off
+     - -35.5 (``div_sync``)
+     - -35.5
+     - +8.9
+     - 0
+     - 0
+     - -
+     - ``closure-fix.rst``
