@@ -53,5 +53,11 @@ there, before the one-corner hold stage. The next change is to repair only setup
 one-corner stages, and to repair slew once more after the last hold stage at global route. Neither has run. The
 crossing pairs over 80 ps rose to 62 although the means met within 4 ps, since the skew of ``clk_half`` rose.
 
+The sign-off of this result ended ``SIGNOFF FAIL akialoa_tsu (not signed off): 25 passed; failed: clocks, record;
+open: slack, electrical``. ``clocks`` failed only because the pending list of that moment still held its row
+(``nothing fails under the pending row akialoa_tsu:clocks: remove the row``), which is now removed, and ``record``
+because ``runs/signoff.csv`` holds the final run's figures. DRC, LVS, IR, routing, gate simulation, equivalence,
+crossings, bench, coverage and mutants passed.
+
 .. image:: route-fix.png
    :width: 600
