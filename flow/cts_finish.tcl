@@ -113,10 +113,11 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Repair, setup at the slow corner and hold at the fast one. Hold repair may use the delay cells, which the platform's
-# pattern for the smallest cells also bars, since each input pin needs the fast corner's insertion delay.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing_helper
+# Setup repair only. This session has both corners loaded, and a divided clock then gets the slow corner's latency up
+# to its divider at the fast corner too: hold repair here saw misses that one corner at a time does not show and put
+# about ten delay cells on div_sync, which then missed setup at SS. Hold is repaired by the hold stage that follows,
+# in a session of the fast corner alone.
+repair_timing_helper -setup
 estimate_parasitics -placement
 
 detailed_placement
