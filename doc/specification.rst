@@ -906,7 +906,15 @@ matched on ``clk_core``. A second step, timed with the shift constraints alone, 
 of the earlier muxes until the three means meet in shift too, so that paths between the functional domains keep their
 hold margin when they run on ``scan_clk`` alone. Hold is then repaired in shift, and after that in ``func`` at FF with
 that corner alone loaded. With both corners in one session the timer gives a divided clock the slow corner's latency up
-to the divider at the fast corner too, which hides some hold misses.
+to the divider at the fast corner too, which hides some hold misses and shows others that one corner alone does not;
+the clock tree step's own repair, which runs with both corners loaded, therefore repairs setup only.
+
+After global route the flow itself does no repair. The project's stages, one corner a session, repair slew,
+capacitance and setup at SS, then hold in shift and in ``func`` at FF, and last slew, capacitance and setup at SS once
+more: the hold stages' delay cells are chosen at FF, where their slew and setup at SS are not seen. ``div_sync`` is the
+path where both bind: hold at FF needs about 290 ps of data delay, which nine delay cells give (about 31 ps each at FF
+and 84 ps at SS), and the setup budget at SS takes nine but not ten. The hold stages' margin adds the tenth, and the
+last setup stage takes it out again.
 
 .. list-table::
    :header-rows: 1

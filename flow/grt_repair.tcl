@@ -16,17 +16,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Slew and capacitance at the slow corner, with scan_enable's case lifted as after global route, then setup unless
-# REPAIR_SLEW_ONLY is 1. The hold stages work at the fast corner alone, where the slow corner's slew is not seen, so a
-# slew-only stage at the slow corner follows the last of them.
+# Slew and capacitance at the slow corner, with scan_enable's case lifted as after global route, then setup with a
+# margin of 10 ps for the legalization and incremental route that follow and for the extracted parasitics. The stage
+# runs twice: before the hold stages, and after them, since the hold stages work at the fast corner alone, where the
+# slow corner's slew and setup are not seen. On div_sync, where setup at SS and hold at FF both bind, the hold stages
+# add a delay cell that the last setup stage removes again.
 if {$::env(REPAIR_CORNER) eq "slow"} {
     set case_pin [get_ports scan_enable]
     unset_case_analysis $case_pin
     repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 $case_pin
-    if {![info exists ::env(REPAIR_SLEW_ONLY)] || $::env(REPAIR_SLEW_ONLY) != 1} {
-        repair_timing -setup -setup_margin 0 -repair_tns 100
-    }
+    repair_timing -setup -setup_margin 10 -repair_tns 100
 } else {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
