@@ -151,3 +151,12 @@ stage did not produce the figure.
      - 0
      - -
      - ``closure-fix.rst``
+   * - Flow of bfd6b93 from the final run's placement (variant fix2)
+     - GDS, full sign-off, project scripts except hand-off
+     - +20.3
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 7,704 um2 of cells, 57.7%
+     - ``closure-hold.rst``
