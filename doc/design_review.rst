@@ -144,8 +144,8 @@ Findings
      - The tree buffers are SLVT, with BUFx12 at the roots and cluster leaves, which took about 30 to 40 ps off each
        tree at SS (Akialoa-TSU specification, Clock trees and Vt). The common mean of 300 ps stays a target.
      - The project's clock script on the routed database.
-     - open: the final run reaches 456.4, 429.0 and 481.9 ps (third routed pass 402.4, 423.2 and 425.5 ps), after
-       three attempts recorded in the run record Clock closure
+     - open: the final run of commit b247f2f reaches 428.4, 432.2 and 425.0 ps (third routed pass 402.4, 423.2 and
+       425.5 ps), after three attempts recorded in the run record Clock closure
    * - 14
      - In shift every tree starts at its scan mux from ``scan_clk``, without the divider's delay that the balance step
        matched on ``clk_core``, so the divided trees ran about 80 ps early. Functional paths between domains then run
@@ -173,8 +173,8 @@ Findings
        estimate and again after global route on its parasitics, and may remove root buffers as well as add them
        (Akialoa-TSU specification, Clock trees).
      - The project's clock script on the routed database.
-     - passed for the balance in the final run: the three means within 9 ps (403.1, 402.0 and 411.0 ps) and 4
-       crossing pairs over 80 ps, against 192 in the third routed pass
+     - passed for the balance in the final run of commit b247f2f: the three means within 3.1 ps (397.4, 395.8 and
+       398.9 ps) and 0 of 1,174 crossing pairs over 80 ps (worst 72.8 ps), against 192 in the third routed pass
    * - 17
      - The constraints timed ingress and egress against ``clk_qtr``, whose edge the timer places at the divider's mux,
        142 ps (early) to 167 ps (late) after the ``clk_core`` pin edge at SS. Ingress hold was credited with that
@@ -185,18 +185,36 @@ Findings
        in the constraints once the tree is built, so both count from the pin edge (Akialoa-TSU specification, Timing
        budgets). Hold repair then adds the ingress delay that the budget table foresees.
      - Sign-off hold in ``func`` at SS, TT and FF, and the integration trial's port figures.
-     - passed in the final run: hold met at SS, TT and FF in both modes (worst +7.9 ps), ingress included
+     - passed at sign-off in the final run of commit b247f2f: hold met at SS, TT and FF in both modes (worst
+       +2.5 ps), ingress included; the pin-edge count of ingress hold at FF still misses (finding 19)
    * - 18
      - The flow's own repair at global route runs with both corners loaded, where the divided clocks' latency mixes
        the corners. With the ingress delays counted from the pin edge it saw ingress hold at -144.7 ps, inserted 3,553
        hold buffers and put 12 delay cells on ``div_sync``, whose setup at SS then missed by 98.8 ps in the final
        run.
      - high
-     - The flow does no repair at global route (``SKIP_INCREMENTAL_REPAIR``). The project's stages repair slew and
-       setup at SS and hold at FF in each mode, one corner a session, after the balance at global route.
+     - The flow does no repair at global route (``SKIP_INCREMENTAL_REPAIR``), and the clock tree stage repairs setup
+       only. The project's stages repair slew and setup at SS and hold at FF in each mode, one corner a session, after
+       the balance at global route, and a last slew and setup stage at SS follows the hold stages (Akialoa-TSU
+       specification, Clock trees).
      - Sign-off setup and hold in both modes at SS, TT and FF.
-     - open: with the flow of commit 0c9e312, run from the final run's placement, ``div_sync`` setup improved to
-       -35.5 ps; the clock tree stage's own two-corner repair still puts about 10 delay cells on it
+     - passed in the final run of commit b247f2f: setup met at SS, TT and FF in both modes (worst +22.1 ps at SS,
+       not on ``div_sync``; ``div_sync`` +219.1 ps at TT), 0 slew misses
+   * - 19
+     - The sign-off constraints count the ingress minimum delay from ``clk_qtr`` less its early source latency at the
+       divider mux, so that the launch starts at the pin edge. The timer then credits clock reconvergence pessimism
+       on the path from the ``clk_core`` pin to the divider, as if launch and capture shared it, which a neighbour's
+       launch does not. On ``ingress_data[126]`` at FF in the final run of commit b247f2f that credit is 11.0 ps: the
+       sign-off reads +9.8 ps, and the same path counted from the pin edge against a clock without latency, as the
+       hand-off figures and the integration trial count it, reads -1.2 ps (-1.3 ps at the top level). The
+       integration trial flagged the figure as negative and passed, since it compares figures.
+     - high
+     - Hold repair in ``func`` checks ingress from the pin edge as well, beside the sign-off's count. The ECO stage's
+       ``func`` rounds add that check (run record ECO stage); the flow's hold stages at global route do not yet.
+     - The hand-off's pin-edge figures and the integration trial's top level at FF.
+     - open in the final run of commit b247f2f (run record Final run of the closure flow at commit b247f2f, both
+       reports of the path)
+
 
 Further cases
 -------------

@@ -7,8 +7,9 @@ combiner on its west edge and passes them, tagged, to the range-Doppler processo
 Every instance divides ``clk_core`` by 2 and by 4 itself, and ``div_sync`` aligns those dividers with the neighbors'
 own.
 
-Every figure below comes from the final run (run record Final run of the closure flow, commit b75b369), whose
-layout is not signed off. Figures that rest on the macros' typical-only Liberty views are estimates.
+Every figure below comes from the final run (run record Final run of the closure flow at commit b247f2f), whose
+layout is signed off (SIGNOFF PASS) with the clock targets of skew and insertion open. Figures that rest on the
+macros' typical-only Liberty views are estimates.
 
 Hand-off views
 --------------
@@ -103,17 +104,17 @@ neighbors' dividers and trees with.
      - Latest sink (ps)
      - Skew (ps)
    * - ``clk_core``
-     - 403.1
-     - 456.4
-     - 125.4
+     - 397.4
+     - 428.4
+     - 87.3
    * - ``clk_half``
-     - 402.0
-     - 429.0
-     - 76.6
+     - 395.8
+     - 432.2
+     - 99.5
    * - ``clk_qtr``
-     - 411.0
-     - 481.9
-     - 142.9
+     - 398.9
+     - 425.0
+     - 83.0
 
 These figures miss the specification's limits (350 ps for ``clk_core``, 420 ps for the divided clocks, 80 ps skew),
 as the project's list of open items records. The abstract's clock tree arcs give the earliest and latest sink of all
@@ -204,192 +205,193 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - FF sign-off
    * - ``div_sync``
      - hold
-     - 205.0
-     - 205.1
-     - 205.0
-     - 64.8
-     - 64.7
-     - 64.8
+     - 102.5
+     - 102.5
+     - 102.5
+     - 18.6
+     - 18.5
+     - 18.6
    * - ``div_sync``
      - setup
-     - -98.8
-     - -97.5
-     - -98.8
-     - 245.3
-     - 246.1
-     - 245.3
+     - 44.5
+     - 45.9
+     - 44.5
+     - 307.7
+     - 308.5
+     - 307.7
    * - ``egress_data``
      - hold
-     - 446.2
-     - 447.5
-     - 321.2
-     - 276.1
-     - 276.9
-     - 203.1
+     - 441.9
+     - 443.1
+     - 316.0
+     - 265.2
+     - 266.0
+     - 191.5
    * - ``egress_data``
      - setup
-     - 1086.7
-     - 1086.0
-     - 1086.7
-     - 1391.0
-     - 1390.5
-     - 1391.0
+     - 1181.6
+     - 1180.9
+     - 1181.6
+     - 1492.6
+     - 1492.2
+     - 1492.6
    * - ``egress_rdata``
      - hold
-     - 493.6
-     - 494.9
-     - 368.5
-     - 324.4
-     - 325.2
-     - 251.3
+     - 458.0
+     - 459.3
+     - 332.1
+     - 276.8
+     - 277.6
+     - 203.2
    * - ``egress_rdata``
      - setup
-     - 1229.1
-     - 1228.4
-     - 1229.1
-     - 1454.4
-     - 1453.9
-     - 1454.4
+     - 1256.3
+     - 1255.6
+     - 1256.3
+     - 1514.0
+     - 1513.5
+     - 1514.0
    * - ``egress_rvalid``
      - hold
-     - 559.0
-     - 560.3
-     - 434.0
-     - 353.2
-     - 354.0
-     - 280.1
+     - 524.4
+     - 525.7
+     - 398.5
+     - 307.0
+     - 307.7
+     - 233.3
    * - ``egress_rvalid``
      - setup
-     - 1221.6
-     - 1220.9
-     - 1221.6
-     - 1457.1
-     - 1456.6
-     - 1457.1
+     - 1266.1
+     - 1265.3
+     - 1266.1
+     - 1515.1
+     - 1514.6
+     - 1515.1
    * - ``egress_tag``
      - hold
-     - 509.9
-     - 511.1
-     - 384.8
-     - 340.0
-     - 340.8
-     - 266.9
+     - 445.8
+     - 447.0
+     - 319.9
+     - 271.8
+     - 272.6
+     - 198.2
    * - ``egress_tag``
      - setup
-     - 1111.0
-     - 1110.3
-     - 1111.0
-     - 1402.9
-     - 1402.4
-     - 1402.9
+     - 1174.9
+     - 1174.1
+     - 1174.9
+     - 1488.2
+     - 1487.7
+     - 1488.2
    * - ``egress_valid``
      - hold
-     - 510.1
-     - 511.4
-     - 385.1
-     - 341.3
-     - 342.1
-     - 268.2
+     - 445.9
+     - 447.2
+     - 320.0
+     - 273.3
+     - 274.1
+     - 199.7
    * - ``egress_valid``
      - setup
-     - 1265.9
-     - 1265.1
-     - 1265.9
-     - 1469.2
-     - 1468.7
-     - 1469.2
+     - 1347.4
+     - 1346.7
+     - 1347.4
+     - 1553.6
+     - 1553.1
+     - 1553.6
    * - ``ingress_data``
      - hold
-     - 351.3
-     - 350.9
-     - 370.7
-     - 152.9
-     - 152.6
-     - 163.8
+     - 72.8
+     - 72.6
+     - 92.3
+     - -1.2
+     - -1.3
+     - 9.8
    * - ``ingress_data``
      - setup
-     - 1478.7
-     - 1480.0
-     - 1353.7
-     - 1931.8
-     - 1932.6
-     - 1858.7
+     - 1803.2
+     - 1804.5
+     - 1677.3
+     - 2087.7
+     - 2088.5
+     - 2014.0
    * - ``ingress_valid``
      - hold
-     - 390.9
-     - 390.4
-     - 410.2
-     - 161.9
-     - 161.6
-     - 172.8
+     - 118.7
+     - 118.6
+     - 138.1
+     - 16.0
+     - 15.8
+     - 26.9
    * - ``ingress_valid``
      - setup
-     - 1527.3
-     - 1528.7
-     - 1402.3
-     - 1944.9
-     - 1945.7
-     - 1871.8
+     - 1884.8
+     - 1886.2
+     - 1759.0
+     - 2117.4
+     - 2118.2
+     - 2043.7
    * - ``rst_core_n``
      - setup
-     - 954.6
-     - 954.7
-     - 954.6
-     - 978.5
-     - 978.5
-     - 978.5
+     - 952.1
+     - 952.2
+     - 952.1
+     - 977.6
+     - 977.6
+     - 977.6
    * - ``rst_half_n``
      - setup
-     - 948.9
-     - 948.9
-     - 819.5
-     - 974.8
-     - 974.8
-     - 897.0
+     - 948.0
+     - 948.0
+     - 818.2
+     - 975.7
+     - 975.7
+     - 897.7
    * - ``rst_qtr_n``
      - setup
-     - 949.8
-     - 949.9
-     - 805.5
-     - 974.9
-     - 974.8
-     - 890.9
+     - 949.5
+     - 949.5
+     - 804.1
+     - 976.1
+     - 976.0
+     - 891.5
    * - ``scan_in``
      - hold
-     - 87.5
-     - 87.3
-     - 87.5
-     - 32.2
-     - 32.0
-     - 32.2
+     - 31.3
+     - 30.8
+     - 31.3
+     - 20.9
+     - 20.6
+     - 20.9
    * - ``scan_in``
      - setup
-     - 75.8
-     - 77.2
-     - 75.8
-     - 164.5
-     - 165.3
-     - 164.5
+     - 148.9
+     - 150.2
+     - 148.9
+     - 211.6
+     - 212.4
+     - 211.6
    * - ``scan_out``
      - hold
-     - 175.1
-     - 176.4
-     - 175.1
-     - 92.6
-     - 93.4
-     - 92.6
+     - 190.5
+     - 191.8
+     - 190.5
+     - 96.7
+     - 97.5
+     - 96.7
    * - ``scan_out``
      - setup
-     - 488.1
-     - 487.6
-     - 488.1
-     - 621.1
-     - 620.7
-     - 621.1
+     - 501.1
+     - 500.3
+     - 501.1
+     - 649.5
+     - 649.0
+     - 649.5
 
-Ingress hold is met at the pin edge by 351.3 ps at SS and 152.9 ps at FF. The flow's own hold repair at global route
-overshot on the ingress paths in this run (Akialoa-TSU design review, finding 18), so the neighbors may launch ingress data at the
-``clk_core`` pin edge itself, and a later run will take some of that delay out.
+Ingress hold at the pin edge is met by 72.8 ps at SS but misses by 1.2 ps at FF in the block's own timing (1.3 ps at
+the top level), while the sign-off reads +9.8 ps at FF (Akialoa-TSU design review, finding 19). Until a run repairs
+it, the neighbors must launch ``ingress_data`` at least 1.3 ps after the ``clk_core`` edge at their pins, at FF, on top
+of the 10 ps hold uncertainty already counted.
 
 Constraints
 -----------
@@ -409,16 +411,16 @@ Power
    * - Item
      - Figure
    * - Power, ``func`` at SS, workload activity with the macros' stated powers
-     - 118.41 mW
+     - 119.91 mW
    * - Static IR drop at SS, worse rail
-     - 2.25% (14.15 mV)
+     - 2.24% (14.1 mV, VDD)
    * - Limit, each rail
      - 3% of 0.63 V (18.9 mV)
    * - Left to the SoC grid and package
-     - 0.75% (4.75 mV)
+     - 0.76% (4.8 mV)
 
 Power was measured at SS only, and no figure exists at TT or FF. The IR drop was analysed with each supply fed at the
-ideal voltage over its M9 pins, so the SoC's own drop to those pins must stay within 0.75% of the supply, because the
+ideal voltage over its M9 pins, so the SoC's own drop to those pins must stay within 0.76% of the supply, because the
 two drops add.
 
 The block's grid has M1 and M2 rails, M5 straps at a 5.4 um pitch (2.16 um over the macros), M6 at 5.4 um and M7 at

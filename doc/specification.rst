@@ -1002,10 +1002,10 @@ cluster buffers spread across the die, where the budget allows six stages. The r
 the divided trees. A macro clock pin's own buffer adds 10 to 45 ps to its leaf's arrival, and a macro pin was the
 latest ``clk_core`` sink.
 
-In the final run (run record Final run of the closure flow) the hub took 25.5 ps for ``clk_core`` and 115.1 and
-130.0 ps for ``clk_half`` and ``clk_qtr`` with SLVT divider cells, the tree levels 175.5, 176.0 and 151.5 ps, the
-cluster buffers 33.9, 32.7 and 37.6 ps, and the root balance 153.6, 63.8 and 77.5 ps, for means of 403.1, 402.0 and
-411.0 ps.
+In the final run (run record Final run of the closure flow at commit b247f2f, clock level breakdown) the pin and hub
+took 39.7 ps for ``clk_core`` and 129.8 and 145.4 ps for ``clk_half`` and ``clk_qtr`` with SLVT divider cells, the
+tree levels 175.5, 197.3 and 166.9 ps, the cluster buffers 31.9, 32.4 and 35.3 ps, and the root balance 150.2, 36.3
+and 51.2 ps, for means of 397.4, 395.8 and 398.9 ps.
 
 Only the trunk, about 50 ps of the mean, is common to both clocks of a crossing pair. The derates on the rest of both
 clock paths therefore add to the nominal spread.

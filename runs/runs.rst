@@ -160,3 +160,12 @@ stage did not produce the figure.
      - 0
      - 7,704 um2 of cells, 57.7%
      - ``closure-hold.rst``
+   * - Final run, clean-checkout ``make signoff`` of b247f2f (release 1.1), SIGNOFF PASS
+     - GDS, full sign-off, project scripts
+     - +22.1
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 7,703 um2 of cells, 57.7%
+     - ``route-closure.rst``
