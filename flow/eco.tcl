@@ -20,16 +20,26 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set block [ord::get_db_block]
 set name $::env(ECO_NAME)
 set mode [file rootname [file tail $::env(ECO_SDC)]]
-define_process_corner -ext_model_index 0 X
 
-# After read_spef the estimate source is set without estimating, so that the nets which a repair creates or changes
-# get placement estimates and every other net keeps its extracted parasitics. Nets left unrouted by an earlier round
-# are estimated here, since extraction skips them. The estimator crashes on a single net until it has made a first
-# estimate of the whole block.
-proc extract {label} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+# In func the ingress hold is also checked from the clk_core pin edge (ingress_pin_edge.tcl).
+if {$mode eq "func"} {
+    source [file join [file dirname [file normalize [info script]]] ingress_pin_edge.tcl]
+}
+
+# The extracted parasitics come from a session of its own (eco_extract.tcl), which reads the database that this round
+# read or wrote. Extraction in this session would re-encode every wire before the detailed router and write_db see
+# them. After read_spef the estimate source is set without estimating, so that the nets which a repair creates or
+# changes get placement estimates and every other net keeps its extracted parasitics. Nets left unrouted by an earlier
+# round are estimated here, since extraction skips them. The estimator crashes on a single net until it has made a
+# first estimate of the whole block.
+proc extract {db label} {
     set spef $::env(OBJECTS_DIR)/eco_${label}.spef
-    write_spef $spef
+    set log $::env(LOG_DIR)/7_eco_${label}_extract.log
+    file delete -force $spef
+    if {[catch {exec env ECO_EXTRACT_IN=$db ECO_EXTRACT_SPEF=$spef openroad -exit -no_init -threads $::env(NUM_CORES) \
+            $::env(ECO_EXTRACT_SCRIPT) >& $log} message] || ![file exists $spef]} {
+        utl::error FLW 972 "eco: extraction of $db failed ($message), see $log"
+    }
     estimate_parasitics -placement
     read_spef $spef
     est::set_parasitics_src placement
@@ -70,12 +80,14 @@ proc figures {label} {
     return [list $setup $hold $slew $cap]
 }
 
-extract ${name}_in
+extract $::env(ECO_IN) ${name}_in
 lassign [figures before] setup hold slew cap
 
 # repairs wanted by this round
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set tolerance $::env(ECO_BALANCE_TOLERANCE)
+set skew_target $::env(ECO_SKEW_TARGET)
+source $::env(ECO_SKEW_SCRIPT)
 set wanted {}
 foreach step $::env(ECO_REPAIR) {
     switch $step {
@@ -89,6 +101,19 @@ foreach step $::env(ECO_REPAIR) {
             set target [tcl::mathfunc::max {*}[dict values $means]]
             if {[tcl::mathfunc::min {*}[dict values $means]] < $target - $tolerance} {
                 lappend wanted balance
+            }
+        }
+        skew {
+            foreach clock {clk_core clk_half clk_qtr} {
+                lassign [eco_skew::measure $clock] late early credit groups
+                if {$late - $early - $credit > $skew_target && "skew" ni $wanted} {
+                    lappend wanted skew
+                }
+            }
+        }
+        setup {
+            if {$setup < 0 || "skew" in $wanted} {
+                lappend wanted setup
             }
         }
         hold {
@@ -179,6 +204,50 @@ proc placement_snapshot {} {
     return $masters
 }
 
+# standard cells (no fill, taps or macros) that lie within dx and dy micrometres of one of the given cells
+proc neighbour_insts {cells dx dy} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set bin [expr {5 * $dbu}]
+    set mx [expr {round($dx * $dbu)}]
+    set my [expr {round($dy * $dbu)}]
+    set bins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+    }
+    set found [dict create]
+    set own [dict create]
+    foreach inst $cells {
+        dict set own [$inst getName] 1
+    }
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $mx}]
+        set x1 [expr {[$box xMax] + $mx}]
+        set y0 [expr {[$box yMin] - $my}]
+        set y1 [expr {[$box yMax] + $my}]
+        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $bins [list $bx $by]]} {
+                    continue
+                }
+                foreach other [dict get $bins [list $bx $by]] {
+                    set obox [$other getBBox]
+                    if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1
+                        && ![dict exists $own [$other getName]]} {
+                        dict set found [$other getName] $other
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 proc place_changes {before} {
     set block [ord::get_db_block]
     set changed {}
@@ -208,28 +277,69 @@ proc place_changes {before} {
             }
         }
     }
+    # The router keeps the wires of untouched nets and computes no pin access for their pins, yet rips such a net up
+    # when a violation lies near it, and then stops with DRT-1231 (a pin without access point). The nets of every cell
+    # that abuts a new or resized cell in its row or the rows above and below are routed again too, since those are
+    # where the new cells' pins make violations. In a trial with 1.5 um across and two rows this did not prevent
+    # DRT-1231 on a scan enable pin farther away and tripled the nets to route, so the margin is the abutting cells
+    # only, and route_changes handles the stop.
+    set neighbours [neighbour_insts $changed 0.5 0.3]
+    foreach inst $neighbours {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
     foreach net [dict values $nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 962 "eco: [llength $changed] cells new or resized, [dict size $nets] nets without wires"
+    utl::info FLW 962 "eco: [llength $changed] cells new or resized, [llength $neighbours] cells beside them,\
+        [dict size $nets] nets without wires"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${::name}_congestion.rpt
 }
 
-# The detailed router's incremental mode was given up on this block: with 111 changed nets it found 650,000
-# violations in the first iteration. Every wire is taken out instead, and the block is routed again from its guides,
-# which keeps the global routing of the unchanged nets.
-proc route_block {} {
-    set rerouted 0
+# The detailed router runs incrementally: it keeps the wires of every net that has them and routes the nets without
+# wires (those on new or changed cells, and any left unrouted by an earlier round) from their guides.
+proc route_changes {} {
+    set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
         }
     }
-    utl::info FLW 970 "eco: $rerouted nets routed again from their guides"
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_${::name}_drc.rpt -verbose 1
+    utl::info FLW 970 "eco: $unrouted nets routed from their guides, every other wire kept"
+    # Should the router still stop with DRT-1231 on a pin of an untouched net, that net loses its wires as well and the
+    # route starts again, up to three times.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_${::name}_drc.rpt -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![string match "*DRT-1231*" $message] || ![llength $pins] || $attempt >= 3} {
+            utl::error FLW 973 "eco: detailed route failed ($message) in attempt $attempt"
+        }
+        set block [ord::get_db_block]
+        foreach {match pin} $pins {
+            # the router names the cell as the database does, with its brackets escaped
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 974 "eco: no cell for the pin $pin that DRT-1231 names"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            utl::info FLW 975 "eco: DRT-1231 on $pin, the wires of [$net getName] go, route again"
+        }
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
@@ -252,6 +362,14 @@ foreach step $wanted {
         balance {
             balance_roots
         }
+        skew {
+            eco_skew::fix $skew_target
+        }
+        setup {
+            if {[sta::worst_slack_cmd max] < 0} {
+                repair_timing -setup -setup_margin 5 -verbose
+            }
+        }
         hold {
             repair_timing -hold -hold_margin $hold_margin -verbose
         }
@@ -260,11 +378,13 @@ foreach step $wanted {
 figures placed
 place_changes $before
 if {$::env(ECO_ROUTE) eq "all"} {
-    route_block
-    extract ${name}_out
+    route_changes
+    write_db $::env(ECO_OUT)
+    extract $::env(ECO_OUT) ${name}_out
     figures routed
+} else {
+    write_db $::env(ECO_OUT)
 }
 
-write_db $::env(ECO_OUT)
 set repaired [expr {[llength $wanted] ? [join $wanted {, }] : "nothing"}]
 utl::info FLW 963 "eco $name: $repaired repaired, route $::env(ECO_ROUTE), in $::env(ECO_OUT)"

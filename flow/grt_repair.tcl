@@ -7,6 +7,9 @@ foreach library $::env([string toupper $::env(REPAIR_CORNER)]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] $::env(REPAIR_MODE).sdc]
+if {$::env(REPAIR_MODE) eq "func"} {
+    source [file join [file dirname [file normalize [info script]]] ingress_pin_edge.tcl]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

@@ -1,0 +1,210 @@
+# Leaf skew step of the ECO stage, sourced by eco.tcl in a session at SS in func with the extracted parasitics read.
+#
+# The skew of a domain is measured as the project's clock report measures it: the latest late arrival at a sink less
+# the earliest early arrival, less the credit (late less early at the domain's root at the hub). The routed trees run
+# late at the east edge and early in the west, and one clk_half register hangs on an H-tree branch buffer (run record
+# Final run of the closure flow at commit b247f2f). The step raises the early end only: the sinks of one driver whose
+# early arrival lies below the floor (latest late arrival less credit less the target) get a buffer between them and
+# their driver, placed at their centroid. The driver's input net and every other net keep their extracted parasitics;
+# only the driver's output net is estimated again. The buffer's master is the first of a list, ordered from the
+# shortest delay, that lifts the group's earliest sink to the floor without making any of its sinks later than the
+# domain's latest; a buffer that cannot do so without lifting the group is taken out again. The latest arrival, and so
+# the insertion delay, is not changed.
+namespace eval eco_skew {
+    # buffers first; the delay cells only where no buffer lifts a group far enough
+    variable masters {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+        BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+    variable roots {clk_core u_clock_gen.u_hub.u_mux_core.u_mux/Y clk_half u_clock_gen.u_hub.u_mux_half.u_mux/Y
+        clk_qtr u_clock_gen.u_hub.u_mux_qtr.u_mux/Y}
+    variable count 0
+
+    # arrival of the clock's rising edge at the pin, ps from that edge, early (min) or late (max)
+    proc arrival {pin clock side} {
+        set edge [expr {[[sta::find_clock $clock] time rise] * 1e12}]
+        set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+        set found ""
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\d+ \S+ \^(?:min|max) (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock} {
+                set value [expr {[$path arrival] * 1e12 - $edge}]
+                if {$found eq "" || ($side eq "max" ? $value > $found : $value < $found)} {
+                    set found $value
+                }
+            }
+        }
+        $paths finish
+        return $found
+    }
+
+    # the registers that make the divided clocks sit ahead of the trees and are no sinks
+    proc dividers {} {
+        set found {}
+        foreach clock [sta::all_clocks] {
+            if {[$clock is_generated]} {
+                foreach pin [sta::get_fanin -to [$clock sources] -startpoints_only -flat] {
+                    lappend found [get_full_name $pin]
+                }
+            }
+        }
+        return $found
+    }
+
+    # {late early credit groups}: groups is a dict from the driver's odb iterm to a list of {sta pin, late, early}
+    proc measure {clock} {
+        variable roots
+        sta::worst_slack_cmd max
+        set skip [dividers]
+        set groups [dict create]
+        set late ""
+        set early ""
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            if {[get_full_name $pin] in $skip} {
+                continue
+            }
+            set pin_late [arrival $pin $clock max]
+            set pin_early [arrival $pin $clock min]
+            if {$pin_late eq "" || $pin_early eq ""} {
+                continue
+            }
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            dict lappend groups $driver [list $pin $pin_late $pin_early]
+            set late [expr {$late eq "" ? $pin_late : max($late, $pin_late)}]
+            set early [expr {$early eq "" ? $pin_early : min($early, $pin_early)}]
+        }
+        set root [get_pins [dict get $roots $clock]]
+        set credit [expr {[arrival $root $clock max] - [arrival $root $clock min]}]
+        return [list $late $early $credit $groups]
+    }
+
+    # The timer brings arrivals up to date only when a slack is asked for, so one is asked for first.
+    proc group_span {members clock} {
+        sta::worst_slack_cmd max
+        set late ""
+        set early ""
+        foreach member $members {
+            set pin [lindex $member 0]
+            set pin_late [arrival $pin $clock max]
+            set pin_early [arrival $pin $clock min]
+            if {$pin_late eq "" || $pin_early eq ""} {
+                utl::error FLW 986 "eco skew: no $clock arrival at [get_full_name $pin]"
+            }
+            set late [expr {$late eq "" ? $pin_late : max($late, $pin_late)}]
+            set early [expr {$early eq "" ? $pin_early : min($early, $pin_early)}]
+        }
+        return [list $late $early]
+    }
+
+    proc find_new {prefix} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match ${prefix}* [$inst getName]]} {
+                return $inst
+            }
+        }
+        return "NULL"
+    }
+
+    # takes an inserted buffer out again: its loads go back to the net that feeds it
+    proc undo {buffer} {
+        set input ""
+        set output ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+
+    # puts a buffer in front of the group's early sinks; returns 1 if one is kept
+    proc lift {clock members floor latest} {
+        variable masters
+        variable count
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set early_members {}
+        foreach member $members {
+            if {[lindex $member 2] < $floor} {
+                lappend early_members $member
+            }
+        }
+        set target_net [get_nets -of_objects [lindex $members 0 0]]
+        set driver [get_cells -of_objects [lindex [get_pins -of_objects $target_net -filter "direction==output"] 0]]
+        set loads {}
+        set x 0
+        set y 0
+        foreach member $early_members {
+            lappend loads [lindex $member 0]
+            lassign [[[sta::sta_to_db_pin [lindex $member 0]] getInst] getLocation] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set x [expr {$x / [llength $early_members]}]
+        set y [expr {$y / [llength $early_members]}]
+        lassign [group_span $early_members $clock] before_late before_early
+        incr count
+        set name skew_delay_${clock}_$count
+        insert_buffer -buffer_cell [lindex $masters 0] -net $target_net -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${name}_buffer -net_name ${name}_net
+        set buffer [find_new ${name}_buffer]
+        if {$buffer eq "NULL"} {
+            utl::error FLW 981 "eco skew: no buffer found for $name"
+        }
+        set best ""
+        foreach master $masters {
+            replace_cell [$buffer getName] $master
+            lassign [group_span $early_members $clock] group_late group_early
+            if {$group_late > $latest} {
+                break
+            }
+            set best [list $master $group_late $group_early]
+            if {$group_early >= $floor} {
+                break
+            }
+        }
+        if {$best eq "" || [lindex $best 2] < $before_early + 0.5} {
+            undo $buffer
+            utl::info FLW 982 [format "eco skew: %s %s left as it was: no master lifts it and keeps it under %.1f ps" \
+                $clock [get_full_name $driver] $latest]
+            return 0
+        }
+        replace_cell [$buffer getName] [lindex $best 0]
+        utl::info FLW 983 [format "eco skew: %s %s, %d of %d sinks, %s, early %.1f to %.1f ps (floor %.1f), late %.1f ps" \
+            $clock [get_full_name $driver] [llength $early_members] \
+            [llength $members] [lindex $best 0] $before_early [lindex $best 2] $floor [lindex $best 1]]
+        return 1
+    }
+
+    # returns the number of buffers added
+    proc fix {target} {
+        set added 0
+        foreach clock {clk_core clk_half clk_qtr} {
+            lassign [measure $clock] late early credit groups
+            set skew [expr {$late - $early - $credit}]
+            set floor [expr {$late - $credit - $target}]
+            utl::info FLW 984 [format "eco skew: %s before: skew %.1f ps (late %.1f, early %.1f, credit %.1f), floor %.1f ps" \
+                $clock $skew $late $early $credit $floor]
+            if {$skew <= $target} {
+                continue
+            }
+            dict for {driver members} $groups {
+                set group_early [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
+                if {$group_early < $floor} {
+                    incr added [lift $clock $members $floor $late]
+                }
+            }
+            lassign [measure $clock] late early credit groups
+            utl::info FLW 985 [format "eco skew: %s after: skew %.1f ps (late %.1f, early %.1f)" $clock \
+                [expr {$late - $early - $credit}] $late $early]
+        }
+        return $added
+    }
+}
