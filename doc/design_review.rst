@@ -209,11 +209,12 @@ Findings
        hand-off figures and the integration trial count it, reads -1.2 ps (-1.3 ps at the top level). The
        integration trial flagged the figure as negative and passed, since it compares figures.
      - high
-     - Hold repair in ``func`` checks ingress from the pin edge as well, beside the sign-off's count. The ECO stage's
-       ``func`` rounds add that check (run record ECO stage); the flow's hold stages at global route do not yet.
+     - The hold stages at global route and the ECO stage's ``func`` rounds check ingress from the pin edge as well,
+       beside the sign-off's count (commit 7a95162).
      - The hand-off's pin-edge figures and the integration trial's top level at FF.
-     - open in the final run of commit b247f2f (run record Final run of the closure flow at commit b247f2f, both
-       reports of the path)
+     - open in the final run of commit b247f2f (release 1.1); passed in the flow of 7a95162 run from the final run's
+       clock tree database, +15.0 ps at the pin edge and +14.8 ps at the top level at FF (run record Ingress hold
+       from the pin edge at global route), which has not run from a clean checkout
 
 
 Further cases

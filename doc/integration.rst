@@ -391,7 +391,9 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
 Ingress hold at the pin edge is met by 72.8 ps at SS but misses by 1.2 ps at FF in the block's own timing (1.3 ps at
 the top level), while the sign-off reads +9.8 ps at FF (Akialoa-TSU design review, finding 19). Until a run repairs
 it, the neighbors must launch ``ingress_data`` at least 1.3 ps after the ``clk_core`` edge at their pins, at FF, on top
-of the 10 ps hold uncertainty already counted.
+of the 10 ps hold uncertainty already counted. The flow of commit 7a95162, run from this release's clock tree
+database, gave +15.0 ps at the pin edge at FF (run record Ingress hold from the pin edge at global route); it is not
+this release.
 
 Constraints
 -----------

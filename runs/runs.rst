@@ -169,3 +169,12 @@ stage did not produce the figure.
      - 0
      - 7,703 um2 of cells, 57.7%
      - ``route-closure.rst``
+   * - Flow of 7a95162 from the final run's clock tree database (variant fix3): ingress hold from the pin edge
+     - GDS, sign-off, clock report, hand-off and integration trial
+     - +15.6
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 7,712.5 um2 of cells, 57.8%
+     - ``closure-ingress.rst``
