@@ -1177,8 +1177,12 @@ typical view. Hold is met at SS and at FF.
 Port delays count from the edge of the clock at the block's pins, before any tree. For ``clk_qtr`` this is the
 ``clk_core`` pin edge on which ``clk_qtr`` rises. The timer places a generated clock's edge at its source, the
 divider's mux, so once the tree is built the constraints move the ingress minimum earlier and the egress maximum later
-by ``clk_qtr``'s source latency (its early and late arrival at the mux). Every input is driven by ``BUFx4_ASAP7_75t_L``, and every output drives
-10 fF.
+by ``clk_qtr``'s source latency (its early and late arrival at the mux). For hold the timer then still credits clock
+reconvergence pessimism on the path from the ``clk_core`` pin to the divider, as if the neighbour's launch shared it
+(11.0 ps on ``ingress_data[126]`` at FF in the final run of commit b247f2f). The hold stages at global route therefore
+also check ingress against a clock at the pin without latency (``flow/ingress_pin_edge.tcl``), which the sign-off
+does not read (Akialoa-TSU design review, finding 19). Every input is driven by ``BUFx4_ASAP7_75t_L``, and every
+output drives 10 fF.
 
 .. list-table::
    :header-rows: 1
