@@ -178,3 +178,13 @@ stage did not produce the figure.
      - 0
      - 7,712.5 um2 of cells, 57.8%
      - ``closure-ingress.rst``
+   * - ECO stage, third version (extraction in its own session, incremental route, leaf skew step), on the final
+       run's database, commit 7a95162
+     - three of six rounds; the ``func`` hold round routed
+     - +23.0
+     - -
+     - +6.4 (ECO session)
+     - -
+     - 542 (router)
+     - -
+     - ``eco-stage.rst``
