@@ -16,7 +16,7 @@ with only 10 nets without wires and no new cell. Both sessions had run ``extract
 Extraction orders the wires of every net it reads (``odb::orderWires``) and writes them back re-encoded, and the
 re-encoding does not keep every shape; the router then read the re-encoded wires of the untouched nets. The same
 re-encoded wires were in every database that a round wrote, which most likely also explains the 8 short M2 end
-segments that the second version's GDS lost; that was not checked. An open OpenROAD issue, "extract_parasitics
+segments that the second version's GDS lost; that was not checked. An open OpenROAD bug report, "extract_parasitics
 corrupts the routing it measures", reports extraction turning a clean route into one with violations. With the
 extraction moved out, the first iteration found 139 violations where it had found 650,586.
 The third version (commit 7a95162) extracts in a session of its own (``flow/eco_extract.tcl``), which writes the SPEF
