@@ -304,22 +304,47 @@ proc place_changes {before} {
 
 # The detailed router runs incrementally: it keeps the wires of every net that has them and routes the nets without
 # wires (those on new or changed cells, and any left unrouted by an earlier round) from their guides.
-proc route_changes {} {
+proc unrouted_count {} {
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr unrouted
         }
     }
-    utl::info FLW 970 "eco: $unrouted nets routed from their guides, every other wire kept"
-    # Should the router still stop with DRT-1231 on a pin of an untouched net, that net loses its wires as well and the
-    # route starts again, up to three times.
+    return $unrouted
+}
+
+# violations in a router report, and the signal nets that they name (net names keep the database's escapes, so they
+# are taken by pattern rather than as a Tcl list)
+proc report_violations {report} {
+    if {![file exists $report]} {
+        utl::error FLW 976 "eco: no router report $report"
+    }
+    set stream [open $report]
+    set count 0
+    set nets [dict create]
+    while {[gets $stream line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+                dict set nets $name 1
+            }
+        }
+    }
+    close $stream
+    return [list $count [dict keys $nets]]
+}
+
+# One route: should the router stop with DRT-1231 on a pin of an untouched net, that net loses its wires as well and the
+# route starts again, up to three times.
+proc route_once {report} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_${::name}_drc.rpt -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
         set text [utl::teeStringEnd]
         if {!$failed} {
-            break
+            return
         }
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
         if {![string match "*DRT-1231*" $message] || ![llength $pins] || $attempt >= 3} {
@@ -338,6 +363,42 @@ proc route_changes {} {
                 odb::dbWire_destroy [$net getWire]
             }
             utl::info FLW 975 "eco: DRT-1231 on $pin, the wires of [$net getName] go, route again"
+        }
+    }
+}
+
+# The router does not rip up a wire that it kept: an incremental route of 350 changed cells stopped at 542 violations
+# from its fourth iteration on, most between a new wire and a kept one (runs/eco-stage.rst). After each route, every
+# signal net that the report names loses its wires and is routed again from its guides, up to ECO_ROUTE_PASSES routes
+# in all. Violations left after the last pass stop the stage.
+proc route_changes {} {
+    set passes $::env(ECO_ROUTE_PASSES)
+    set block [ord::get_db_block]
+    for {set pass 1} {1} {incr pass} {
+        utl::info FLW 970 "eco: route pass $pass: [unrouted_count] nets routed from their guides, every other wire kept"
+        set report $::env(REPORTS_DIR)/eco_${::name}_drc_$pass.rpt
+        route_once $report
+        lassign [report_violations $report] count names
+        utl::info FLW 977 "eco: route pass $pass ended with $count violations on [llength $names] nets"
+        if {!$count} {
+            break
+        }
+        if {$pass >= $passes} {
+            utl::error FLW 978 "eco: $count router violations left after $pass route passes, see $report"
+        }
+        set destroyed 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 979 "eco: the router report names a net $name that the database lacks"
+            }
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        if {!$destroyed} {
+            utl::error FLW 980 "eco: $count router violations on supply nets only, which no route pass removes"
         }
     }
     filler_placement $::env(FILL_CELLS)
