@@ -7,7 +7,7 @@ combiner on its west edge and passes them, tagged, to the range-Doppler processo
 Every instance divides ``clk_core`` by 2 and by 4 itself, and ``div_sync`` aligns those dividers with the neighbors'
 own.
 
-Every figure below comes from the final run (run record Final run of the closure flow at commit b247f2f), whose
+Every figure below comes from the final run (run record Final run of the closure flow at commit 527b47b), whose
 layout is signed off (SIGNOFF PASS) with the clock targets of skew and insertion open. Figures that rest on the
 macros' typical-only Liberty views are estimates.
 
@@ -104,17 +104,17 @@ neighbors' dividers and trees with.
      - Latest sink (ps)
      - Skew (ps)
    * - ``clk_core``
-     - 397.4
-     - 428.4
-     - 87.3
+     - 397.1
+     - 428.2
+     - 87.4
    * - ``clk_half``
-     - 395.8
-     - 432.2
-     - 99.5
+     - 396.9
+     - 433.4
+     - 100.9
    * - ``clk_qtr``
-     - 398.9
-     - 425.0
-     - 83.0
+     - 398.6
+     - 423.6
+     - 81.6
 
 These figures miss the specification's limits (350 ps for ``clk_core``, 420 ps for the divided clocks, 80 ps skew),
 as the project's list of open items records. The abstract's clock tree arcs give the earliest and latest sink of all
@@ -205,132 +205,132 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - FF sign-off
    * - ``div_sync``
      - hold
-     - 102.5
-     - 102.5
-     - 102.5
+     - 102.7
+     - 102.7
+     - 102.7
      - 18.6
      - 18.5
      - 18.6
    * - ``div_sync``
      - setup
-     - 44.5
-     - 45.9
-     - 44.5
+     - 44.4
+     - 45.7
+     - 44.4
      - 307.7
      - 308.5
      - 307.7
    * - ``egress_data``
      - hold
-     - 441.9
-     - 443.1
-     - 316.0
-     - 265.2
-     - 266.0
-     - 191.5
+     - 443.3
+     - 444.6
+     - 317.7
+     - 265.7
+     - 266.5
+     - 192.2
    * - ``egress_data``
      - setup
-     - 1181.6
-     - 1180.9
-     - 1181.6
-     - 1492.6
-     - 1492.2
-     - 1492.6
+     - 1184.8
+     - 1184.1
+     - 1184.8
+     - 1493.4
+     - 1492.9
+     - 1493.4
    * - ``egress_rdata``
      - hold
-     - 458.0
-     - 459.3
+     - 457.7
+     - 459.0
      - 332.1
-     - 276.8
-     - 277.6
-     - 203.2
+     - 276.2
+     - 277.0
+     - 202.8
    * - ``egress_rdata``
      - setup
-     - 1256.3
-     - 1255.6
-     - 1256.3
-     - 1514.0
-     - 1513.5
-     - 1514.0
-   * - ``egress_rvalid``
-     - hold
-     - 524.4
-     - 525.7
-     - 398.5
-     - 307.0
-     - 307.7
-     - 233.3
-   * - ``egress_rvalid``
-     - setup
-     - 1266.1
-     - 1265.3
-     - 1266.1
+     - 1256.5
+     - 1255.8
+     - 1256.5
      - 1515.1
      - 1514.6
      - 1515.1
+   * - ``egress_rvalid``
+     - hold
+     - 521.4
+     - 522.6
+     - 395.7
+     - 305.1
+     - 305.9
+     - 231.6
+   * - ``egress_rvalid``
+     - setup
+     - 1270.4
+     - 1269.6
+     - 1270.4
+     - 1517.5
+     - 1517.0
+     - 1517.5
    * - ``egress_tag``
      - hold
      - 445.8
-     - 447.0
-     - 319.9
+     - 447.1
+     - 320.2
      - 271.8
      - 272.6
-     - 198.2
+     - 198.4
    * - ``egress_tag``
      - setup
-     - 1174.9
-     - 1174.1
-     - 1174.9
-     - 1488.2
-     - 1487.7
-     - 1488.2
+     - 1165.9
+     - 1165.2
+     - 1165.9
+     - 1485.0
+     - 1484.5
+     - 1485.0
    * - ``egress_valid``
      - hold
-     - 445.9
-     - 447.2
-     - 320.0
+     - 446.0
+     - 447.3
+     - 320.4
      - 273.3
      - 274.1
-     - 199.7
+     - 199.8
    * - ``egress_valid``
      - setup
-     - 1347.4
-     - 1346.7
-     - 1347.4
-     - 1553.6
-     - 1553.1
-     - 1553.6
+     - 1347.5
+     - 1346.8
+     - 1347.5
+     - 1553.7
+     - 1553.2
+     - 1553.7
    * - ``ingress_data``
      - hold
-     - 72.8
-     - 72.6
-     - 92.3
-     - -1.2
-     - -1.3
-     - 9.8
+     - 88.4
+     - 88.2
+     - 107.7
+     - 15.0
+     - 14.8
+     - 25.9
    * - ``ingress_data``
      - setup
-     - 1803.2
-     - 1804.5
-     - 1677.3
-     - 2087.7
-     - 2088.5
-     - 2014.0
+     - 1750.7
+     - 1752.1
+     - 1625.1
+     - 2063.1
+     - 2064.0
+     - 1989.7
    * - ``ingress_valid``
      - hold
-     - 118.7
-     - 118.6
-     - 138.1
-     - 16.0
-     - 15.8
-     - 26.9
+     - 187.5
+     - 187.3
+     - 206.9
+     - 52.5
+     - 52.3
+     - 63.5
    * - ``ingress_valid``
      - setup
-     - 1884.8
-     - 1886.2
-     - 1759.0
-     - 2117.4
-     - 2118.2
-     - 2043.7
+     - 1788.9
+     - 1790.2
+     - 1663.3
+     - 2069.5
+     - 2070.4
+     - 1996.1
    * - ``rst_core_n``
      - setup
      - 952.1
@@ -343,57 +343,56 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - setup
      - 948.0
      - 948.0
-     - 818.2
+     - 817.9
      - 975.7
      - 975.7
-     - 897.7
+     - 897.5
    * - ``rst_qtr_n``
      - setup
      - 949.5
      - 949.5
-     - 804.1
+     - 804.5
      - 976.1
      - 976.0
-     - 891.5
+     - 891.7
    * - ``scan_in``
      - hold
-     - 31.3
-     - 30.8
-     - 31.3
-     - 20.9
-     - 20.6
-     - 20.9
+     - 29.4
+     - 29.0
+     - 29.4
+     - 19.0
+     - 18.7
+     - 19.0
    * - ``scan_in``
      - setup
-     - 148.9
-     - 150.2
-     - 148.9
-     - 211.6
-     - 212.4
-     - 211.6
+     - 149.2
+     - 150.5
+     - 149.2
+     - 208.7
+     - 209.5
+     - 208.7
    * - ``scan_out``
      - hold
-     - 190.5
-     - 191.8
-     - 190.5
-     - 96.7
+     - 191.4
+     - 192.7
+     - 191.4
      - 97.5
-     - 96.7
+     - 98.3
+     - 97.5
    * - ``scan_out``
      - setup
-     - 501.1
-     - 500.3
-     - 501.1
-     - 649.5
-     - 649.0
-     - 649.5
+     - 503.2
+     - 502.4
+     - 503.2
+     - 651.2
+     - 650.7
+     - 651.2
 
-Ingress hold at the pin edge is met by 72.8 ps at SS but misses by 1.2 ps at FF in the block's own timing (1.3 ps at
-the top level), while the sign-off reads +9.8 ps at FF (Akialoa-TSU design review, finding 19). Until a run repairs
-it, the neighbors must launch ``ingress_data`` at least 1.3 ps after the ``clk_core`` edge at their pins, at FF, on top
-of the 10 ps hold uncertainty already counted. The flow of commit 7a95162, run from this release's clock tree
-database, gave +15.0 ps at the pin edge at FF (run record Ingress hold from the pin edge at global route); it is not
-this release.
+Ingress hold at the pin edge is met by 88.4 ps at SS and by 15.0 ps at FF in the block's own timing (14.8 ps at the
+top level), with the 10 ps hold uncertainty already counted. The earlier release (commit b247f2f) missed it by 1.2 ps
+at FF, where its sign-off read +9.8 ps, because the sign-off credits clock reconvergence pessimism on the path from the
+``clk_core`` pin to the divider (Akialoa-TSU design review, finding 19). The hold stages at global route now check
+ingress from the pin edge as well.
 
 Constraints
 -----------

@@ -188,3 +188,12 @@ stage did not produce the figure.
      - 542 (router)
      - -
      - ``eco-stage.rst``
+   * - Final run, clean-checkout ``make signoff`` of 527b47b (release 1.2), SIGNOFF PASS
+     - GDS, full sign-off, project scripts
+     - +15.6
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 7,712.5 um2 of cells, 57.8%
+     - ``route-closure2.rst``
