@@ -34,8 +34,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 # the whole sign-off: every stage from a clean checkout, signoff itself, then the project's own scripts. The ECO
-# stage (make eco) is not part of it: its incremental route has run on the final run's database outside make signoff
-# only, and the router can still stop there with DRT-1231 (runs/eco-stage.rst).
+# stage (make eco) is not part of it yet: it has run on the final run's database outside make signoff only
+# (runs/eco-stage.rst), and the router can still stop there with DRT-1231 on an untouched pin, which restarts the route.
 CLOCK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_* $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*) \
 	$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 

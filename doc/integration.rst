@@ -472,12 +472,15 @@ ECO
 
 An ECO is made on the routed database and never by editing the frozen RTL or the flow's scripts, so that ``make``
 rebuilds the same database. ``make eco`` copies the routed variant into one of its own and repairs in rounds, each in a
-session of one mode and one corner: slew and capacitance with ``scan_enable`` free and the root balance at SS, then
-hold at FF in ``shift`` and in ``func``. It then routes the block again in detail from its guides and writes the final
-report and GDS for the variant, which the sign-off judges with ``-D final=eco``. The stage reroutes the whole block
-(about 80 minutes) and its GDS fails LVS on 8 short wires, so no hand-off view comes from it (run record ECO stage on
-the third routed pass). After an ECO the hand-off views are written again with ``make handoff`` from the new database,
-and the integration trial is run again.
+session of one mode and one corner: slew and capacitance with ``scan_enable`` free, the root balance and a leaf skew
+step at SS on the routed block's extraction, then hold at FF in ``shift`` and in ``func``. The ``func`` round routes
+only the nets on new or changed cells and their neighbours from their guides, keeps every other wire, and routes the
+nets that the router reports in violation again until none is left. Check rounds at SS and FF repair what the route
+left, and the stage writes the final report and GDS for the variant, which the sign-off judges with ``-D final=eco``.
+On a copy of this release's database it took 41 minutes and gave SIGNOFF PASS with LVS passing, hold +8.0 ps and
+skew 81.4 / 78.1 / 76.5 ps (run record ECO stage, fourth version). It is not part of ``make signoff``, and no hand-off
+view of this release comes from it. After an ECO the hand-off views are written again with ``make handoff`` from the
+new database, and the integration trial is run again.
 
 Checks
 ------

@@ -2,11 +2,177 @@ ECO stage
 =========
 
 ``make eco`` runs ECO rounds on the routed database into a variant of its own (``flow/eco.tcl``), each round in a
-session of one mode and one corner. This record holds the third version, run on the final run's database, and the
-second version, run on the third routed pass.
+session of one mode and one corner. This record holds the fourth version, run on the final runs' databases, the
+third version, run on the database of the final run of commit b247f2f, and the second version, run on the third
+routed pass.
 
-Third version, on the final run's database
-------------------------------------------
+Fourth version, on the final runs' databases
+--------------------------------------------
+
+Changes
+~~~~~~~
+
+- Route passes (commit 1380d90): the detailed router does not rip up a wire that it kept, so after each incremental
+  route every signal net that its report names loses its wires and is routed again from its guides, up to four
+  routes in all. Violations left after the last pass, or on supply nets only, stop the stage with an error.
+- The check round at SS after the last route repairs slew and setup only (commit cda7e14); the root balance and the
+  leaf skew step run once, in the first round, on the routed block's extraction. The reason is the run on the final
+  run of 527b47b below.
+
+Trial of the route pass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the third version's routed database (542 violations, which the router had kept unchanged from its fourth
+iteration to its last), a session outside the flow took the wires of the 339 signal nets that the router's report
+names and ran the detailed router once (6 threads): 2,861 violations after the first iteration, 206 after the third,
+7 after the fourth and 0 after the fifth, in 32 minutes.
+
+Run on the database of the final run of b247f2f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` of commit 1380d90 on a copy of that database (6 threads, beside the final run of 527b47b). The first
+round added 169 leaf buffers, the shift hold round 97 cells and the ``func`` hold round 110, and the ``func`` round
+routed 6,948 nets. The router stopped again with DRT-1231 on ``u_correlator.replica_read_data[43]$_DFFE_PP_/SE`` in
+its third iteration, and the retry ended after 39 minutes with 364 violations, unchanged from its fifth iteration to
+its 64th. The second pass (220 nets) was killed by the kernel, out of memory, in its first iteration, while two
+routers and a sign-off run shared the machine's 47 GB. It gave no database.
+
+Run on the database of the final run of 527b47b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` of commit 1380d90 on a copy of that database (release 1.2), 8 threads. The first three rounds took 37
+minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Figures in the round's session (extracted parasitics, placement estimates on changed nets)
+   * - ``balance``, SS, ``func``
+     - skew 87.4 to 81.0 ps (``clk_core``), 100.9 to 85.9 ps (``clk_half``), 81.6 to 77.0 ps (``clk_qtr``) with 178
+       leaf buffers (177 BUFx8 SLVT, 1 HB3xp67); the root balance, which runs first, found the means (372.2 / 371.4
+       / 372.4 ps) within its 7 ps tolerance and added nothing, and the leaf step then raised them to 382.0 / 373.3
+       / 372.7 ps; setup +15.6 to +13.7 ps
+   * - ``shift_hold``, FF
+     - hold -17.4 to +10.0 ps, 103 hold buffers
+   * - ``func_hold``, FF, with ingress from the pin edge
+     - hold -8.9 to +10.0 ps, 56 hold buffers (63 cells new or resized); route pass 1 of 7,068 nets: 0 violations in
+       27 minutes, no DRT-1231; on the round's own extraction, setup +205.1 ps and hold +8.0 ps at FF
+
+The database of the third round went, as a variant of its own (``ecoh``), through the flow's final report and GDS
+(4 minutes) and ``signoff run -D final=ecoh`` (4 threads), and the clock report ran on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final run of 527b47b
+     - After the first three rounds
+   * - Sign-off
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**, 28 passed (``lvs``, ``drc``, ``electrical``, ``slack``, ``clocks`` and ``ir`` among them)
+   * - Setup at SS
+     - +15.6 ps
+     - +21.3 ps
+   * - Hold at FF, either mode
+     - +2.6 ps
+     - +8.0 ps (``u_tracker.u_early.h2_q[5]`` to ``u_tracker.u_prompt.k1_h2_q[11]``)
+   * - Skew ``clk_core`` / ``clk_half`` / ``clk_qtr``
+     - 87.4 / 100.9 / 81.6 ps
+     - 81.4 / **78.1** / **76.5** ps
+   * - Insertion
+     - 428.2 / 433.4 / 423.6 ps
+     - 428.7 / 432.0 / 423.5 ps
+   * - Means
+     - 397.1 / 396.9 / 398.6 ps
+     - 407.7 / 400.2 / 398.8 ps
+   * - Crossing pairs over 80 ps
+     - 0 of 1,174 (worst 72.3 ps)
+     - 0 of 1,174 (worst 72.6 ps)
+   * - Clock-pin slew at TT; port register skew at FF, ``clk_core``
+     - 35.1 ps; 9.5 ps
+     - 33.0 ps; 7.9 ps
+   * - IR drop VDD / VSS
+     - 2.24% / 1.57%
+     - 2.24% / 1.57%
+   * - Cell area, wire, power
+     - 7,712.5 um2, 381,813 um, 119.92 mW
+     - 7,760.5 um2, 382,170 um, 120.64 mW
+   * - Utilization, SLVT share
+     - 57.8%, 2.1%
+     - 58.0%, 2.4%
+
+``clk_half`` and ``clk_qtr`` skew are within 80 ps; ``clk_core`` misses by 1.4 ps. Its earliest sinks lie behind
+``macro_clock_buffer_3``, which the leaf step left as it was, since no master lifted that group without passing the
+domain's latest arrival. The leaf step moves no latest arrival, so insertion is unchanged and still misses in every
+domain.
+
+The ``slow_check`` round of this version then read the routed block: skew 81.4 / 80.0 / 78.3 ps in its session, means
+382.2 / 374.5 / 372.6 ps. Its root balance put two buffers on the divided clocks (means up to 389.1 and 387.1 ps), and
+its leaf step added 19 buffers, after which its session read ``clk_core`` at 107.8 ps of skew with the latest arrival
+at 456.6 ps (428.7 before). Which sink moved, and whether the figure is an artefact of the session's estimates, was
+not found. Its route stopped with DRT-1231 on ``u_peak.final_d[5]$_SDFF_PP0_/D`` (net ``_08846_``, untouched) in the
+third iteration, and the run was stopped during the retry, so this round has no routed figures. Since the first round
+already balances on the routed block's extraction and the crossing pairs were within 80 ps, commit cda7e14 leaves the
+clock arrivals alone after the last route.
+
+Run of ``make eco`` at commit cda7e14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` of commit cda7e14 on a fresh copy of the routed database of the final run of 527b47b, 8 threads, then
+``signoff run -D final=eco`` (8 threads) and the clock report. The stage ran all six rounds in 41 minutes, final
+report and GDS included: the first three as above, with the same figures, and the three check rounds found nothing to
+repair (setup +21.3 ps at SS, hold +8.0 ps at FF in each mode, no slew or capacitance miss) and wrote nothing. Its
+database is bit for bit the one of the third round above, and the sign-off and clock report gave the figures of the
+table above: **SIGNOFF PASS**, 28 passed (``record`` compared its 16 figures with ``runs/signoff.csv`` and passed),
+LVS and DRC passing on the stage's own GDS, setup +21.3 ps, hold +8.0 ps, skew 81.4 / 78.1 / 76.5 ps, insertion
+428.7 / 432.0 / 423.5 ps, 0 of 1,174 crossing pairs over 80 ps. The sign-off took 15 minutes.
+
+Worst path of each clock group in each mode and corner after the ECO (slack in ps, from the sign-off's reports):
+
+.. code-block:: text
+
+   func  SS setup clk_core         21.3  u_correlator.g_chip[3].chip_reg[0]$_DFF_P_ -> u_correlator.g_group[0].g_lane[2].g_present.u_lane.word_i[9]$_DFF_P_
+   func  SS setup clk_half        172.1  scan_in[4] -> u_tracker.u_buffer.newest_count[9]$_DFFE_PP_
+   func  SS setup clk_qtr         147.5  scan_in[7] -> u_config.baseline[31]$_SDFFE_PP0P_
+   func  SS setup path            804.7  rst_qtr_n -> u_clock_gen.u_sync_all_qtr.stage_q[0]$_DFF_P_
+   func  SS hold  clk_core         32.8  u_correlator.beam_d[0][3]$_DFF_P_ -> u_correlator.lane_result_lag[3]$_DFF_P_
+   func  SS hold  clk_half         33.4  u_tracker.u_early.h2_q[5]$_DFF_P_ -> u_tracker.u_prompt.k1_h2_q[11]$_DFF_P_
+   func  SS hold  clk_qtr          41.8  u_config.read_data_b_q[45]$_SDFF_PN0_ -> u_config.readback_data[28]$_DFF_P_
+   func  TT hold  clk_core         19.2  u_correlator.beam_d[0][3]$_DFF_P_ -> u_correlator.lane_result_lag[3]$_DFF_P_
+   func  TT hold  clk_half         19.4  u_tracker.u_early.h2_q[5]$_DFF_P_ -> u_tracker.u_prompt.k1_h2_q[11]$_DFF_P_
+   func  TT hold  clk_qtr          26.0  u_config.read_data_b_q[45]$_SDFF_PN0_ -> u_config.readback_data[28]$_DFF_P_
+   func  FF hold  clk_core          9.7  u_correlator.beam_d[0][3]$_DFF_P_ -> u_correlator.lane_result_lag[3]$_DFF_P_
+   func  FF hold  clk_half          8.0  u_tracker.u_early.h2_q[5]$_DFF_P_ -> u_tracker.u_prompt.k1_h2_q[11]$_DFF_P_
+   func  FF hold  clk_qtr          10.1  u_writer.window_write_data[138]$_SDFF_PN1_ -> g_window[8].u_window.u_macro
+   shift SS setup path            948.0  rst_half_n -> u_clock_gen.u_sync_rst_half.stage_q[0]$_DFF_P_
+   shift SS setup scan_clk       5844.8  ingress_data[0] -> u_ingress.packet_word[0]$_DFF_P_
+   shift SS hold  scan_clk         32.8  u_correlator.beam_d[0][3]$_DFF_P_ -> u_correlator.lane_result_lag[3]$_DFF_P_
+   shift TT hold  scan_clk         19.2  u_correlator.beam_d[0][3]$_DFF_P_ -> u_correlator.lane_result_lag[3]$_DFF_P_
+   shift FF hold  scan_clk          8.0  u_tracker.u_early.h2_q[5]$_DFF_P_ -> u_tracker.u_prompt.k1_h2_q[11]$_DFF_P_
+
+.. image:: eco-stage.png
+   :width: 600
+
+The picture is the flow's routing view of the ECO stage's final database (``final_routing.webp.png``), reduced to 700
+pixels.
+
+Open
+~~~~
+
+- The stage is not part of ``make signoff``, so its result is not a release: it has run on a copy of the final run's
+  database, not from a clean checkout.
+- ``clk_core`` skew misses by 1.4 ps; the group behind ``macro_clock_buffer_3`` is not lifted. Insertion is unchanged.
+- DRT-1231 on an untouched pin came in the router's third iteration in two of the five routes that this version
+  started (``u_correlator.replica_read_data[43]$_DFFE_PP_/SE`` on the earlier database, and
+  ``u_peak.final_d[5]$_SDFF_PP0_/D`` in the second leaf step's round, now removed), and each retry restarts the route. Capping each pass at the router's
+  first two iterations, where no kept wire is ripped up, and letting the route passes take the violating nets, has not
+  been tried.
+- The second leaf step's reading of ``clk_core`` at 456.6 ps in its own session is not explained.
+
+
+Third version, on the database of the final run of b247f2f
+----------------------------------------------------------
 
 Cause of the false violations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

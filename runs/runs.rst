@@ -197,3 +197,22 @@ stage did not produce the figure.
      - 0
      - 7,712.5 um2 of cells, 57.8%
      - ``route-closure2.rst``
+   * - ECO stage, fourth version (route passes), on the database of the final run of b247f2f, commit 1380d90
+     - three rounds; the ``func`` hold round's route stopped at 364 violations, its second pass killed out of memory
+     - -
+     - -
+     - -
+     - -
+     - 364 (router)
+     - -
+     - ``eco-stage.rst``
+   * - ECO stage, ``make eco`` of cda7e14 on the database of the final run of 527b47b (same database as the first
+       three rounds of 1380d90), SIGNOFF PASS
+     - GDS, full sign-off, clock report
+     - +21.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,760.5 um2 of cells, 58.0%
+     - ``eco-stage.rst``
