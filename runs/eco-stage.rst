@@ -162,7 +162,9 @@ Open
 
 - The stage is not part of ``make signoff``, so its result is not a release: it has run on a copy of the final run's
   database, not from a clean checkout.
-- ``clk_core`` skew misses by 1.4 ps; the group behind ``macro_clock_buffer_3`` is not lifted. Insertion is unchanged.
+- ``clk_core`` skew misses by 1.4 ps; the group behind ``macro_clock_buffer_3``, the clock pin of the replica macro
+  ``g_replica[1].u_replica.u_macro`` alone (read from the ECO database after the run), is not lifted, and why no
+  master keeps it under the latest arrival was not found. Insertion is unchanged.
 - DRT-1231 on an untouched pin came in the router's third iteration in two of the five routes that this version
   started (``u_correlator.replica_read_data[43]$_DFFE_PP_/SE`` on the earlier database, and
   ``u_peak.final_d[5]$_SDFF_PP0_/D`` in the second leaf step's round, now removed), and each retry restarts the route. Capping each pass at the router's
