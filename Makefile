@@ -33,25 +33,24 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# the whole sign-off: every stage from a clean checkout, signoff itself, then the project's own scripts. The ECO
-# stage (make eco) is not part of it yet: it has run on the final run's database outside make signoff only
-# (runs/eco-stage.rst), and the router can still stop there with DRT-1231 on an untouched pin, which restarts the route.
+# the whole sign-off: every stage from a clean checkout, the ECO stage on the routed database (make eco), signoff on the
+# ECO stage's database, then the project's own scripts on that database
 CLOCK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_* $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*) \
 	$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-signoff: finish
+signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \
-	CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_LIBS="$(CLOCK_LIBS)" \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(ECO_VARIANT) -j $(THREADS) --record --out build/signoff/full || status=1; \
+	CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_LIBS="$(CLOCK_LIBS)" \
 		CLOCK_REPORT=build/clock_report.txt openroad -exit -no_init -threads $(THREADS) tools/clock_report.tcl || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	tests/fourstate/run.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_CONFIG=flow/config.mk CHECK_CHAINS=1 \
+	$(MAKE) scan-shift SCAN_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	tests/fourstate/run.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_CONFIG=flow/config.mk CHECK_CHAINS=1 \
 		openroad -exit -no_init -threads $(THREADS) tools/check_floorplan.tcl || status=1; \
-	LEVELS_DB=$(FLOW_RESULTS)/6_final.odb LEVELS_SPEF=$(FLOW_RESULTS)/6_final.spef LEVELS_LIBS="$(CLOCK_LIBS)" \
+	LEVELS_DB=$(ECO_RESULTS)/6_final.odb LEVELS_SPEF=$(ECO_RESULTS)/6_final.spef LEVELS_LIBS="$(CLOCK_LIBS)" \
 		LEVELS_REPORT=build/clock_levels.txt openroad -exit -no_init -threads $(THREADS) tools/clock_levels.tcl || status=1; \
-	$(MAKE) handoff HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_GDS=$(FLOW_RESULTS)/6_final.gds \
-		HANDOFF_FLOW_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds \
+		HANDOFF_FLOW_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	tests/integration/run.sh build/handoff || status=1; \
 	exit $$status
 

@@ -1,9 +1,9 @@
 include = "signoff/akialoa_tsu.limits.toml"
 design = "design.json"
 
-# the layout judged: the flow's own, or the ECO variant with -D final=eco
+# the layout judged: the ECO stage's (make eco, part of make signoff), or the flow's own with -D final=base
 [vars]
-final = "base"
+final = "eco"
 
 [files]
 synth = "build/flow/base/results/asap7/akialoa_tsu/base/1_2_yosys.v"
