@@ -183,22 +183,38 @@ namespace eval eco_skew {
         return 1
     }
 
-    # returns the number of buffers added
+    # Moving part of a group behind a buffer takes load off its driver, so the sinks left on that driver arrive earlier,
+    # by up to 3 ps on the final run of 527b47b, where four sinks of clkbuf_leaf_10_u_peak.gated_clk fell from above the
+    # floor to 342.5 ps and held clk_core at 81.4 ps (runs/eco-stage.rst). The domain is therefore measured again after
+    # each pass, and the groups still under the floor get a buffer of their own, up to three passes; a driver that no
+    # master could lift is not tried again. Returns the number of buffers added.
     proc fix {target} {
         set added 0
         foreach clock {clk_core clk_half clk_qtr} {
-            lassign [measure $clock] late early credit groups
-            set skew [expr {$late - $early - $credit}]
-            set floor [expr {$late - $credit - $target}]
-            utl::info FLW 984 [format "eco skew: %s before: skew %.1f ps (late %.1f, early %.1f, credit %.1f), floor %.1f ps" \
-                $clock $skew $late $early $credit $floor]
-            if {$skew <= $target} {
-                continue
-            }
-            dict for {driver members} $groups {
-                set group_early [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
-                if {$group_early < $floor} {
-                    incr added [lift $clock $members $floor $late]
+            set refused {}
+            for {set pass 1} {$pass <= 3} {incr pass} {
+                lassign [measure $clock] late early credit groups
+                set skew [expr {$late - $early - $credit}]
+                set floor [expr {$late - $credit - $target}]
+                utl::info FLW 984 [format "eco skew: %s pass %d: skew %.1f ps (late %.1f, early %.1f, credit %.1f),\
+                    floor %.1f ps" $clock $pass $skew $late $early $credit $floor]
+                if {$skew <= $target} {
+                    break
+                }
+                set lifted 0
+                dict for {driver members} $groups {
+                    set group_early [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
+                    if {$group_early < $floor && $driver ni $refused} {
+                        if {[lift $clock $members $floor $late]} {
+                            incr lifted
+                        } else {
+                            lappend refused $driver
+                        }
+                    }
+                }
+                incr added $lifted
+                if {!$lifted} {
+                    break
                 }
             }
             lassign [measure $clock] late early credit groups
