@@ -282,12 +282,21 @@ proc place_changes {before} {
     # that abuts a new or resized cell in its row or the rows above and below are routed again too, since those are
     # where the new cells' pins make violations. In a trial with 1.5 um across and two rows this did not prevent
     # DRT-1231 on a scan enable pin farther away and tripled the nets to route, so the margin is the abutting cells
-    # only, and route_changes handles the stop.
+    # only, and route_changes handles the stop. A neighbour's clock nets keep their wires: routed again, a branch net
+    # of 18 leaf buffers came out 2.3 ps slower at its far end, which moved the latest clk_core sink from 428.7 to
+    # 430.9 ps and its skew from 77.9 ps in the leaf step's session to 80.7 ps routed (runs/eco-stage.rst). A clock net
+    # that the router then reports in violation still loses its wires in route_changes.
     set neighbours [neighbour_insts $changed 0.5 0.3]
+    set kept_clock [dict create]
     foreach inst $neighbours {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK"} {
+                dict set kept_clock [$net getName] 1
+            } else {
                 dict set nets [$net getName] $net
             }
         }
@@ -298,7 +307,7 @@ proc place_changes {before} {
         }
     }
     utl::info FLW 962 "eco: [llength $changed] cells new or resized, [llength $neighbours] cells beside them,\
-        [dict size $nets] nets without wires"
+        [dict size $nets] nets without wires, [dict size $kept_clock] clock nets beside them kept"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${::name}_congestion.rpt
 }
 
