@@ -7,8 +7,9 @@ combiner on its west edge and passes them, tagged, to the range-Doppler processo
 Every instance divides ``clk_core`` by 2 and by 4 itself, and ``div_sync`` aligns those dividers with the neighbors'
 own.
 
-Every figure below comes from the final run (run record Final run of the closure flow at commit 527b47b), whose
-layout is signed off (SIGNOFF PASS) with the clock targets of skew and insertion open. Figures that rest on the
+Every figure below comes from the final run (run record Final run of the closure flow with the ECO stage, commit
+5d9240a), whose layout, the ECO stage's database, is signed off (SIGNOFF PASS) with the clock targets of insertion and
+of ``clk_core`` skew open. Figures that rest on the
 macros' typical-only Liberty views are estimates.
 
 Hand-off views
@@ -104,20 +105,20 @@ neighbors' dividers and trees with.
      - Latest sink (ps)
      - Skew (ps)
    * - ``clk_core``
-     - 397.1
-     - 428.2
-     - 87.4
+     - 409.0
+     - 430.9
+     - 80.7
    * - ``clk_half``
-     - 396.9
-     - 433.4
-     - 100.9
+     - 402.0
+     - 433.1
+     - 77.5
    * - ``clk_qtr``
      - 398.6
-     - 423.6
-     - 81.6
+     - 423.2
+     - 76.5
 
-These figures miss the specification's limits (350 ps for ``clk_core``, 420 ps for the divided clocks, 80 ps skew),
-as the project's list of open items records. The abstract's clock tree arcs give the earliest and latest sink of all
+The latest sinks miss the specification's insertion limits (350 ps for ``clk_core``, 420 ps for the divided clocks)
+and ``clk_core`` misses the 80 ps skew limit by 0.7 ps, as the project's list of open items records. The abstract's clock tree arcs give the earliest and latest sink of all
 domains at each corner.
 
 Resets
@@ -205,132 +206,132 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - FF sign-off
    * - ``div_sync``
      - hold
-     - 102.7
-     - 102.7
-     - 102.7
-     - 18.6
-     - 18.5
-     - 18.6
+     - 102.1
+     - 102.1
+     - 102.1
+     - 18.3
+     - 18.2
+     - 18.3
    * - ``div_sync``
      - setup
-     - 44.4
-     - 45.7
-     - 44.4
-     - 307.7
-     - 308.5
-     - 307.7
+     - 44.9
+     - 46.2
+     - 44.9
+     - 308.0
+     - 308.8
+     - 308.0
    * - ``egress_data``
      - hold
-     - 443.3
-     - 444.6
-     - 317.7
-     - 265.7
-     - 266.5
-     - 192.2
+     - 442.6
+     - 443.9
+     - 317.1
+     - 265.0
+     - 265.8
+     - 191.7
    * - ``egress_data``
      - setup
-     - 1184.8
-     - 1184.1
-     - 1184.8
+     - 1184.6
+     - 1183.9
+     - 1184.6
+     - 1493.9
      - 1493.4
-     - 1492.9
-     - 1493.4
+     - 1493.9
    * - ``egress_rdata``
      - hold
-     - 457.7
-     - 459.0
-     - 332.1
-     - 276.2
-     - 277.0
-     - 202.8
+     - 457.4
+     - 458.7
+     - 331.9
+     - 276.0
+     - 276.8
+     - 202.7
    * - ``egress_rdata``
      - setup
-     - 1256.5
-     - 1255.8
-     - 1256.5
-     - 1515.1
-     - 1514.6
-     - 1515.1
+     - 1257.3
+     - 1256.6
+     - 1257.3
+     - 1515.7
+     - 1515.2
+     - 1515.7
    * - ``egress_rvalid``
      - hold
-     - 521.4
-     - 522.6
-     - 395.7
-     - 305.1
-     - 305.9
-     - 231.6
+     - 520.9
+     - 522.2
+     - 395.4
+     - 304.8
+     - 305.6
+     - 231.5
    * - ``egress_rvalid``
      - setup
-     - 1270.4
-     - 1269.6
-     - 1270.4
-     - 1517.5
-     - 1517.0
-     - 1517.5
+     - 1270.8
+     - 1270.1
+     - 1270.8
+     - 1517.7
+     - 1517.2
+     - 1517.7
    * - ``egress_tag``
      - hold
-     - 445.8
-     - 447.1
-     - 320.2
-     - 271.8
-     - 272.6
-     - 198.4
+     - 445.5
+     - 446.8
+     - 320.0
+     - 271.6
+     - 272.5
+     - 198.3
    * - ``egress_tag``
      - setup
-     - 1165.9
-     - 1165.2
-     - 1165.9
-     - 1485.0
-     - 1484.5
-     - 1485.0
+     - 1166.4
+     - 1165.6
+     - 1166.4
+     - 1485.6
+     - 1485.1
+     - 1485.6
    * - ``egress_valid``
      - hold
-     - 446.0
-     - 447.3
-     - 320.4
-     - 273.3
-     - 274.1
-     - 199.8
+     - 445.6
+     - 446.9
+     - 320.1
+     - 272.8
+     - 273.7
+     - 199.5
    * - ``egress_valid``
      - setup
-     - 1347.5
-     - 1346.8
-     - 1347.5
-     - 1553.7
-     - 1553.2
-     - 1553.7
+     - 1347.9
+     - 1347.2
+     - 1347.9
+     - 1554.3
+     - 1553.8
+     - 1554.3
    * - ``ingress_data``
      - hold
-     - 88.4
-     - 88.2
-     - 107.7
-     - 15.0
-     - 14.8
-     - 25.9
+     - 91.9
+     - 91.8
+     - 111.2
+     - 11.9
+     - 11.7
+     - 22.8
    * - ``ingress_data``
      - setup
-     - 1750.7
-     - 1752.1
-     - 1625.1
-     - 2063.1
-     - 2064.0
-     - 1989.7
+     - 1727.8
+     - 1729.2
+     - 1602.3
+     - 2053.6
+     - 2054.5
+     - 1980.3
    * - ``ingress_valid``
      - hold
-     - 187.5
-     - 187.3
-     - 206.9
-     - 52.5
-     - 52.3
-     - 63.5
+     - 184.2
+     - 184.0
+     - 203.5
+     - 51.3
+     - 51.0
+     - 62.1
    * - ``ingress_valid``
      - setup
-     - 1788.9
-     - 1790.2
-     - 1663.3
-     - 2069.5
-     - 2070.4
-     - 1996.1
+     - 1793.2
+     - 1794.5
+     - 1667.7
+     - 2071.7
+     - 2072.5
+     - 1998.4
    * - ``rst_core_n``
      - setup
      - 952.1
@@ -346,53 +347,53 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - 817.9
      - 975.7
      - 975.7
-     - 897.5
+     - 897.4
    * - ``rst_qtr_n``
      - setup
-     - 949.5
-     - 949.5
-     - 804.5
-     - 976.1
+     - 949.4
+     - 949.4
+     - 804.6
      - 976.0
-     - 891.7
+     - 976.0
+     - 891.8
    * - ``scan_in``
      - hold
-     - 29.4
-     - 29.0
-     - 29.4
-     - 19.0
-     - 18.7
-     - 19.0
+     - 38.5
+     - 38.0
+     - 38.5
+     - 26.5
+     - 26.2
+     - 26.5
    * - ``scan_in``
      - setup
-     - 149.2
-     - 150.5
-     - 149.2
-     - 208.7
-     - 209.5
-     - 208.7
+     - 136.4
+     - 137.7
+     - 136.4
+     - 201.2
+     - 202.0
+     - 201.2
    * - ``scan_out``
      - hold
-     - 191.4
-     - 192.7
-     - 191.4
-     - 97.5
-     - 98.3
-     - 97.5
+     - 182.4
+     - 183.7
+     - 182.4
+     - 91.1
+     - 92.0
+     - 91.1
    * - ``scan_out``
      - setup
-     - 503.2
-     - 502.4
-     - 503.2
-     - 651.2
-     - 650.7
-     - 651.2
+     - 514.6
+     - 513.9
+     - 514.6
+     - 657.8
+     - 657.3
+     - 657.8
 
-Ingress hold at the pin edge is met by 88.4 ps at SS and by 15.0 ps at FF in the block's own timing (14.8 ps at the
+Ingress hold at the pin edge is met by 91.9 ps at SS and by 11.9 ps at FF in the block's own timing (11.7 ps at the
 top level), with the 10 ps hold uncertainty already counted. The earlier release (commit b247f2f) missed it by 1.2 ps
 at FF, where its sign-off read +9.8 ps, because the sign-off credits clock reconvergence pessimism on the path from the
 ``clk_core`` pin to the divider (Akialoa-TSU design review, finding 19). The hold stages at global route now check
-ingress from the pin edge as well.
+ingress from the pin edge as well, and so do the ECO stage's ``func`` rounds.
 
 Constraints
 -----------
@@ -412,7 +413,7 @@ Power
    * - Item
      - Figure
    * - Power, ``func`` at SS, workload activity with the macros' stated powers
-     - 119.91 mW
+     - 120.7 mW
    * - Static IR drop at SS, worse rail
      - 2.24% (14.1 mV, VDD)
    * - Limit, each rail
@@ -476,10 +477,10 @@ session of one mode and one corner: slew and capacitance with ``scan_enable`` fr
 step at SS on the routed block's extraction, then hold at FF in ``shift`` and in ``func``. The ``func`` round routes
 only the nets on new or changed cells and their neighbours from their guides, keeps every other wire, and routes the
 nets that the router reports in violation again until none is left. Check rounds at SS and FF repair what the route
-left, and the stage writes the final report and GDS for the variant, which the sign-off judges with ``-D final=eco``.
-On a copy of this release's database it took 41 minutes and gave SIGNOFF PASS with LVS passing, hold +8.0 ps and
-skew 81.4 / 78.1 / 76.5 ps (run record ECO stage, fourth version). It is not part of ``make signoff``, and no hand-off
-view of this release comes from it. After an ECO the hand-off views are written again with ``make handoff`` from the
+left, and the stage writes the final report and GDS for the variant. ``make signoff`` runs the stage after the flow,
+judges its database and writes the hand-off views from it; in the final run it took 39 minutes and gave hold +8.0 ps
+at FF (the flow's own database: +2.6 ps) and skew 80.7 / 77.5 / 76.5 ps (run record ECO stage, fifth version). A
+later ECO is made the same way, and the hand-off views are then written again with ``make handoff`` from the
 new database, and the integration trial is run again.
 
 Checks

@@ -2,9 +2,160 @@ ECO stage
 =========
 
 ``make eco`` runs ECO rounds on the routed database into a variant of its own (``flow/eco.tcl``), each round in a
-session of one mode and one corner. This record holds the fourth version, run on the final runs' databases, the
-third version, run on the database of the final run of commit b247f2f, and the second version, run on the third
+session of one mode and one corner. This record holds the fifth version, inside ``make signoff``, the fourth
+version, run on the final runs' databases, the third version, run on the database of the final run of commit b247f2f, and the second version, run on the third
 routed pass.
+
+Fifth version, inside ``make signoff``
+--------------------------------------
+
+Changes
+~~~~~~~
+
+- ``make signoff`` runs ``make eco`` after the flow and judges the ECO stage's database: the sign-off, the clock
+  report, the scan shift, four-state and phase benches, the floorplan check, the clock levels and the hand-off views
+  all read the ECO variant (commit 07abde5). The configuration's default layout is the ECO variant; ``-D final=base``
+  judges the flow's own.
+- The leaf skew step runs in passes (commit 5d9240a). Moving part of a group behind a buffer takes load off its
+  driver, so the sinks left on that driver arrive earlier. After each pass the domain is measured again, and the
+  groups still under the floor get a buffer of their own, up to three passes; a driver that no master lifts is not
+  tried again.
+
+Cause of the fourth version's ``clk_core`` miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth version's record named the group behind ``macro_clock_buffer_3`` as the one that held ``clk_core`` back.
+That reading was wrong. A session on that run's ECO database (``eco_skew::measure`` at SS, extracted parasitics)
+lists the earliest ``clk_core`` sinks as four registers on ``clkbuf_leaf_10_u_peak.gated_clk`` at 342.5 ps; the
+macro clock pin of ``g_replica[1].u_replica.u_macro`` on ``macro_clock_buffer_3`` is at 344.8 ps. In the balance
+round's log the leaf step had moved 12 of that driver's 16 sinks behind a buffer; the four left behind were above the
+floor (345.4 ps) before, and came out at 342.4 ps after, in the same session, because their driver then carried less
+load. The step measured each domain only once, so it never saw them again.
+
+Balance round alone
+~~~~~~~~~~~~~~~~~~~
+
+The ``balance`` round of 5d9240a alone (4 threads, no route) on a copy of the database of the final run of 527b47b,
+in its session at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Before
+     - After pass 1
+     - After pass 2
+     - After pass 3
+   * - ``clk_core``
+     - 87.4 ps
+     - 81.0 ps
+     - 77.9 ps
+     - (not needed)
+   * - ``clk_half``
+     - 100.9 ps
+     - 85.9 ps
+     - 77.9 ps
+     - (not needed)
+   * - ``clk_qtr``
+     - 81.6 ps
+     - 77.0 ps
+     - (not needed)
+     - (not needed)
+
+The passes are counted as the log counts them: pass 1 measures and lifts, pass 2 measures again and lifts what is
+still under the floor, pass 3 measures and stops when the skew is within the target of 78 ps. The round had 205
+cells new or resized (178 in one pass).
+
+Run of ``make eco`` at commit 5d9240a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a fresh copy of the database of the final run of 527b47b, 6 threads, beside the final run of 5d9240a: 54
+minutes. The ``shift_hold`` round added 101 cells, the ``func_hold`` round 62; route pass 1 of 7,800 nets went from
+12,915 violations after the router's first iteration to 926, 547, 15 and 0, with no DRT-1231; the three check rounds
+found nothing to repair (setup +19.8 ps at SS, hold +8.0 ps at FF in each mode). ``signoff run -D final=eco`` (6
+threads, 17 minutes): **SIGNOFF PASS**, 28 passed. Clock report on its database: skew 80.7 / 77.5 / 76.5 ps,
+insertion 430.9 / 433.1 / 423.2 ps, 0 of 1,174 crossing pairs over 80 ps (worst 75.4 ps).
+
+``clk_core``'s earliest sink is now at 345.4 ps, as the session had it, but its latest, ``u_peak.profile_entry[18]``,
+came out at 430.9 ps where the fourth version had 428.7 ps. The clock path of that register is the same cell by cell;
+the stage of ``clkbuf_leaf_62_clk_core_root_regs``, which includes the wire of the branch net
+``clknet_3_7_0_clk_core_root_regs`` (18 leaf buffers, 53 fF), took 77.5 ps against 75.2 ps. That branch net has 466
+wire segments in the final run, 482 after the fourth version's ECO and 479 after this one: it was routed again each
+time, although no pin of it changed, because some of its leaf buffers abut a new cell, and the stage took the wires of
+every net on a neighbouring cell.
+
+Run inside ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final run of commit 5d9240a (run record Final run of the closure flow with the ECO stage, commit 5d9240a) ran the
+stage on 8 threads in 39 minutes, inside one clean-checkout ``make signoff``, and its ECO database is bit for bit the
+one above: **SIGNOFF PASS**, setup +19.8 ps, hold +8.0 ps, skew 80.7 / 77.5 / 76.5 ps, 0 crossing pairs over 80 ps.
+
+Trial: neighbours' clock nets keep their wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 2c18aae keeps the wires of the clock nets of the cells beside a new or resized cell; only the changed cells'
+own nets and the neighbours' signal nets lose their wires, and a clock net that the router reports in violation
+still loses them in a route pass. ``make eco`` of 5d9240a with that change, on a fresh copy of the database of the
+final run of 527b47b, 6 threads, beside the final run of 5d9240a: 46 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final run of 5d9240a (neighbours' clock nets routed again)
+     - Trial (neighbours' clock nets kept)
+   * - Neighbour clock nets kept: ``balance``, ``shift_hold``, ``func_hold``
+     - 0, 0, 0
+     - 70, 47, 31
+   * - Hold at FF before the ``shift_hold`` and ``func_hold`` rounds (their sessions)
+     - -17.4 and -8.8 ps
+     - +1.3 and +2.0 ps
+   * - Cells new or resized: ``balance``, ``shift_hold``, ``func_hold``
+     - 205, 101, 62
+     - 205, 43, 22
+   * - Route pass 1: nets, violations after each iteration
+     - 7,800 nets; 12,915, 926, 547, 15, 0
+     - 6,203 nets; 10,760, 792, 506, 6, 0
+   * - Sign-off
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**, 28 passed, LVS and DRC passing
+   * - Setup at SS; hold at FF
+     - +19.8 ps; +8.0 ps
+     - +24.1 ps; +8.0 ps
+   * - Skew ``clk_core`` / ``clk_half`` / ``clk_qtr``
+     - 80.7 / 77.5 / 76.5 ps
+     - **78.2 / 77.7 / 76.9 ps**
+   * - Insertion
+     - 430.9 / 433.1 / 423.2 ps
+     - 428.2 / 433.1 / 422.8 ps
+   * - Crossing pairs over 80 ps
+     - 0 of 1,174 (worst 75.4 ps)
+     - 0 of 1,174 (worst 75.3 ps)
+   * - Cell area, wire, power
+     - 7,764.9 um2, 382,250 um, 120.75 mW
+     - 7,754.9 um2, 382,070 um, 120.74 mW
+   * - Utilization, SLVT share
+     - 58.0%, 2.5%
+     - 57.9%, 2.5%
+
+With the neighbours' clock nets kept, ``clk_core``'s latest sink stays at the 428.2 ps that the leaf step's session
+read, and skew is within 80 ps in every domain. Most of the hold misses that the ``shift_hold`` and ``func_hold`` rounds
+repaired in the final run came with the neighbours' clock nets whose wires the ``balance`` round had taken, which the
+later rounds' sessions time on placement estimates until the ``func`` round routes them: with those nets kept, the
+rounds found hold at +1.3 and +2.0 ps and added 65 cells in place of 163. The trial ran on a copy of the
+database, not from a clean checkout, so it is no release; a final run of commit 2c18aae is the next step.
+
+Open
+~~~~
+
+- ``clk_core`` skew in the final run misses by 0.7 ps (80.7 ps), from the branch net routed again as above. The
+  trial with the neighbours' clock nets kept met 80 ps in every domain on a copy of the database; no clean-checkout
+  final run of that commit has ended yet. Insertion is unchanged by the stage and misses in every domain.
+- DRT-1231 did not come in any route of this version (three routes, no retry). Capping each pass at the router's
+  first two iterations has still not been tried.
+- The second leaf step's reading of ``clk_core`` at 456.6 ps in the fourth version is not explained; that step is no
+  longer run.
 
 Fourth version, on the final runs' databases
 --------------------------------------------
@@ -102,10 +253,10 @@ The database of the third round went, as a variant of its own (``ecoh``), throug
      - 57.8%, 2.1%
      - 58.0%, 2.4%
 
-``clk_half`` and ``clk_qtr`` skew are within 80 ps; ``clk_core`` misses by 1.4 ps. Its earliest sinks lie behind
-``macro_clock_buffer_3``, which the leaf step left as it was, since no master lifted that group without passing the
-domain's latest arrival. The leaf step moves no latest arrival, so insertion is unchanged and still misses in every
-domain.
+``clk_half`` and ``clk_qtr`` skew are within 80 ps; ``clk_core`` misses by 1.4 ps. This record first named the
+group behind ``macro_clock_buffer_3`` as the cause; that was wrong, and the cause is given in the fifth version
+(sinks left on a driver whose other sinks were lifted arrive earlier). The leaf step moves no latest arrival, so
+insertion is unchanged and still misses in every domain.
 
 The ``slow_check`` round of this version then read the routed block: skew 81.4 / 80.0 / 78.3 ps in its session, means
 382.2 / 374.5 / 372.6 ps. Its root balance put two buffers on the divided clocks (means up to 389.1 and 387.1 ps), and
@@ -162,9 +313,8 @@ Open
 
 - The stage is not part of ``make signoff``, so its result is not a release: it has run on a copy of the final run's
   database, not from a clean checkout.
-- ``clk_core`` skew misses by 1.4 ps; the group behind ``macro_clock_buffer_3``, the clock pin of the replica macro
-  ``g_replica[1].u_replica.u_macro`` alone (read from the ECO database after the run), is not lifted, and why no
-  master keeps it under the latest arrival was not found. Insertion is unchanged.
+- ``clk_core`` skew misses by 1.4 ps. The group behind ``macro_clock_buffer_3`` was first named here as the cause,
+  which was wrong: the fifth version found the sinks left behind on partly lifted drivers. Insertion is unchanged.
 - DRT-1231 on an untouched pin came in the router's third iteration in two of the five routes that this version
   started (``u_correlator.replica_read_data[43]$_DFFE_PP_/SE`` on the earlier database, and
   ``u_peak.final_d[5]$_SDFF_PP0_/D`` in the second leaf step's round, now removed), and each retry restarts the route. Capping each pass at the router's

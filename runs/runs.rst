@@ -216,3 +216,41 @@ stage did not produce the figure.
      - 0
      - 7,760.5 um2 of cells, 58.0%
      - ``eco-stage.rst``
+   * - ECO stage, fifth version: ``balance`` round alone of 5d9240a (leaf skew step in passes) on the database of the
+       final run of 527b47b
+     - one round, no route; skew 77.9 / 77.9 / 77.0 ps in its session
+     - +13.7 (ECO session)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco-stage.rst``
+   * - ECO stage, ``make eco`` of 5d9240a on the database of the final run of 527b47b, SIGNOFF PASS
+     - GDS, full sign-off, clock report; skew 80.7 / 77.5 / 76.5 ps
+     - +19.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,764.9 um2 of cells, 58.0%
+     - ``eco-stage.rst``
+   * - Final run, clean-checkout ``make signoff`` of 5d9240a with the ECO stage (release 1.3), SIGNOFF PASS
+     - GDS, ECO stage, full sign-off on its database, project scripts
+     - +19.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,764.9 um2 of cells, 58.0%
+     - ``route-closure3.rst``
+   * - ECO stage, ``make eco`` of 5d9240a with the neighbours' clock nets kept (commit 2c18aae) on the database of
+       the final run of 527b47b, SIGNOFF PASS
+     - GDS, full sign-off, clock report; skew 78.2 / 77.7 / 76.9 ps
+     - +24.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,754.9 um2 of cells, 57.9%
+     - ``eco-stage.rst``
