@@ -40,6 +40,15 @@ proc extract {db label} {
             $::env(ECO_EXTRACT_SCRIPT) >& $log} message] || ![file exists $spef]} {
         utl::error FLW 972 "eco: extraction of $db failed ($message), see $log"
     }
+    set ::spef $spef
+    set ::unrouted [load_parasitics $spef]
+    utl::info FLW 969 "eco: $::unrouted unrouted nets on placement estimates"
+}
+
+# The late step of eco_skew.tcl takes cells out with database edits, which leave the estimator with nets to update
+# that the next repair refuses (EST-0104); it loads the parasitics again this way after each change. The SPEF nodes of
+# the cell taken out are dropped, and the net that it fed, whose wires have gone, is estimated.
+proc load_parasitics {spef} {
     estimate_parasitics -placement
     read_spef $spef
     est::set_parasitics_src placement
@@ -50,8 +59,7 @@ proc extract {db label} {
             incr unrouted
         }
     }
-    set ::unrouted $unrouted
-    utl::info FLW 969 "eco: $unrouted unrouted nets on placement estimates"
+    return $unrouted
 }
 
 proc root_means {} {
@@ -87,6 +95,8 @@ lassign [figures before] setup hold slew cap
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set tolerance $::env(ECO_BALANCE_TOLERANCE)
 set skew_target $::env(ECO_SKEW_TARGET)
+set late_limits $::env(ECO_INSERTION_LIMITS)
+set late_margin $::env(ECO_LATE_MARGIN)
 source $::env(ECO_SKEW_SCRIPT)
 set wanted {}
 foreach step $::env(ECO_REPAIR) {
@@ -103,6 +113,14 @@ foreach step $::env(ECO_REPAIR) {
                 lappend wanted balance
             }
         }
+        late {
+            foreach clock {clk_core clk_half clk_qtr} {
+                lassign [eco_skew::latest $clock] pin value
+                if {$value ne "" && $value > [dict get $late_limits $clock] - $late_margin && "late" ni $wanted} {
+                    lappend wanted late
+                }
+            }
+        }
         skew {
             foreach clock {clk_core clk_half clk_qtr} {
                 lassign [eco_skew::measure $clock] late early credit groups
@@ -112,7 +130,7 @@ foreach step $::env(ECO_REPAIR) {
             }
         }
         setup {
-            if {$setup < 0 || "skew" in $wanted} {
+            if {$setup < 0 || "skew" in $wanted || "late" in $wanted} {
                 lappend wanted setup
             }
         }
@@ -438,6 +456,9 @@ foreach step $wanted {
         }
         balance {
             balance_roots
+        }
+        late {
+            eco_skew::late $late_limits $late_margin
         }
         skew {
             eco_skew::fix $skew_target

@@ -183,6 +183,97 @@ namespace eval eco_skew {
         return 1
     }
 
+    # the latest late arrival among the domain's sinks, as {pin ps}
+    proc latest {clock} {
+        sta::worst_slack_cmd max
+        set skip [dividers]
+        set found [list "" ""]
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            if {[get_full_name $pin] in $skip} {
+                continue
+            }
+            set value [arrival $pin $clock max]
+            if {$value ne "" && ([lindex $found 1] eq "" || $value > [lindex $found 1])} {
+                set found [list $pin $value]
+            }
+        }
+        return $found
+    }
+
+    # the delay buffer of the trim stage nearest the sink on its clock path, or NULL; the walk goes up through the
+    # tree's own buffers only and stops at a clock gate, a head buffer or the hub
+    proc path_pad {pin} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set hop 0} {$hop < 24 && $net ne "NULL"} {incr hop} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set name [$inst getName]
+            if {[string match clock_pad_* $name]} {
+                return $inst
+            }
+            if {![regexp {^(clock_(leaf|region|trunk)_|macro_clock_buffer_|skew_delay_)} $name]} {
+                break
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+        return "NULL"
+    }
+
+    # Late step. The trim stage gives delay buffers (clock_pad_*) to the branches that were early on placement
+    # estimates at SS. On the routed extraction a branch can come out later than that estimate: in the final run of
+    # commit 4b2bb2c the trunk net to one east region was routed over 171 um with 37 um on M2 and M3 against a
+    # 101 um span and took 53.2 ps against 18.7 ps at global route, so the clk_core sinks below it, which also had a
+    # delay buffer, arrived up to 351.1 ps against the limit of 350 ps. While a domain's latest sink is later than its
+    # insertion limit less the margin, the delay buffer nearest that sink on its path comes out: its loads go back to
+    # the net that fed it, whose wires go, so that the route pass routes it again from its guides, and whose
+    # parasitics are estimated until then (load_parasitics in eco.tcl). Returns the number of buffers taken out.
+    proc late {limits margin} {
+        set removed 0
+        foreach clock {clk_core clk_half clk_qtr} {
+            set aim [expr {[dict get $limits $clock] - $margin}]
+            for {set round 0} {$round < 48} {incr round} {
+                lassign [latest $clock] pin value
+                if {$value eq "" || $value <= $aim} {
+                    break
+                }
+                set pad [path_pad $pin]
+                if {$pad eq "NULL"} {
+                    utl::info FLW 998 [format "eco late: %s latest sink %s at %.1f ps, no delay buffer on its path" \
+                        $clock [get_full_name $pin] $value]
+                    break
+                }
+                set input [[$pad findITerm A] getNet]
+                set output [[$pad findITerm Y] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm getInst] ne $pad} {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                }
+                set pad_name [$pad getName]
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $output
+                if {[$input getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$input getWire]
+                }
+                ::load_parasitics $::spef
+                incr removed
+                utl::info FLW 989 [format "eco late: %s latest sink %s at %.1f ps (aim %.1f), %s taken out" \
+                    $clock [get_full_name $pin] $value $aim $pad_name]
+            }
+            lassign [latest $clock] pin value
+            utl::info FLW 990 [format "eco late: %s after: latest %.1f ps at %s" $clock $value [get_full_name $pin]]
+        }
+        return $removed
+    }
+
     # Moving part of a group behind a buffer takes load off its driver, so the sinks left on that driver arrive earlier,
     # by up to 3 ps on the final run of 527b47b, where four sinks of clkbuf_leaf_10_u_peak.gated_clk fell from above the
     # floor to 342.5 ps and held clk_core at 81.4 ps (runs/eco-stage.rst). The domain is therefore measured again after
