@@ -144,11 +144,13 @@ Findings
      - The tree buffers are SLVT, with BUFx12 at the roots and cluster leaves, which took about 30 to 40 ps off each
        tree at SS (Akialoa-TSU specification, Clock trees and Vt). The common mean of 300 ps stays a target.
      - The project's clock script on the routed database.
-     - open: the final run of commit d9984c7 reaches 428.2, 433.1 and 422.8 ps (commit 5d9240a 430.9, 433.1 and
-       423.2 ps; commit 527b47b 428.2, 433.4 and
-       423.6 ps; commit b247f2f 428.4, 432.2 and 425.0 ps; third routed pass 402.4, 423.2 and 425.5 ps), after three
-       attempts recorded in the run record Clock closure; a fourth, trees built by the project, reached 327.7, 350.0
-       and 373.9 ps at global route and is not yet routed (run record Clock insertion, attempt 4)
+     - passed in the final run of commit 7c95a30 (release 1.5): 334.7, 335.2 and 336.1 ps, with the clock trees
+       built by the project, four stages below each hub mux, and the ECO stage's late step, which took out seven of
+       the trim stage's delay buffers below a trunk net that the router had made 70 um longer than its span (run
+       records Clock insertion, attempt 4, and Final run with the project's clock trees). The tool's trees reached
+       428.2, 433.1 and 422.8 ps in the final run of commit d9984c7 (release 1.4) after three attempts recorded in the
+       run record Clock closure. The means of the late arrivals, with the 5% late derate, are 311.9, 324.1 and
+       323.0 ps; the plan's common mean of 300 ps is not judged by the clock script
    * - 14
      - In shift every tree starts at its scan mux from ``scan_clk``, without the divider's delay that the balance step
        matched on ``clk_core``, so the divided trees ran about 80 ps early. Functional paths between domains then run
@@ -179,7 +181,8 @@ Findings
      - passed for the balance in the final runs of commits b247f2f, 527b47b, 5d9240a and d9984c7: the three means
        within 3.1, 1.5, 10.4 and 10.1 ps (408.2, 402.0 and 398.1 ps in the last, after the ECO stage's leaf step raised
        the early sinks) and 0 of 1,174 crossing pairs over 80 ps (worst 72.8, 72.3, 75.4 and 75.3 ps), against 192 in
-       the third routed pass
+       the third routed pass; in the final run of commit 7c95a30, with the project's trees and ``clk_core`` aimed 20 ps
+       below the divided clocks, means of 311.9, 324.1 and 323.0 ps and 0 pairs over 80 ps (worst 64.5 ps)
    * - 17
      - The constraints timed ingress and egress against ``clk_qtr``, whose edge the timer places at the divider's mux,
        142 ps (early) to 167 ps (late) after the ``clk_core`` pin edge at SS. Ingress hold was credited with that
@@ -190,9 +193,9 @@ Findings
        in the constraints once the tree is built, so both count from the pin edge (Akialoa-TSU specification, Timing
        budgets). Hold repair then adds the ingress delay that the budget table foresees.
      - Sign-off hold in ``func`` at SS, TT and FF, and the integration trial's port figures.
-     - passed at sign-off in the final runs of commits b247f2f, 527b47b, 5d9240a and d9984c7: hold met at SS, TT and
-       FF in both modes (worst +2.5, +2.6, +8.0 and +8.0 ps), ingress included; the pin-edge count of ingress hold at FF, which missed in the
-       earlier, passes in the later (finding 19)
+     - passed at sign-off in the final runs of commits b247f2f, 527b47b, 5d9240a, d9984c7 and 7c95a30: hold met at
+       SS, TT and FF in both modes (worst +2.5, +2.6, +8.0, +8.0 and +6.5 ps), ingress included; the pin-edge count of
+       ingress hold at FF, which missed in the earliest, passes in the later (finding 19)
    * - 18
      - The flow's own repair at global route runs with both corners loaded, where the divided clocks' latency mixes
        the corners. With the ingress delays counted from the pin edge it saw ingress hold at -144.7 ps, inserted 3,553
@@ -204,8 +207,8 @@ Findings
        the balance at global route, and a last slew and setup stage at SS follows the hold stages (Akialoa-TSU
        specification, Clock trees).
      - Sign-off setup and hold in both modes at SS, TT and FF.
-     - passed in the final runs of commits b247f2f, 527b47b, 5d9240a and d9984c7: setup met at SS, TT and FF in both
-       modes (worst +22.1, +15.6, +19.8 and +24.1 ps at SS, not on ``div_sync``), 0 slew misses
+     - passed in the final runs of commits b247f2f, 527b47b, 5d9240a, d9984c7 and 7c95a30: setup met at SS, TT and FF
+       in both modes (worst +22.1, +15.6, +19.8, +24.1 and +5.1 ps at SS, not on ``div_sync``), 0 slew misses
    * - 19
      - The sign-off constraints count the ingress minimum delay from ``clk_qtr`` less its early source latency at the
        divider mux, so that the launch starts at the pin edge. The timer then credits clock reconvergence pessimism
@@ -222,7 +225,8 @@ Findings
        1.2), a clean-checkout ``make signoff``: +15.0 ps at the pin edge and +14.8 ps at the top level at FF, sign-off
        hold +2.6 ps (run record Final run of the closure flow at commit 527b47b); held in the final run of commit 5d9240a
        (release 1.3), with the ECO stage: +11.9 ps at the pin edge and +11.7 ps at the top level at FF; held in the
-       final run of commit d9984c7 (release 1.4): +13.1 and +13.0 ps
+       final run of commit d9984c7 (release 1.4): +13.1 and +13.0 ps; held in the final run of commit 7c95a30
+       (release 1.5): +5.7 and +5.5 ps
 
 
 Further cases

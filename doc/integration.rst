@@ -7,10 +7,9 @@ combiner on its west edge and passes them, tagged, to the range-Doppler processo
 Every instance divides ``clk_core`` by 2 and by 4 itself, and ``div_sync`` aligns those dividers with the neighbors'
 own.
 
-Every figure below comes from the final run (run record Final run of the closure flow with neighbours' clock wires
-kept, commit d9984c7), whose layout, the ECO stage's database, is signed off (SIGNOFF PASS) with the clock target of
-insertion open. Figures that rest on the
-macros' typical-only Liberty views are estimates.
+Every figure below comes from the final run (run record Final run with the project's clock trees, commit 7c95a30),
+whose layout, the ECO stage's database, is signed off (SIGNOFF PASS) with every clock target met. Figures that rest on
+the macros' typical-only Liberty views are estimates.
 
 Hand-off views
 --------------
@@ -105,20 +104,20 @@ neighbors' dividers and trees with.
      - Latest sink (ps)
      - Skew (ps)
    * - ``clk_core``
-     - 408.2
-     - 428.2
-     - 78.2
+     - 311.9
+     - 334.7
+     - 73.5
    * - ``clk_half``
-     - 402.0
-     - 433.1
-     - 77.7
+     - 324.1
+     - 335.2
+     - 51.9
    * - ``clk_qtr``
-     - 398.1
-     - 422.8
-     - 76.9
+     - 323.0
+     - 336.1
+     - 50.6
 
-The latest sinks miss the specification's insertion limits (350 ps for ``clk_core``, 420 ps for the divided clocks),
-as the project's list of open items records. Skew is within the 80 ps limit in every domain. The abstract's clock tree
+The latest sinks meet the specification's insertion limits (350 ps for ``clk_core``, 420 ps for the divided clocks),
+and skew is within the 80 ps limit in every domain. The abstract's clock tree
 arcs give the earliest and latest sink of all domains at each corner.
 
 Resets
@@ -206,190 +205,190 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - FF sign-off
    * - ``div_sync``
      - hold
-     - 102.9
-     - 102.9
-     - 102.9
-     - 18.6
-     - 18.5
-     - 18.6
+     - 78.4
+     - 78.4
+     - 78.4
+     - 14.0
+     - 13.8
+     - 14.0
    * - ``div_sync``
      - setup
-     - 44.2
-     - 45.5
-     - 44.2
-     - 307.7
-     - 308.5
-     - 307.7
+     - 130.6
+     - 132.0
+     - 130.6
+     - 338.7
+     - 339.6
+     - 338.7
    * - ``egress_data``
      - hold
-     - 442.7
-     - 443.9
-     - 317.5
-     - 265.3
-     - 266.1
-     - 192.1
+     - 364.9
+     - 366.2
+     - 231.2
+     - 219.6
+     - 220.4
+     - 141.9
    * - ``egress_data``
      - setup
-     - 1184.5
-     - 1183.8
-     - 1184.5
-     - 1493.6
-     - 1493.1
-     - 1493.6
+     - 1235.0
+     - 1234.4
+     - 1235.0
+     - 1524.9
+     - 1524.4
+     - 1524.9
    * - ``egress_rdata``
      - hold
-     - 456.9
-     - 458.2
-     - 331.8
-     - 275.7
-     - 276.5
-     - 202.6
+     - 367.9
+     - 369.2
+     - 234.3
+     - 223.0
+     - 223.8
+     - 145.3
    * - ``egress_rdata``
      - setup
-     - 1257.3
-     - 1256.6
-     - 1257.3
-     - 1515.7
-     - 1515.2
-     - 1515.7
+     - 1375.4
+     - 1374.7
+     - 1375.4
+     - 1582.3
+     - 1581.8
+     - 1582.3
    * - ``egress_rvalid``
      - hold
-     - 520.6
-     - 521.9
-     - 395.5
-     - 304.6
-     - 305.4
-     - 231.5
+     - 425.7
+     - 427.0
+     - 292.0
+     - 246.7
+     - 247.5
+     - 169.0
    * - ``egress_rvalid``
      - setup
-     - 1271.2
-     - 1270.5
-     - 1271.2
-     - 1518.1
-     - 1517.6
-     - 1518.1
+     - 1377.9
+     - 1377.3
+     - 1377.9
+     - 1583.9
+     - 1583.4
+     - 1583.9
    * - ``egress_tag``
      - hold
-     - 445.2
-     - 446.5
-     - 320.0
-     - 271.4
-     - 272.2
-     - 198.3
+     - 370.2
+     - 371.5
+     - 236.6
+     - 225.0
+     - 225.9
+     - 147.3
    * - ``egress_tag``
      - setup
-     - 1166.7
-     - 1166.0
-     - 1166.7
-     - 1485.6
-     - 1485.1
-     - 1485.6
+     - 1229.1
+     - 1228.5
+     - 1229.1
+     - 1521.2
+     - 1520.7
+     - 1521.2
    * - ``egress_valid``
      - hold
-     - 445.3
-     - 446.6
-     - 320.2
-     - 272.8
-     - 273.6
-     - 199.7
+     - 380.4
+     - 381.7
+     - 246.8
+     - 228.3
+     - 229.1
+     - 150.5
    * - ``egress_valid``
      - setup
-     - 1348.2
-     - 1347.5
-     - 1348.2
-     - 1554.3
-     - 1553.8
-     - 1554.3
+     - 1419.8
+     - 1419.2
+     - 1419.8
+     - 1604.9
+     - 1604.4
+     - 1604.9
    * - ``ingress_data``
      - hold
-     - 93.3
-     - 93.2
-     - 112.6
-     - 13.1
-     - 13.0
-     - 24.0
+     - 75.0
+     - 74.9
+     - 97.0
+     - 5.7
+     - 5.5
+     - 17.9
    * - ``ingress_data``
      - setup
-     - 1750.1
-     - 1751.4
-     - 1625.0
-     - 2062.8
-     - 2063.6
-     - 1989.6
+     - 1851.7
+     - 1853.0
+     - 1718.1
+     - 2099.8
+     - 2100.6
+     - 2022.1
    * - ``ingress_valid``
      - hold
-     - 183.7
-     - 183.6
-     - 203.0
-     - 51.1
-     - 50.9
-     - 61.9
+     - 172.8
+     - 172.8
+     - 194.9
+     - 49.5
+     - 49.3
+     - 61.8
    * - ``ingress_valid``
      - setup
-     - 1792.9
-     - 1794.2
-     - 1667.8
-     - 2071.5
-     - 2072.3
-     - 1998.3
+     - 1877.5
+     - 1878.9
+     - 1743.9
+     - 2107.1
+     - 2108.0
+     - 2029.4
    * - ``rst_core_n``
      - setup
-     - 952.1
-     - 952.2
-     - 952.1
-     - 977.6
-     - 977.6
-     - 977.6
+     - 953.5
+     - 953.5
+     - 953.5
+     - 977.9
+     - 977.9
+     - 977.9
    * - ``rst_half_n``
      - setup
-     - 948.0
-     - 948.0
-     - 818.3
-     - 975.7
-     - 975.7
-     - 897.6
+     - 946.8
+     - 946.8
+     - 807.4
+     - 973.1
+     - 973.1
+     - 889.8
    * - ``rst_qtr_n``
      - setup
-     - 949.5
-     - 949.5
-     - 805.0
-     - 976.1
-     - 976.0
-     - 892.1
+     - 947.7
+     - 947.7
+     - 792.1
+     - 973.4
+     - 973.4
+     - 883.5
    * - ``scan_in``
      - hold
-     - 38.4
-     - 38.0
-     - 38.4
-     - 25.4
-     - 25.1
-     - 25.4
+     - 26.3
+     - 26.0
+     - 26.3
+     - 25.0
+     - 24.8
+     - 25.0
    * - ``scan_in``
      - setup
-     - 137.0
-     - 138.3
-     - 137.0
-     - 202.5
-     - 203.3
-     - 202.5
+     - 192.4
+     - 193.7
+     - 192.4
+     - 232.9
+     - 233.8
+     - 232.9
    * - ``scan_out``
      - hold
-     - 182.4
-     - 183.7
-     - 182.4
-     - 91.2
-     - 92.0
-     - 91.2
+     - 207.7
+     - 209.0
+     - 207.7
+     - 109.3
+     - 110.1
+     - 109.3
    * - ``scan_out``
      - setup
-     - 515.5
-     - 514.8
-     - 515.5
-     - 658.4
-     - 657.9
-     - 658.4
+     - 494.4
+     - 493.8
+     - 494.4
+     - 649.0
+     - 648.6
+     - 649.0
 
-Ingress hold at the pin edge is met by 93.3 ps at SS and by 13.1 ps at FF in the block's own timing (13.0 ps at the
+Ingress hold at the pin edge is met by 75.0 ps at SS and by 5.7 ps at FF in the block's own timing (5.5 ps at the
 top level), with the 10 ps hold uncertainty already counted. The earlier release (commit b247f2f) missed it by 1.2 ps
 at FF, where its sign-off read +9.8 ps, because the sign-off credits clock reconvergence pessimism on the path from the
 ``clk_core`` pin to the divider (Akialoa-TSU design review, finding 19). The hold stages at global route now check
@@ -413,16 +412,16 @@ Power
    * - Item
      - Figure
    * - Power, ``func`` at SS, workload activity with the macros' stated powers
-     - 120.7 mW
+     - 118.6 mW
    * - Static IR drop at SS, worse rail
-     - 2.24% (14.1 mV, VDD)
+     - 2.11% (13.3 mV, VDD)
    * - Limit, each rail
      - 3% of 0.63 V (18.9 mV)
    * - Left to the SoC grid and package
-     - 0.76% (4.8 mV)
+     - 0.89% (5.6 mV)
 
 Power was measured at SS only, and no figure exists at TT or FF. The IR drop was analysed with each supply fed at the
-ideal voltage over its M9 pins, so the SoC's own drop to those pins must stay within 0.76% of the supply, because the
+ideal voltage over its M9 pins, so the SoC's own drop to those pins must stay within 0.89% of the supply, because the
 two drops add.
 
 The block's grid has M1 and M2 rails, M5 straps at a 5.4 um pitch (2.16 um over the macros), M6 at 5.4 um and M7 at
@@ -473,16 +472,17 @@ ECO
 
 An ECO is made on the routed database and never by editing the frozen RTL or the flow's scripts, so that ``make``
 rebuilds the same database. ``make eco`` copies the routed variant into one of its own and repairs in rounds, each in a
-session of one mode and one corner: slew and capacitance with ``scan_enable`` free, the root balance and a leaf skew
-step at SS on the routed block's extraction, then hold at FF in ``shift`` and in ``func``. The ``func`` round routes
-only the nets of new or changed cells and their neighbours' signal nets from their guides, keeps every other wire
-(the neighbours' clock nets among them), and routes the
-nets that the router reports in violation again until none is left. Check rounds at SS and FF repair what the route
-left, and the stage writes the final report and GDS for the variant. ``make signoff`` runs the stage after the flow,
-judges its database and writes the hand-off views from it; in the final run it gave hold +8.0 ps at FF (the flow's
-own database: +2.6 ps) and skew 78.2 / 77.7 / 76.9 ps (run record ECO stage, fifth version). A
-later ECO is made the same way, and the hand-off views are then written again with ``make handoff`` from the
-new database, and the integration trial is run again.
+session of one mode and one corner: slew and capacitance with ``scan_enable`` free, the root balance, a late step that
+takes delay buffers off the path of a domain's latest sink while that sink is later than its insertion limit less 8 ps,
+and a leaf skew step at SS on the routed block's extraction, then hold at FF in ``shift`` and in ``func``. The ``func``
+round routes only the nets of new or changed cells and their neighbours' signal nets from their guides, keeps every
+other wire (the neighbours' clock nets among them), and routes the nets that the router reports in violation again until
+none is left. Check rounds at SS and FF repair what the route left, and the stage writes the final report and GDS for
+the variant. ``make signoff`` runs the stage after the flow, judges its database and writes the hand-off views from it;
+in the final run its late step took seven delay buffers out and brought the latest ``clk_core`` sink from 351.1 to 339.2
+ps in its session, and the signed-off database has insertion 334.7 / 335.2 / 336.1 ps and skew 73.5 / 51.9 / 50.6 ps
+(run record Final run with the project's clock trees). A later ECO is made the same way, and the hand-off views are then
+written again with ``make handoff`` from the new database, and the integration trial is run again.
 
 Checks
 ------

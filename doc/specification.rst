@@ -1036,11 +1036,11 @@ late and capture early, after common path pessimism removal.
 Trees built by the project
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``CLOCK_TREE = project`` the flow builds the trees itself in place of the tool's H-trees, so that every sink sits
-four stages below its hub mux. Each clock gate is placed at the hub, and the ungated sinks of each domain get a BUFx12
-head buffer there in its place. Below it, one BUFx12 trunk buffer at the hub drives each region over a point-to-point
-wire, a BUFx16f region driver sits at the centroid of its four leaves, and a BUFx12 leaf buffer at the centroid of its
-sinks, about 20 of them. Sinks and leaves are grouped by k-means with a capacity. All are SLVT cells, and a gate that
+The flow builds the trees itself in place of the tool's H-trees, so that every sink sits four stages below its hub
+mux (``CLOCK_TREE = tool`` keeps the tool's trees, the flow of releases up to 1.4). Each clock gate is placed at the
+hub, and the ungated sinks of each domain get a BUFx12 head buffer there in its place. Below it, one BUFx12 trunk
+buffer at the hub drives each region over a point-to-point wire, a BUFx16f region driver sits at the centroid of its
+four leaves, and a BUFx12 leaf buffer at the centroid of its sinks, about 20 of them. Sinks and leaves are grouped by k-means with a capacity. All are SLVT cells, and a gate that
 drives more than two trunks is an ``ICGx5``. A trunk wire that branched to two or three regions took 56 to 67 ps at
 global route against 35 to 48 ps on the M5 estimate, which is why each region has a trunk of its own.
 
@@ -1051,7 +1051,17 @@ and are clocked about 20 ps later while the trees' gates load it directly. The b
 root balance aim ``clk_core`` 20 ps below the divided clocks' mean, since its insertion limit is 70 ps lower, and the
 crossing pairs still had 13 ps to spare at global route with that offset. In trial runs judged at global route the
 latest sinks came to 328 to 351 ps for ``clk_core`` and 339 to 374 ps for the divided clocks (run record Clock
-insertion, attempt 4). The tool's trees stay the default until a final run with the project's trees is signed off.
+insertion, attempt 4).
+
+The trim is made on estimates, and the router can make a branch longer than its global route: in the stopped final
+run of commit 4b2bb2c one ``clk_core`` trunk net over a 101 um span was routed over 171 um, 37 um of it on M2 and M3,
+and took 53.2 ps against 18.7 ps, which put the delay-buffered sinks below it at 351.1 ps. The ECO stage therefore
+begins its clock work with a late step on the routed block's extraction at SS: while a domain's latest sink is later
+than its insertion limit less 8 ps, the trim stage's delay buffer nearest that sink comes out and the net that fed it
+is routed again. The leaf skew step then raises the early sinks to within 78 ps of the latest, without passing it.
+In the final run of commit 7c95a30 the step took seven delay buffers out, and the signed-off database has latest
+sinks at 334.7, 335.2 and 336.1 ps and skew of 73.5, 51.9 and 50.6 ps (run record Final run with the project's clock
+trees).
 
 Power
 -----

@@ -158,13 +158,94 @@ Commit d60831a names the nets NAME_net, and ``flow/net_names.tcl`` at the end of
 shares an instance's name: it failed with 467 such nets on the tree database of 32adfcc and passed on the release
 flow's.
 
+Routed: final run of 4b2bb2c, stopped in the ECO stage
+-------------------------------------------------------
+
+Commit 4b2bb2c makes the project's trees the flow's default. Its clean-checkout ``make signoff THREADS=8
+FLOW_THREADS=8`` (started 14:33 UTC) built the same databases up to global route as the clean-checkout ``make signoff
+CLOCK_TREE=project`` of d60831a (8 threads, stopped during detailed routing; same MD5 sums of ``3_place.odb``,
+``4_1_trimmed.odb``, ``4_cts.odb`` and ``5_1_grt.odb``; ``3_place.odb`` is also release 1.4's) and routed to 0
+violations. The clock report on its routed database (``6_final.odb`` with ``6_final.spef`` of the ``base`` variant):
+
+.. code-block:: text
+
+   clock       sinks  earliest    latest      mean  credit    skew  limit  insertion  limit  result
+   clk_core     2917     245.7     351.1     300.6     4.9   100.5     80      351.1    350  FAIL
+   clk_half     2066     264.3     335.1     324.0    19.1    51.8     80      335.1    420  PASS
+   clk_qtr      1140     263.5     336.2     323.1    22.0    50.6     80      336.2    420  PASS
+   Pairs: 1174, over 80 ps: 0.
+
+The divided clocks and the crossing pairs (worst 69.9 ps) met their limits; ``clk_core`` missed skew and insertion. Its
+latest sink, the clock pin of ``g_profile[0].u_profile.u_macro``, hangs below the trunk net
+``clock_trunk_clk_core_free_1_net``, which runs from the hub (109.8, 55.6 um) to an east region driver (199.2, 68.0 um),
+a span of 101 um. Its global route guide went north to y = 84 um and back (about 134 um), and the detailed route took
+171 um, 37 um of it on M2 and M3, with 42 vias (lengths by layer read from the routed database's wire with a short
+script that is not kept in the repository). ``tools/tree_net_delays.tcl``, which times every tree buffer's output net at
+SS, gave that net 53.2 ps on the routed database's extraction against 18.7 ps on ``5_1_grt.odb`` with the parasitics of
+a global route made in its own session, as the clock report makes one; of the 671 tree nets, the next largest increases
+were 11.1 ps (a ``clk_qtr`` trunk) and 7.7 ps. The trim stage had given the late branch's macro clock buffers BUFx2
+delay buffers, since on the estimates they were early. The run's own ECO stage (code of 4b2bb2c) could not mend this:
+its leaf skew step raises early sinks only, and stopped at 87.5 ps (late 351.1, early 258.7 ps), because six
+single-macro groups would have passed the latest arrival with even the fastest buffer ahead of them. The run was stopped
+in that ECO stage's hold route, and none of its ECO or sign-off figures are used.
+
+ECO late step (commit 7c95a30)
+------------------------------
+
+Cause taken: the trim stage's delay buffers were sized on estimates, and a branch that the router made longer no
+longer needs the one ahead of it. A late step in the ECO stage's balance round, ahead of the leaf skew step, measures
+each domain on the extraction at SS and, while its latest sink is later than its insertion limit less 8 ps (342 ps for
+``clk_core``, 412 ps for the divided clocks), takes out the trim stage's delay buffer nearest that sink on its clock
+path (``flow/eco_skew.tcl``, ``late``). The buffer's loads go back to the net that fed it, whose wires go so that the
+route pass routes it again from its guides; the step loads the parasitics again after each change, because the
+database edits otherwise leave the estimator in a state that the next repair refuses (EST-0104, seen in the first
+trial). A domain whose latest path has no such buffer is left as it is and named in the log (FLW-0998), which is what
+happens with the tool's trees.
+
+``make eco`` of 7c95a30 on a copy of the stopped run's routed database (8 threads, as the final run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Figures in the round's session
+   * - ``balance``, SS, ``func``
+     - root means 279.1 / 299.3 / 299.8 ps, no root buffer; late step: 7 delay buffers out, ``clk_core`` latest
+       351.1 to 339.2 ps; leaf skew step in three passes, 80 buffers, ``clk_core`` skew 88.6 to 77.9 ps (the divided
+       clocks 51.8 and 50.6 ps, untouched); setup +7.2 ps
+   * - ``shift_hold``, FF
+     - hold -3.1 to +10.1 ps, 30 cells new or resized
+   * - ``func_hold``, FF, with ingress from the pin edge
+     - hold +5.4 ps, nothing to repair; route pass 1 of 2,611 nets to 0 violations
+   * - ``slow_check``, ``shift_check``, ``func_check``
+     - nothing to repair: setup +5.1 ps at SS, hold +6.5 ps (shift) and +5.7 ps (func) at FF
+
+The clock report on the result (``6_final.odb`` and ``6_final.spef`` of the ``eco`` variant) passed:
+
+.. code-block:: text
+
+   clock       sinks  earliest    latest      mean  credit    skew  limit  insertion  limit  result
+   clk_core     2917     256.4     334.7     311.9     4.9    73.5     80      334.7    350  PASS
+   clk_half     2066     264.3     335.2     324.1    19.1    51.9     80      335.2    420  PASS
+   clk_qtr      1140     263.4     336.1     323.0    22.0    50.6     80      336.1    420  PASS
+   Pairs: 1174, over 80 ps: 0.
+   SLVT         1.6% (934 of 57254 standard cells), limit 32%  PASS
+
+The worst crossing pair is 64.5 ps (``clk_qtr`` to ``clk_core``). ``signoff run`` on that database with ``-j 6`` gave
+SIGNOFF PASS (28 passed), with setup +5.1 ps at SS and hold +6.5 ps at FF.
+
+The final run of 7c95a30 is recorded in the run record Final run with the project's clock trees, commit 7c95a30.
+
 Open
 ----
 
-- Not yet signed off, nor routed in detail with the nets named apart; the clock-pin slew at TT and the port register
-  skew, which the sign-off judges, were not measured, nor IR drop around the trunk buffers at the hub.
-- ``clk_core`` skew at global route is within 2 ps of the limit either way. The ECO stage's leaf skew step, which
-  works on the routed extraction and groups sinks by their driving net rather than by cell names, ran on these trees
-  only in the stopped trial, on misread parasitics.
-- A final run with ``CLOCK_TREE = project`` is the next step. Until it passes, the tool's trees stay the default and
-  insertion stays in ``signoff/pending``.
+- The trim stage still sizes its delay buffers on placement estimates, and the late step only takes them out; a late
+  branch without a delay buffer on its path would stay late (FLW-0998 names it). The trunk nets carry no routing rule,
+  so the router may still take a long trunk off its guide's layers.
+- Setup at SS is +5.1 ps after the ECO stage (release 1.4: +24.1 ps).
+- The tool's trees (``CLOCK_TREE=tool``) were last run end to end in release 1.4. From release 1.4's placement, commit
+  4b2bb2c gave the same ``4_1_cts.odb`` and ``4_cts.odb`` (MD5), and the same log lines in the balance and repair
+  stages after global route; the global route stage's log differs in run times and in the checksum of its database.
+  The final ``5_1_grt.odb`` differs in 422 bytes from release 1.4's while the DEF written from the two is the same, so
+  the difference lies in data that the DEF does not carry. It was not routed. The ECO stage's late step finds no delay
+  buffer on those trees and changes nothing there; this was not run.

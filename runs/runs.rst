@@ -303,3 +303,33 @@ stage did not produce the figure.
      - -
      - 57,151 cells
      - ``clock-tree-project.rst``
+   * - Final run of 4b2bb2c (project trees the default), clean checkout, stopped in the ECO stage's hold route
+     - detailed route (0 violations); routed ``clk_core`` skew 100.5 ps and insertion 351.1 ps, divided clocks and
+       crossing pairs within their limits; one trunk net routed over 171 um against a 101 um span
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``clock-tree-project.rst``
+   * - ``make eco`` of 7c95a30 (late step) on a copy of that run's routed database, 8 threads, then ``signoff run``
+       with ``-j 6``
+     - ECO stage, sign-off (SIGNOFF PASS, 28 passed); insertion 334.7 / 335.2 / 336.1 ps, skew 73.5 / 51.9 / 50.6 ps
+     - +5.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,600.8 um2 of cells, 57.3%
+     - ``clock-tree-project.rst``
+   * - Final run, clean-checkout ``make signoff`` of 7c95a30 (release 1.5), SIGNOFF PASS
+     - GDS, ECO stage with the late step, full sign-off on its database, project scripts; insertion 334.7 / 335.2 /
+       336.1 ps, skew 73.5 / 51.9 / 50.6 ps, every clock item passing
+     - +5.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,600.8 um2 of cells, 57.3%
+     - ``route-closure5.rst``
