@@ -5,7 +5,9 @@ The plan of Akialoa-TSU was reviewed against the requirements by reading alone, 
 finding was shown with a concrete failing case, worked step by step through the plan, and the plan was corrected. The
 Akialoa-TSU specification and the Akialoa-TSU interface follow the corrected plan. A later change to the architecture is
 reviewed in the same way and added here. Findings 13 to 15 came from the routed passes rather than from reading, and
-each changed the plan.
+each changed the plan. Findings 20 to 22 came from a review of the release 1.6 change (the beam in the tag), each
+shown by a trace of the patched tracker and ingress. They were fixed in the interface, the specification and the
+testbench, and the RTL of the change stayed as it was.
 
 A finding of high severity would miss a requirement or a sign-off target, and one of medium severity would likely force a
 re-spin. A finding whose covering runs pass is marked passed, with the runs. A covering test or run that has not been run
@@ -227,7 +229,52 @@ Findings
        (release 1.3), with the ECO stage: +11.9 ps at the pin edge and +11.7 ps at the top level at FF; held in the
        final run of commit d9984c7 (release 1.4): +13.1 and +13.0 ps; held in the final run of commit 7c95a30
        (release 1.5): +5.7 and +5.5 ps
-
+   * - 20
+     - Shrinking ``INTEG_LEN`` while tracking mixed beams within one occasion, although every register state met
+       ``OCCASION_PERIOD`` >= ``INTEG_LEN`` + 64. From ``INTEG_LEN`` 1024, ``OCCASION_PERIOD`` 1088 and ``TRACK_BEAM``
+       0, ``TRACK_CONFIG`` (``INTEG_LEN`` 960, ``TRACK_BEAM`` 1) and then ``OCCASION`` (``OCCASION_PERIOD`` 1028)
+       were written during occasion 2. Occasion 2 had taken its 1,024 chips at the last chip of occasion 1, while its
+       end added 1,028, so occasion 3 began reading 5 samples after the last one of occasion 2, before the new beam
+       arrived. It read 50 taps of beam 0 and 4,750 of beam 1, and its tag named beam 1. The bound in the
+       specification silently took both values from one occasion.
+     - high
+     - The interface gives the point that reads ``INTEG_LEN`` and ``OCCASION_PERIOD``, applies the 64-sample rule to
+       each occasion's own values and gives the order of writes while tracking (Akialoa-TSU interface, Tracking and
+       Requests that meet). The specification's bound states that it needs both values of one occasion (Tracker,
+       Beam).
+     - ``beam_switch``, which changes both while tracking in the allowed orders with a beam switch at each change and
+       only 64 samples behind one occasion, and checks every occasion exactly on the beam that its tag names. With the
+       shorter period written right after the shorter ``INTEG_LEN`` the run fails on mixed beams.
+     - passed in ``beam_switch`` (``make beam-tag-bench``, ``build/signoff/beam_tag_bench``)
+   * - 21
+     - The interface tied the start of tracking, where ``TRACK_BEAM`` is read, to the packet that sets
+       ``TRACK_ENABLE``, but the tracker starts once ``TRACK_ENABLE`` and ``PEAK_VALID`` are both set. With
+       ``TRACK_ENABLE`` set while ``PEAK_VALID`` was clear, a ``TRACK_BEAM`` write before the search ended was read
+       at the start, as the RTL should, while the interface placed it at the end of occasion 1. The bench's monitor
+       had the same rule, so correct RTL would fail such a run.
+     - medium
+     - The start follows edge *s*, the latest of the ``TRACK_ENABLE`` packet, the first ``STATUS`` read that returns
+       ``PEAK_VALID`` set and the end of a ``clk_half`` reset (Akialoa-TSU interface, Tracking). The monitor takes the
+       start from the same edge, with ``PEAK_VALID`` placed between the last ``STATUS`` read that returned it clear
+       and the first that returned it set.
+     - ``beam_switch``, which sets ``TRACK_ENABLE`` before the search and writes ``TRACK_BEAM`` before ``PEAK_VALID``
+       rises, and checks the beam of occasion 1 and that of occasion 2, written after the search. With the monitor's
+       earlier rule the run fails on the tag of occasion 1.
+     - passed in ``beam_switch`` (``make beam-tag-bench``, ``build/signoff/beam_tag_bench``)
+   * - 22
+     - After ``rst_half_n`` with ``TRACK_ENABLE`` still set, tracking started again by itself at the end of the reset,
+       from ``PEAK_LAG`` and with the ``OCCASION_AT`` in force. That value was stale, so the samples of the first
+       chips had left the 16-entry buffer (a margin of 1,198 against the asserted 9), and tags came out. A
+       ``TRACK_BEAM`` write during the reset was read at that start. The interface said that this reset stops
+       tracking, and its Tracking text had no start without a packet. Release 1.5 behaves the same.
+     - medium
+     - The interface states the start at the end of the reset and what it reads, and requires either a new
+       ``OCCASION_AT`` at least 64 samples ahead of it or ``TRACK_ENABLE`` cleared before the reset ends (Akialoa-TSU
+       interface, Tracking, Requests that meet and Resets). The monitor takes such a start from the end of the reset.
+     - ``beam_switch``, with a ``clk_half`` reset while tracking, ``OCCASION`` and ``TRACK_BEAM`` written during it
+       and the whole first tag after it checked on the new beam. With the monitor's earlier rule the run fails on
+       that tag. A start with a stale ``OCCASION_AT`` is not run, since its outcome is undefined.
+     - passed in ``beam_switch`` (``make beam-tag-bench``, ``build/signoff/beam_tag_bench``)
 
 Further cases
 -------------

@@ -190,7 +190,7 @@ Registers are 64 bits wide. Unused bits read as zero and ignore writes.
      - ``ID``
      - RO
      -
-     - [63:32] ``32'h54535531``, [31:16] version 1, [15:8] ``LANES``
+     - [63:32] ``32'h54535531``, [31:16] version 2, [15:8] ``LANES``
    * - ``0x0001``
      - ``CONTROL``
      - RW
@@ -240,12 +240,14 @@ Registers are 64 bits wide. Unused bits read as zero and ignore writes.
      - see contents
      - [11:0] ``INTEG_LEN`` in chips, reset 1024, from 16 to 2048 (larger values act as 2048, smaller as 16);
        [15:12] ``KP_SHIFT``, reset 4; [19:16] ``KI_SHIFT``, reset 0; [20] ``KI_ENABLE``, reset 0;
-       [28:24] ``DISC_SHIFT``, reset 16; [31:30] ``TRACK_BEAM``, reset 0
+       [28:24] ``DISC_SHIFT``, reset 16; [31:30] ``TRACK_BEAM``, reset 0. The tracker reads ``INTEG_LEN`` and
+       ``TRACK_BEAM`` only at the points that `Tracking`_ gives.
    * - ``0x000A``
      - ``OCCASION``
      - RW
      - 0
-     - [31:0] ``OCCASION_AT``, [63:32] ``OCCASION_PERIOD`` in samples (0 for a single occasion)
+     - [31:0] ``OCCASION_AT``, [63:32] ``OCCASION_PERIOD`` in samples (0 for a single occasion), read by the tracker
+       only at the points that `Tracking`_ gives
    * - ``0x000B``
      - ``TRACK_DELAY``
      - RO
@@ -319,10 +321,103 @@ Tracking
 --------
 
 With ``TRACK_ENABLE`` and ``PEAK_VALID`` set, the tracker loads its delay with ``PEAK_LAG``, clears its rate and waits for
-the first occasion at sample count ``OCCASION_AT``. It then tracks the direct path of beam ``TRACK_BEAM`` at each occasion,
-spaced ``OCCASION_PERIOD`` samples apart, and updates the tag after each one. ``OCCASION_AT`` must lie at least 64 samples
-after ``SAMPLE_COUNT`` when tracking starts, and ``OCCASION_PERIOD`` must be at least ``INTEG_LEN`` + 64. Later searches do
-not move a running tracker. Clearing ``TRACK_ENABLE`` stops it, and setting it again starts from ``PEAK_LAG`` again.
+the first occasion at sample count ``OCCASION_AT``. It then tracks the direct path at each occasion, spaced
+``OCCASION_PERIOD`` samples apart, and updates the tag after each one. ``OCCASION_AT`` must lie at least 64 samples
+after ``SAMPLE_COUNT`` when tracking starts, and each occasion must leave at least 64 samples before the next one
+starts (`Occasion length and period`_). Later searches do not move a running tracker. Clearing ``TRACK_ENABLE`` stops
+it, and setting it again starts from ``PEAK_LAG`` again.
+
+Tracking starts at most 4 ``clk_qtr`` cycles after edge *s*, the latest of these edges:
+
+* the edge at which the ingress pins sample the packet that sets ``TRACK_ENABLE``,
+* the first edge at which a ``STATUS`` read sampled there returns ``PEAK_VALID`` set,
+* after a ``clk_half`` reset, the last ``clk_qtr`` edge not after the ``clk_half`` edge that first samples
+  ``rst_half_n`` high.
+
+A ``clk_half`` reset stops tracking and clears the tag, but the registers keep their values. If ``TRACK_ENABLE`` and
+``PEAK_VALID`` are still set when it ends, tracking starts again by itself from ``PEAK_LAG``, and that start reads the
+registers like any other. ``OCCASION_AT`` must then lie at least 64 samples after ``SAMPLE_COUNT`` at edge *s*.
+Otherwise the first occasion reads samples that have already left the tracker, and its results and tag are
+undefined. Software must therefore either write a new ``OCCASION_AT`` during the reset or clear ``TRACK_ENABLE``
+before the reset ends and set it again later.
+
+An occasion's samples are the ones that its interpolations read (Interpolation in the Akialoa-TSU specification), and
+its last sample is the last of them. Each occasion takes all its samples from one beam, and its tag names that beam in
+``BEAM``. The tracker reads its registers at two kinds of point: when tracking starts, and at the end of each
+occasion, just before it updates that occasion's tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Read at the start
+     - Read at the end of occasion *k*
+   * - ``TRACK_BEAM``
+     - beam of occasion 1
+     - beam of occasion *k* + 1
+   * - ``INTEG_LEN``
+     - length of occasion 1
+     - length of occasion *k* + 1
+   * - ``OCCASION_AT``
+     - start of occasion 1
+     - not read
+   * - ``OCCASION_PERIOD``
+     - not read
+     - samples from the start of occasion *k* to that of occasion *k* + 1
+
+A write of ``TRACK_BEAM`` therefore never changes the beam of an occasion that is taking samples. It takes effect with
+the first occasion that starts after the next point, so a write between the end of one occasion and the start of the
+next is read at the end of that next occasion and takes effect one occasion later. A write of ``INTEG_LEN`` or
+``OCCASION_PERIOD`` likewise never changes the occasion that is taking samples.
+
+The end of occasion *k* lies after its last sample has been sampled at the ingress pins and before the receiver first
+samples its tag. Close to a point, it is free which of two points reads a write, within the windows that the table
+gives. The table lists the cases in time order, occasions are numbered from 1, and a packet is placed by the
+``clk_qtr`` edge at which the ingress pins sample it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write sampled
+     - Read at
+   * - before edge *s*
+     - the start
+   * - from edge *s* up to 4 cycles after it
+     - the start or the end of occasion 1, which one is free
+   * - after the window above it and before the last sample of occasion *k*
+     - the end of occasion *k*
+   * - from the last sample of occasion *k* up to the edge before the receiver first samples the tag of occasion *k*
+     - the end of occasion *k* or of occasion *k* + 1, which one is free
+
+A write made while ``TRACK_ENABLE`` is set and ``PEAK_VALID`` is still clear comes before edge *s*, so the start reads
+it. So does a write made during a ``clk_half`` reset at whose end tracking starts again.
+
+Occasion length and period
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64-sample rule holds for each occasion with its own values. The ``OCCASION_PERIOD`` read at the end of occasion *k*
+must be at least the length of occasion *k* plus 64, where that length is the ``INTEG_LEN`` read one point earlier.
+Register values that meet ``OCCASION_PERIOD`` >= ``INTEG_LEN`` + 64 at every moment do not ensure this, because the two
+writes can fall on either side of a point. An occasion that breaks the rule may take samples of two beams, or samples
+that have already left the tracker, and its results and tag are undefined. While tracking, the two values are changed
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Order
+   * - Longer ``INTEG_LEN``
+     - ``OCCASION_PERIOD`` must already be at least the new ``INTEG_LEN`` + 64. If it is not, it is written first,
+       and ``INTEG_LEN`` in a later packet.
+   * - Shorter ``OCCASION_PERIOD``
+     - ``INTEG_LEN`` must already be at most the new ``OCCASION_PERIOD`` - 64. The new ``OCCASION_PERIOD`` is written
+       no earlier than the second tag update after the last write of ``INTEG_LEN``.
+   * - Shorter ``INTEG_LEN``, or longer ``OCCASION_PERIOD``
+     - At any time.
+
+Both can also be changed while tracking is stopped, since the start reads ``INTEG_LEN`` and the first end reads
+``OCCASION_PERIOD``.
 
 Tag
 ---
@@ -338,14 +433,17 @@ Tag
      - ``VALID``, set once an occasion has completed
    * - 54:32
      - ``CORRECTION``, the tracked delay minus ``BASELINE``, signed, in 2\ :sup:`-8` samples, saturated
-   * - 31:26
-     - Zero, since ``RANGE`` needs 26 bits (an 18-bit delay times a 16-bit scale, shifted right by 8)
+   * - 31:28
+     - Zero
+   * - 27:26
+     - ``BEAM``, the beam whose samples the occasion took
    * - 25:0
-     - ``RANGE``, the tracked delay times ``RANGE_SCALE``, in 2\ :sup:`-12` m
+     - ``RANGE``, the tracked delay times ``RANGE_SCALE``, in 2\ :sup:`-12` m. It needs 26 bits (an 18-bit delay times a
+       16-bit scale, shifted right by 8).
 
 The tag changes only between two egress words. A new tag is in force at the egress pins at most 64 ``clk_qtr`` cycles
 after the last sample of its occasion has been sampled at the ingress pins. ``egress_tag`` is zero until the first
-occasion has completed.
+occasion has completed. Release 1.5 has version 1 in ``ID`` and tag bits 31:26 at zero.
 
 Requests that meet
 ------------------
@@ -374,8 +472,18 @@ Requests that meet
    * - Write of ``SEARCH_CONFIG`` or ``QUANT`` during a search
      - Written at once. The running search keeps the ``SEARCH_CONFIG`` values it started with, and its window is
        already quantized.
+   * - Write of ``TRACK_BEAM`` while an occasion takes its samples
+     - Written at once. The occasion keeps its beam, and its tag names that beam. The write is read at the end of the
+       occasion and takes effect with the next one. A write from the occasion's last sample on falls in the window of
+       `Tracking`_ where the point that reads it is free.
+   * - Write of ``TRACK_CONFIG`` or ``OCCASION`` while ``TRACK_ENABLE`` is set and ``PEAK_VALID`` clear
+     - Written at once. Tracking starts once a search sets ``PEAK_VALID``, and that start reads the write.
+   * - Write of ``INTEG_LEN`` or ``OCCASION_PERIOD`` while tracking
+     - Written at once. The value is read at the end of an occasion and serves the next one. Only the orders of
+       `Occasion length and period`_ keep every occasion valid.
    * - Write of a tracker or tag register while ``rst_half_n`` is asserted
-     - Written. The registers sit in the ``clk_qtr`` domain, and the tracker uses them when it leaves reset.
+     - Written. The registers sit in the ``clk_qtr`` domain, and the tracker uses them when it leaves reset. With
+       ``TRACK_ENABLE`` and ``PEAK_VALID`` set, tracking starts again at the end of the reset and reads them there.
    * - ``SEARCH_START``, ``CAPTURE_ARM`` with ``AUTO_SEARCH``, or a replica write while ``rst_core_n`` is asserted
      - A search start and a replica write are refused and counted in ``CONFLICTS``. A capture proceeds, and its automatic
        search is refused and counted when the capture ends.
@@ -399,7 +507,8 @@ reset. The reset of one domain leaves the other two running.
      - Aborts a search (``PEAK`` keeps the last completed result), stops serving tracker replica reads, releases the window.
    * - ``rst_half_n``
      - 8 ``clk_half`` rising edges
-     - Stops tracking and clears the tracker and the tag. ``egress_tag`` becomes zero.
+     - Stops tracking and clears the tracker and the tag. ``egress_tag`` becomes zero. With ``TRACK_ENABLE`` and
+       ``PEAK_VALID`` still set, tracking starts again when the reset ends (`Tracking`_).
    * - ``rst_qtr_n``
      - 8 ``clk_qtr`` rising edges
      - Clears configuration, counters, the sample count, capture and readback. Aborts a search, and refuses a new capture

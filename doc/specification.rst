@@ -179,8 +179,8 @@ port for the tracker is served in the cycles that the shifter leaves free.
 Tracker
 -------
 
-The tracker works on the samples of beam ``TRACK_BEAM``, taken from the middle pass-through stage and quantized as in the
-window writer. It uses the ``QUANT`` value in force when each sample arrives. It keeps the delay ``tau = DELAY_INT + DELAY_FRAC / 2^40`` in samples, a rate ``RATE`` and an integrator
+The tracker works on the samples of one beam, the one in ``beam_q``, taken from the middle pass-through stage and
+quantized as in the window writer. It uses the ``QUANT`` value in force when each sample arrives. It keeps the delay ``tau = DELAY_INT + DELAY_FRAC / 2^40`` in samples, a rate ``RATE`` and an integrator
 ``INTEG``, both 40 bits signed.
 
 Delay NCO
@@ -239,6 +239,48 @@ With one sample for each chip, the discriminator's zero lies at the true delay o
 linearly interpolated chips. The reference model shows the same offset, so it belongs to the algorithm and not to the
 RTL, and the bench checks such a path against the discriminator's zero.
 
+Beam
+~~~~
+
+``beam_q`` loads ``TRACK_BEAM`` on the edge that loads the datapath when tracking starts (``starting_q``), on the edge
+at which an occasion ends (``occasion_end``, stage 21 after its last chip) and in reset. It holds at every other edge.
+The ingress selects the tracker's copy of the samples with ``beam_q`` (``occasion_beam``), so the select changes only at
+the first ``clk_qtr`` edge after one of these edges. The tag of an occasion takes ``beam_q`` as it was before that
+occasion's end, which is the beam that the occasion's samples came from (see ``tsu_range_tagger`` under Pipelines).
+
+The switch at an occasion end never reaches the samples of the occasion that follows. Let *p* be the position of the
+last chip of one occasion, with ``DELAY_INT`` = *D*, and *p'* that of the first chip of the next, with ``DELAY_INT`` =
+*D'*. The last chip is issued once sample *p* + 3 is in the buffer, while the newest sample is at most *p* + 12 (the
+assertion on the buffer window). The occasion ends 21 ``clk_half`` cycles after the issue, in which at most 11 more
+samples arrive, so the newest sample in the buffer at the end is at most *p* + 23. Two more samples have already
+passed the beam select on their way to the buffer, so the first sample on the new beam is at most *p* + 25. The next
+occasion's first chip reads from *p'* - 2 on, and
+
+.. code-block:: text
+
+   p' - 2 - (p + 25) = OCCASION_PERIOD - INTEG_LEN - 26 + (D' - D) >= 38 + (D' - D)
+
+since ``OCCASION_PERIOD`` >= ``INTEG_LEN`` + 64. Both values must belong to the occasion that ends. Its
+``INTEG_LEN`` is the one that ``last_chip_q`` and ``words_q`` took when tracking started or at the issue of the last
+chip of the occasion before it. Its ``OCCASION_PERIOD`` is the one in ``occasion_period_q`` at its own end, since that
+register follows the configuration at every ``clk_gated`` edge and ``origin_q`` adds it at ``occasion_end``. Register
+values that meet the rule at every moment can still pair an old ``INTEG_LEN`` with a new ``OCCASION_PERIOD``, so the
+software keeps the order of writes that the Akialoa-TSU interface gives (Tracking, Occasion length and period).
+
+Every sample of the next occasion then comes from the new beam as long as ``DELAY_INT`` falls by fewer than 38 samples
+from one chip to the other. At the shortest period about 130 ``clk_half`` cycles lie between the two chips, so a fall
+of 38 samples needs a ``RATE`` below about -0.29 samples a cycle, far beyond any direct path. Entries written to the
+buffer before the switch are not read by the next occasion, since its first chip waits for sample *p'* + 3 and reads
+the five entries below it. The first occasion after the start is covered in the same way, since ``OCCASION_AT`` lies
+at least 64 samples after the sample count at the start. That includes the start at the end of a ``clk_half`` reset
+with ``TRACK_ENABLE`` still set, for which the interface requires a new ``OCCASION_AT`` or a cleared
+``TRACK_ENABLE``.
+
+The margins were also measured, with display statements added to a copy of the patched tracker and ingress, in the
+``beam_switch`` and ``tracking`` runs of the testbench. The newest sample at an occasion end was *p* + 12 or *p* + 13,
+the first sample on the new beam came two after it, and at the shortest period the next occasion's first read lay 50
+samples after the newest sample at the end.
+
 Range tagger
 ------------
 
@@ -249,6 +291,7 @@ unsigned), the tag is
 
    CORRECTION = sat23(t - BASELINE)
    RANGE      = (t * RANGE_SCALE) >> 8
+   BEAM       = the beam of the occasion
    SEQUENCE   = occasions completed, modulo 256
    VALID      = 1
 
@@ -311,7 +354,7 @@ a decoder in front of the wide enables.
        ``word_q``
    * - Middle
      - ``clk_qtr``
-     - ``mid_word_q``, ``mid_valid_q``, and the tracker's copy ``track_sample`` (beam ``TRACK_BEAM`` of
+     - ``mid_word_q``, ``mid_valid_q``, and the tracker's copy ``track_sample`` (beam ``occasion_beam`` of
        ``word_q``), ``track_sample_valid``, ``track_sample_count`` and ``track_toggle``, which flips every cycle
 
 Packet detection is combinational on ``word_q``, and the configuration registers its result. A word sampled at the
@@ -623,7 +666,8 @@ After the last chip, stages continue from the same stage 0.
      - ``integ_q`` (``INTEG``), ``term_q`` = ``D <<< KP_SHIFT``
    * - 21
      - ``clk_half``, gated
-     - ``rate_q`` (``RATE``). The next occasion's chip counters restart on the same edge.
+     - ``rate_q`` (``RATE``) and ``beam_q``, the beam of the next occasion. The next occasion's chip counters
+       restart on the same edge.
 
 A chip passes the interpolators as its in-phase part and then its quadrature part, so the tracker issues a chip in
 at most every second ``clk_half`` cycle, one for each ``clk_qtr`` cycle, which keeps pace with the samples. A chip is
@@ -649,9 +693,12 @@ the discriminator is registered at stage 18 and ``RATE`` and the tag at stage 21
        with ``occasion_done``
    * - Tag
      - ``clk_half``
-     - ``tag_q``, with ``CORRECTION`` saturated between the two stages
+     - ``tag_q``, with ``CORRECTION`` saturated between the two stages and ``BEAM`` from ``occasion_beam``
 
 The tag follows ``occasion_done`` by two ``clk_half`` edges, at the tracker's stage 21, together with ``RATE``.
+``occasion_done`` rises with ``filter_valid_q[2]``, and ``tag_q`` loads on the edge at which ``fields_valid_q``, the
+``occasion_done`` of one edge before, is high. That is the edge on which ``occasion_end`` (``filter_valid_q[3]``) loads
+``beam_q`` with the beam of the next occasion, so the tag takes the beam of the occasion that has just ended.
 
 ``tsu_egress``
 ~~~~~~~~~~~~~~
@@ -705,10 +752,10 @@ least one ``clk_half`` period later.
      - ``track_sample``, ``track_sample_valid``, ``track_sample_count``, ``track_toggle``
      - ``clk_qtr`` to ``clk_half``
      - common edge
-   * - Configuration to ingress
-     - ``track_beam``
-     - ``clk_qtr``
-     - same clock
+   * - Tracker to ingress
+     - ``occasion_beam``
+     - ``clk_half`` to ``clk_qtr``
+     - common edge
    * - Configuration and window writer
      - ``quant_shift``, ``capture_at``, ``capture_go`` to the writer. ``capture_armed``, ``capturing``,
        ``window_valid``, ``capture_done`` back.
@@ -727,7 +774,7 @@ least one ``clk_half`` period later.
      - ``qtr_strobe``
    * - Configuration to tracker
      - ``track_enable``, ``integ_len``, ``kp_shift``, ``ki_shift``, ``ki_enable``, ``disc_shift``, ``occasion_at``,
-       ``occasion_period``, ``quant_shift``, ``peak_lag``, ``peak_valid``, ``replica_base``
+       ``occasion_period``, ``quant_shift``, ``peak_lag``, ``peak_valid``, ``replica_base``, ``track_beam``
      - ``clk_qtr`` to ``clk_half``
      - common edge
    * - Tracker to configuration
@@ -747,7 +794,7 @@ least one ``clk_half`` period later.
      - ``clk_half`` to ``clk_qtr``
      - common edge
    * - Tracker to range tagger
-     - ``tracking``, ``occasion_done``, ``occasion_delay``
+     - ``tracking``, ``occasion_done``, ``occasion_delay``, ``occasion_beam``
      - ``clk_half``
      - same clock
    * - Tracker and correlator

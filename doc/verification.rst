@@ -348,3 +348,148 @@ loads its ``RANGE`` register in every cycle except at an occasion end. The ``tra
 delay at every occasion end, also while the delay moves and after ``RANGE_SCALE`` writes between occasions, and checks
 that ``TAG`` and ``egress_tag`` hold between occasions, and none of these fails. In the other, the condition that sets
 the tracker's flag for the first replica read it issues is inverted, and every tracker result still comes out exact.
+
+Beam tag ECO
+------------
+
+From release 1.6 the tag names in ``BEAM`` (bits 27:26) the beam that its occasion took, and ``ID`` reads version 2.
+Release 1.5's RTL and testbench stay as they are in ``rtl/`` and ``tb/``, so the change is the patch
+``eco/beam_tag.patch``, with its RTL, testbench, model, model tests and unit bench parts. ``make beam-tag-tree`` applies
+it to a copy of the sources in ``build/beam_tag/tree``, and ``make beam-tag-bench`` runs the patched model tests and the
+patched unit benches of ``tsu_config``, ``tsu_tracker`` and ``tsu_range_tagger`` there, then ``signoff run
+signoff/akialoa_tsu_beam_tag.toml --only lock,design,bench,coverage`` on the copy's RTL and testbench. The sign-off
+runs the testbench from the project's root, so the patched testbench reads ``tests/cases`` there. The patched model
+gives the same vectors, since they carry ``BEAM`` 0, and ``make beam-tag-tree`` fails if it does not.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``ID``
+     - Version 2 in every read of ``ID``, alone and back to back.
+   * - Tag, in every run
+     - Bits 31:28 are zero at every tag update, and ``BEAM`` names a ``TRACK_BEAM`` value that the reading point
+       before the occasion may take by the Tracking table of the interface. For the first occasion after a start this
+       is the value in force before edge *s*, or one written in the 4 cycles from it. The bench places edge *s* at
+       the latest of the ``TRACK_ENABLE`` write, the end of the last ``clk_half`` reset and the rise of
+       ``PEAK_VALID``, which lies after the last ``STATUS`` read that returned it clear and at or before the first
+       that returned it set. For a later occasion it is the value in force 64 cycles before the previous tag was
+       launched, or one written from there up to that launch edge. The interface puts an occasion's last sample at
+       most 64 cycles before its tag, so this window holds the interface's own and is wider only at its start. The
+       bench notes every ``TRACK_CONFIG`` and ``CONTROL`` write that the block accepts, a ``clk_qtr`` reset as a
+       write of 0, and ``PEAK_VALID`` in every ``STATUS`` read.
+   * - First and later occasions
+     - The whole first tag, and ``CORRECTION``, ``RANGE`` and ``BEAM`` of later tags, with the beam that the run
+       set.
+
+The ``beam_switch`` run has five parts. The first four use a stream with a path near lag 21 on every beam, at 21.1,
+21.4, 21.2 and 21.3 samples with amplitudes of 40, 24, 32 and 16 after the quantizer, and the search must find lag 21.
+With ``KP_SHIFT`` 0, and ``DISC_SHIFT`` 20 at ``INTEG_LEN`` 256 or 24 at 960 and 1,020 chips, ``D`` is positive and
+small on every beam, so the rate never moves ``DELAY_INT`` off 21 or *mu* off 0, which the bench checks in
+``TRACK_DELAY`` after every occasion. Each occasion is then exact: the whole tag and ``TRACK_DISC`` are computed on the
+beam that the tag names, so an occasion that took some of its samples from another beam fails.
+
+In the first part ``TRACK_ENABLE`` is set before the search, with ``TRACK_BEAM`` 3, and beam 2 is written 20 cycles
+later, while ``PEAK_VALID`` is still clear. Tracking starts when the search ends, so occasion 1 must take beam 2.
+Beam 1, written after the search, must serve occasion 2.
+
+In the second part eight occasions run 1,024 samples apart, with ``TRACK_BEAM`` written in the middle of occasion 2
+(it must serve occasion 3), after the tag of occasion 3 and before occasion 4 starts (occasion 5), twice in the middle
+of occasion 5 (the second write serves occasion 6), and 0 to 14 cycles at random after the last sample of occasions 6
+and 7. The beams allowed for each occasion follow the interface's table with the previous occasion's exact last
+sample, and the run fails unless one of the last two writes falls inside a window where the reading point is free.
+
+In the third part ``INTEG_LEN`` and ``OCCASION_PERIOD`` change while tracking, in the orders that the interface gives,
+with a beam switch at each change. Six occasions of 1,020, 960, 960, 960, 1,020 and 1,020 chips take beams 0, 1, 1, 2,
+3 and 0 and start 2,048, 2,048, 1,024, 2,048 and 2,048 samples apart. ``INTEG_LEN`` 960 is written during occasion 1,
+``OCCASION_PERIOD`` 1024 after the tag of occasion 2, and ``OCCASION_PERIOD`` 2048 ahead of ``INTEG_LEN`` 1020 during
+occasion 4. Occasion 3 therefore leaves 64 samples before the next one, the least that the interface allows.
+
+In the fourth part a ``clk_half`` reset is applied while tracking, with ``TRACK_ENABLE`` left set, and ``OCCASION``
+(a new ``OCCASION_AT`` at least 300 samples ahead) and ``TRACK_BEAM`` 2 are written during it. The first occasion
+after the reset is checked whole on beam 2: tag, ``TRACK_DISC`` and ``TRACK_RATE``.
+
+In the last part the paths lie at 21.3 samples on beam 0 and at 21.8 on beam 1, and the loop converges
+(``KP_SHIFT`` 8, ``DISC_SHIFT`` 16, ``INTEG_LEN`` 512). Twelve occasions run, with a write during occasion 5 (beam 1
+from occasion 6) and one after the tag of occasion 10 (beam 0 from occasion 12). The tracked delay must lie within 0.1
+samples of the discriminator's zero on beam 0 at occasion 5 and on beam 1 at occasion 10. Every occasion's ``D`` must
+lie nearer the value computed on the beam that it should have taken than on the other beam, both computed at the
+delay of its middle chip, which the bench takes as the tag's delay less the rate in force over half the occasion.
+
+The checks added for the first, third and fourth parts were each seen to fail once, on copies of the patched bench.
+With the monitor's earlier start rule (the ``TRACK_ENABLE`` write alone), ``beam_switch`` failed on the first tag of
+the first part and on the first tag after the reset. With ``OCCASION_PERIOD`` 1024 written in the packet after
+``INTEG_LEN`` 960, during occasion 1 of the third part, occasion 2 started 4 samples after the last chip of the
+1,020-chip occasion 1 and failed on mixed beams:
+
+.. code-block:: text
+
+   26942.5 ns ERROR egress_tag 01800005080199d4 names beam 2, where TRACK_BEAM allows beams 1000 (launch edge 6732)
+   117786.5 ns ERROR egress_tag 01800005080199d4 names beam 2, where TRACK_BEAM allows beams 0001 (launch edge 29443)
+   75836.5 ns ERROR beam switch: occasion 2 TRACK_DISC 000006b2000003fe, expected D 000003fc and prompt power 00000679 from beam 1
+
+The model's tracker takes all four beams and the ``TRACK_BEAM`` writes, and places each occasion's end at sample
+*p* + 3 of its last chip, inside the interface's free window. A model test runs a write during an occasion, one
+between two occasions and one on each side of that place. The patched unit bench of the range tagger changes
+``occasion_beam`` on the edge after ``occasion_done``, as the tracker does, and the one of the tracker writes
+``track_beam`` at random and checks that ``occasion_beam`` follows it only when tracking starts and at occasion ends.
+
+Failure on the release 1.5 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every file of the patch outside ``rtl/`` was applied to a copy of the sources with release 1.5's ``rtl/``, and the bench
+was built and run there with the commands under `Running`_. All eleven runs end in ``BENCH FAIL``: each on the ``ID``
+version, ``search_edges`` on that alone, and the runs that track on ``BEAM`` as well. The first lines of
+``beam_switch``:
+
+.. code-block:: text
+
+   88.5 ns ERROR ID reads 5453553100010800
+   26942.5 ns ERROR egress_tag 01800005000199d4 names beam 0, where TRACK_BEAM allows beams 0100 (launch edge 6732)
+   26944.5 ns ERROR beam switch: occasion 1 took beam 0, where TRACK_BEAM allows beams 0100
+   26968.5 ns ERROR beam switch: occasion 1 TRACK_DISC 000006b900000426, expected D 000003a1 and prompt power 00002d0d from beam 0
+
+The last line shows release 1.5's ingress, which follows ``TRACK_BEAM`` at once: occasion 1 took beam 1, written after
+the search, while its tag names beam 0. The patched unit benches of the tracker and the range tagger do not build against release 1.5 (the new ports are missing), and the one of
+``tsu_config`` fails on the version.
+
+Result on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make beam-tag-bench THREADS=4`` on the working tree of this change (signoff 1.6d, ``--out
+build/signoff/beam_tag_bench``) passed lock, design, bench and coverage. The 26 model tests and the three unit benches
+passed, and all eleven runs gave ``BENCH PASS`` in 2.8 s of simulation. Coverage reached 100% of lines (883 of 883) and
+of branches (338 of 338), with the exclusion of `Coverage`_ copied into ``signoff/akialoa_tsu_beam_tag.toml``. The
+target took 98 s at four threads, and ``make ci`` runs it after the rest.
+
+``signoff run signoff/akialoa_tsu_beam_tag.toml -j 4 --only mutants --out build/signoff/beam_tag_mutants_review``
+caught 28 of 30 mutants over all modules and 18 of 20 in control logic, with the four survivors of release 1.5
+(`Known misses`_). The draw put no mutant in the changed lines. Six mutants of those lines were therefore made by hand
+and run with ``beam_switch``: ``beam_q`` loading only when tracking starts, loading at every edge, its bit 0 stuck at
+0, the tag's ``BEAM`` bit 0 inverted, the ingress select taken from the configuration as in release 1.5, and another
+``ID`` version. ``beam_switch`` failed on each.
+
+In ``beam_switch`` as the sign-off runs it, occasion 1 of the first part took beam 2 and occasion 2 beam 1. In the
+second part ``D`` was 930, 1,088 and 1,108 on beams 0, 1 and 2. The writes after the last sample of occasions 6 and 7
+came 4 and 2 cycles before their tags, and both were read at the end of that occasion. In the third part ``D`` was 916,
+960, 973 and 387 on beams 0 to 3, and every occasion was exact on its planned beam. The first
+occasion after the reset took beam 2 (``D`` 1,100). In the last part the discriminator's zero was at 21.1475 samples
+on beam 0 and 21.9229 on beam 1, the tracked delay was 21.1475 at occasion 5 and 21.9375 at occasion 10, and each
+``D`` lay nearer its own beam's value by at least 208,870. The run also passes with ``+seed=1`` to ``+seed=8``,
+where the late writes came 0 to 14 cycles before the tag and both reading points occurred.
+
+Not covered: a ``TRACK_BEAM`` write in the 4 cycles from edge *s*; a start after a ``clk_half`` reset with a stale
+``OCCASION_AT``, whose outcome the interface leaves undefined; an order of ``INTEG_LEN`` and ``OCCASION_PERIOD``
+writes that the interface forbids, outside the one failing run above; writes of both that land in a window where the
+reading point is free; the same changes and the restart after a ``clk_half`` reset in the model, whose tracker keeps
+``INTEG_LEN`` and ``OCCASION_PERIOD`` constant and has no reset; and the gate-level runs of the patched bench. The ``resets`` run leaves ``TRACK_ENABLE`` set
+through its minimum-length ``clk_half`` resets, so the tracker starts again with a stale ``OCCASION_AT``, and the
+packet that clears ``TRACK_ENABLE`` stops it before it issues a chip (seen with a probe on the tracker's issue). That
+run checks nothing there. Outside ``beam_switch`` the monitor accepts a write up to 64 cycles before a tag at either
+reading point, even where the occasion's last sample came later than the write, and it places the rise of
+``PEAK_VALID`` only as closely as the ``STATUS`` reads allow. The check of ``D`` in the last part of ``beam_switch``
+rests on an estimate of the delay during the occasion, and holds by a wide margin rather than exactly.
