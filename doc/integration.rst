@@ -8,8 +8,11 @@ Every instance divides ``clk_core`` by 2 and by 4 itself, and ``div_sync`` align
 own.
 
 Every figure below comes from the final run (run record Final run with the project's clock trees, commit 7c95a30),
-whose layout, the ECO stage's database, is signed off (SIGNOFF PASS) with every clock target met. Figures that rest on
-the macros' typical-only Liberty views are estimates.
+whose layout, the ECO stage's database, is signed off (SIGNOFF PASS) with every clock target met. The power at each
+corner, the ``shift`` abstract and the range of the scalar arcs come from ``make handoff`` and
+``tests/integration/run.sh`` run again on that database with the hand-off scripts that add them (the hand-off rerun).
+It wrote every view of the final run again byte for byte, the parasitics' date line aside. Figures that rest on the
+macros' typical-only Liberty views are estimates.
 
 Hand-off views
 --------------
@@ -39,6 +42,9 @@ database. The files are generated and are not kept in the repository.
    * - ``akialoa_tsu_func_SS_max.lib``, ``_min.lib``, and the same for TT and FF
      - Timing abstract of ``func``, late and early view at each corner
      - Ports as in the database, operating point of the corner, the arcs of `Port timing`_
+   * - ``akialoa_tsu_shift_SS_max.lib``, ``_min.lib``, and the same for TT and FF
+     - Timing abstract of ``shift``, late and early view at each corner
+     - Ports as in the database, operating point of the corner, the arcs of `Scan`_
    * - ``func.sdc``, ``shift.sdc``
      - The block's constraints, standalone
      - Timed on the hand-off netlist and parasitics, they give the sign-off figures (`Checks`_)
@@ -48,6 +54,9 @@ database. The files are generated and are not kept in the repository.
    * - ``akialoa_tsu_ports.txt``
      - Worst slack of every port group in the block's own timing, by mode and corner
      - Written from the database
+   * - ``akialoa_tsu_power.txt``
+     - Power in ``func`` at SS, TT and FF with the workload's activity (`Power`_)
+     - Every connected pin of the netlist has the workload's activity
 
 Floorplan
 ---------
@@ -180,9 +189,58 @@ insertion and the block's own 5% and 10% derates, so the top level sets no derat
 
 The arcs are scalar. They are measured at the slew that ``BUFx4_ASAP7_75t_L`` makes at each input pin and at 10 fF on
 each output, which is also each output's ``max_capacitance``. The driving cell itself is left out of the arcs, and the
-top level adds the delay of its own driver into the pin capacitance that the abstract gives. Outputs
-``egress_tag[31:26]`` are tied low in the layout and have no arc. Each corner has a late view for setup and an early
-view for hold, read with ``read_liberty -max`` and ``-min``.
+top level adds the delay of its own driver into the pin capacitance that the abstract gives. From release 1.6,
+outputs ``egress_tag[31:28]`` are tied low in the layout and have no arc, since bits 27:26 carry ``BEAM`` (release 1.5
+tied bits 31:26 low). Each corner has a late view for setup and an early view for hold, read with
+``read_liberty -max`` and ``-min``.
+
+The scalar arcs hold within 5 ps of the block's own timing for any driver from ``BUFx2_ASAP7_75t_L`` to
+``BUFx8_ASAP7_75t_L`` at the inputs, ``clk_core`` included, and for any load from 9 fF to 10 fF at the outputs. No
+output may carry more than 10 fF. A lighter load makes an output faster than its arc says, by about 2.8 ps for each fF
+at SS, so below 9 fF the clock-to-output arcs are pessimistic for setup and optimistic for hold by that much. The
+integration trial times the block's netlist and the top level with the same driver and load at both ends of the range
+(`Checks`_), and the table gives the largest difference of any port group figure of the four instances (top level
+less block, ps) in the hand-off rerun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Driver at every input
+     - Load at every output
+     - Largest difference, inputs
+     - Largest difference, outputs
+     - Result
+   * - SS
+     - ``BUFx2_ASAP7_75t_L``
+     - 9 fF
+     - +2.9 (``scan_in`` hold)
+     - +2.8 (``egress_rvalid`` hold)
+     - within 5 ps
+   * - SS
+     - ``BUFx8_ASAP7_75t_L``
+     - 10 fF
+     - +1.5 (``div_sync`` setup)
+     - -2.0 (``egress_rvalid`` setup)
+     - within 5 ps
+   * - FF
+     - ``BUFx2_ASAP7_75t_L``
+     - 9 fF
+     - +0.8 (``ingress_valid`` setup)
+     - +2.1 (``egress_data`` hold)
+     - within 5 ps
+   * - FF
+     - ``BUFx8_ASAP7_75t_L``
+     - 10 fF
+     - +0.7 (``div_sync`` setup)
+     - +0.8 (``egress_data`` hold)
+     - within 5 ps
+   * - SS
+     - ``BUFx4_ASAP7_75t_L``
+     - 5 fF, outside the range
+     - +1.4 (``div_sync`` setup)
+     - -14.4 (``egress_rdata`` setup), +13.4 (``egress_rvalid`` hold)
+     - fails, as it must
 
 The figures below are the worst slack of each port group (ps), at the block's pin edge as budgeted above, in the
 block's own timing of the routed database and in the four-instance top level timed from the abstracts. The sign-off
@@ -400,19 +458,69 @@ Constraints
 ``func.sdc`` and ``shift.sdc`` in the hand-off are the block's own constraints with every figure resolved, and they read
 no other file. The scan ports in ``func``, and every data port in ``shift``, are timed against the arrival of the clock
 at one register near the mean of its domain, which differs by corner, so ``akialoa_tsu_corner`` must be set to SS, TT
-or FF before either file is read. The top level uses its own constraints. A top-level file written from these notes,
-as the integration trial uses it, is ``tests/integration/top.sdc``.
+or FF before either file is read. The top level uses its own constraints. Top-level files written from these notes,
+as the integration trial uses them, are ``tests/integration/top.sdc`` and, for ``shift``,
+``tests/integration/top_shift.sdc``.
 
 Power
 -----
+
+``make handoff`` measures the power in ``func`` at each corner, in a timer session with only that corner's libraries,
+the hand-off netlist, its extracted parasitics of that corner and the hand-off ``func.sdc``. The activity is that of
+the bench's workload run (175.3 us, 175,260 ``clk_core`` cycles) on the hand-off netlist, simulated by Verilator
+without cell delays and written as SAIF, and the session stops unless every connected pin has it. The macros' Liberty
+views hold only part of their power, so the stated power of each macro in the sign-off configuration (40.0 mW for the
+twenty) is added on top, as the sign-off adds it. The macros have one typical view for all corners, so their share
+does not change with the corner. The figures (mW) are from the hand-off rerun, in ``akialoa_tsu_power.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Internal
+     - Switching
+     - Leakage
+     - Liberty total
+     - Macros in it
+     - Macros' stated power
+     - Total
+   * - SS, 0.63 V, 100 C
+     - 71.77
+     - 3.44
+     - 3.43
+     - 78.64
+     - 67.16
+     - 40.00
+     - 118.64
+   * - TT, 0.70 V, 25 C
+     - 72.89
+     - 4.41
+     - 2.68
+     - 79.97
+     - 67.16
+     - 40.00
+     - 119.97
+   * - FF, 0.77 V, 0 C
+     - 75.84
+     - 5.64
+     - 2.63
+     - 84.12
+     - 67.16
+     - 40.00
+     - 124.12
+
+The SS total agrees with the power check of the final run's sign-off, 118.6437 mW against 118.6442 mW, 0.5 uW
+lower. Both add the same stated macro power to the Liberty power of the same layout and identical parasitics, each
+with the activity of its own run of the workload on the netlist. The two runs start from different random states and
+use different cell models, so the duty of nets that no reset clears, and a toggle or two at the start, differ between
+them. That moves the state-dependent leakage of some cell types by a few uW in both directions (XNOR2 -3.6 uW, SDFH
++3.5 uW, NOR2 +2.5 uW, +0.8 uW in all) and the internal power by -1.3 uW, which leaves the 0.5 uW.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Power, ``func`` at SS, workload activity with the macros' stated powers
-     - 118.6 mW
    * - Static IR drop at SS, worse rail
      - 2.11% (13.3 mV, VDD)
    * - Limit, each rail
@@ -420,8 +528,7 @@ Power
    * - Left to the SoC grid and package
      - 0.89% (5.6 mV)
 
-Power was measured at SS only, and no figure exists at TT or FF. The IR drop was analysed with each supply fed at the
-ideal voltage over its M9 pins, so the SoC's own drop to those pins must stay within 0.89% of the supply, because the
+The IR drop was analysed at SS with each supply fed at the ideal voltage over its M9 pins, so the SoC's own drop to those pins must stay within 0.89% of the supply, because the
 two drops add.
 
 The block's grid has M1 and M2 rails, M5 straps at a 5.4 um pitch (2.16 um over the macros), M6 at 5.4 um and M7 at
@@ -467,6 +574,62 @@ so a bit is inverted once for each flop it passes, and patterns allow for the pa
 chain. Shift starts and ends with ``clk_core`` low. After a shift the power-up sequence of `Resets`_ must be repeated
 before the block is used.
 
+The ``shift`` abstract relates every arc to the rising edge of ``scan_clk`` at the pin, with ``scan_mode`` high and
+``clk_core`` low. ``scan_in``, ``scan_enable``, ``ingress_data``, ``ingress_valid`` and ``div_sync`` have setup and
+hold arcs, ``scan_out`` and the egress outputs have clock-to-output arcs, and the resets give the delay to the first
+synchronizer stage, as in ``func``. ``scan_mode`` and ``clk_core`` are held and have no arc. The arcs include the
+insertion of ``scan_clk`` and the block's own 5% and 10% derates, and they are scalar at the driver and load of the
+``func`` arcs. Their range (`Port timing`_) was checked in ``func`` only. The integration trial times four instances
+in ``shift`` from these abstracts with ``tests/integration/top_shift.sdc``, in which the tester drives and samples every
+data port as ``shift.sdc`` states, and in the hand-off rerun every port group agreed with the block's own figure within
+3.7 ps at SS and 2.6 ps at FF. The scan ports' worst slack (ps, instance tsu0) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - SS block
+     - SS top level
+     - FF block
+     - FF top level
+   * - ``scan_enable``
+     - hold
+     - 119.0
+     - 118.2
+     - 68.8
+     - 67.6
+   * - ``scan_enable``
+     - setup
+     - 6239.9
+     - 6242.5
+     - 6432.0
+     - 6434.5
+   * - ``scan_in``
+     - hold
+     - 26.0
+     - 24.0
+     - 20.2
+     - 19.2
+   * - ``scan_in``
+     - setup
+     - 6535.2
+     - 6537.8
+     - 6620.2
+     - 6622.1
+   * - ``scan_out``
+     - hold
+     - 203.2
+     - 205.7
+     - 110.7
+     - 113.2
+   * - ``scan_out``
+     - setup
+     - 6440.6
+     - 6438.2
+     - 6587.2
+     - 6585.2
+
 ECO
 ---
 
@@ -488,14 +651,19 @@ Checks
 ------
 
 ``tests/integration/run.sh`` reads only the hand-off folder and the ASAP7 kit. It places four instances in a small top
-level, each with its own ``clk_core``, ``div_sync`` and reset ports standing for the ends of the SoC's trees, and times
-it at SS and FF from the abstracts with ``tests/integration/top.sdc``. It fails on a port that is not constrained, on
+level, each with its own ``clk_core``, ``scan_clk``, ``div_sync``, ``scan_enable`` and reset ports standing for the
+ends of the SoC's trees, and times it at SS and FF from the ``func`` abstracts with ``tests/integration/top.sdc`` and
+from the ``shift`` abstracts with ``tests/integration/top_shift.sdc``. It fails on a port that is not constrained, on
 an unconstrained endpoint, and on a port group whose top-level slack is more than 5 ps from the block's figure. The
 abstract and the block differ only in how the driver's delay into a pin is computed (a lumped pin capacitance in place
 of the routed net), which is under 2 ps on these pins, while an arc from another corner or clock edge moves a figure
 by tens of ps. The script also times the hand-off netlist and parasitics with the hand-off ``func.sdc`` and
-``shift.sdc`` at SS and FF, within 0.5 ps of the block's sign-off figures, and runs two cases that must fail: the SS
-abstract without the setup arc of ``ingress_data[0]``, and the FF abstract read as SS.
+``shift.sdc`` at SS and FF, within 0.5 ps of the block's sign-off figures. For the range of the scalar arcs it times
+the netlist and parasitics with ``func.sdc`` and another driver and load, with ingress, egress and the divided
+domains' resets counted from the pin edge as the abstract counts them, and the top level with the same driver and
+load, and fails on a port group more than 5 ps apart. Four cases must fail: the SS ``func`` abstract without the setup
+arc of ``ingress_data[0]``, the SS ``shift`` abstract without the setup arc of ``scan_in[0]``, the FF abstract read
+as SS, and the range check at 5 fF. In the hand-off rerun every check passed and the four cases failed as they must.
 
-The abstract is not checked in ``shift``, where it has no arcs, and it is not checked against the SoC's real loads,
-drivers or clock tree.
+The abstracts are not checked against the SoC's real loads, drivers or clock trees, and the range of the scalar arcs
+is not checked in ``shift``.

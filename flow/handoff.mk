@@ -2,6 +2,13 @@ HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_DB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
 HANDOFF_FLOW_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+HANDOFF_CONSTRAINTS ?= $(FLOW_ROOT)/constraints
+# the sign-off configuration that states the macros' power, and the bench whose workload gives the activity
+HANDOFF_SIGNOFF_CONFIG ?= $(FLOW_ROOT)/signoff/akialoa_tsu.toml
+HANDOFF_BENCH ?= $(FLOW_ROOT)/tb/akialoa_tsu_bench_pkg.sv $(FLOW_ROOT)/tb/akialoa_tsu_tb.sv
+HANDOFF_MACRO_MODELS ?= $(FLOW_ROOT)/sim/fakeregfile_128x64.sv $(FLOW_ROOT)/sim/fakeram_256x64.sv \
+	$(FLOW_ROOT)/sim/fakeram7_256x32.sv
+HANDOFF_WORKLOAD ?= workload
 # routed for the final database; placed only for a trial run on a placed database
 HANDOFF_STAGE ?= routed
 HANDOFF_THREADS ?= 4
@@ -10,6 +17,7 @@ HANDOFF_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
 HANDOFF_MACROS = fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
 HANDOFF_OPENROAD = openroad -exit -no_init -threads $(HANDOFF_THREADS)
 
@@ -20,42 +28,58 @@ handoff_libs = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
 handoff_reference = $(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_$(1)_nldm_*.lib)
 
 HANDOFF_VIEWS = akialoa_tsu.gds akialoa_tsu.lef akialoa_tsu.v akialoa_tsu_pins.txt akialoa_tsu_ports.txt func.sdc shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),akialoa_tsu_func_$(corner)_max.lib akialoa_tsu_func_$(corner)_min.lib \
-	akialoa_tsu_$(corner).spef)
+	akialoa_tsu_power.txt $(foreach corner,$(HANDOFF_CORNERS),akialoa_tsu_$(corner).spef \
+	$(foreach mode,$(HANDOFF_MODES),akialoa_tsu_$(mode)_$(corner)_max.lib akialoa_tsu_$(mode)_$(corner)_min.lib))
 HANDOFF_RUN = $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)
 handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 
 # one session for each corner and step, with only that corner's libraries loaded: parasitics, the block's own port
-# timing in both modes, then the abstract
+# timing in both modes, then the abstract of each mode
 define handoff_corner
 	test $(words $(call handoff_libs,$(1))) -eq 13 || { echo "handoff: libraries of $(1) incomplete"; exit 1; }
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" \
 		HANDOFF_RCX_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules HANDOFF_RC_TCL=$(HANDOFF_PLATFORM)/setRC.tcl \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
 		$(HANDOFF_RUN)/timing.tcl $(call handoff_log,timing_$(1))
-	$(foreach mode,func shift,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(mode) \
+	$(foreach mode,$(HANDOFF_MODES),HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(mode) \
 		HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
-		HANDOFF_SDC=$(FLOW_ROOT)/constraints/$(mode).sdc HANDOFF_FACTS=$(HANDOFF_WORK)/facts_$(mode)_$(1).tcl \
+		HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(mode).sdc HANDOFF_FACTS=$(HANDOFF_WORK)/facts_$(mode)_$(1).tcl \
 		$(HANDOFF_RUN)/facts.tcl $(call handoff_log,facts_$(mode)_$(1)) && grep '^handoff:' $(HANDOFF_WORK)/facts_$(mode)_$(1).log;)
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$(1) \
-		HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
-		HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_FACTS=$(HANDOFF_WORK)/facts_func_$(1).tcl \
-		HANDOFF_REFERENCE_LIB=$(call handoff_reference,$(1)) HANDOFF_CONSTANT=$(HANDOFF_WORK)/constant_outputs.txt \
-		HANDOFF_LIBERTY_MAX=$(HANDOFF_DIR)/akialoa_tsu_func_$(1)_max.lib \
-		HANDOFF_LIBERTY_MIN=$(HANDOFF_DIR)/akialoa_tsu_func_$(1)_min.lib \
-		$(HANDOFF_RUN)/abstract.tcl $(call handoff_log,abstract_$(1))
-	grep '^handoff:' $(HANDOFF_WORK)/abstract_$(1).log
+	$(foreach mode,$(HANDOFF_MODES),HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$(1) \
+		HANDOFF_MODE=$(mode) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef HANDOFF_SDC=$(HANDOFF_WORK)/$(mode)_model.sdc \
+		HANDOFF_FACTS=$(HANDOFF_WORK)/facts_$(mode)_$(1).tcl HANDOFF_REFERENCE_LIB=$(call handoff_reference,$(1)) \
+		HANDOFF_CONSTANT=$(HANDOFF_WORK)/constant_outputs.txt \
+		HANDOFF_LIBERTY_MAX=$(HANDOFF_DIR)/akialoa_tsu_$(mode)_$(1)_max.lib \
+		HANDOFF_LIBERTY_MIN=$(HANDOFF_DIR)/akialoa_tsu_$(mode)_$(1)_min.lib \
+		$(HANDOFF_RUN)/abstract.tcl $(call handoff_log,abstract_$(mode)_$(1)) \
+		&& grep '^handoff:' $(HANDOFF_WORK)/abstract_$(mode)_$(1).log;)
 
 endef
 
 define handoff_check_liberty
-	$(foreach side,max min,HANDOFF_LIBERTY=$(HANDOFF_DIR)/akialoa_tsu_func_$(1)_$(side).lib \
-		HANDOFF_LIBRARY=akialoa_tsu_func_$(1)_$(side) HANDOFF_PINS=$(HANDOFF_DIR)/akialoa_tsu_pins.txt \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach side,max min,HANDOFF_MODE=$(mode) \
+		HANDOFF_LIBERTY=$(HANDOFF_DIR)/akialoa_tsu_$(mode)_$(1)_$(side).lib \
+		HANDOFF_LIBRARY=akialoa_tsu_$(mode)_$(1)_$(side) HANDOFF_PINS=$(HANDOFF_DIR)/akialoa_tsu_pins.txt \
 		HANDOFF_CONSTANT=$(HANDOFF_WORK)/constant_outputs.txt HANDOFF_REFERENCE_LIB=$(call handoff_reference,$(1)) \
-		sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl $(call handoff_log,check_$(1)_$(side)) \
-		&& grep '^handoff:' $(HANDOFF_WORK)/check_$(1)_$(side).log;)
+		sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl $(call handoff_log,check_$(mode)_$(1)_$(side)) \
+		&& grep '^handoff:' $(HANDOFF_WORK)/check_$(mode)_$(1)_$(side).log;))
 
 endef
+
+# The timer's activity search stops at a clock-to-output arc of a cell without flops, which would leave every net
+# behind a macro output without the workload's activity. The power sessions read the macro views with those arcs
+# made combinational, which leaves their power tables as they are.
+handoff_power_libs = $(filter-out $(foreach macro,$(HANDOFF_MACROS),%/$(macro).lib),$(call handoff_libs,$(1))) \
+	$(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_WORK)/power_$(macro).lib)
+
+# one power session for each corner, all at once on one thread each
+handoff_power = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(strip $(call handoff_power_libs,$(1)))" \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/akialoa_tsu.v HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
+	HANDOFF_SDC=$(HANDOFF_DIR)/func.sdc HANDOFF_SAIF=$(HANDOFF_WORK)/$(HANDOFF_WORKLOAD).saif \
+	HANDOFF_SAIF_SCOPE=activity_bench/bench/dut HANDOFF_SIGNOFF_CONFIG=$(HANDOFF_SIGNOFF_CONFIG) \
+	HANDOFF_POWER=$(HANDOFF_WORK)/power_$(1).txt sta -no_init -exit $(HANDOFF_SCRIPTS)/power.tcl \
+	> $(HANDOFF_WORK)/power_$(1).log 2>&1 & sessions="$$sessions $$!";
 
 .PHONY: handoff
 handoff:
@@ -72,18 +96,37 @@ handoff:
 		$(HANDOFF_RUN)/views.tcl $(call handoff_log,views)
 	grep '^handoff:' $(HANDOFF_WORK)/views.log
 
-# The abstract is measured without the constraints' driving cells, because a driving cell on the clock port would
+# The abstracts are measured without the constraints' driving cells, because a driving cell on the clock port would
 # count into every arc, and the top level adds its own driver's delay at each pin.
-	grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
-	! grep -q 'set_driving_cell' $(HANDOFF_WORK)/func_model.sdc
+	$(foreach mode,$(HANDOFF_MODES),grep -v '^set_driving_cell' $(HANDOFF_CONSTRAINTS)/$(mode).sdc \
+		> $(HANDOFF_WORK)/$(mode)_model.sdc && ! grep -q 'set_driving_cell' $(HANDOFF_WORK)/$(mode)_model.sdc &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(corner)))
 
-	$(foreach mode,func shift,HANDOFF_SOURCE_SDC=$(FLOW_ROOT)/constraints/$(mode).sdc HANDOFF_MODE=$(mode) \
+	$(foreach mode,$(HANDOFF_MODES),HANDOFF_SOURCE_SDC=$(HANDOFF_CONSTRAINTS)/$(mode).sdc HANDOFF_MODE=$(mode) \
 		HANDOFF_FACTS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/facts_$(mode)_$(corner).tcl)" \
 		HANDOFF_OUT=$(HANDOFF_DIR)/$(mode).sdc tclsh $(HANDOFF_SCRIPTS)/constraints.tcl &&) true
 	! grep -n '/opt/signoff\|at_mean_arrival' $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
 	HANDOFF_FACTS="$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/facts_$(mode)_$(corner).tcl))" \
 		HANDOFF_OUT=$(HANDOFF_DIR)/akialoa_tsu_ports.txt tclsh $(HANDOFF_SCRIPTS)/figures.tcl
+
+# power at each corner with the activity of the bench's workload on the hand-off netlist
+	HANDOFF_ACTIVITY=$(HANDOFF_WORK)/activity HANDOFF_SAIF=$(HANDOFF_WORK)/$(HANDOFF_WORKLOAD).saif \
+		HANDOFF_NETLIST=$(HANDOFF_DIR)/akialoa_tsu.v HANDOFF_KIT_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+		HANDOFF_BENCH="$(HANDOFF_BENCH)" HANDOFF_MACRO_MODELS="$(HANDOFF_MACRO_MODELS)" \
+		HANDOFF_TEST=$(HANDOFF_WORKLOAD) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+		$(HANDOFF_SCRIPTS)/activity.sh $(call handoff_log,activity)
+	grep '^handoff:' $(HANDOFF_WORK)/activity.log
+	$(foreach macro,$(HANDOFF_MACROS),sed 's/timing_type : rising_edge;/timing_type : combinational;/' \
+		$(HANDOFF_PLATFORM)/lib/NLDM/$(macro).lib > $(HANDOFF_WORK)/power_$(macro).lib &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),test $(words $(call handoff_libs,$(corner))) -eq 13 \
+		|| { echo "handoff: libraries of $(corner) incomplete"; exit 1; };)
+	sessions=""; $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_power,$(corner))) \
+		status=0; for session in $$sessions; do wait $$session || status=1; done; \
+		for corner in $(HANDOFF_CORNERS); do grep '^handoff:' $(HANDOFF_WORK)/power_$$corner.log \
+		|| { tail -n 5 $(HANDOFF_WORK)/power_$$corner.log; status=1; }; done; exit $$status
+	HANDOFF_POWER="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/power_$(corner).txt)" \
+		HANDOFF_SAIF=$(HANDOFF_WORK)/$(HANDOFF_WORKLOAD).saif HANDOFF_OUT=$(HANDOFF_DIR)/akialoa_tsu_power.txt \
+		tclsh $(HANDOFF_SCRIPTS)/power_table.tcl
 
 	cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
 		test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done

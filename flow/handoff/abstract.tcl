@@ -10,6 +10,9 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set corner $::env(HANDOFF_CORNER)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+# every arc of a mode counts from the one clock pin that the mode times
+set reference [dict get {func clk_core shift scan_clk} $mode]
 
 # The block's constraints without the driving cells, and each input given the slew that its driving cell made there,
 # so that every arc starts at the pin and the integrator's own driver adds its delay into the pin capacitance.
@@ -54,16 +57,16 @@ proc worst_end {port direction edge side} {
     return $worst
 }
 
-# Setup uncertainty of each clock in the constraints. The top level times the scan inputs against clk_core alone, so
-# their setup arcs carry the excess of a divided capture clock's uncertainty over clk_core's.
+# Setup uncertainty of each clock in the constraints. The top level times the scan inputs in func against clk_core
+# alone, so their setup arcs carry the excess of a divided capture clock's uncertainty over clk_core's.
 set channel [open $::env(HANDOFF_SDC)]
 set uncertainty {}
 foreach {-> value clock} [regexp -all -inline {set_clock_uncertainty -setup (\S+) \[get_clocks (\w+)\]} [read $channel]] {
     dict set uncertainty $clock $value
 }
 close $channel
-if {![dict exists $uncertainty clk_core]} {
-    error "no setup uncertainty of clk_core in $::env(HANDOFF_SDC)"
+if {![dict exists $uncertainty $reference]} {
+    error "no setup uncertainty of $reference in $::env(HANDOFF_SDC)"
 }
 
 set resets {rst_core_n rst_half_n rst_qtr_n}
@@ -104,7 +107,7 @@ foreach port [signal_ports] {
                 } elseif {$side eq "max"} {
                     set value [expr {$internal + $margin - $insertion}]
                     if {[string match scan_in* $name]} {
-                        set value [expr {$value + [dict get $uncertainty $capture] - [dict get $uncertainty clk_core]}]
+                        set value [expr {$value + [dict get $uncertainty $capture] - [dict get $uncertainty $reference]}]
                     }
                 } else {
                     set value [expr {$insertion + $margin - $internal}]
@@ -162,9 +165,14 @@ foreach port [signal_ports] {
     }
 }
 
+set channel [open $::env(HANDOFF_SDC)]
+if {![regexp "create_clock -name $reference -period (\\S+)" [read $channel] -> period]} {
+    error "no period of $reference in $::env(HANDOFF_SDC)"
+}
+close $channel
 set pulse [dict get $facts pulse]
-set minimum_pulse [format %.2f [expr {500.0 - ([dict get $pulse actual] - [dict get $pulse required])}]]
-set minimum_period [format %.2f [expr {max([dict get $facts period minimum], 1000.0 - [dict get $facts internal_setup])}]]
+set minimum_pulse [format %.2f [expr {$period / 2.0 - ([dict get $pulse actual] - [dict get $pulse required])}]]
+set minimum_period [format %.2f [expr {max([dict get $facts period minimum], $period - [dict get $facts internal_setup])}]]
 
 proc scalar {name value} {
     format "%s (scalar) { values (\"%.2f\"); }" $name $value
@@ -172,7 +180,7 @@ proc scalar {name value} {
 
 proc pin_text {name direction side} {
     upvar inputs inputs outputs outputs facts facts minimum_pulse minimum_pulse minimum_period minimum_period \
-        earliest earliest latest latest resets resets
+        earliest earliest latest latest resets resets reference reference
     set lines {}
     lappend lines "pin (\"$name\") \{" "  direction : $direction;"
     if {$direction eq "input"} {
@@ -181,7 +189,7 @@ proc pin_text {name direction side} {
     if {$name in {clk_core scan_clk}} {
         lappend lines "  clock : true;"
     }
-    if {$name eq "clk_core"} {
+    if {$name eq $reference} {
         lappend lines "  min_pulse_width_high : $minimum_pulse;" "  min_pulse_width_low : $minimum_pulse;" \
             "  min_period : $minimum_period;"
         foreach type {min_clock_tree_path max_clock_tree_path} value [list $earliest $latest] {
@@ -192,7 +200,7 @@ proc pin_text {name direction side} {
     if {[dict exists $inputs $name]} {
         foreach check {setup hold} {
             if {![dict exists $inputs $name $check]} continue
-            lappend lines "  timing () \{" "    related_pin : \"clk_core\";" "    timing_type : ${check}_rising;"
+            lappend lines "  timing () \{" "    related_pin : \"$reference\";" "    timing_type : ${check}_rising;"
             foreach edge {rise fall} {
                 if {[dict exists $inputs $name $check $edge]} {
                     lappend lines "    [scalar ${edge}_constraint [dict get $inputs $name $check $edge]]"
@@ -205,7 +213,7 @@ proc pin_text {name direction side} {
         lappend lines "  function : \"[dict get $facts tied $name]\";"
     }
     if {[dict exists $outputs $name]} {
-        lappend lines "  max_capacitance : 10.0;" "  timing () \{" "    related_pin : \"clk_core\";" \
+        lappend lines "  max_capacitance : 10.0;" "  timing () \{" "    related_pin : \"$reference\";" \
             "    timing_type : rising_edge;" "    timing_sense : non_unate;"
         foreach edge {rise fall} {
             lappend lines "    [scalar cell_$edge [dict get $outputs $name $side $edge]]" \
@@ -220,26 +228,18 @@ proc pin_text {name direction side} {
 proc write_library {file side} {
     upvar corner corner voltage voltage temperature temperature process process area area buses buses \
         inputs inputs outputs outputs facts facts minimum_pulse minimum_pulse minimum_period minimum_period \
-        earliest earliest latest latest resets resets clocks clocks
+        earliest earliest latest latest resets resets clocks clocks mode mode reference reference
     set channel [open $file w]
-    puts $channel "/* akialoa_tsu timing abstract, func mode, $corner, [expr {$side eq "max" ? "late (setup) delays" : "early (hold) delays"}]."
+    puts $channel "/* akialoa_tsu timing abstract, $mode mode, $corner, [expr {$side eq "max" ? "late (setup) delays" : "early (hold) delays"}]."
     puts $channel "   Written by flow/handoff/abstract.tcl from the routed database and its extracted parasitics. Read it with"
-    puts $channel "   read_liberty -$side, beside akialoa_tsu_func_${corner}_[expr {$side eq "max" ? "min" : "max"}].lib for the other side."
+    puts $channel "   read_liberty -$side, beside akialoa_tsu_${mode}_${corner}_[expr {$side eq "max" ? "min" : "max"}].lib for the other side."
     puts $channel ""
-    puts $channel "   Every arc counts from a rising edge of clk_core at the pin. clk_qtr rises on the clk_core edge k + 1 + 4n,"
-    puts $channel "   where k is the first edge that samples div_sync low after a pulse, and clk_half on k + 1 + 2n. The"
-    puts $channel "   ingress and egress arcs hold only at the clk_qtr edges, and the top level must time them as multicycle"
-    puts $channel "   paths of four clk_core periods (setup) and three (hold). div_sync and the scan ports in func count from"
-    puts $channel "   every clk_core edge. The reset arcs carry the delay to the first synchronizer stage only and serve a"
-    puts $channel "   set_max_delay -ignore_clock_latency bound. The scan_in setup arcs include the setup uncertainty of a"
-    puts $channel "   divided capture clock in excess of clk_core's."
-    puts $channel ""
-    puts $channel "   The arcs include the divided clocks' insertion from the clk_core pin, the 5% cell and net derates and the"
-    puts $channel "   10% macro derates of the block's sign-off, so no derate is applied to them again. They are scalar, at the"
-    puts $channel "   input slew that BUFx4_ASAP7_75t_L makes at each pin and at 10 fF on each output; the driver's own delay"
-    puts $channel "   is left to the top level. */"
-    puts $channel ""
-    puts $channel "library (akialoa_tsu_func_${corner}_$side) \{"
+    if {$mode eq "shift"} {
+        write_shift_header $channel
+    } else {
+        write_func_header $channel
+    }
+    puts $channel "library (akialoa_tsu_${mode}_${corner}_$side) \{"
     foreach line {
         "delay_model : table_lookup;"
         "time_unit : \"1ps\";"
@@ -314,7 +314,37 @@ proc write_library {file side} {
     close $channel
 }
 
+proc write_func_header {channel} {
+    puts $channel "   Every arc counts from a rising edge of clk_core at the pin. clk_qtr rises on the clk_core edge k + 1 + 4n,"
+    puts $channel "   where k is the first edge that samples div_sync low after a pulse, and clk_half on k + 1 + 2n. The"
+    puts $channel "   ingress and egress arcs hold only at the clk_qtr edges, and the top level must time them as multicycle"
+    puts $channel "   paths of four clk_core periods (setup) and three (hold). div_sync and the scan ports in func count from"
+    puts $channel "   every clk_core edge. The reset arcs carry the delay to the first synchronizer stage only and serve a"
+    puts $channel "   set_max_delay -ignore_clock_latency bound. The scan_in setup arcs include the setup uncertainty of a"
+    puts $channel "   divided capture clock in excess of clk_core's."
+    puts $channel ""
+    puts $channel "   The arcs include the divided clocks' insertion from the clk_core pin, the 5% cell and net derates and the"
+    puts $channel "   10% macro derates of the block's sign-off, so no derate is applied to them again. They are scalar, at the"
+    puts $channel "   input slew that BUFx4_ASAP7_75t_L makes at each pin and at 10 fF on each output; the driver's own delay"
+    puts $channel "   is left to the top level. */"
+    puts $channel ""
+}
+
+proc write_shift_header {channel} {
+    puts $channel "   Every arc counts from a rising edge of scan_clk at the pin, with scan_mode held high, which selects scan_clk"
+    puts $channel "   at every clock root and holds the divider, and with clk_core held low. The scan ports, and the data ports"
+    puts $channel "   that the tester drives and samples in shift, count from every scan_clk edge. The reset arcs carry the delay"
+    puts $channel "   to the first synchronizer stage only and serve a set_max_delay -ignore_clock_latency bound."
+    puts $channel ""
+    puts $channel "   The arcs include the insertion of scan_clk from its pin, the 5% cell and net derates and the 10% macro"
+    puts $channel "   derates of the block's sign-off, so no derate is applied to them again. They are scalar, at the input slew"
+    puts $channel "   that BUFx4_ASAP7_75t_L makes at each pin and at 10 fF on each output; the driver's own delay is left to"
+    puts $channel "   the top level. */"
+    puts $channel ""
+}
+
 proc edge_note {domain} {
+    global mode
     switch -- $domain {
         clk_qtr { return "registered on clk_qtr, arcs at the clk_core edges k + 1 + 4n" }
         clk_half { return "registered on clk_half, arcs at the clk_core edges k + 1 + 2n" }
@@ -323,21 +353,29 @@ proc edge_note {domain} {
         reset { return "asynchronous, delay to the first synchronizer stage for a max-delay bound" }
         scan { return "scan data in func, timed at one clk_core period from every clk_core edge" }
         clock { return "clock, from which clk_half and clk_qtr are divided on the block" }
-        none { return "no arc in func" }
-        default { return "registered on [join $domain {, }], arcs at the clk_core edges of the slowest" }
+        shift { return "registered on scan_clk in shift, arcs at every scan_clk edge" }
+        scan_clock { return "scan clock, selected at every clock root while scan_mode is high" }
+        none { return "no arc in $mode" }
+        default {
+            if {$mode eq "shift"} {
+                return "registered on scan_clk in shift where not tied in the layout, arcs at every scan_clk edge"
+            }
+            return "registered on [join $domain {, }], arcs at the clk_core edges of the slowest"
+        }
     }
 }
 
-# The top level times ingress and egress over four clk_core periods, which holds only for clk_qtr registers.
+# The top level times ingress and egress in func over four clk_core periods, which holds only for clk_qtr registers.
 foreach name [dict keys $clocks] {
-    if {([string match ingress_* $name] || [string match egress_* $name]) && [dict get $clocks $name] ne "clk_qtr"} {
+    if {$mode eq "func" && ([string match ingress_* $name] || [string match egress_* $name]) &&
+            [dict get $clocks $name] ne "clk_qtr"} {
         error "$name is registered on [dict get $clocks $name], not on clk_qtr"
     }
 }
 
 # A reset pin is captured in its own domain, but its arc serves only the delay bound, and the scan ports in func are
 # timed at one clk_core period whichever domain their chain starts or ends in.
-dict set clocks clk_core clock
+dict set clocks $reference [expr {$mode eq "shift" ? "scan_clock" : "clock"}]
 if {[dict exists $facts tied]} {
     foreach name [dict keys [dict get $facts tied]] {
         dict set clocks $name tied
@@ -346,12 +384,14 @@ if {[dict exists $facts tied]} {
 foreach name [dict keys $clocks] {
     if {$name in $resets} {
         dict set clocks $name reset
-    } elseif {[string match scan_* $name]} {
+    } elseif {$mode eq "shift" && [dict get $clocks $name] eq $reference} {
+        dict set clocks $name shift
+    } elseif {$mode eq "func" && [string match scan_* $name]} {
         dict set clocks $name scan
     }
 }
 
 write_library $::env(HANDOFF_LIBERTY_MAX) max
 write_library $::env(HANDOFF_LIBERTY_MIN) min
-puts "handoff: abstract at $corner, [dict size $inputs] inputs and [dict size $outputs] outputs with arcs,\
+puts "handoff: $mode abstract at $corner, [dict size $inputs] inputs and [dict size $outputs] outputs with arcs,\
     clock insertion [format %.1f $earliest] to [format %.1f $latest] ps"

@@ -1,4 +1,8 @@
 set liberty $::env(HANDOFF_LIBERTY)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set reference [dict get {func clk_core shift scan_clk} $mode]
+# inputs with setup and hold arcs; scan_enable is held low in func
+set synchronous [dict get {func {ingress_* div_sync scan_in*} shift {ingress_* div_sync scan_in* scan_enable}} $mode]
 set library $::env(HANDOFF_LIBRARY)
 set name [file tail $liberty]
 read_liberty $liberty
@@ -67,8 +71,8 @@ foreach arc [$cell timing_arc_sets] {
         lappend tree $role
         continue
     }
-    if {$role ne "width" && [[$arc from] name] ne "clk_core"} {
-        error "$name: arc $role from [[$arc from] name] to [[$arc to] name], expected from clk_core"
+    if {$role ne "width" && [[$arc from] name] ne $reference} {
+        error "$name: arc $role from [[$arc from] name] to [[$arc to] name], expected from $reference"
     }
     foreach timing [$arc timing_arcs] {
         dict set arcs [[$arc to] name] $role [$timing to_edge_name] 1
@@ -77,12 +81,12 @@ foreach arc [$cell timing_arc_sets] {
 if {[llength [lsort -unique $tree]] != 2} {
     error "$name: the clock port lacks its minimum and maximum clock tree path"
 }
-if {![dict exists $arcs clk_core width]} {
-    error "$name: clk_core has no pulse width check"
+if {![dict exists $arcs $reference width]} {
+    error "$name: $reference has no pulse width check"
 }
 
-# every ingress and div_sync input needs setup and hold for both data edges, every reset a setup bound, and every
-# egress output a clock-to-output arc for both edges unless the layout ties it
+# every synchronous input needs setup and hold for both data edges, every reset a setup bound, and every egress and
+# scan output a clock-to-output arc for both edges unless the layout ties it
 proc require {port role} {
     upvar arcs arcs name name missing missing
     foreach edge {rise fall} {
@@ -91,11 +95,19 @@ proc require {port role} {
         }
     }
 }
+proc matches {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set missing {}
 set counts {}
 dict for {port direction} $expected {
     regsub {\[\d+\]$} $port {} group
-    if {[string match ingress_* $port] || $port eq "div_sync" || [string match scan_in* $port]} {
+    if {[matches $synchronous $port]} {
         require $port setup
         require $port hold
         dict incr counts $group
@@ -111,7 +123,7 @@ dict for {port direction} $expected {
         }
         require $port {Reg Clk to Q}
         dict incr counts $group
-    } elseif {[dict exists $arcs $port] && $port ne "clk_core"} {
+    } elseif {[dict exists $arcs $port] && $port ne $reference} {
         lappend missing "$port has an arc, but is not a timed port"
     }
 }

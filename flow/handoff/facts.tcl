@@ -65,47 +65,47 @@ foreach port [get_ports *] {
     dict set facts launch [get_full_name $port] $launch
 }
 
+# input slew at every input pin, from the driving cell of the constraints
+foreach port [all_inputs] {
+    set pin [sta::get_port_pin $port]
+    foreach side {max min} {
+        foreach edge {rise fall} {
+            dict set facts slew [get_full_name $port] $side $edge [get_property $pin slew_${side}_$edge]
+        }
+    }
+}
+
+# pin capacitance: the routed net and its loads as seen from the pin
+foreach port [all_inputs] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq ""} {
+        error "input [get_full_name $port] has no net"
+    }
+    dict set facts capacitance [get_full_name $port] [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+}
+
+# worst pulse width and period checks of the clock pins
+with_output_to_variable text { report_check_types -min_pulse_width -verbose }
+if {![regexp {([0-9.]+)\s+required pulse width \((high|low)\)\s+([0-9.]+)\s+actual pulse width} $text -> required level actual]} {
+    error "no pulse width check: $text"
+}
+dict set facts pulse [dict create required $required level $level actual $actual \
+    pin [lindex [regexp -inline {Pin: (\S+)} $text] 1]]
+with_output_to_variable text { report_check_types -min_period -verbose }
+if {![regexp {Pin: (\S+)\s+([0-9.]+)\s+period\s+(-?[0-9.]+)\s+min period} $text -> pin period minimum]} {
+    error "no period check: $text"
+}
+dict set facts period [dict create pin $pin minimum [expr {abs($minimum)}]]
+set internal ""
+foreach end [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max -group_path_count 1] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$internal eq "" || $slack < $internal} {
+        set internal $slack
+    }
+}
+dict set facts internal_setup $internal
+
 if {$mode eq "func"} {
-    # input slew at every input pin, from the driving cell of the constraints
-    foreach port [all_inputs] {
-        set pin [sta::get_port_pin $port]
-        foreach side {max min} {
-            foreach edge {rise fall} {
-                dict set facts slew [get_full_name $port] $side $edge [get_property $pin slew_${side}_$edge]
-            }
-        }
-    }
-
-    # pin capacitance: the routed net and its loads as seen from the pin
-    foreach port [all_inputs] {
-        set net [get_nets -quiet [get_full_name $port]]
-        if {$net eq ""} {
-            error "input [get_full_name $port] has no net"
-        }
-        dict set facts capacitance [get_full_name $port] [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
-    }
-
-    # worst pulse width and period checks of the clock pins
-    with_output_to_variable text { report_check_types -min_pulse_width -verbose }
-    if {![regexp {([0-9.]+)\s+required pulse width \((high|low)\)\s+([0-9.]+)\s+actual pulse width} $text -> required level actual]} {
-        error "no pulse width check: $text"
-    }
-    dict set facts pulse [dict create required $required level $level actual $actual \
-        pin [lindex [regexp -inline {Pin: (\S+)} $text] 1]]
-    with_output_to_variable text { report_check_types -min_period -verbose }
-    if {![regexp {Pin: (\S+)\s+([0-9.]+)\s+period\s+(-?[0-9.]+)\s+min period} $text -> pin period minimum]} {
-        error "no period check: $text"
-    }
-    dict set facts period [dict create pin $pin minimum [expr {abs($minimum)}]]
-    set internal ""
-    foreach end [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max -group_path_count 1] {
-        set slack [expr {[$end slack] * 1e12}]
-        if {$internal eq "" || $slack < $internal} {
-            set internal $slack
-        }
-    }
-    dict set facts internal_setup $internal
-
     # The same ports against clk_qtr at the clk_core pin edge, before the divider, as the specification counts them.
     # The block's constraints count from the generated clk_qtr, whose edge the timer places at the divider output.
     create_clock -name clk_qtr_pin -period 4000 -waveform {0 2000}

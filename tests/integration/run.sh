@@ -1,9 +1,9 @@
 #!/bin/bash
-# usage: tests/integration/run.sh [HANDOFF_DIR]
+# usage: [INTEGRATION_WORK=folder] tests/integration/run.sh [HANDOFF_DIR]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 handoff=$(cd "${1:-$root/build/handoff}" && pwd) || exit 1
-work=$root/build/integration
+work=${INTEGRATION_WORK:-$root/build/integration}
 platform=/opt/orfs/flow/platforms/asap7
 status=0
 rm -rf "$work"
@@ -22,19 +22,27 @@ corner_libs() {
     echo $libs
 }
 
+# A top level in func or shift from the given abstracts. Further settings (driver, load, the block figures to compare
+# with) come in as TRIAL_ variables of the caller.
 top() {
-    local corner=$1 max=$2 min=$3 log=$4
+    local mode=$1 corner=$2 max=$3 min=$4 log=$5
+    local sdc=$root/tests/integration/top.sdc
+    [ "$mode" = shift ] && sdc=$root/tests/integration/top_shift.sdc
     mkdir -p "$work/$log"
-    TRIAL_HANDOFF=$handoff TRIAL_WORK=$work/$log TRIAL_CORNER=$corner TRIAL_PLATFORM=$platform \
-        TRIAL_LIBERTY_MAX=$max TRIAL_LIBERTY_MIN=$min TRIAL_SDC=$root/tests/integration/top.sdc \
+    TRIAL_HANDOFF=$handoff TRIAL_WORK=$work/$log TRIAL_CORNER=$corner TRIAL_MODE=$mode TRIAL_PLATFORM=$platform \
+        TRIAL_LIBERTY_MAX=$max TRIAL_LIBERTY_MIN=$min TRIAL_SDC=$sdc \
         sta -no_init -exit "$root/tests/integration/top.tcl" > "$work/$log.log" 2>&1
 }
 
-# four abstracts in one top level
+# four abstracts in one top level, in each mode
 for corner in SS FF; do
-    top $corner "$handoff/akialoa_tsu_func_${corner}_max.lib" "$handoff/akialoa_tsu_func_${corner}_min.lib" top_$corner \
-        || status=1
-    grep '^integration:' "$work/top_$corner.log" || { tail -n 5 "$work/top_$corner.log"; status=1; }
+    for mode in func shift; do
+        log=top_$corner
+        [ $mode = shift ] && log=shift_$corner
+        top $mode $corner "$handoff/akialoa_tsu_${mode}_${corner}_max.lib" "$handoff/akialoa_tsu_${mode}_${corner}_min.lib" \
+            $log || status=1
+        grep '^integration:' "$work/$log.log" || { tail -n 5 "$work/$log.log"; status=1; }
+    done
 done
 
 # the hand-off constraints on the hand-off netlist and parasitics
@@ -46,29 +54,54 @@ for corner in SS FF; do
     done
 done
 
-# Negative cases, each of which must fail: the SS abstract without the setup arc of ingress_data[0], and the FF
-# abstract read as SS.
-for side in max min; do
-    HANDOFF_IN=$handoff/akialoa_tsu_func_SS_$side.lib HANDOFF_OUT=$work/broken_SS_$side.lib tclsh /dev/stdin <<'EOF' \
-        || { echo "integration: no abstract without the arc"; status=1; }
+# The scalar arcs against the block's own timing with another driver at every input and another load at every
+# output, at both ends of the range that the integration notes state: the flat netlist gives the block's figures
+# with that driver and load, and the top level from the abstracts must agree within the tolerance.
+range_check() {
+    local corner=$1 driver=$2 load=$3 log=$4
+    TRIAL_HANDOFF=$handoff TRIAL_CORNER=$corner TRIAL_MODE=func TRIAL_LIBS="$(corner_libs $corner)" \
+        TRIAL_DRIVER=$driver TRIAL_LOAD=$load TRIAL_FIGURES=$work/${log}_flat.txt \
+        sta -no_init -exit "$root/tests/integration/flat.tcl" > "$work/${log}_flat.log" 2>&1 \
+        || { tail -n 5 "$work/${log}_flat.log"; return 1; }
+    TRIAL_DRIVER=$driver TRIAL_LOAD=$load TRIAL_BLOCK_FIGURES=$work/${log}_flat.txt \
+        top func $corner "$handoff/akialoa_tsu_func_${corner}_max.lib" "$handoff/akialoa_tsu_func_${corner}_min.lib" $log
+}
+for corner in SS FF; do
+    for variant in BUFx2_ASAP7_75t_L:9:weak BUFx8_ASAP7_75t_L:10:strong; do
+        IFS=: read -r driver load name <<< "$variant"
+        range_check $corner $driver $load range_${name}_$corner || status=1
+        grep '^integration:' "$work/range_${name}_$corner.log" || { tail -n 5 "$work/range_${name}_$corner.log"; status=1; }
+    done
+done
+
+# Negative cases, each of which must fail: the SS abstracts without the setup arc of ingress_data[0] in func and of
+# scan_in[0] in shift, the FF abstract read as SS, and the range check at 5 fF, below the stated range.
+remove_setup() {
+    HANDOFF_IN=$1 HANDOFF_OUT=$2 HANDOFF_PIN=$3 tclsh /dev/stdin <<'EOF'
 set channel [open $::env(HANDOFF_IN)]
 set lines [split [read $channel] \n]
 close $channel
-set pin [lsearch -exact $lines "      pin (\"ingress_data\[0\]\") \{"]
+set pin [lsearch -exact $lines "      pin (\"$::env(HANDOFF_PIN)\") \{"]
 set type [lsearch -start [expr {max($pin, 0)}] -exact $lines "          timing_type : setup_rising;"]
 if {$pin < 0 || $type < 0 || [lindex $lines [expr {$type - 2}]] ne "        timing () \{"} {
-    error "no setup arc of ingress_data\[0\] to remove"
+    error "no setup arc of $::env(HANDOFF_PIN) to remove"
 }
 set lines [lreplace $lines [expr {$type - 2}] [expr {$type + 3}]]
 set channel [open $::env(HANDOFF_OUT) w]
 puts -nonewline $channel [join $lines \n]
 close $channel
 EOF
+}
+for side in max min; do
+    remove_setup $handoff/akialoa_tsu_func_SS_$side.lib $work/broken_SS_$side.lib 'ingress_data[0]' \
+        || { echo "integration: no abstract without the arc"; status=1; }
+    remove_setup $handoff/akialoa_tsu_shift_SS_$side.lib $work/broken_shift_SS_$side.lib 'scan_in[0]' \
+        || { echo "integration: no shift abstract without the arc"; status=1; }
 done
 negative() {
     local log=$1 cause=$2
     shift 2
-    if top "$@" $log; then
+    if "$@" $log; then
         echo "integration: the negative case $log passed, but must fail"
         status=1
     elif grep -q "$cause" "$work/$log.log"; then
@@ -79,10 +112,14 @@ negative() {
         status=1
     fi
 }
-negative negative_arc "unconstrained top ports: .*tsu0_ingress_data\[0\]" SS "$work/broken_SS_max.lib" \
+negative negative_arc "unconstrained top ports: .*tsu0_ingress_data\[0\]" top func SS "$work/broken_SS_max.lib" \
     "$work/broken_SS_min.lib"
-negative negative_corner "integration: FAIL at SS" SS "$handoff/akialoa_tsu_func_FF_max.lib" \
+negative negative_shift_arc "unconstrained top ports: .*tsu0_scan_in\[0\]" top shift SS \
+    "$work/broken_shift_SS_max.lib" "$work/broken_shift_SS_min.lib"
+negative negative_corner "integration: FAIL func at SS" top func SS "$handoff/akialoa_tsu_func_FF_max.lib" \
     "$handoff/akialoa_tsu_func_FF_min.lib"
+negative negative_load "integration: FAIL func at SS, driven by BUFx4_ASAP7_75t_L, loaded with 5" \
+    range_check SS BUFx4_ASAP7_75t_L 5
 
 if [ $status -ne 0 ]; then
     echo "integration: FAIL"

@@ -14,8 +14,8 @@ set_clock_uncertainty -hold 10 -from [get_clocks soc_qtr] -to [get_clocks clk_co
 
 # functional operation
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_enable]
-set_case_analysis 0 [get_ports scan_clk]
+set_case_analysis 0 [get_ports tsu*_scan_enable]
+set_case_analysis 0 [get_ports tsu*_scan_clk]
 
 # drivers and loads; the abstracts carry the blocks' own derates, so none is set here
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -40,11 +40,11 @@ set_multicycle_path -hold 3 -start -from [get_clocks clk_core] -to [get_clocks s
 set_input_delay -clock clk_core -max 500 [get_ports tsu*_div_sync]
 set_input_delay -clock clk_core -min 0 [get_ports tsu*_div_sync]
 
-# scan data in func, against the blocks' register arrival near the clk_core mean (scan_latency, ps, by corner)
-set_input_delay -clock clk_core -max [expr {500 + [dict get $scan_latency max]}] [get_ports {tsu*_scan_in[*]}]
-set_input_delay -clock clk_core -min [expr {0 + [dict get $scan_latency min]}] [get_ports {tsu*_scan_in[*]}]
-set_output_delay -clock clk_core -max [expr {100 - [dict get $scan_latency max]}] [get_ports {tsu*_scan_out[*]}]
-set_output_delay -clock clk_core -min [expr {0 - [dict get $scan_latency min]}] [get_ports {tsu*_scan_out[*]}]
+# scan data in func, against the blocks' register arrival near the clk_core mean (tester_latency, ps, by corner)
+set_input_delay -clock clk_core -max [expr {500 + [dict get $tester_latency max]}] [get_ports {tsu*_scan_in[*]}]
+set_input_delay -clock clk_core -min [expr {0 + [dict get $tester_latency min]}] [get_ports {tsu*_scan_in[*]}]
+set_output_delay -clock clk_core -max [expr {100 - [dict get $tester_latency max]}] [get_ports {tsu*_scan_out[*]}]
+set_output_delay -clock clk_core -min [expr {0 - [dict get $tester_latency min]}] [get_ports {tsu*_scan_out[*]}]
 
 # resets
 set resets [get_ports {tsu*_rst_core_n tsu*_rst_half_n tsu*_rst_qtr_n}]

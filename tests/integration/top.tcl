@@ -1,9 +1,12 @@
 set handoff $::env(TRIAL_HANDOFF)
 set work $::env(TRIAL_WORK)
 set corner $::env(TRIAL_CORNER)
-set tolerance 5.0
+set mode [expr {[info exists ::env(TRIAL_MODE)] ? $::env(TRIAL_MODE) : "func"}]
+set tolerance [expr {[info exists ::env(TRIAL_TOLERANCE)] ? $::env(TRIAL_TOLERANCE) : 5.0}]
+set figures_file [expr {[info exists ::env(TRIAL_BLOCK_FIGURES)] ? $::env(TRIAL_BLOCK_FIGURES) : \
+    "$handoff/akialoa_tsu_ports.txt"}]
 set instances {tsu0 tsu1 tsu2 tsu3}
-set static {scan_clk scan_mode scan_enable}
+set static {scan_mode}
 
 # block ports and their widths, from the pin order
 set widths {}
@@ -22,9 +25,9 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Four blocks side by side. Each block's clk_core, div_sync and resets are top ports of their own, which stand for
-# the ends of the SoC's balanced tree, so that the edge at every block's pin is the same; the scan controls are
-# shared.
+# Four blocks side by side. Each block's clk_core, scan_clk, div_sync, scan_enable and resets are top ports of their
+# own, which stand for the ends of the SoC's balanced trees, so that the edge at every block's pin is the same;
+# scan_mode is shared.
 set ports {}
 set declarations {}
 set body {}
@@ -61,18 +64,28 @@ read_liberty -min $::env(TRIAL_LIBERTY_MIN)
 read_verilog $verilog
 link_design tsu_quad
 
-# scan data in func count from the clk_core register arrival that the block's constraints name
-set channel [open $handoff/func.sdc]
+# The tester's ports, the scan data in func and every data port in shift, count from the register arrival that the
+# block's constraints name.
+set channel [open $handoff/$mode.sdc]
 set text [read $channel]
 close $channel
-if {![regexp -line {^set scan_tester_latency \[dict get (.*) \$::akialoa_tsu_corner\]$} $text -> table]} {
-    error "no scan_tester_latency in $handoff/func.sdc"
+set variable [dict get {func scan_tester_latency shift tester_latency} $mode]
+if {![regexp -line "^set $variable \\\[dict get (.*) \\\$::akialoa_tsu_corner\\\]\$" $text -> table]} {
+    error "no $variable in $handoff/$mode.sdc"
 }
-set scan_latency [dict get [lindex $table 0] $corner]
+set tester_latency [dict get [lindex $table 0] $corner]
 read_sdc $::env(TRIAL_SDC)
 
+# another driver at every input, or another load at every output, than the constraints'
+if {[info exists ::env(TRIAL_DRIVER)]} {
+    set_driving_cell -lib_cell $::env(TRIAL_DRIVER) -pin Y [all_inputs]
+}
+if {[info exists ::env(TRIAL_LOAD)]} {
+    set_load $::env(TRIAL_LOAD) [all_outputs]
+}
+
 # every top port constrained, a constant, or a clock
-set clock_ports [lmap instance $instances {string cat ${instance}_clk_core}]
+set clock_ports [lmap instance $instances {string cat ${instance}_[dict get {func clk_core shift scan_clk} $mode]}]
 set unconstrained {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -114,23 +127,29 @@ foreach port [get_ports *] {
     }
 }
 
-# the block's own figures at this corner
+# the block's own figures in this mode at this corner
 set block {}
-set channel [open $handoff/akialoa_tsu_ports.txt]
+set channel [open $figures_file]
 while {[gets $channel line] >= 0} {
-    if {[string match #* $line] || [lindex $line 0] ne "func" || [lindex $line 1] ne $corner} continue
+    if {[string match #* $line] || [lindex $line 0] ne $mode || [lindex $line 1] ne $corner} continue
     lassign $line mode row_corner group check signoff pin_edge
     dict set block [list $group $check] [list $signoff $pin_edge]
 }
 close $channel
 if {![dict size $block]} {
-    error "no func figures at $corner in $handoff/akialoa_tsu_ports.txt"
+    error "no $mode figures at $corner in $figures_file"
 }
 
 set report [open $work/top_$corner.txt w]
 puts $report [format "%-8s %-14s %-6s %10s %10s %10s %8s  %s" instance group check top block signoff off result]
 set failures 0
 set compared 0
+set variant ""
+foreach {name label} {TRIAL_DRIVER "driven by" TRIAL_LOAD "loaded with"} {
+    if {[info exists ::env($name)]} {
+        append variant ", $label $::env($name)"
+    }
+}
 foreach key [lsort [dict keys $figures]] {
     lassign $key instance group check
     set top [dict get $figures $key]
@@ -175,7 +194,9 @@ if {[regexp {Warning|unconstrained|no clock} $setup_text]} {
     incr failures
 }
 if {$failures} {
-    puts "integration: FAIL at $corner, $failures of $compared port group figures or checks out of tolerance ($tolerance ps)"
+    puts "integration: FAIL $mode at $corner$variant, $failures of $compared port group figures or checks out of\
+        tolerance ($tolerance ps)"
     exit 1
 }
-puts "integration: PASS at $corner, $compared port group figures within $tolerance ps of the block's, every port constrained"
+puts "integration: PASS $mode at $corner$variant, $compared port group figures within $tolerance ps of the block's,\
+    every port constrained"

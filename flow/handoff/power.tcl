@@ -1,0 +1,72 @@
+set corner $::env(HANDOFF_CORNER)
+foreach file $::env(HANDOFF_LIBS) {
+    if {![file readable $file]} {
+        error "no library $file"
+    }
+    read_liberty $file
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design akialoa_tsu
+set spef $::env(HANDOFF_SPEF)
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+set ::clock_tree_built 1
+set ::akialoa_tsu_corner $corner
+read_sdc $::env(HANDOFF_SDC)
+
+# activity of the workload run on the hand-off netlist
+if {![file readable $::env(HANDOFF_SAIF)]} {
+    error "no activity file $::env(HANDOFF_SAIF)"
+}
+read_saif -scope $::env(HANDOFF_SAIF_SCOPE) $::env(HANDOFF_SAIF)
+set pins 0
+set missing {}
+foreach instance [get_cells *] {
+    if {[get_property $instance is_hierarchical]} continue
+    foreach pin [get_pins -quiet -of_objects $instance] {
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+        incr pins
+        # a clock pin takes its activity from the clock's definition
+        if {[lindex [get_property $pin activity] 2] ni {saif clock}} {
+            lappend missing [get_full_name $pin]
+        }
+    }
+}
+if {!$pins || [llength $missing]} {
+    error "[llength $missing] of $pins connected pins have no activity from [file tail $::env(HANDOFF_SAIF)]:\
+        [lrange $missing 0 9]"
+}
+
+# The macros' Liberty views carry only part of their power, so the stated power of each macro is added on top, as
+# the block's sign-off adds it.
+set channel [open $::env(HANDOFF_SIGNOFF_CONFIG)]
+set text [read $channel]
+close $channel
+if {![regexp {\[power\]([^\[]*)} $text -> section]} {
+    error "no \[power\] table in $::env(HANDOFF_SIGNOFF_CONFIG)"
+}
+set stated 0.0
+set macros 0
+foreach {-> master value} [regexp -all -inline -line {^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)} $section] {
+    set count [llength [get_cells -quiet -filter "ref_name == $master" *]]
+    if {!$count} {
+        error "$master has a stated power but no instance"
+    }
+    set stated [expr {$stated + $count * $value}]
+    incr macros $count
+}
+
+report_power
+set power [sta::design_power [sta::cmd_scene]]
+lassign $power internal switching leakage total
+# the design's figures come first, then those of the sequential, combinational, clock and macro groups
+set macro [lrange $power 16 19]
+set channel [open $::env(HANDOFF_POWER) w]
+puts $channel [list corner $corner pins $pins internal [expr {$internal * 1e3}] switching [expr {$switching * 1e3}] \
+    leakage [expr {$leakage * 1e3}] total [expr {$total * 1e3}] macro_liberty [expr {[lindex $macro 3] * 1e3}] \
+    macros $macros stated $stated all [expr {$total * 1e3 + $stated}]]
+close $channel
+puts [format "handoff: power at %s, %.2f mW internal, %.2f switching, %.2f leakage, %.2f in all with %.1f mW stated for %d\
+    macros, activity on %d pins" $corner [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] \
+    [expr {$total * 1e3 + $stated}] $stated $macros $pins]
