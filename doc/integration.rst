@@ -10,7 +10,8 @@ own.
 Every figure below comes from the final run (run record Final run with the project's clock trees, commit 7c95a30),
 whose layout, the ECO stage's database, is signed off (SIGNOFF PASS) with every clock target met. The power at each
 corner, the ``shift`` abstract and the range of the scalar arcs come from ``make handoff`` and
-``tests/integration/run.sh`` run again on that database with the hand-off scripts that add them (the hand-off rerun).
+``tests/integration/run.sh`` run again on that database with the hand-off scripts of commit e6cb4e9 that add them
+(the hand-off rerun).
 It wrote every view of the final run again byte for byte, the parasitics' date line aside. Figures that rest on the
 macros' typical-only Liberty views are estimates.
 
@@ -528,8 +529,8 @@ them. That moves the state-dependent leakage of some cell types by a few uW in b
    * - Left to the SoC grid and package
      - 0.89% (5.6 mV)
 
-The IR drop was analysed at SS with each supply fed at the ideal voltage over its M9 pins, so the SoC's own drop to those pins must stay within 0.89% of the supply, because the
-two drops add.
+The IR drop was analysed at SS with each supply fed at the ideal voltage over its M9 pins, so the SoC's own drop to
+those pins must stay within 0.89% of the supply, because the two drops add.
 
 The block's grid has M1 and M2 rails, M5 straps at a 5.4 um pitch (2.16 um over the macros), M6 at 5.4 um and M7 at
 10.8 um, and a mesh of M8 (horizontal) and M9 (vertical) stripes that forms its supply pins.
@@ -646,6 +647,17 @@ in the final run its late step took seven delay buffers out and brought the late
 ps in its session, and the signed-off database has insertion 334.7 / 335.2 / 336.1 ps and skew 73.5 / 51.9 / 50.6 ps
 (run record Final run with the project's clock trees). A later ECO is made the same way, and the hand-off views are then
 written again with ``make handoff`` from the new database, and the integration trial is run again.
+
+The first such ECO puts the tracked beam into tag bits 27:26 (``BEAM``) and moves ``ID`` to version 2 (Akialoa-TSU
+interface, Tag). Its RTL, bench and model change is ``eco/beam_tag.patch``, applied to a copy of the sources by
+``make beam-tag-tree``, and ``make beam-tag`` maps it by hand onto the signed-off database of release 1.5
+(``eco/beam_tag.tcl``: 6 scan registers on existing chains, 28 gates, the ingress sample select moved to the tracker's
+beam register, and a buffer at each ingress register under 12 ps of hold at the pin edge), then runs the ECO rounds
+above in a variant of its own. Its sign-off configuration, ``signoff/akialoa_tsu_beam_tag.toml``, holds ports, pins,
+pin order, outline, placement and the clock tree of release 1.5 frozen. In its trial (run record Beam tag ECO) no start
+cell moved, 45 cells were added and 518 nets routed again, and the sign-off passed. ``make signoff`` runs it after
+release 1.5's sign-off and writes its hand-off views to ``build/beam_tag/handoff``. For the SoC the pins, pin order,
+outline and grid are those of release 1.5; ``egress_tag[27:26]`` now carry ``BEAM``.
 
 Checks
 ------

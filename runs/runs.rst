@@ -333,3 +333,31 @@ stage did not produce the figure.
      - 0
      - 7,600.8 um2 of cells, 57.3%
      - ``route-closure5.rst``
+   * - Beam tag ECO, first trial of ``eco/beam_tag.tcl`` on release 1.5's database, no padding
+     - ECO route round, stopped after its third pass with the same 111 router violations after every pass
+     - +5.1 (session)
+     - 0
+     - -
+     - 0
+     - 111
+     - -
+     - ``eco-beam-tag.rst``
+   * - Beam tag ECO, second trial, padding and neighbours' nets routed again
+     - ECO route round to 0 violations; stopped for two slew misses on the TAG select and for the ingress buffers
+     - +5.1 (session)
+     - 0
+     - +5.8 (session, ingress pin edge)
+     - 0
+     - 0
+     - -
+     - ``eco-beam-tag.rst``
+   * - Beam tag ECO trial, ``make beam-tag`` of 5b9d578 on release 1.5's database, sign-off of e6cb4e9, SIGNOFF PASS
+     - GDS, ECO rounds, full sign-off on the ECO's configuration, clock report, scan shift, hand-off, integration
+       trial; four-state failed on the ``ID`` version (fixed in aefe978, passed alone)
+     - +5.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,606.5 um2 of cells, 57.3%
+     - ``eco-beam-tag.rst``

@@ -15,3 +15,19 @@ akialoa_tsu,setup_slack_ns,0.005073
 akialoa_tsu,synth_cells,51676
 akialoa_tsu,timed_endpoints,36111
 akialoa_tsu,wire_length_um,384781
+akialoa_tsu_beam_tag,bench_latency_qtr_cycles,3
+akialoa_tsu_beam_tag,bench_pass_cycles,512
+akialoa_tsu_beam_tag,cell_area_um2,7606.46
+akialoa_tsu_beam_tag,core_area_um2,25031.8
+akialoa_tsu_beam_tag,die_area_um2,26051.3
+akialoa_tsu_beam_tag,excepted_endpoints,20
+akialoa_tsu_beam_tag,exceptions,9
+akialoa_tsu_beam_tag,hold_slack_ns,0.006458
+akialoa_tsu_beam_tag,latency_spread_qtr_cycles,0
+akialoa_tsu_beam_tag,max_delays_ns,1
+akialoa_tsu_beam_tag,period_ns,1
+akialoa_tsu_beam_tag,power_mw,118.648
+akialoa_tsu_beam_tag,setup_slack_ns,0.004959
+akialoa_tsu_beam_tag,synth_cells,51171
+akialoa_tsu_beam_tag,timed_endpoints,36145
+akialoa_tsu_beam_tag,wire_length_um,385722

@@ -24,4 +24,16 @@ foreach bterm [$block getBTerms] {
     set kind [expr {[string match ingress* $n] ? 1 : [string match egress* $n] ? 2 : [string match "clk_core" $n] ? 3 : 4}]
     puts $out "pin [$x xMin] [$x yMin] [$x xMax] [$x yMax] $kind"
 }
+# cells to mark, by the start of their names without escapes (PICTURE_MARKS, optional)
+set marks [expr {[info exists ::env(PICTURE_MARKS)] ? $::env(PICTURE_MARKS) : {}}]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach prefix $marks {
+        if {[string first $prefix $name] == 0} {
+            set x [$inst getBBox]
+            puts $out "mark [$x xMin] [$x yMin] [$x xMax] [$x yMax]"
+            break
+        }
+    }
+}
 close $out

@@ -42,6 +42,11 @@ for r in rows:
         color = {1:(0,120,255), 2:(0,180,0), 3:(255,0,0), 4:(120,120,120)}[int(r[5])]
         g = 6/scale
         rect([b[0]-g, b[1]-g, b[2]+g, b[3]+g], color)
+for r in rows:
+    if r[0] == 'mark':
+        b = [int(v) for v in r[1:5]]
+        g = 10/scale
+        rect([b[0]-g, b[1]-g, b[2]+g, b[3]+g], (230,0,0), False, 3)
 raw = b''.join(b'\x00' + bytes(img[y*W*3:(y+1)*W*3]) for y in range(H))
 def chunk(t, d): return struct.pack('>I', len(d)) + t + d + struct.pack('>I', zlib.crc32(t+d) & 0xffffffff)
 png = b'\x89PNG\r\n\x1a\n' + chunk(b'IHDR', struct.pack('>IIBBBBB', W, H, 8, 2, 0, 0, 0)) + chunk(b'IDAT', zlib.compress(raw, 9)) + chunk(b'IEND', b'')
