@@ -7,13 +7,12 @@ combiner on its west edge and passes them, tagged, to the range-Doppler processo
 Every instance divides ``clk_core`` by 2 and by 4 itself, and ``div_sync`` aligns those dividers with the neighbors'
 own.
 
-Every figure below comes from the final run (run record Final run with the project's clock trees, commit 7c95a30),
-whose layout, the ECO stage's database, is signed off (SIGNOFF PASS) with every clock target met. The power at each
-corner, the ``shift`` abstract and the range of the scalar arcs come from ``make handoff`` and
-``tests/integration/run.sh`` run again on that database with the hand-off scripts of commit e6cb4e9 that add them
-(the hand-off rerun).
-It wrote every view of the final run again byte for byte, the parasitics' date line aside. Figures that rest on the
-macros' typical-only Liberty views are estimates.
+Every figure below comes from the final run (run record Final run with the project's clock trees, commit 7c95a30), whose
+layout, the ECO stage's database, is signed off (SIGNOFF PASS) with every clock target met. The power at each corner,
+the ``shift`` abstract and the range of the scalar arcs come from ``make handoff`` and ``tests/integration/run.sh`` run
+again on that database with the hand-off scripts of commit e6cb4e9 that add them (the hand-off rerun). It wrote every
+view of the final run again byte for byte, the parasitics' date line aside. Figures that rest on the macros'
+typical-only Liberty views are estimates.
 
 Hand-off views
 --------------

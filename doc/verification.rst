@@ -486,10 +486,11 @@ Not covered: a ``TRACK_BEAM`` write in the 4 cycles from edge *s*; a start after
 ``OCCASION_AT``, whose outcome the interface leaves undefined; an order of ``INTEG_LEN`` and ``OCCASION_PERIOD``
 writes that the interface forbids, outside the one failing run above; writes of both that land in a window where the
 reading point is free; the same changes and the restart after a ``clk_half`` reset in the model, whose tracker keeps
-``INTEG_LEN`` and ``OCCASION_PERIOD`` constant and has no reset; and the gate-level runs of the patched bench. The ``resets`` run leaves ``TRACK_ENABLE`` set
-through its minimum-length ``clk_half`` resets, so the tracker starts again with a stale ``OCCASION_AT``, and the
-packet that clears ``TRACK_ENABLE`` stops it before it issues a chip (seen with a probe on the tracker's issue). That
-run checks nothing there. Outside ``beam_switch`` the monitor accepts a write up to 64 cycles before a tag at either
+``INTEG_LEN`` and ``OCCASION_PERIOD`` constant and has no reset. The patched bench ran at gate level only in the
+sign-off's gate-level simulation of the trial's ECO netlist (``gatesim``, 22 of 22 items, run record Beam tag ECO).
+The ``resets`` run leaves ``TRACK_ENABLE`` set through its minimum-length ``clk_half`` resets, so the tracker starts
+again with a stale ``OCCASION_AT``, and the packet that clears ``TRACK_ENABLE`` stops it before it issues a chip (seen
+with a probe on the tracker's issue). That run checks nothing there. Outside ``beam_switch`` the monitor accepts a write up to 64 cycles before a tag at either
 reading point, even where the occasion's last sample came later than the write, and it places the rise of
 ``PEAK_VALID`` only as closely as the ``STATUS`` reads allow. The check of ``D`` in the last part of ``beam_switch``
 rests on an estimate of the delay during the occasion, and holds by a wide margin rather than exactly.
