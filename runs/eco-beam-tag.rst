@@ -75,9 +75,10 @@ ECO rounds
    * - ``shift_hold``, ``func_hold``, FF
      - hold +6.5 ps in both, nothing to repair (the ingress pin edge is no longer the worst)
    * - ``slow_check``, SS
-     - slew misses on the net of ``egress_tag[27]``, which drives its pin's inverter and the scan input of
-       ``capture_at[28]`` (333 ps against 320 at that input); repair: 5 buffers in 4 nets, routed to 0 violations;
-       setup +5.0 ps
+     - slew misses on four nets: that of ``egress_tag[27]``, which drives its pin's inverter and the scan input of
+       ``capture_at[28]`` (333 ps against 320 at that input), and those of ``u_config.header_errors[2]``,
+       ``u_ingress.valid_q`` and ``u_ingress.packet_word[121]`` (0 misses before the route round, 3 after it, with
+       ``scan_enable`` free); repair: 5 buffers in the 4 nets, routed to 0 violations; setup +5.0 ps
    * - ``shift_check``, ``func_check``, FF
      - nothing to repair
 
@@ -127,9 +128,9 @@ cells added (at most 100), none moved (0), 518 nets routed again (at most 600).
    * - Crossing pairs, over 80 ps, worst
      - 1,174, 0, 64.5 ps
      - 1,244, 0, 64.6 ps
-   * - Port register skew, FF
-     - 26.1 ps
-     - 29.4 ps
+   * - Port register skew at FF, ``clk_core`` / ``scan_clk`` in ``shift``
+     - 26.1 / 29.8 ps
+     - 25.7 / 29.4 ps
    * - Power (SS, workload)
      - 118.64 mW
      - 118.65 mW
@@ -141,9 +142,12 @@ The worst setup and hold paths are release 1.5's (``u_correlator.g_chip[7].chip_
 in group 1; ``capture_q[2][60]`` to ``sum_q[2]`` of group 1), and they lost 0.11 and 0.03 ps. No cell on them changed.
 The ``clk_core`` pin's net reads 6.656 against 6.644 fF and the capture side's trunk net 16.43 against 16.49 fF, so
 the capture clock came out about 0.1 ps earlier: nets beside them were routed again, which changes the coupling that
-the extraction counts. The ECO does not reach the 5.1 ps and 6.5 ps that release 1.5 rounds to. The port register
-skew grew because the new egress registers hang on the latest ``clk_qtr`` leaf of the egress column
-(``egress_tag[26]`` is now the latest ``clk_qtr`` sink, at 336.4 ps).
+the extraction counts. The ECO does not reach the 5.1 ps and 6.5 ps that release 1.5 rounds to. The ``clk_qtr``
+insertion grew by 0.3 ps because the new egress registers hang on the latest ``clk_qtr`` leaf of the egress column
+(``egress_tag[26]`` is now the latest ``clk_qtr`` sink, at 336.4 ps). An earlier version of this record compared
+release 1.5's ``clk_core`` port register skew (26.1 ps) with the trial's largest port register figure, which is
+``scan_clk``'s in ``shift`` (29.4 ps), and gave the egress registers as the cause of a rise; like for like, both
+figures fell.
 
 The 70 new crossing pairs are the beam register's (``clk_half`` to the ingress ``track_sample`` registers on
 ``clk_qtr``, 49.5 to 50.1 ps) and the tag bits' into the egress and readback. The new hold path from ``TRACK_BEAM``
@@ -174,6 +178,9 @@ into the beam register has +16.0 ps at FF.
      - +11.4
      - ``u_ingress.packet_word[11]`` to ``packet_word[9]``
    * - ``shift``, SS, setup, ``scan_clk``
+     - +6,046.4
+     - ``ingress_data[46]`` to ``u_ingress.packet_word[46]``
+   * - ``shift``, SS, setup, resets (``set_max_delay``)
      - +946.8
      - ``rst_half_n`` to ``u_clock_gen.u_sync_all_half.stage_q[0]``
    * - ``shift``, FF, hold, ``scan_clk``
@@ -254,6 +261,7 @@ Not done
 --------
 
 The release run, one ``make signoff`` from a clean checkout that builds release 1.5's database again and the ECO on
-it, and ``signoff run --release`` on the ECO's configuration, were not made; the trial's figures stand until then.
-The slew misses of ``slow_check`` could be avoided with a stronger egress register (``SDFHx2``), which was not tried,
-since the check round repairs them.
+it, and ``signoff run --release`` on the ECO's configuration, were not made in this trial (run record Release 1.6).
+The slew miss on the net of ``egress_tag[27]`` could be avoided with a stronger egress register (``SDFHx2``), which
+was not tried, since the check round repairs it. Why the other three nets came out of the route round over the slew
+limit was not traced.
