@@ -229,7 +229,8 @@ Findings
        (release 1.3), with the ECO stage: +11.9 ps at the pin edge and +11.7 ps at the top level at FF; held in the
        final run of commit d9984c7 (release 1.4): +13.1 and +13.0 ps; held in the final run of commit 7c95a30
        (release 1.5): +5.7 and +5.5 ps; in the trial of the beam tag ECO, with a buffer at each ingress register
-       under 12 ps (run record Beam tag ECO): +13.8 and +13.6 ps
+       under 12 ps (run record Beam tag ECO), and in its release run of commit 096f8b0 (release 1.6): +13.8 and
+       +13.6 ps
    * - 20
      - Shrinking ``INTEG_LEN`` while tracking mixed beams within one occasion, although every register state met
        ``OCCASION_PERIOD`` >= ``INTEG_LEN`` + 64. From ``INTEG_LEN`` 1024, ``OCCASION_PERIOD`` 1088 and ``TRACK_BEAM``

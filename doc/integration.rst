@@ -7,12 +7,11 @@ combiner on its west edge and passes them, tagged, to the range-Doppler processo
 Every instance divides ``clk_core`` by 2 and by 4 itself, and ``div_sync`` aligns those dividers with the neighbors'
 own.
 
-Every figure below comes from the final run (run record Final run with the project's clock trees, commit 7c95a30), whose
-layout, the ECO stage's database, is signed off (SIGNOFF PASS) with every clock target met. The power at each corner,
-the ``shift`` abstract and the range of the scalar arcs come from ``make handoff`` and ``tests/integration/run.sh`` run
-again on that database with the hand-off scripts of commit e6cb4e9 that add them (the hand-off rerun). It wrote every
-view of the final run again byte for byte, the parasitics' date line aside. Figures that rest on the macros'
-typical-only Liberty views are estimates.
+These notes describe release 1.6. Every figure below comes from its release run (run record Release 1.6, commit
+096f8b0), whose layout, the beam tag ECO's database, is signed off (SIGNOFF PASS) with every clock target met, and from
+the hand-off views and integration trial that the run made from that database. Release 1.6 has release 1.5's pins, pin
+order, outline, grid and clock tree; where a figure of release 1.5 differs, it is given beside it. Figures that rest
+on the macros' typical-only Liberty views are estimates.
 
 Hand-off views
 --------------
@@ -113,17 +112,17 @@ neighbors' dividers and trees with.
      - Latest sink (ps)
      - Skew (ps)
    * - ``clk_core``
-     - 311.9
-     - 334.7
-     - 73.5
+     - 311.8
+     - 334.2
+     - 72.9
    * - ``clk_half``
      - 324.1
      - 335.2
      - 51.9
    * - ``clk_qtr``
-     - 323.0
-     - 336.1
-     - 50.6
+     - 322.9
+     - 336.4
+     - 51.0
 
 The latest sinks meet the specification's insertion limits (350 ps for ``clk_core``, 420 ps for the divided clocks),
 and skew is within the 80 ps limit in every domain. The abstract's clock tree
@@ -200,7 +199,7 @@ output may carry more than 10 fF. A lighter load makes an output faster than its
 at SS, so below 9 fF the clock-to-output arcs are pessimistic for setup and optimistic for hold by that much. The
 integration trial times the block's netlist and the top level with the same driver and load at both ends of the range
 (`Checks`_), and the table gives the largest difference of any port group figure of the four instances (top level
-less block, ps) in the hand-off rerun.
+less block, ps) in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -214,19 +213,19 @@ less block, ps) in the hand-off rerun.
    * - SS
      - ``BUFx2_ASAP7_75t_L``
      - 9 fF
-     - +2.9 (``scan_in`` hold)
+     - +2.9 (``ingress_data`` hold)
      - +2.8 (``egress_rvalid`` hold)
      - within 5 ps
    * - SS
      - ``BUFx8_ASAP7_75t_L``
      - 10 fF
-     - +1.5 (``div_sync`` setup)
-     - -2.0 (``egress_rvalid`` setup)
+     - +1.6 (``div_sync`` setup)
+     - -2.0 (``egress_rdata`` setup)
      - within 5 ps
    * - FF
      - ``BUFx2_ASAP7_75t_L``
      - 9 fF
-     - +0.8 (``ingress_valid`` setup)
+     - +0.9 (``ingress_valid`` setup)
      - +2.1 (``egress_data`` hold)
      - within 5 ps
    * - FF
@@ -239,7 +238,7 @@ less block, ps) in the hand-off rerun.
      - ``BUFx4_ASAP7_75t_L``
      - 5 fF, outside the range
      - +1.4 (``div_sync`` setup)
-     - -14.4 (``egress_rdata`` setup), +13.4 (``egress_rvalid`` hold)
+     - -14.5 (``egress_rdata`` setup), +13.4 (``egress_rvalid`` hold)
      - fails, as it must
 
 The figures below are the worst slack of each port group (ps), at the block's pin edge as budgeted above, in the
@@ -263,108 +262,108 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - FF sign-off
    * - ``div_sync``
      - hold
-     - 78.4
-     - 78.4
-     - 78.4
-     - 14.0
-     - 13.8
-     - 14.0
+     - 78.5
+     - 78.5
+     - 78.5
+     - 14.1
+     - 13.9
+     - 14.1
    * - ``div_sync``
      - setup
-     - 130.6
-     - 132.0
-     - 130.6
+     - 130.5
+     - 131.9
+     - 130.5
      - 338.7
-     - 339.6
+     - 339.5
      - 338.7
    * - ``egress_data``
      - hold
-     - 364.9
-     - 366.2
+     - 364.8
+     - 366.1
      - 231.2
      - 219.6
      - 220.4
      - 141.9
    * - ``egress_data``
      - setup
-     - 1235.0
+     - 1235.1
      - 1234.4
-     - 1235.0
+     - 1235.1
      - 1524.9
      - 1524.4
      - 1524.9
    * - ``egress_rdata``
      - hold
-     - 367.9
-     - 369.2
-     - 234.3
-     - 223.0
-     - 223.8
-     - 145.3
+     - 368.0
+     - 369.3
+     - 234.4
+     - 223.1
+     - 223.9
+     - 145.4
    * - ``egress_rdata``
      - setup
-     - 1375.4
-     - 1374.7
-     - 1375.4
-     - 1582.3
-     - 1581.8
-     - 1582.3
+     - 1375.2
+     - 1374.5
+     - 1375.2
+     - 1582.1
+     - 1581.6
+     - 1582.1
    * - ``egress_rvalid``
      - hold
-     - 425.7
-     - 427.0
-     - 292.0
-     - 246.7
-     - 247.5
-     - 169.0
+     - 425.8
+     - 427.1
+     - 292.2
+     - 246.8
+     - 247.6
+     - 169.1
    * - ``egress_rvalid``
      - setup
-     - 1377.9
-     - 1377.3
-     - 1377.9
-     - 1583.9
-     - 1583.4
-     - 1583.9
+     - 1377.8
+     - 1377.1
+     - 1377.8
+     - 1583.8
+     - 1583.3
+     - 1583.8
    * - ``egress_tag``
      - hold
-     - 370.2
-     - 371.5
-     - 236.6
-     - 225.0
+     - 370.3
+     - 371.6
+     - 236.7
+     - 225.1
      - 225.9
-     - 147.3
+     - 147.4
    * - ``egress_tag``
      - setup
-     - 1229.1
-     - 1228.5
-     - 1229.1
-     - 1521.2
-     - 1520.7
-     - 1521.2
+     - 1228.1
+     - 1227.4
+     - 1228.1
+     - 1520.5
+     - 1520.0
+     - 1520.5
    * - ``egress_valid``
      - hold
-     - 380.4
-     - 381.7
-     - 246.8
-     - 228.3
-     - 229.1
+     - 380.3
+     - 381.6
+     - 246.7
+     - 228.2
+     - 229.0
      - 150.5
    * - ``egress_valid``
      - setup
-     - 1419.8
-     - 1419.2
-     - 1419.8
-     - 1604.9
-     - 1604.4
-     - 1604.9
+     - 1420.0
+     - 1419.3
+     - 1420.0
+     - 1605.0
+     - 1604.5
+     - 1605.0
    * - ``ingress_data``
      - hold
-     - 75.0
-     - 74.9
-     - 97.0
-     - 5.7
-     - 5.5
-     - 17.9
+     - 82.5
+     - 82.4
+     - 104.6
+     - 13.8
+     - 13.6
+     - 26.0
    * - ``ingress_data``
      - setup
      - 1851.7
@@ -375,20 +374,20 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - 2022.1
    * - ``ingress_valid``
      - hold
-     - 172.8
-     - 172.8
-     - 194.9
+     - 172.5
+     - 172.5
+     - 194.5
      - 49.5
      - 49.3
-     - 61.8
+     - 61.7
    * - ``ingress_valid``
      - setup
-     - 1877.5
-     - 1878.9
-     - 1743.9
-     - 2107.1
-     - 2108.0
-     - 2029.4
+     - 1877.8
+     - 1879.2
+     - 1744.2
+     - 2107.3
+     - 2108.1
+     - 2029.6
    * - ``rst_core_n``
      - setup
      - 953.5
@@ -401,7 +400,7 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - setup
      - 946.8
      - 946.8
-     - 807.4
+     - 807.5
      - 973.1
      - 973.1
      - 889.8
@@ -418,37 +417,39 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - 26.3
      - 26.0
      - 26.3
-     - 25.0
-     - 24.8
-     - 25.0
+     - 24.7
+     - 24.5
+     - 24.7
    * - ``scan_in``
      - setup
      - 192.4
-     - 193.7
+     - 193.8
      - 192.4
-     - 232.9
-     - 233.8
-     - 232.9
+     - 232.8
+     - 233.7
+     - 232.8
    * - ``scan_out``
      - hold
-     - 207.7
-     - 209.0
-     - 207.7
-     - 109.3
-     - 110.1
-     - 109.3
+     - 207.3
+     - 208.6
+     - 207.3
+     - 109.9
+     - 110.8
+     - 109.9
    * - ``scan_out``
      - setup
      - 494.4
-     - 493.8
+     - 493.7
      - 494.4
-     - 649.0
-     - 648.6
-     - 649.0
+     - 649.1
+     - 648.7
+     - 649.1
 
-Ingress hold at the pin edge is met by 75.0 ps at SS and by 5.7 ps at FF in the block's own timing (5.5 ps at the
-top level), with the 10 ps hold uncertainty already counted. The earlier release (commit b247f2f) missed it by 1.2 ps
-at FF, where its sign-off read +9.8 ps, because the sign-off credits clock reconvergence pessimism on the path from the
+Ingress hold at the pin edge is met by 82.5 ps at SS and by 13.8 ps at FF in the block's own timing (13.6 ps at the top
+level), with the 10 ps hold uncertainty already counted. In release 1.5 it was 5.7 ps at FF (5.5 ps at the top level);
+release 1.6 has a buffer at the D pin of each ingress register that had under 12 ps, so that the SoC's flat timing,
+which reads a few ps less than the block alone, keeps about 10 ps. Release 1.1 (commit b247f2f) missed it by 1.2 ps at
+FF, where its sign-off read +9.8 ps, because the sign-off credits clock reconvergence pessimism on the path from the
 ``clk_core`` pin to the divider (Akialoa-TSU design review, finding 19). The hold stages at global route now check
 ingress from the pin edge as well, and so do the ECO stage's ``func`` rounds.
 
@@ -471,7 +472,7 @@ the bench's workload run (175.3 us, 175,260 ``clk_core`` cycles) on the hand-off
 without cell delays and written as SAIF, and the session stops unless every connected pin has it. The macros' Liberty
 views hold only part of their power, so the stated power of each macro in the sign-off configuration (40.0 mW for the
 twenty) is added on top, as the sign-off adds it. The macros have one typical view for all corners, so their share
-does not change with the corner. The figures (mW) are from the hand-off rerun, in ``akialoa_tsu_power.txt``.
+does not change with the corner. The figures (mW) are from the release run, in ``akialoa_tsu_power.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -488,18 +489,18 @@ does not change with the corner. The figures (mW) are from the hand-off rerun, i
      - 71.77
      - 3.44
      - 3.43
-     - 78.64
+     - 78.65
      - 67.16
      - 40.00
-     - 118.64
+     - 118.65
    * - TT, 0.70 V, 25 C
      - 72.89
      - 4.41
      - 2.68
-     - 79.97
+     - 79.98
      - 67.16
      - 40.00
-     - 119.97
+     - 119.98
    * - FF, 0.77 V, 0 C
      - 75.84
      - 5.64
@@ -509,12 +510,13 @@ does not change with the corner. The figures (mW) are from the hand-off rerun, i
      - 40.00
      - 124.12
 
-The SS total agrees with the power check of the final run's sign-off, 118.6437 mW against 118.6442 mW, 0.5 uW
-lower. Both add the same stated macro power to the Liberty power of the same layout and identical parasitics, each
-with the activity of its own run of the workload on the netlist. The two runs start from different random states and
-use different cell models, so the duty of nets that no reset clears, and a toggle or two at the start, differ between
-them. That moves the state-dependent leakage of some cell types by a few uW in both directions (XNOR2 -3.6 uW, SDFH
-+3.5 uW, NOR2 +2.5 uW, +0.8 uW in all) and the internal power by -1.3 uW, which leaves the 0.5 uW.
+Release 1.5 read 118.64, 119.97 and 124.12 mW. The SS total agrees with the power check of the release run's
+sign-off, 118.6477 mW against 118.6483 mW, 0.6 uW lower: internal power 1.3 uW lower and leakage 0.8 uW higher. Both
+add the same stated macro power to the Liberty power of the same layout and identical parasitics, each with the
+activity of its own run of the workload on the netlist. The two runs start from different random states and use
+different cell models, so the duty of nets that no reset clears, and a toggle or two at the start, differ between
+them, which moves the state-dependent leakage of some cell types by a few uW in both directions (shown by cell type
+for release 1.5, where the difference was 0.5 uW).
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +564,7 @@ them from the SoC's own layers, on as many of the pins as its drop allows.
 Scan
 ----
 
-The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 762 or 763 flops each, ordered by
+The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 762 to 765 flops each, ordered by
 clock domain (``clk_core``, then ``clk_half``, then ``clk_qtr``) and by placement. Chains 0 to 3 start in ``clk_core``
 and chains 4 to 7 in the divided domains. The hub divider counter and the first stage of every synchronizer are left
 out.
@@ -581,7 +583,7 @@ synchronizer stage, as in ``func``. ``scan_mode`` and ``clk_core`` are held and 
 insertion of ``scan_clk`` and the block's own 5% and 10% derates, and they are scalar at the driver and load of the
 ``func`` arcs. Their range (`Port timing`_) was checked in ``func`` only. The integration trial times four instances
 in ``shift`` from these abstracts with ``tests/integration/top_shift.sdc``, in which the tester drives and samples every
-data port as ``shift.sdc`` states, and in the hand-off rerun every port group agreed with the block's own figure within
+data port as ``shift.sdc`` states, and in the release run every port group agreed with the block's own figure within
 3.7 ps at SS and 2.6 ps at FF. The scan ports' worst slack (ps, instance tsu0) is:
 
 .. list-table::
@@ -595,38 +597,38 @@ data port as ``shift.sdc`` states, and in the hand-off rerun every port group ag
      - FF top level
    * - ``scan_enable``
      - hold
+     - 119.8
      - 119.0
-     - 118.2
-     - 68.8
-     - 67.6
+     - 69.1
+     - 68.0
    * - ``scan_enable``
      - setup
-     - 6239.9
-     - 6242.5
-     - 6432.0
-     - 6434.5
+     - 6239.8
+     - 6242.4
+     - 6431.7
+     - 6434.2
    * - ``scan_in``
      - hold
-     - 26.0
-     - 24.0
-     - 20.2
+     - 26.1
+     - 24.1
+     - 20.3
      - 19.2
    * - ``scan_in``
      - setup
-     - 6535.2
-     - 6537.8
-     - 6620.2
-     - 6622.1
+     - 6535.4
+     - 6538.0
+     - 6619.1
+     - 6621.0
    * - ``scan_out``
      - hold
-     - 203.2
-     - 205.7
-     - 110.7
-     - 113.2
+     - 202.2
+     - 204.8
+     - 111.2
+     - 113.7
    * - ``scan_out``
      - setup
-     - 6440.6
-     - 6438.2
+     - 6440.4
+     - 6438.1
      - 6587.2
      - 6585.2
 
@@ -642,21 +644,21 @@ round routes only the nets of new or changed cells and their neighbours' signal 
 other wire (the neighbours' clock nets among them), and routes the nets that the router reports in violation again until
 none is left. Check rounds at SS and FF repair what the route left, and the stage writes the final report and GDS for
 the variant. ``make signoff`` runs the stage after the flow, judges its database and writes the hand-off views from it;
-in the final run its late step took seven delay buffers out and brought the latest ``clk_core`` sink from 351.1 to 339.2
-ps in its session, and the signed-off database has insertion 334.7 / 335.2 / 336.1 ps and skew 73.5 / 51.9 / 50.6 ps
-(run record Final run with the project's clock trees). A later ECO is made the same way, and the hand-off views are then
-written again with ``make handoff`` from the new database, and the integration trial is run again.
+in release 1.5's final run its late step took seven delay buffers out and brought the latest ``clk_core`` sink from
+351.1 to 339.2 ps in its session, and that database has insertion 334.7 / 335.2 / 336.1 ps and skew 73.5 / 51.9 / 50.6
+ps (run record Final run with the project's clock trees). A later ECO is made the same way, and the hand-off views are
+then written again with ``make handoff`` from the new database, and the integration trial is run again.
 
-The first such ECO puts the tracked beam into tag bits 27:26 (``BEAM``) and moves ``ID`` to version 2 (Akialoa-TSU
-interface, Tag). Its RTL, bench and model change is ``eco/beam_tag.patch``, applied to a copy of the sources by
-``make beam-tag-tree``, and ``make beam-tag`` maps it by hand onto the signed-off database of release 1.5
-(``eco/beam_tag.tcl``: 6 scan registers on existing chains, 28 gates, the ingress sample select moved to the tracker's
-beam register, and a buffer at each ingress register under 12 ps of hold at the pin edge), then runs the ECO rounds
-above in a variant of its own. Its sign-off configuration, ``signoff/akialoa_tsu_beam_tag.toml``, holds ports, pins,
-pin order, outline, placement and the clock tree of release 1.5 frozen. In its trial (run record Beam tag ECO) no start
-cell moved, 45 cells were added and 518 nets routed again, and the sign-off passed. ``make signoff`` runs it after
-release 1.5's sign-off and writes its hand-off views to ``build/beam_tag/handoff``. For the SoC the pins, pin order,
-outline and grid are those of release 1.5; ``egress_tag[27:26]`` now carry ``BEAM``.
+The first such ECO, release 1.6, puts the tracked beam into tag bits 27:26 (``BEAM``) and moves ``ID`` to version 2
+(Akialoa-TSU interface, Tag). Its RTL, bench and model change is ``eco/beam_tag.patch``, applied to a copy of the
+sources by ``make beam-tag-tree``, and ``make beam-tag`` maps it by hand onto the signed-off database of release 1.5
+(``eco/beam_tag.tcl``: 6 scan registers on existing chains, 28 gates, the ingress sample select moved to the
+tracker's beam register, and a buffer at each ingress register under 12 ps of hold at the pin edge), then runs the ECO
+rounds above in a variant of its own. Its sign-off configuration, ``signoff/akialoa_tsu_beam_tag.toml``, holds ports,
+pins, pin order, outline, placement and the clock tree of release 1.5 frozen. In the release run (run record Release
+1.6) no start cell moved, 45 cells were added and 518 nets routed again, and the sign-off passed. ``make signoff``
+runs it after release 1.5's sign-off and writes its hand-off views to ``build/beam_tag/handoff``. For the SoC the
+pins, pin order, outline and grid are those of release 1.5; ``egress_tag[27:26]`` now carry ``BEAM``.
 
 Checks
 ------
@@ -674,7 +676,7 @@ the netlist and parasitics with ``func.sdc`` and another driver and load, with i
 domains' resets counted from the pin edge as the abstract counts them, and the top level with the same driver and
 load, and fails on a port group more than 5 ps apart. Four cases must fail: the SS ``func`` abstract without the setup
 arc of ``ingress_data[0]``, the SS ``shift`` abstract without the setup arc of ``scan_in[0]``, the FF abstract read
-as SS, and the range check at 5 fF. In the hand-off rerun every check passed and the four cases failed as they must.
+as SS, and the range check at 5 fF. In the release run every check passed and the four cases failed as they must.
 
 The abstracts are not checked against the SoC's real loads, drivers or clock trees, and the range of the scalar arcs
 is not checked in ``shift``.

@@ -454,8 +454,8 @@ version, ``search_edges`` on that alone, and the runs that track on ``BEAM`` as 
    26968.5 ns ERROR beam switch: occasion 1 TRACK_DISC 000006b900000426, expected D 000003a1 and prompt power 00002d0d from beam 0
 
 The last line shows release 1.5's ingress, which follows ``TRACK_BEAM`` at once: occasion 1 took beam 1, written after
-the search, while its tag names beam 0. The patched unit benches of the tracker and the range tagger do not build against release 1.5 (the new ports are missing), and the one of
-``tsu_config`` fails on the version.
+the search, while its tag names beam 0. The patched unit benches of the tracker and the range tagger do not build
+against release 1.5 (the new ports are missing), and the one of ``tsu_config`` fails on the version.
 
 Result on the patched RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,14 +483,15 @@ on beam 0 and 21.9229 on beam 1, the tracked delay was 21.1475 at occasion 5 and
 where the late writes came 0 to 14 cycles before the tag and both reading points occurred.
 
 Not covered: a ``TRACK_BEAM`` write in the 4 cycles from edge *s*; a start after a ``clk_half`` reset with a stale
-``OCCASION_AT``, whose outcome the interface leaves undefined; an order of ``INTEG_LEN`` and ``OCCASION_PERIOD``
-writes that the interface forbids, outside the one failing run above; writes of both that land in a window where the
-reading point is free; the same changes and the restart after a ``clk_half`` reset in the model, whose tracker keeps
+``OCCASION_AT``, whose outcome the interface leaves undefined; an order of ``INTEG_LEN`` and ``OCCASION_PERIOD`` writes
+that the interface forbids, outside the one failing run above; writes of both that land in a window where the reading
+point is free; the same changes and the restart after a ``clk_half`` reset in the model, whose tracker keeps
 ``INTEG_LEN`` and ``OCCASION_PERIOD`` constant and has no reset. The patched bench ran at gate level only in the
-sign-off's gate-level simulation of the trial's ECO netlist (``gatesim``, 22 of 22 items, run record Beam tag ECO).
-The ``resets`` run leaves ``TRACK_ENABLE`` set through its minimum-length ``clk_half`` resets, so the tracker starts
-again with a stale ``OCCASION_AT``, and the packet that clears ``TRACK_ENABLE`` stops it before it issues a chip (seen
-with a probe on the tracker's issue). That run checks nothing there. Outside ``beam_switch`` the monitor accepts a write up to 64 cycles before a tag at either
-reading point, even where the occasion's last sample came later than the write, and it places the rise of
-``PEAK_VALID`` only as closely as the ``STATUS`` reads allow. The check of ``D`` in the last part of ``beam_switch``
-rests on an estimate of the delay during the occasion, and holds by a wide margin rather than exactly.
+sign-off's gate-level simulation of the ECO netlist (``gatesim``, 22 of 22 items, in the trial and in the release run of
+release 1.6). The ``resets`` run leaves ``TRACK_ENABLE`` set through its minimum-length ``clk_half`` resets, so the
+tracker starts again with a stale ``OCCASION_AT``, and the packet that clears ``TRACK_ENABLE`` stops it before it issues
+a chip (seen with a probe on the tracker's issue). That run checks nothing there. Outside ``beam_switch`` the monitor
+accepts a write up to 64 cycles before a tag at either reading point, even where the occasion's last sample came later
+than the write, and it places the rise of ``PEAK_VALID`` only as closely as the ``STATUS`` reads allow. The check of
+``D`` in the last part of ``beam_switch`` rests on an estimate of the delay during the occasion, and holds by a wide
+margin rather than exactly.

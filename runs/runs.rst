@@ -361,3 +361,24 @@ stage did not produce the figure.
      - 0
      - 7,606.5 um2 of cells, 57.3%
      - ``eco-beam-tag.rst``
+   * - Release run of b3f35fd, clean-checkout ``make signoff``, cut off in the beam tag ECO's route round; the rest
+       run later as ``make signoff-beam-tag`` in the same checkout
+     - release 1.5 bit for bit and SIGNOFF PASS with every script; the ECO's database bit for bit the trial's, SIGNOFF
+       PASS on its configuration and every script; not one uninterrupted run, so not the release
+     - +5.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,606.5 um2 of cells, 57.3%
+     - ``eco-beam-tag-release.rst``
+   * - Release run of 096f8b0 (release 1.6), clean-checkout ``make signoff``, SIGNOFF PASS on both configurations
+     - release 1.5 bit for bit, the beam tag ECO on it, full sign-off of both, project scripts, hand-off and
+       integration trial of both; ``signoff run --release`` on the ECO's configuration
+     - +5.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,606.5 um2 of cells, 57.3%
+     - ``eco-beam-tag-release.rst``
