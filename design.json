@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=config",
       "+test=search_edges",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=beam_switch"
     ]
   },
   "spec": "doc/specification.rst",

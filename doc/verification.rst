@@ -349,17 +349,16 @@ delay at every occasion end, also while the delay moves and after ``RANGE_SCALE`
 that ``TAG`` and ``egress_tag`` hold between occasions, and none of these fails. In the other, the condition that sets
 the tracker's flag for the first replica read it issues is inverted, and every tracker result still comes out exact.
 
-Beam tag ECO
-------------
+Beam tag
+--------
 
 From release 1.6 the tag names in ``BEAM`` (bits 27:26) the beam that its occasion took, and ``ID`` reads version 2.
-Release 1.5's RTL and testbench stay as they are in ``rtl/`` and ``tb/``, so the change is the patch
-``eco/beam_tag.patch``, with its RTL, testbench, model, model tests and unit bench parts. ``make beam-tag-tree`` applies
-it to a copy of the sources in ``build/beam_tag/tree``, and ``make beam-tag-bench`` runs the patched model tests and the
-patched unit benches of ``tsu_config``, ``tsu_tracker`` and ``tsu_range_tagger`` there, then ``signoff run
-signoff/akialoa_tsu_beam_tag.toml --only lock,design,bench,coverage`` on the copy's RTL and testbench. The sign-off
-runs the testbench from the project's root, so the patched testbench reads ``tests/cases`` there. The patched model
-gives the same vectors, since they carry ``BEAM`` 0, and ``make beam-tag-tree`` fails if it does not.
+Release 1.6 made the change as an ECO: a patch of the RTL, testbench, model, model tests and unit benches, applied to a
+copy of the sources, and a script on release 1.5's database. From release 2.0 the patch is part of ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` as it was, so ``make ci`` runs the model tests, the unit benches of ``tsu_config``,
+``tsu_tracker`` and ``tsu_range_tagger``, the bench with its ``beam_switch`` run, coverage and mutants on the changed
+sources directly. The model gives the same vectors as before, since they carry ``BEAM`` 0. The results below were
+taken on the patched copy for release 1.6, and the figures of release 2.0's sources are in `Release 2.0 sources`_.
 
 Checks
 ~~~~~~
@@ -460,18 +459,16 @@ against release 1.5 (the new ports are missing), and the one of ``tsu_config`` f
 Result on the patched RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make beam-tag-bench THREADS=4`` on the working tree of this change (signoff 1.6d, ``--out
-build/signoff/beam_tag_bench``) passed lock, design, bench and coverage. The 26 model tests and the three unit benches
-passed, and all eleven runs gave ``BENCH PASS`` in 2.8 s of simulation. Coverage reached 100% of lines (883 of 883) and
-of branches (338 of 338), with the exclusion of `Coverage`_ copied into ``signoff/akialoa_tsu_beam_tag.toml``. The
-target took 98 s at four threads, and ``make ci`` runs it after the rest.
+For release 1.6, ``make beam-tag-bench THREADS=4`` on the patched copy (signoff 1.6d) passed lock, design, bench and
+coverage. The 26 model tests and the three unit benches passed, and all eleven runs gave ``BENCH PASS`` in 2.8 s of
+simulation. Coverage reached 100% of lines (883 of 883) and of branches (338 of 338), with the exclusion of `Coverage`_.
+The target took 98 s at four threads.
 
-``signoff run signoff/akialoa_tsu_beam_tag.toml -j 4 --only mutants --out build/signoff/beam_tag_mutants_review``
-caught 28 of 30 mutants over all modules and 18 of 20 in control logic, with the four survivors of release 1.5
-(`Known misses`_). The draw put no mutant in the changed lines. Six mutants of those lines were therefore made by hand
-and run with ``beam_switch``: ``beam_q`` loading only when tracking starts, loading at every edge, its bit 0 stuck at
-0, the tag's ``BEAM`` bit 0 inverted, the ingress select taken from the configuration as in release 1.5, and another
-``ID`` version. ``beam_switch`` failed on each.
+The mutant run of the patched copy caught 28 of 30 mutants over all modules and 18 of 20 in control logic, with the four
+survivors of release 1.5 (`Known misses`_). The draw put no mutant in the changed lines. Six mutants of those lines were
+therefore made by hand and run with ``beam_switch``: ``beam_q`` loading only when tracking starts, loading at every
+edge, its bit 0 stuck at 0, the tag's ``BEAM`` bit 0 inverted, the ingress select taken from the configuration as in
+release 1.5, and another ``ID`` version. ``beam_switch`` failed on each.
 
 In ``beam_switch`` as the sign-off runs it, occasion 1 of the first part took beam 2 and occasion 2 beam 1. In the
 second part ``D`` was 930, 1,088 and 1,108 on beams 0, 1 and 2. The writes after the last sample of occasions 6 and 7
@@ -495,3 +492,12 @@ accepts a write up to 64 cycles before a tag at either reading point, even where
 than the write, and it places the rise of ``PEAK_VALID`` only as closely as the ``STATUS`` reads allow. The check of
 ``D`` in the last part of ``beam_switch`` rests on an estimate of the delay during the occasion, and holds by a wide
 margin rather than exactly.
+
+Release 2.0 sources
+~~~~~~~~~~~~~~~~~~~
+
+With the change in ``rtl/`` and ``tb/``, ``make bench THREADS=3`` on the working tree (signoff 1.6d, ``--out
+build/signoff/bench``) passed lock, design, bench (14 of 14 items) and coverage: 100% of lines (883 of 883) and of
+branches (338 of 338), with the exclusion of `Coverage`_, the same figures as the patched copy. The 26 model tests and
+all seven unit benches passed (``make test-model test-unit``). The mutant run of these sources is part of ``make ci``,
+and its figures are those of the CI run recorded in the README.

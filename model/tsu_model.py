@@ -238,12 +238,13 @@ def tag_fields(delay_int, delay_frac, baseline, range_scale):
     return correction, distance
 
 
-def tag_word(correction, distance, sequence, valid):
-    return wrap(sequence, 8) << 56 | int(valid) << 55 | wrap(correction, 23) << 32 | wrap(distance, 32)
+def tag_word(correction, distance, sequence, valid, beam=0):
+    return (wrap(sequence, 8) << 56 | int(valid) << 55 | wrap(correction, 23) << 32 | wrap(beam, 2) << 26
+            | wrap(distance, 26))
 
 
-def tag(delay_int, delay_frac, baseline, range_scale, sequence=0, valid=False):
-    return tag_word(*tag_fields(delay_int, delay_frac, baseline, range_scale), sequence, valid)
+def tag(delay_int, delay_frac, baseline, range_scale, sequence=0, valid=False, beam=0):
+    return tag_word(*tag_fields(delay_int, delay_frac, baseline, range_scale), sequence, valid, beam)
 
 
 # configuration packets
@@ -293,11 +294,14 @@ class TrackConfig:
     occasion_period: int = 0
     baseline: int = 0
     range_scale: int = 0x1384
+    track_beam: int = 0
+    beam_writes: tuple = ()
 
 
 @dataclass
 class Occasion:
     start: int
+    beam: int
     early: tuple
     prompt: tuple
     late: tuple
@@ -311,12 +315,18 @@ class Occasion:
     chip_cycles: list = field(repr=False, default_factory=list)
 
 
-def track(samples, chips, peak_lag, config, occasions, start_sample=0, half_cycles_per_chip=2):
+def track(beams, chips, peak_lag, config, occasions, start_sample=0, half_cycles_per_chip=2):
     # this is the one place where the model is not cycle-exact. The NCO steps in every clk_half cycle from the start,
     # samples arrive one per half_cycles_per_chip cycles, and a chip is taken in the first cycle after its last sample
     # (p + 3) has arrived, at most one chip a cycle. The RTL's own chip timing decides the exact delay bits, so its
     # delay and tag are compared with these within a tolerance.
-    quantized = [quantize_sample(s, config.qshift) for s in samples]
+    #
+    # beams holds the samples of each beam. TRACK_BEAM is config.track_beam at the start, and config.beam_writes
+    # gives (sample count, beam) for each later write. The end of an occasion reads every write before sample p + 3
+    # of its last chip, a place inside the window where the interface leaves the reading point free.
+    quantized = [[quantize_sample(s, config.qshift) for s in samples] for samples in beams]
+    writes = sorted(config.beam_writes)
+    beam = config.track_beam
     integ_len = integ_length(config.integ_len)
     delay_int, delay_frac, rate, integ = peak_lag, 0, 0, 0
     cycle = 0
@@ -327,6 +337,8 @@ def track(samples, chips, peak_lag, config, occasions, start_sample=0, half_cycl
 
     for k in range(occasions):
         start = config.occasion_at + k * config.occasion_period
+        occasion_beam = beam
+        samples = quantized[occasion_beam]
         sums = [[0, 0], [0, 0], [0, 0]]
         cycles = []
         for n in range(integ_len):
@@ -335,25 +347,31 @@ def track(samples, chips, peak_lag, config, occasions, start_sample=0, half_cycl
                 cycle += 1
 
             p = start + delay_int + n
-            if p < 2 or p + 3 >= len(quantized):
+            if p < 2 or p + 3 >= len(samples):
                 raise IndexError(f"occasion {k} chip {n} needs samples {p - 2} to {p + 3}")
             chip = (chips[0][n], chips[1][n])
-            for total, value in zip(sums, early_prompt_late(quantized, p, delay_frac >> 30)):
+            for total, value in zip(sums, early_prompt_late(samples, p, delay_frac >> 30)):
                 product = chip_multiply(value, chip)
                 total[0] += product[0]
                 total[1] += product[1]
             last_int, last_frac = delay_int, delay_frac
+            last_sample = p + 3
             cycles.append(cycle)
 
             delay_int, delay_frac = nco_step(delay_int, delay_frac, rate)
             cycle += 1
 
+        # TRACK_BEAM read at the occasion end, for the next occasion
+        while writes and writes[0][0] < last_sample:
+            beam = writes.pop(0)[1]
+
         early, prompt, late = (tuple(s) for s in sums)
         disc = discriminator(early, late, config.disc_shift)
         integ, rate = loop_filter(integ, disc, config.kp_shift, config.ki_shift, config.ki_enable)
-        word = tag(last_int, last_frac, config.baseline, config.range_scale, k + 1, True)
-        results.append(Occasion(start, early, prompt, late, disc, prompt_power(prompt, config.disc_shift), integ, rate,
-                                last_int, last_frac, word, cycles))
+        word = tag(last_int, last_frac, config.baseline, config.range_scale, k + 1, True, occasion_beam)
+        results.append(Occasion(start, occasion_beam, early, prompt, late, disc,
+                                prompt_power(prompt, config.disc_shift), integ, rate, last_int, last_frac, word,
+                                cycles))
         if config.occasion_period == 0:
             break
     return results

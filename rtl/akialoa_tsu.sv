@@ -145,6 +145,7 @@ module akialoa_tsu #(
   logic        half_in_reset;
   logic        occasion_done;
   logic [17:0] occasion_delay;
+  logic [1:0]  occasion_beam;
   logic [63:0] tag;
   logic        tag_valid;
 
@@ -174,7 +175,7 @@ module akialoa_tsu #(
     .rst                (rst_qtr),
     .ingress_data       (ingress_data),
     .ingress_valid      (ingress_valid),
-    .track_beam         (track_beam),
+    .track_beam         (occasion_beam),
     .word_q             (word_q),
     .valid_q            (valid_q),
     .count_q            (count_q),
@@ -417,6 +418,7 @@ module akialoa_tsu #(
     .peak_lag             (peak_lag),
     .peak_valid           (peak_valid),
     .replica_base         (replica_base),
+    .track_beam           (track_beam),
     .track_sample         (track_sample),
     .track_sample_valid   (track_sample_valid),
     .track_sample_count   (track_sample_count),
@@ -433,7 +435,8 @@ module akialoa_tsu #(
     .tracking             (tracking),
     .half_in_reset        (half_in_reset),
     .occasion_done        (occasion_done),
-    .occasion_delay       (occasion_delay)
+    .occasion_delay       (occasion_delay),
+    .occasion_beam        (occasion_beam)
   );
 
   tsu_range_tagger u_tagger (
@@ -442,6 +445,7 @@ module akialoa_tsu #(
     .tracking       (tracking),
     .occasion_done  (occasion_done),
     .occasion_delay (occasion_delay),
+    .occasion_beam  (occasion_beam),
     .baseline       (baseline),
     .range_scale    (range_scale),
     .tag            (tag),

@@ -6,6 +6,7 @@ module tsu_range_tagger (
     input  wire logic        tracking,
     input  wire logic        occasion_done,
     input  wire logic [17:0] occasion_delay,
+    input  wire logic [1:0]  occasion_beam,
     input  wire logic [31:0] baseline,
     input  wire logic [15:0] range_scale,
     output logic      [63:0] tag,
@@ -71,12 +72,13 @@ module tsu_range_tagger (
     end
   end
 
-  // tag
+  // The tag loads on the edge after occasion_done, the one on which the tracker's occasion end loads the beam
+  // of the next occasion, so occasion_beam still holds the beam of the occasion that has just ended.
   always_ff @(posedge clk_half_root) begin
     if (reset_q) begin
       tag_q <= '0;
     end else if (fields_valid_q) begin
-      tag_q <= {sequence_q, 1'b1, correction, 6'd0, range_q};
+      tag_q <= {sequence_q, 1'b1, correction, 4'd0, occasion_beam, range_q};
     end
   end
 

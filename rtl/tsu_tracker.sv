@@ -16,6 +16,7 @@ module tsu_tracker (
     input  wire logic [8:0]  peak_lag,
     input  wire logic        peak_valid,
     input  wire logic [7:0]  replica_base,
+    input  wire logic [1:0]  track_beam,
     input  wire logic [31:0] track_sample,
     input  wire logic        track_sample_valid,
     input  wire logic [31:0] track_sample_count,
@@ -32,7 +33,8 @@ module tsu_tracker (
     output logic             tracking,
     output logic             half_in_reset,
     output logic             occasion_done,
-    output logic [17:0]      occasion_delay
+    output logic [17:0]      occasion_delay,
+    output logic [1:0]       occasion_beam
 );
 
   localparam int FARROW_LATENCY = 4;
@@ -164,6 +166,7 @@ module tsu_tracker (
   logic signed [47:0] filter_sum;
   logic [39:0]        filter_result;
   logic [17:0]        occasion_delay_q;
+  logic [1:0]         beam_q;
 
   function automatic logic [31:0] saturate32(input logic signed [46:0] value);
     if (value > 47'sh0000_7FFF_FFFF) begin
@@ -612,6 +615,14 @@ module tsu_tracker (
     end
   end
 
+  // Beam of the next occasion, taken at the start and at each occasion end. The ingress select follows it, so an
+  // occasion never changes beam partway through its samples.
+  always_ff @(posedge clk_gated) begin
+    if (load | occasion_end) begin
+      beam_q <= track_beam;
+    end
+  end
+
   // The read stage sees one more write after the issue, which lands on the entry 15 samples below the newest one.
   a_window_in_buffer: assert property (@(posedge clk_half_root) reset_q | ~issue | (margin <= 32'd9));
   a_queue_room: assert property (@(posedge clk_half_root) reset_q | ~push | (fifo_count_q != 2'd2));
@@ -628,5 +639,6 @@ module tsu_tracker (
   assign half_in_reset = reset_q;
   assign occasion_done = done_q;
   assign occasion_delay = occasion_delay_q;
+  assign occasion_beam = beam_q;
 
 endmodule

@@ -55,6 +55,7 @@ package akialoa_tsu_bench_pkg;
   localparam logic [63:0] TRACK_CONFIG_MASK = 64'h0000_0000_DF1F_FFFF;
   localparam logic [63:0] RANGE_SCALE_RESET = 64'h1384;
   localparam logic [63:0] CONTROL_MASK = 64'hC;
+  localparam logic [15:0] ID_VERSION = 16'd2;
 
   function automatic logic [127:0] make_packet(logic [7:0] kind, logic [15:0] address, logic [63:0] data,
                                                logic [15:0] reserved);
@@ -115,8 +116,8 @@ package akialoa_tsu_bench_pkg;
     return value;
   endfunction
 
-  // tag from the delay in 2^-8 samples, without SEQUENCE and VALID
-  function automatic logic [63:0] tag_fields(longint delay_fine, longint baseline, longint range_scale);
+  // tag from the delay in 2^-8 samples and the beam, without SEQUENCE and VALID
+  function automatic logic [63:0] tag_fields(longint delay_fine, longint baseline, longint range_scale, int beam);
     logic [63:0] tag;
     longint correction;
     longint range;
@@ -124,7 +125,8 @@ package akialoa_tsu_bench_pkg;
     range = (delay_fine * range_scale) >>> 8;
     tag = '0;
     tag[54:32] = correction[22:0];
-    tag[31:0] = range[31:0];
+    tag[27:26] = 2'(beam);
+    tag[25:0] = range[25:0];
     return tag;
   endfunction
 

@@ -216,7 +216,21 @@ module akialoa_tsu_tb;
   int half_zero_deadline = NEVER;
   int tag_change_edge [$];
   logic [63:0] tag_change_value [$];
+  int last_tag_edge = -1;
   logic [257:0] outputs_last = '0;
+
+  // TRACK_BEAM writes and TRACK_ENABLE as accepted at the ingress pins, for the BEAM of each tag
+  int beam_write_edge [$];
+  int beam_write_value [$];
+  int beam_before_writes = 0;
+  bit enable_written = 1'b0;
+  int enable_edge = -1;
+
+  // PEAK_VALID as STATUS reads return it, and the end of the last clk_half reset, for the start of tracking
+  bit status_read [int];
+  int peak_clear_edge = -1;
+  int peak_set_edge = -1;
+  int half_release_edge = -1;
 
   // scan shift leaves every register undefined, the clk_core phase and port registers included, so nothing at
   // egress is judged until the power-up sequence after it has reloaded the divider
@@ -286,6 +300,72 @@ module akialoa_tsu_tb;
     ingress_valid <= next.valid;
   endfunction
 
+  function automatic void note_beam(int n, int beam);
+    beam_write_edge.push_back(n);
+    beam_write_value.push_back(beam);
+    if (beam_write_edge.size() > 64) begin
+      void'(beam_write_edge.pop_front());
+      beam_before_writes = beam_write_value.pop_front();
+    end
+  endfunction
+
+  function automatic void note_write(int n, logic [15:0] address, logic [63:0] data);
+    if (address == REG_TRACK_CONFIG) begin
+      note_beam(n, int'(data[31:30]));
+    end
+    if (address == REG_CONTROL) begin
+      if (data[3] && !enable_written) begin
+        enable_edge = n;
+      end
+      enable_written = data[3];
+    end
+  endfunction
+
+  // TRACK_BEAM values that a point between edges first and last may read: the one in force before first, and every
+  // one written from first to last
+  function automatic logic [3:0] beam_choices(int first, int last);
+    logic [3:0] choices;
+    int value;
+    choices = '0;
+    value = beam_before_writes;
+    for (int i = 0; i < beam_write_edge.size(); i++) begin
+      if (beam_write_edge[i] < first) begin
+        value = beam_write_value[i];
+      end else if (beam_write_edge[i] <= last) begin
+        choices[beam_write_value[i]] = 1'b1;
+      end
+    end
+    choices[value] = 1'b1;
+    return choices;
+  endfunction
+
+  // Tracking starts after the last of three events: the TRACK_ENABLE write, PEAK_VALID rising (after the last STATUS
+  // read that returned it clear, at or before the first that returned it set) and the end of a clk_half reset. The
+  // start reads TRACK_BEAM as it was before that event or as written up to 4 cycles after it.
+  function automatic logic [3:0] start_choices(int m);
+    int first;
+    int last;
+    first = enable_edge;
+    last = enable_edge;
+    if (peak_clear_edge + 1 > first) first = peak_clear_edge + 1;
+    if (peak_set_edge < 0) last = m;
+    else if (peak_set_edge > last) last = peak_set_edge;
+    if (half_release_edge > first) first = half_release_edge;
+    if (half_release_edge > last) last = half_release_edge;
+    return beam_choices(first, last + 4);
+  endfunction
+
+  function automatic void note_status(int id, int n, logic [63:0] data);
+    if (!status_read.exists(id)) return;
+    status_read.delete(id);
+    if (!data[PEAK_VALID]) begin
+      peak_clear_edge = n;
+      peak_set_edge = -1;
+    end else if (peak_set_edge < 0) begin
+      peak_set_edge = n;
+    end
+  endfunction
+
   // word sampled at clk_qtr edge n
   function automatic void sample_ingress(int n);
     bit accept;
@@ -302,11 +382,15 @@ module akialoa_tsu_tb;
         sample_count++;
       end
     end else if (pins.kind == WORD_WRITE || pins.kind == WORD_READ || pins.kind == WORD_BAD) begin
+      if (pins.kind == WORD_WRITE && accept) begin
+        note_write(n, pins.word[79:64], pins.word[63:0]);
+      end
       packet_edge[pins.id] = n;
       packet_count[pins.id] = sample_count;
       packet_state[pins.id] = accept ? PACKET_ACCEPTED : optional ? PACKET_OPTIONAL : PACKET_DROPPED;
       if (pins.kind == WORD_READ && (accept || optional)) begin
         read_expect.push_back('{id: pins.id, edge_in: n, optional: optional});
+        if (pins.word[79:64] == REG_STATUS) status_read[pins.id] = 1'b1;
       end
       if (pins.kind == WORD_READ && optional && n == qtr_reset_edge) begin
         reads_at_qtr_reset++;
@@ -333,6 +417,10 @@ module akialoa_tsu_tb;
         zero_from = n + 4;
         zero_until = NEVER;
         sample_count = 0;
+        note_beam(n, 0);
+        enable_written = 1'b0;
+        peak_clear_edge = n;
+        peak_set_edge = -1;
         note($sformatf("rst_qtr_n first sampled low at clk_qtr edge %0d", n));
       end
     end else begin
@@ -364,6 +452,7 @@ module akialoa_tsu_tb;
       if (half_in_reset) begin
         half_in_reset = 1'b0;
         half_release_core = core_edge;
+        half_release_edge = qtr_edge;
       end
     end
   endfunction
@@ -460,6 +549,7 @@ module akialoa_tsu_tb;
       end else begin
         read_data[read_expect[0].id] = egress_rdata;
         packet_state[read_expect[0].id] = PACKET_ANSWERED;
+        note_status(read_expect[0].id, read_expect[0].edge_in, egress_rdata);
         void'(read_expect.pop_front());
       end
     end else if (read_expect.size() > 0 && read_expect[0].edge_in + READBACK_LATENCY <= m + 1) begin
@@ -474,9 +564,32 @@ module akialoa_tsu_tb;
     check_tag(m);
   endfunction
 
+  // BEAM names a TRACK_BEAM value in force at the point before the occasion: the start, or the previous occasion's
+  // end, after its last sample and no more than 64 cycles before its tag
+  function automatic void check_beam(int m, logic [63:0] tag, bit restart);
+    logic [3:0] choices;
+    if (tag[31:28] != 0) begin
+      fail($sformatf("egress_tag %h has bits 31:28 set", tag));
+    end
+    if (restart) begin
+      if (enable_edge < 0) begin
+        fail($sformatf("bench: egress_tag %h with no TRACK_ENABLE write seen", tag));
+        return;
+      end
+      choices = start_choices(m);
+    end else begin
+      choices = beam_choices(last_tag_edge - 64, last_tag_edge);
+    end
+    if (!choices[tag[27:26]]) begin
+      fail($sformatf("egress_tag %h names beam %0d, where TRACK_BEAM allows beams %b (launch edge %0d)", tag,
+                     tag[27:26], choices, m));
+    end
+  endfunction
+
   // tag rules: zero until an occasion, changes only at an occasion or a reset
   function automatic void check_tag(int m);
     logic [63:0] tag;
+    bit restart;
     tag = egress_tag;
     if (half_zero_pending && tag == 0) begin
       half_zero_pending = 1'b0;
@@ -506,16 +619,19 @@ module akialoa_tsu_tb;
       if (!tag[55]) begin
         fail($sformatf("egress_tag %h changed with VALID low", tag));
       end
-      if (tag[63:56] == 8'd1 && (last_tag == 0 || tag_restart_allowed)) begin
+      restart = tag[63:56] == 8'd1 && (last_tag == 0 || tag_restart_allowed);
+      if (restart) begin
         tag_restart_allowed = 1'b0;
       end else if (last_tag == 0 || tag[63:56] != last_tag[63:56] + 8'd1) begin
         fail($sformatf("egress_tag changed from %h to %h, not one occasion later", last_tag, tag));
       end
+      check_beam(m, tag, restart);
       tag_clear_allowed = 1'b0;
     end
     tag_change_edge.push_back(m);
     tag_change_value.push_back(tag);
     last_tag = tag;
+    last_tag_edge = m;
   endfunction
 
   // one clk_core rising edge
@@ -786,18 +902,18 @@ module akialoa_tsu_tb;
     part_q = quantize(word[32 * beam + 16 +: 16], qshift);
   endfunction
 
-  function automatic void interpolate(longint position, int mu, output longint y_i, output longint y_q);
+  function automatic void interpolate(longint position, int mu, int beam, output longint y_i, output longint y_q);
     longint a_i, b_i, c_i, d_i, a_q, b_q, c_q, d_q;
-    sample_parts(position - 1, track_beam, a_i, a_q);
-    sample_parts(position, track_beam, b_i, b_q);
-    sample_parts(position + 1, track_beam, c_i, c_q);
-    sample_parts(position + 2, track_beam, d_i, d_q);
+    sample_parts(position - 1, beam, a_i, a_q);
+    sample_parts(position, beam, b_i, b_q);
+    sample_parts(position + 1, beam, c_i, c_q);
+    sample_parts(position + 2, beam, d_i, d_q);
     y_i = farrow(a_i, b_i, c_i, d_i, mu);
     y_q = farrow(a_q, b_q, c_q, d_q, mu);
   endfunction
 
   // one occasion at a constant delay: discriminator and prompt power
-  function automatic void occasion_at_delay(longint occasion, int delay_int, int mu, int length,
+  function automatic void occasion_at_delay(longint occasion, int delay_int, int mu, int length, int beam,
                                             output longint disc, output longint prompt_power);
     longint early_i, early_q, prompt_i, prompt_q, late_i, late_q;
     longint sum_early_i, sum_early_q, sum_prompt_i, sum_prompt_q, sum_late_i, sum_late_q;
@@ -812,13 +928,13 @@ module akialoa_tsu_tb;
     sum_late_q = 0;
     for (int n = 0; n < length; n++) begin
       position = occasion + delay_int + n;
-      interpolate(position, mu, prompt_i, prompt_q);
+      interpolate(position, mu, beam, prompt_i, prompt_q);
       if (mu >= 512) begin
-        interpolate(position, mu - 512, early_i, early_q);
-        interpolate(position + 1, mu - 512, late_i, late_q);
+        interpolate(position, mu - 512, beam, early_i, early_q);
+        interpolate(position + 1, mu - 512, beam, late_i, late_q);
       end else begin
-        interpolate(position - 1, mu + 512, early_i, early_q);
-        interpolate(position, mu + 512, late_i, late_q);
+        interpolate(position - 1, mu + 512, beam, early_i, early_q);
+        interpolate(position, mu + 512, beam, late_i, late_q);
       end
       chip(n, chip_i, chip_q);
       sum_early_i += early_i * chip_i + early_q * chip_q;
@@ -895,8 +1011,33 @@ module akialoa_tsu_tb;
     end
   endfunction
 
+  // a path on every beam, the replica chips linearly interpolated at lag + path_tenths / 10
+  int path_tenths [4];
+  int path_amplitude [4];
+
+  function automatic void synthesize_beams(int lag);
+    int chip_i0, chip_q0, chip_i1, chip_q1;
+    int value_i, value_q;
+    logic [127:0] word;
+    for (int s = 0; s < 1024; s++) begin
+      word = '0;
+      chip((s - lag + 1024) % 1024, chip_i0, chip_q0);
+      chip((s - lag - 1 + 1024) % 1024, chip_i1, chip_q1);
+      for (int b = 0; b < 4; b++) begin
+        value_i = $urandom_range(600) - 300;
+        value_q = $urandom_range(600) - 300;
+        value_i += ((10 - path_tenths[b]) * chip_i0 + path_tenths[b] * chip_i1) * path_amplitude[b] * 256 / 10;
+        value_q += ((10 - path_tenths[b]) * chip_q0 + path_tenths[b] * chip_q1) * path_amplitude[b] * 256 / 10;
+        word[32 * b +: 16] = 16'(value_i);
+        word[32 * b + 16 +: 16] = 16'(value_q);
+      end
+      stream_samples[s] = word;
+      stream_samples[s + 1024] = word;
+    end
+  endfunction
+
   // delay at which the discriminator of the specification crosses zero for the samples sent
-  function automatic real equilibrium(longint occasion, int lag, int length);
+  function automatic real equilibrium(longint occasion, int lag, int length, int beam);
     longint disc;
     longint power;
     int low;
@@ -904,13 +1045,13 @@ module akialoa_tsu_tb;
     int middle;
     low = 0;
     high = 1023;
-    occasion_at_delay(occasion, lag, low, length, disc, power);
+    occasion_at_delay(occasion, lag, low, length, beam, disc, power);
     if (disc <= 0) return real'(lag);
-    occasion_at_delay(occasion, lag, high, length, disc, power);
+    occasion_at_delay(occasion, lag, high, length, beam, disc, power);
     if (disc > 0) return real'(lag + 1);
     while (high - low > 1) begin
       middle = (low + high) / 2;
-      occasion_at_delay(occasion, lag, middle, length, disc, power);
+      occasion_at_delay(occasion, lag, middle, length, beam, disc, power);
       if (disc > 0) low = middle;
       else high = middle;
     end
@@ -1111,7 +1252,7 @@ module akialoa_tsu_tb;
     static task automatic read_id();
       logic [63:0] id;
       read_reg(REG_ID, id);
-      if (id[63:32] != 32'h54535531 || id[31:16] != 16'd1 || id[7:0] != 0) begin
+      if (id[63:32] != 32'h54535531 || id[31:16] != ID_VERSION || id[7:0] != 0) begin
         fail($sformatf("ID reads %h", id));
       end
       lanes = id[15:8];
@@ -1392,13 +1533,13 @@ module akialoa_tsu_tb;
         fail($sformatf("%s: tag in force %0d clk_qtr cycles after the occasion's last sample", what,
                        launch - history_edge[last_sample % HISTORY]));
       end
-      expected_tag = tag_fields(longint'(peak_lag) * 256, baseline, range_scale);
+      expected_tag = tag_fields(longint'(peak_lag) * 256, baseline, range_scale, track_beam);
       expected_tag[63:56] = 8'd1;
       expected_tag[55] = 1'b1;
       if (tag != expected_tag) begin
         fail($sformatf("%s: first tag %h, expected %h", what, tag, expected_tag));
       end
-      occasion_at_delay(occasion, peak_lag, 0, length, disc, prompt_power);
+      occasion_at_delay(occasion, peak_lag, 0, length, track_beam, disc, prompt_power);
       integ = ki_enable ? saturate(disc <<< ki_shift, 40) : 0;
       rate = saturate(integ + (disc <<< kp_shift), 40);
       read_reg(REG_TRACK_DISC, data);
@@ -1426,7 +1567,8 @@ module akialoa_tsu_tb;
     endtask
 
     // later occasions: sequence, timing and fields against TRACK_DELAY and the registers
-    static task automatic check_next_occasion(longint occasion, int occasion_number, output real delay, input string what);
+    static task automatic check_next_occasion(longint occasion, int occasion_number, int beam, output real delay,
+                                              input string what);
       int launch;
       logic [63:0] tag;
       logic [63:0] data;
@@ -1454,9 +1596,10 @@ module akialoa_tsu_tb;
       tracked_fine = {data[49:40], data[39:32]};
       fine = longint'($signed(tag[54:32])) + baseline;
       if (fine < 0) fine += 64'd262144;
-      expected_tag = tag_fields(fine, baseline, range_scale);
+      expected_tag = tag_fields(fine, baseline, range_scale, beam);
       if (tag[54:0] != expected_tag[54:0]) begin
-        fail($sformatf("%s: tag %h has RANGE inconsistent with CORRECTION, expected %h", what, tag, expected_tag));
+        fail($sformatf("%s: tag %h has RANGE inconsistent with CORRECTION, or not beam %0d, expected %h", what, tag,
+                       beam, expected_tag));
       end
       if (data[63:50] != 0 || rate_word[63:40] != 0) begin
         fail($sformatf("%s: TRACK_DELAY %h or TRACK_RATE %h has unused bits set", what, data, rate_word));
@@ -1530,7 +1673,7 @@ module akialoa_tsu_tb;
         end
         wait_read(ids[i], data);
         if (addresses[i] == REG_ID) begin
-          if (data != {32'h54535531, 16'd1, 8'(lanes), 8'h0}) fail($sformatf("burst read of ID gives %h", data));
+          if (data != {32'h54535531, ID_VERSION, 8'(lanes), 8'h0}) fail($sformatf("burst read of ID gives %h", data));
         end else if (data != image[addresses[i]]) begin
           fail($sformatf("burst read %0d of register %h gives %h, expected %h", i, addresses[i], data,
                          image[addresses[i]]));
@@ -1613,7 +1756,7 @@ module akialoa_tsu_tb;
       start_tracking(occasion, 2048);
       check_first_occasion(occasion, int'(case_params[5]), "workload tracking");
       for (int k = 1; k < 4; k++) begin
-        check_next_occasion(occasion + 2048 * k, k + 1, delay, "workload tracking");
+        check_next_occasion(occasion + 2048 * k, k + 1, track_beam, delay, "workload tracking");
         if (delay < case_params[5] - 0.5 || delay > case_params[5] + 0.5) begin
           fail($sformatf("tracked delay %0.4f away from the path at lag %0d", delay, case_params[5]));
         end
@@ -1720,8 +1863,8 @@ module akialoa_tsu_tb;
         begin
           start_tracking(occasion, 2048);
           check_first_occasion(occasion, int'(case_params[5]), "tracking with pulses");
-          check_next_occasion(occasion + 2048, 2, delay, "tracking with pulses");
-          check_next_occasion(occasion + 4096, 3, delay, "tracking with pulses");
+          check_next_occasion(occasion + 2048, 2, track_beam, delay, "tracking with pulses");
+          check_next_occasion(occasion + 4096, 3, track_beam, delay, "tracking with pulses");
         end
         repeat (12) begin
           wait_qtr($urandom_range(900, 200));
@@ -2052,7 +2195,7 @@ module akialoa_tsu_tb;
       end
       for (int r = 0; r < 400 && tag_rows[5 * r][64] == 1'b0; r++) begin
         tag = tag_fields({tag_rows[5 * r][9:0], tag_rows[5 * r + 1][39:32]}, longint'($signed(tag_rows[5 * r + 2][31:0])),
-                         tag_rows[5 * r + 3][15:0]);
+                         tag_rows[5 * r + 3][15:0], 0);
         if (tag != tag_rows[5 * r + 4][63:0]) fail($sformatf("bench tag differs from the model in row %0d", r));
         rows++;
       end
@@ -2108,7 +2251,7 @@ module akialoa_tsu_tb;
       check_profile(0, 47, expected, "tracking stream search");
 
       // converge from PEAK_LAG to the discriminator's zero
-      target = equilibrium(capture_at, lag, 512);
+      target = equilibrium(capture_at, lag, 512, track_beam);
       note($sformatf("path at %0d.3 samples; the discriminator of the specification is zero at %0.4f", lag, target));
       integ_len = 512;
       kp_shift = 8;
@@ -2126,7 +2269,7 @@ module akialoa_tsu_tb;
           write_reg(REG_CONTROL, SEARCH_START | control_bits);
           expected_searches++;
         end
-        check_next_occasion(occasion + 1024 * k, k + 1, delay, "tracking");
+        check_next_occasion(occasion + 1024 * k, k + 1, track_beam, delay, "tracking");
         if (k >= 6 && (delay < target - 0.1 || delay > target + 0.1)) begin
           fail($sformatf("tracked delay %0.4f not within 0.1 of %0.4f", delay, target));
         end
@@ -2186,10 +2329,10 @@ module akialoa_tsu_tb;
       kp_shift = 9;
       start_tracking(occasion, 1024);
       check_first_occasion(occasion, lag, "half-sample path");
-      target = equilibrium(occasion, lag, 512);
+      target = equilibrium(occasion, lag, 512, track_beam);
       note($sformatf("path at %0d.5 samples; the discriminator of the specification is zero at %0.4f", lag, target));
       for (int k = 1; k < 9; k++) begin
-        check_next_occasion(occasion + 1024 * k, k + 1, delay, "half-sample path");
+        check_next_occasion(occasion + 1024 * k, k + 1, track_beam, delay, "half-sample path");
       end
       if (delay < lag + 0.4 || delay > lag + 0.6) begin
         fail($sformatf("tracked delay %0.4f not within 0.1 of the path at %0d.5", delay, lag));
@@ -2230,7 +2373,7 @@ module akialoa_tsu_tb;
         baseline = lag * 256 + 11 + i;
         start_tracking(occasion, 0);
         check_first_occasion(occasion, lag, $sformatf("DISC_SHIFT %0d, case %0d", disc_shift, i));
-        occasion_at_delay(occasion, lag, 0, effective_integ_len(), disc, prompt_power);
+        occasion_at_delay(occasion, lag, 0, effective_integ_len(), track_beam, disc, prompt_power);
         if ((i == 1) != (disc == 64'sh7FFF_FFFF || disc == -64'sh8000_0000)
             || (i == 1) != (prompt_power == 64'hFFFF_FFFF)) begin
           fail($sformatf("bench: DISC_SHIFT %0d case %0d gives D %0d and prompt power %0d", disc_shift, i, disc,
@@ -2248,12 +2391,333 @@ module akialoa_tsu_tb;
       start_tracking(occasion, 80);
       check_first_occasion(occasion, lag, "short occasions");
       for (int k = 1; k < 8; k++) begin
-        check_next_occasion(occasion + 80 * k, k + 1, delay, "short occasions");
+        check_next_occasion(occasion + 80 * k, k + 1, track_beam, delay, "short occasions");
       end
       stop_tracking();
       integ_len = 512;
       disc_shift = 16;
       baseline = lag * 256;
+      check_counters("at the end");
+    endtask
+
+    static task automatic write_track_beam(int beam, output int id);
+      track_beam = beam;
+      id = send_write(REG_TRACK_CONFIG, {32'h0, 2'(track_beam), 1'b0, 5'(disc_shift), 3'h0, 1'(ki_enable),
+                                         4'(ki_shift), 4'(kp_shift), 12'(integ_len)});
+    endtask
+
+    // an occasion with the delay held at lag and mu at 0, exact on the beam that its tag names
+    static task automatic check_held_occasion(longint occasion, int number, int lag, int length, logic [3:0] choices,
+                                              output int beam, output int launch);
+      logic [63:0] tag;
+      logic [63:0] expected_tag;
+      logic [63:0] data;
+      longint disc;
+      longint prompt_power;
+      longint last_sample;
+      wait_tag(length * 2 + 8000, launch, tag);
+      beam = int'(tag[27:26]);
+      last_sample = occasion + lag + length + 1;
+      if (!choices[beam]) begin
+        fail($sformatf("beam switch: occasion %0d took beam %0d, where TRACK_BEAM allows beams %b", number, beam,
+                       choices));
+      end
+      if (sample_count <= last_sample) begin
+        fail($sformatf("beam switch: tag %h came before sample %0d arrived", tag, last_sample));
+      end else if (launch > history_edge[last_sample % HISTORY] + 64) begin
+        fail($sformatf("beam switch: tag in force %0d clk_qtr cycles after the occasion's last sample",
+                       launch - history_edge[last_sample % HISTORY]));
+      end
+      occasion_at_delay(occasion, lag, 0, length, beam, disc, prompt_power);
+      expected_tag = tag_fields(longint'(lag) * 256, baseline, range_scale, beam);
+      expected_tag[63:56] = 8'(number);
+      expected_tag[55] = 1'b1;
+      if (tag != expected_tag) begin
+        fail($sformatf("beam switch: occasion %0d tag %h, expected %h", number, tag, expected_tag));
+      end
+      read_reg(REG_TRACK_DISC, data);
+      if (data != {prompt_power[31:0], disc[31:0]}) begin
+        fail($sformatf("beam switch: occasion %0d TRACK_DISC %h, expected D %h and prompt power %h from beam %0d",
+                       number, data, disc[31:0], prompt_power[31:0], beam));
+      end
+      read_reg(REG_TRACK_DELAY, data);
+      if (data[49:40] != 10'(lag) || data[39:30] != 0) begin
+        fail($sformatf("bench: beam switch: TRACK_DELAY %h left lag %0d with mu 0, so the exact check does not hold",
+                       data, lag));
+      end
+      note($sformatf("beam switch: occasion %0d on beam %0d, D %0d, prompt power %0d", number, beam, disc,
+                     prompt_power));
+    endtask
+
+    // the occasion's D lies nearer the value computed on its own beam than on the other one, at the delay of its
+    // middle chip, which is the tag's delay less the rate in force over half the occasion
+    static task automatic check_disc_beam(longint occasion, int number, int beam, int other, longint rate,
+                                          output longint margin);
+      logic [63:0] data;
+      longint fine;
+      longint position;
+      longint measured;
+      longint own;
+      longint far;
+      longint power;
+      read_reg(REG_TRACK_DISC, data);
+      measured = longint'($signed(data[31:0]));
+      fine = longint'($signed(last_tag[54:32])) + baseline;
+      if (fine < 0) fine += 64'd262144;
+      position = (fine <<< 32) - rate * effective_integ_len();
+      occasion_at_delay(occasion, int'(position >>> 40), int'((position >>> 30) & 1023), effective_integ_len(), beam,
+                        own, power);
+      occasion_at_delay(occasion, int'(position >>> 40), int'((position >>> 30) & 1023), effective_integ_len(), other,
+                        far, power);
+      margin = (measured > far ? measured - far : far - measured) - (measured > own ? measured - own : own - measured);
+      if (margin <= 0) begin
+        fail($sformatf("beam switch: occasion %0d D %0d, computed %0d on beam %0d and %0d on beam %0d", number,
+                       measured, own, beam, far, other));
+      end
+    endtask
+
+    // TRACK_BEAM written during occasions, between them and next to their ends
+    static task automatic test_beam_switch();
+      logic [63:0] words [64];
+      logic [31:0] expected [512];
+      logic [3:0] choices;
+      longint capture_at;
+      longint occasion;
+      longint duration;
+      longint disc;
+      longint prompt_power;
+      longint last_sample;
+      longint rate;
+      longint margin;
+      longint least_margin;
+      real delay;
+      real target [2];
+      int lag;
+      int best;
+      int id;
+      int beam;
+      int launch;
+      int late_writes;
+      longint starts [7];
+      int lengths [7];
+      int beams [7];
+      watchdog_edges = 400000;
+      power_up();
+      bench_config_reset();
+      stream_on = 1'b1;
+      read_id();
+
+      // a path at lag 21 on all four beams, each with its own fraction and amplitude
+      for (int w = 0; w < 32; w++) begin
+        words[w] = {$urandom, $urandom};
+        words[w + 32] = words[w];
+      end
+      set_search_config(8, 47, 8, 1, 100);
+      write_replica(1, 100, words);
+      lag = 21;
+      path_tenths = '{1, 4, 2, 3};
+      path_amplitude = '{40, 24, 32, 16};
+      synthesize_beams(lag);
+      capture(1'b1, 64'h0, capture_at);
+      stream_period = 1024;
+
+      // Every path lies after lag, so D is positive on every beam and small enough at DISC_SHIFT 20, or at 24 for
+      // the longer occasions, that a rate of D keeps DELAY_INT at lag and mu at 0. Each occasion is then exact on
+      // whichever beam it took.
+      track_beam = 3;
+      integ_len = 256;
+      kp_shift = 0;
+      ki_enable = 1'b0;
+      disc_shift = 20;
+      baseline = lag * 256 - 5;
+      range_scale = 64'h1384;
+      for (int b = 0; b < 4; b++) begin
+        occasion_at_delay(capture_at, lag, 0, 256, b, disc, prompt_power);
+        if (disc <= 0 || disc > 30000) fail($sformatf("bench: D %0d on beam %0d", disc, b));
+        disc_shift = 24;
+        for (int length = 960; length <= 1020; length += 60) begin
+          occasion_at_delay(capture_at, lag, 0, length, b, disc, prompt_power);
+          if (disc < 0 || disc > 30000) fail($sformatf("bench: D %0d on beam %0d over %0d chips", disc, b, length));
+        end
+        disc_shift = 20;
+      end
+
+      // TRACK_ENABLE ahead of PEAK_VALID: tracking starts when the search ends, and the start reads the TRACK_BEAM
+      // written in between. The write after the search serves occasion 2.
+      occasion = aligned_occasion(capture_at, passes(47) * PASS_CYCLES / 4 + 400, 1024);
+      start_tracking(occasion, 1024);
+      flush_packets();
+      wait_qtr(20);
+      write_track_beam(2, id);
+      run_search(duration, 1'b1);
+      if (packet_edge[id] >= peak_set_edge) fail("bench: beam switch: TRACK_BEAM written after PEAK_VALID");
+      choices = start_choices(qtr_edge);
+      write_track_beam(1, id);
+      if (choices != 4'b0100) fail($sformatf("bench: beam switch: the start may take beams %b", choices));
+      quantize_window(stream_samples, 8);
+      best = 0;
+      for (int l = 0; l <= 47; l++) begin
+        expected[l] = profile_entry(l, 8);
+        if (expected[l] > expected[best]) best = l;
+      end
+      if (best != lag) fail($sformatf("bench: beam stream peaks at lag %0d, not %0d", best, lag));
+      check_peak(lag, expected[lag], "beam stream search");
+      check_held_occasion(occasion, 1, lag, 256, choices, beam, launch);
+      last_sample = occasion + lag + 256 + 1;
+      choices = beam_choices(history_edge[last_sample % HISTORY], launch);
+      if (choices != 4'b0010) fail($sformatf("bench: beam switch: occasion 2 may take beams %b", choices));
+      check_held_occasion(occasion + 1024, 2, lag, 256, choices, beam, launch);
+      stop_tracking();
+
+      // TRACK_BEAM written during occasions, between them and next to their ends
+      track_beam = 0;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 1024);
+      flush_packets();
+      choices = start_choices(qtr_edge);
+      check_held_occasion(occasion, 1, lag, 256, choices, beam, launch);
+      late_writes = 0;
+      for (int k = 2; k <= 8; k++) begin
+        // the point at the end of occasion k - 1 reads the value before its last sample and any written up to its tag
+        last_sample = occasion + 1024 * (k - 2) + lag + effective_integ_len() + 1;
+        choices = beam_choices(history_edge[last_sample % HISTORY], launch);
+        if ((k == 3 || k == 5) && choices != 4'b0010 << (k == 5)) begin
+          fail($sformatf("bench: beam switch: occasion %0d may take beams %b", k, choices));
+        end
+
+        // during occasions 2 and 5, the second time twice, between 3 and 4, and next to the ends of 6 and 7
+        if (k == 2 || k == 5) begin
+          wait_samples(occasion + 1024 * (k - 1) + lag + 128);
+          write_track_beam(k == 2 ? 1 : 3, id);
+          if (k == 5) write_track_beam(0, id);
+        end
+        if (k == 4) begin
+          write_track_beam(2, id);
+          wait_packet(id);
+          if (packet_edge[id] <= launch || packet_count[id] >= occasion + 1024 * (k - 1) + lag - 2) begin
+            fail("bench: beam switch: the write between occasions 3 and 4 is not between them");
+          end
+        end
+        if (k == 6 || k == 7) begin
+          wait_samples(occasion + 1024 * (k - 1) + lag + effective_integ_len() + 2);
+          wait_qtr($urandom_range(14));
+          write_track_beam(k == 6 ? 3 : 1, id);
+        end
+        check_held_occasion(occasion + 1024 * (k - 1), k, lag, 256, choices, beam, launch);
+        if (k == 6 || k == 7) begin
+          wait_packet(id);
+          if (packet_edge[id] <= launch) late_writes++;
+          note($sformatf("beam switch: write of beam %0d %0d clk_qtr cycles before the tag of occasion %0d", track_beam,
+                         launch - packet_edge[id], k));
+        end
+      end
+      if (late_writes == 0) begin
+        fail("bench: beam switch: no write fell between an occasion's last sample and its tag");
+      end
+      stop_tracking();
+
+      // INTEG_LEN and OCCASION_PERIOD changed while tracking, each time with a beam switch. A shorter INTEG_LEN goes
+      // two tags ahead of a shorter period, and a longer period ahead of a longer INTEG_LEN. Occasion 3 leaves the
+      // least gap allowed (64 samples). A period of 1024 behind a 1020-chip occasion would leave 4 and mix beams.
+      track_beam = 0;
+      integ_len = 1020;
+      disc_shift = 24;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 2048);
+      flush_packets();
+      starts = '{occasion, occasion + 2048, occasion + 4096, occasion + 5120, occasion + 7168, occasion + 9216, 0};
+      lengths = '{1020, 960, 960, 960, 1020, 1020, 0};
+      beams = '{0, 1, 1, 2, 3, 0, 0};
+      choices = start_choices(qtr_edge);
+      for (int k = 1; k <= 6; k++) begin
+        if (k > 1) begin
+          last_sample = starts[k - 2] + lag + lengths[k - 2] + 1;
+          choices = beam_choices(history_edge[last_sample % HISTORY], launch);
+        end
+        if (choices != 4'b0001 << beams[k - 1]) begin
+          fail($sformatf("bench: beam switch: occasion %0d of the length changes may take beams %b", k, choices));
+        end
+        if (k == 1 || k == 4 || k == 5) begin
+          wait_samples(starts[k - 1] + lag + 128);
+        end
+        if (k == 1) begin
+          integ_len = 960;
+          write_track_beam(1, id);
+        end
+        if (k == 3) begin
+          write_reg(REG_OCCASION, {32'd1024, occasion[31:0]});
+          write_track_beam(2, id);
+        end
+        if (k == 4) begin
+          write_reg(REG_OCCASION, {32'd2048, occasion[31:0]});
+          integ_len = 1020;
+          write_track_beam(3, id);
+        end
+        if (k == 5) begin
+          write_track_beam(0, id);
+        end
+        check_held_occasion(starts[k - 1], k, lag, lengths[k - 1], choices, beam, launch);
+      end
+
+      // a clk_half reset with TRACK_ENABLE set: tracking starts again at its end, from the OCCASION_AT and the
+      // TRACK_BEAM written during it
+      assert_reset("half");
+      wait_qtr(12);
+      occasion = aligned_occasion(capture_at, 300, 1024);
+      write_reg(REG_OCCASION, {32'd1024, occasion[31:0]});
+      write_track_beam(2, id);
+      flush_packets();
+      tag_change_edge.delete();
+      tag_change_value.delete();
+      tag_restart_allowed = 1'b1;
+      release_reset("half", 20);
+      while (half_in_reset) @(core_tick);
+      choices = start_choices(qtr_edge);
+      if (choices != 4'b0100) fail($sformatf("bench: beam switch: the start after the reset may take beams %b",
+                                             choices));
+      if (occasion < sample_count + 64) fail("bench: beam switch: OCCASION_AT too close to the end of the reset");
+      check_first_occasion(occasion, lag, "beam switch after a clk_half reset");
+      stop_tracking();
+
+      // The tracked delay follows the path of the beam taken, 21.3 on beam 0 and 21.8 on beam 1. The write during
+      // occasion 5 serves occasion 6, and the one after the tag of occasion 10 serves occasion 12.
+      path_tenths = '{3, 8, 0, 0};
+      path_amplitude = '{40, 40, 0, 0};
+      synthesize_beams(lag);
+      wait_samples(sample_count + 1100);
+      track_beam = 0;
+      integ_len = 512;
+      kp_shift = 8;
+      disc_shift = 16;
+      baseline = lag * 256;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 1024);
+      check_first_occasion(occasion, lag, "beam switch");
+      target[0] = equilibrium(occasion, lag, 512, 0);
+      target[1] = equilibrium(occasion, lag, 512, 1);
+      note($sformatf("beam switch: the discriminator is zero at %0.4f on beam 0 and at %0.4f on beam 1", target[0],
+                     target[1]));
+      least_margin = 64'h7FFF_FFFF_FFFF;
+      for (int k = 2; k <= 12; k++) begin
+        beam = k <= 5 || k == 12 ? 0 : 1;
+        if (k == 5) begin
+          wait_samples(occasion + 1024 * (k - 1) + lag + 256);
+          write_track_beam(1, id);
+        end
+        rate = previous_rate;
+        check_next_occasion(occasion + 1024 * (k - 1), k, beam, delay, "beam switch");
+        check_disc_beam(occasion + 1024 * (k - 1), k, beam, 1 - beam, rate, margin);
+        if (margin < least_margin) least_margin = margin;
+        if ((k == 5 || k == 10) && (delay < target[k / 10] - 0.1 || delay > target[k / 10] + 0.1)) begin
+          fail($sformatf("beam switch: delay %0.4f not within 0.1 of %0.4f on beam %0d", delay, target[k / 10],
+                         k / 10));
+        end
+        if (k == 10) begin
+          write_track_beam(0, id);
+        end
+      end
+      note($sformatf("beam switch: D nearer its own beam's value by at least %0d", least_margin));
+      stop_tracking();
       check_counters("at the end");
     endtask
 
@@ -2487,6 +2951,7 @@ module akialoa_tsu_tb;
       "config": bench::test_config();
       "search_edges": bench::test_search_edges();
       "tracking": bench::test_tracking();
+      "beam_switch": bench::test_beam_switch();
       default: begin
         fail($sformatf("no test named %s", test_name));
       end

@@ -4,6 +4,7 @@ import shutil
 import subprocess
 import sys
 import time
+from dataclasses import replace
 from fractions import Fraction
 from pathlib import Path
 
@@ -206,6 +207,8 @@ def test_tag_by_hand():
     assert model.tag_fields(0, 0, 2**31 - 1, 0)[0] == -(2**22)
     assert model.tag_fields(0, 0, 0xFFFFFFFF, 0)[0] == 1
     assert model.tag_fields(1023, 2**40 - 1, 0, 0xFFFF)[1] == (262143 * 65535) >> 8
+    assert model.tag(1023, 2**40 - 1, 0, 0xFFFF, 255, True, 3) >> 26 & 0x3F == 3
+    assert model.tag(137, frac, 35000, 0x1384, 3, True, 2) == 3 << 56 | 1 << 55 | 200 << 32 | 2 << 26 | 686950
 
 
 def test_packet_by_hand():
@@ -241,7 +244,7 @@ def test_tracker_converges():
     config = model.TrackConfig(integ_len=512, kp_shift=7, disc_shift=16, qshift=6, occasion_at=200,
                                occasion_period=1024, baseline=37 << 8)
     samples = linear_stream(chips, 37.5, 200, 1024, 200 + 8 * 1024 + 64, 5000, rng)
-    results = model.track(samples, chips, 37, config, 8, half_cycles_per_chip=Fraction(250, 123))
+    results = model.track([samples], chips, 37, config, 8, half_cycles_per_chip=Fraction(250, 123))
     delays = [r.delay_int + r.delay_frac / 2**40 for r in results]
     assert delays[0] == 37 and results[0].disc > 0
     assert abs(delays[-1] - 37.5) < 0.02
@@ -256,9 +259,33 @@ def test_tracker_single_occasion():
     chips = tuple([rng.choice((-1, 1)) for _ in range(2048)] for _ in range(2))
     config = model.TrackConfig(integ_len=16, occasion_at=100)
     samples = linear_stream(chips, 3.0, 100, 10**6, 200, 5000, rng)
-    results = model.track(samples, chips, 3, config, 5)
+    results = model.track([samples], chips, 3, config, 5)
     assert len(results) == 1 and results[0].tag >> 55 == 3
     assert model.integ_length(5) == 16 and model.integ_length(4095) == 2048
+
+
+def test_tracker_beam_switch():
+    # beam 1 carries nothing, so its occasions give zero powers. A write during occasion 2 is read at its end and
+    # serves occasion 3, and a write between occasions 4 and 5 is read at the end of occasion 5.
+    rng = random.Random(7)
+    chips = tuple([rng.choice((-1, 1)) for _ in range(2048)] for _ in range(2))
+    period = 600
+    config = model.TrackConfig(integ_len=256, kp_shift=7, occasion_at=100, occasion_period=period,
+                               beam_writes=((100 + period + 128, 1), (100 + 4 * period - 100, 0)))
+    path = linear_stream(chips, 5.0, 100, period, 100 + 7 * period, 5000, rng)
+    silent = [(0, 0)] * len(path)
+    results = model.track([path, silent], chips, 5, config, 7)
+    assert [r.beam for r in results] == [0, 0, 1, 1, 1, 0, 0]
+    for r in results:
+        assert r.tag >> 26 & 0x3F == r.beam
+        assert (r.prompt_power == 0) == (r.beam == 1)
+    assert results[0].tag == model.tag(5, 0, 0, 0x1384, 1, True, 0)
+
+    # a write after the last sample of an occasion goes to the end of the next one
+    last = 100 + 5 + 255 + 3
+    early = model.track([path, silent], chips, 5, replace(config, beam_writes=((last - 1, 1),)), 3)
+    late = model.track([path, silent], chips, 5, replace(config, beam_writes=((last, 1),)), 3)
+    assert [r.beam for r in early] == [0, 1, 1] and [r.beam for r in late] == [0, 0, 1]
 
 
 # vectors

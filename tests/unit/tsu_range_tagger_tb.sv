@@ -7,6 +7,7 @@ module tsu_range_tagger_tb;
   logic        tracking = 1'b0;
   logic        occasion_done = 1'b0;
   logic [17:0] occasion_delay = '0;
+  logic [1:0]  occasion_beam = '0;
   logic [31:0] baseline = '0;
   logic [15:0] range_scale = 16'h1384;
   logic [63:0] tag;
@@ -22,6 +23,7 @@ module tsu_range_tagger_tb;
     .tracking       (tracking),
     .occasion_done  (occasion_done),
     .occasion_delay (occasion_delay),
+    .occasion_beam  (occasion_beam),
     .baseline       (baseline),
     .range_scale    (range_scale),
     .tag            (tag),
@@ -30,14 +32,14 @@ module tsu_range_tagger_tb;
 
   always #1 clk = ~clk;
 
-  function automatic logic [63:0] expected_tag(longint t, longint base, longint scale, int count);
+  function automatic logic [63:0] expected_tag(longint t, longint base, longint scale, int count, logic [1:0] beam);
     longint difference;
     longint correction;
     longint distance;
     difference = t - base;
     correction = difference > 64'sd4194303 ? 64'sd4194303 : (difference < -64'sd4194304 ? -64'sd4194304 : difference);
     distance = (t * scale) >>> 8;
-    return {8'(count), 1'b1, 23'(correction), 32'(distance)};
+    return {8'(count), 1'b1, 23'(correction), 4'd0, beam, 26'(distance)};
   endfunction
 
   task automatic check(string what, logic [63:0] value);
@@ -48,7 +50,8 @@ module tsu_range_tagger_tb;
     end
   endtask
 
-  // one occasion end with the configuration already in place
+  // One occasion end with the configuration already in place. The beam changes on the edge after occasion_done,
+  // as the tracker's beam register does when it loads the next occasion's beam.
   task automatic occasion(logic [17:0] t);
     logic [63:0] value;
     @(posedge clk);
@@ -58,8 +61,11 @@ module tsu_range_tagger_tb;
     occasion_done <= 1'b0;
     occasion_delay <= 18'($urandom());
     sequence_count = (sequence_count + 1) % 256;
-    value = expected_tag(longint'(t), longint'(signed'(baseline)), longint'(range_scale), sequence_count);
-    repeat (3) @(posedge clk);
+    value = expected_tag(longint'(t), longint'(signed'(baseline)), longint'(range_scale), sequence_count,
+                         occasion_beam);
+    @(posedge clk);
+    occasion_beam <= 2'($urandom());
+    repeat (2) @(posedge clk);
     check("occasion", value);
   endtask
 

@@ -50,6 +50,8 @@ module tsu_tracker_tb;
   logic [17:0] occasion_delay;
   logic [63:0] tag;
   logic        tag_valid;
+  logic [1:0]  track_beam = '0;
+  logic [1:0]  occasion_beam;
 
   tsu_tracker u_dut (
     .clk_half_root        (clk_half),
@@ -67,6 +69,7 @@ module tsu_tracker_tb;
     .peak_lag             (9'(PEAK_LAG)),
     .peak_valid           (1'b1),
     .replica_base         (8'(REPLICA_BASE)),
+    .track_beam           (track_beam),
     .track_sample         (track_sample),
     .track_sample_valid   (track_sample_valid),
     .track_sample_count   (track_sample_count),
@@ -83,7 +86,8 @@ module tsu_tracker_tb;
     .tracking             (tracking),
     .half_in_reset        (half_in_reset),
     .occasion_done        (occasion_done),
-    .occasion_delay       (occasion_delay)
+    .occasion_delay       (occasion_delay),
+    .occasion_beam        (occasion_beam)
   );
 
   tsu_range_tagger u_tagger (
@@ -92,6 +96,7 @@ module tsu_tracker_tb;
     .tracking       (tracking),
     .occasion_done  (occasion_done),
     .occasion_delay (occasion_delay),
+    .occasion_beam  (occasion_beam),
     .baseline       (32'd25600),
     .range_scale    (16'h1384),
     .tag            (tag),
@@ -166,6 +171,39 @@ module tsu_tracker_tb;
     stream_q[m % STREAM] = quantize(parts[1]);
     return {16'(parts[1]), 16'(parts[0])};
   endfunction
+
+  // TRACK_BEAM from clk_qtr, written at random about every 150 cycles
+  always @(posedge clk_qtr) begin
+    if ($urandom_range(150) == 0) begin
+      track_beam <= 2'($urandom());
+    end
+  end
+
+  // occasion_beam takes track_beam when tracking starts and at each occasion end, and holds otherwise
+  logic [1:0] beam_before = '0;
+  logic [1:0] track_beam_before = '0;
+  logic       beam_loads = 1'b0;
+  logic       beam_may_load = 1'b0;
+  int         beam_loads_seen = 0;
+  int         beam_changes = 0;
+
+  always @(posedge clk_half) begin
+    track_beam_before <= track_beam;
+    beam_before <= occasion_beam;
+    beam_loads <= u_dut.starting_q | (u_dut.occasion_end & u_dut.active);
+    beam_may_load <= u_dut.load | u_dut.occasion_end;
+    if (beam_loads) begin
+      beam_loads_seen++;
+      if (occasion_beam != beam_before) begin
+        beam_changes++;
+      end
+      if (occasion_beam != track_beam_before) begin
+        fail($sformatf("occasion_beam %0d after a load, track_beam was %0d", occasion_beam, track_beam_before));
+      end
+    end else if (!beam_may_load && occasion_beam != beam_before) begin
+      fail($sformatf("occasion_beam changed from %0d to %0d between loads", beam_before, occasion_beam));
+    end
+  end
 
   // middle pass-through stage: one word per clk_qtr cycle, valid on 61 of every 62
   int qtr_cycle = 0;
@@ -310,7 +348,8 @@ module tsu_tracker_tb;
         end
         expect_rate = saturate(expect_integ + (expect_disc <<< KP_SHIFT), 40);
         t = {delay_int, delay_frac[39:32]};
-        expect_tag = {8'(occasion_number + 1), 1'b1, 23'(saturate(t - 25600, 23)), 32'((t * 64'h1384) >> 8)};
+        expect_tag = {8'(occasion_number + 1), 1'b1, 23'(saturate(t - 25600, 23)), 4'd0, occasion_beam,
+                      26'((t * 64'h1384) >> 8)};
         chip_number = 0;
       end else begin
         chip_number++;
@@ -461,8 +500,11 @@ module tsu_tracker_tb;
     start_run();
     stop_run(2);
 
-    $display("tracker: %0d replica requests, %0d chips ready right after an issue, %0d errors", requests,
-             close_issues, errors);
+    if (beam_changes < 4) begin
+      fail($sformatf("only %0d of %0d beam loads changed the beam", beam_changes, beam_loads_seen));
+    end
+    $display("tracker: %0d replica requests, %0d chips ready right after an issue, %0d beam loads, %0d errors",
+             requests, close_issues, beam_loads_seen, errors);
     if (errors == 0) begin
       $display("PASS");
     end else begin

@@ -1,115 +1,0 @@
-include = "signoff/akialoa_tsu.limits.toml"
-design = "build/beam_tag/tree/design.json"
-
-[files]
-synth = "build/flow/beam_tag_synth/results/asap7/akialoa_tsu/beam_tag_synth/1_2_yosys.v"
-odb = "build/flow/beam_tag/results/asap7/akialoa_tsu/beam_tag/6_final.odb"
-gds = "build/flow/beam_tag/results/asap7/akialoa_tsu/beam_tag/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
-
-[power]
-mode = "func"
-corner = "SS"
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram7_256x32 = 1.5
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each synchronized in its own domain and, for the divider load, in clk_core"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
-modes = ["shift"]
-reason = "the same reset synchronizers, clocked by scan_clk through the clock muxes in shift; their first stages stay off the chains"
-
-[[inserted]]
-hold = { scan_enable = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped and chains stitched after synthesis"
-
-# the tester timing of the ports without function in a mode (specification, Timing budgets)
-# functional data ports in shift, driven and sampled by the tester against the mean arrival of scan_clk
-[[timing.port]]
-name = "ingress_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "div_sync"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "egress_*"
-modes = ["shift"]
-output_ns = [0.0, 3.0]
-
-# scan data ports in func, against clk_core
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.1]
-
-[[coverage.exclude]]
-module = "tsu_config"
-text = ["else if (profile_data_valid)"]
-reason = "the core samples every profile read on the clk_qtr strobe between readback stages b and c, so its answer is always valid when stage c takes it, and the zero default is defensive"
-
-[[allow]]
-what = "constant_output"
-names = ["egress_tag[28]", "egress_tag[29]", "egress_tag[30]", "egress_tag[31]"]
-reason = "tag bits 31:28 are zero by the interface's tag layout; BEAM takes bits 27:26 and RANGE needs 26 bits"
-
-# The start is release 1.5's signed-off database. Only the six new registers join the clock tree, each on the leaf net
-# of the neighbour it is placed beside.
-[frozen]
-start = "build/flow/eco/results/asap7/akialoa_tsu/eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_tracker.occasion_beam*", "u_tagger.tag[26]*", "u_tagger.tag[27]*", "u_egress.egress_tag[26]*", "u_egress.egress_tag[27]*"]
-reason = "the registers of the tracked beam are new sinks of the clk_half gated, clk_half and clk_qtr trees"
-
-# the change maps to 34 cells by hand (6 registers, 28 gates); the ECO rounds of release 1.5 added up to 65 hold and
-# slew buffers on a routed database, so 100 leaves room for them and no more
-[[goal]]
-figure = "cells_added"
-max = 100
-
-# every cell of release 1.5 keeps its place: new cells take free sites only
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# 72 nets change with the netlist; the rounds route the nets of new and resized cells and of the cells that abut
-# them, 270 in the first round of the trial, and each router violation takes its nets with it
-[[goal]]
-figure = "nets_rerouted"
-max = 600
