@@ -45,8 +45,10 @@ signoff: eco
 		CLOCK_REPORT=build/clock_report.txt openroad -exit -no_init -threads $(THREADS) tools/clock_report.tcl || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	tests/fourstate/run.sh $(ECO_RESULTS)/6_final.v || status=1; \
-	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_CONFIG=flow/config.mk CHECK_CHAINS=1 \
-		openroad -exit -no_init -threads $(THREADS) tools/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SYNTH=$(FLOW_RESULTS)/1_synth.odb CHECK_PLACED=$(FLOW_RESULTS)/3_place.odb \
+		CHECK_CONFIG=flow/config.mk CHECK_CHAINS=1 openroad -exit -no_init -threads $(THREADS) tools/check_floorplan.tcl \
+		|| status=1; \
+	$(MAKE) spare-report SPARE_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	LEVELS_DB=$(ECO_RESULTS)/6_final.odb LEVELS_SPEF=$(ECO_RESULTS)/6_final.spef LEVELS_LIBS="$(CLOCK_LIBS)" \
 		LEVELS_REPORT=build/clock_levels.txt openroad -exit -no_init -threads $(THREADS) tools/clock_levels.tcl || status=1; \
 	$(MAKE) handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds \

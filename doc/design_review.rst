@@ -5,9 +5,11 @@ The plan of Akialoa-TSU was reviewed against the requirements by reading alone, 
 finding was shown with a concrete failing case, worked step by step through the plan, and the plan was corrected. The
 Akialoa-TSU specification and the Akialoa-TSU interface follow the corrected plan. A later change to the architecture is
 reviewed in the same way and added here. Findings 13 to 15 came from the routed passes rather than from reading, and
-each changed the plan. Findings 20 to 22 came from a review of the release 1.6 change (the beam in the tag), each
-shown by a trace of the patched tracker and ingress. They were fixed in the interface, the specification and the
-testbench, and the RTL of the change stayed as it was.
+each changed the plan. Findings 20 to 22 came from a review of the release 1.6 change (the beam in the tag), each shown
+by a trace of the patched tracker and ingress. They were fixed in the interface, the specification and the testbench,
+and the RTL of the change stayed as it was. Findings 23 to 34 came from a review of the spare cell plan of release 2.0
+by reading the requirements and the specification alone, before the base was built; finding 24's failing case was then
+measured on a trial placement.
 
 A finding of high severity would miss a requirement or a sign-off target, and one of medium severity would likely force a
 re-spin. A finding whose covering runs pass is marked passed, with the runs. A covering test or run that has not been run
@@ -78,7 +80,8 @@ Findings
      - The clock script's insertion report at SS after clock tree synthesis and after routing.
      - planned
    * - 6
-     - With the divider beside the clock pin, a crossing pair shared almost no clock path. The 5% derates on about 300 ps
+     - With the divider beside the clock pin, a crossing pair shared almost no clock path. The 5% derates on about 300
+       ps
        of each side added about 30 ps to a nominal spread of 60 ps, about 90 ps against the limit of 80 ps.
      - high
      - One common trunk from the pin to a hub at the die center that holds the divider and the clock roots, shorter
@@ -277,6 +280,117 @@ Findings
        and the whole first tag after it checked on the new beam. With the monitor's earlier rule the run fails on
        that tag. A start with a stale ``OCCASION_AT`` is not run, since its outcome is undefined.
      - passed in ``beam_switch`` (``make beam-tag-bench``, ``build/signoff/beam_tag_bench``)
+   * - 23
+     - A group held 10 gates and four buffers, and on the lattice about 40% of the rows have only one group within
+       30 um. Release 1.6's tracker place needed two registers and up to nine gates, its ingress place six hold
+       buffers, so neither could be built from the groups in reach, and the mix had no OR-AND term and no constant 1.
+     - high
+     - The groups take registers only of the domains with a register within reach, and the cells saved go to an
+       ``OAI22x1`` and a ``TIEHIx1``. The plan states that a place needing more than one group holds takes the next
+       group's cells from up to about 50 um, or is not supported in metal only (Akialoa-TSU specification, Spare
+       cells). The mix is not raised to a whole release 1.6 place, which would pass 2% of the placed cells.
+     - The spare report's count of groups within reach of each register; a metal-only change on release 2.0.
+     - partly passed: in the trial placement of release 2.0's sources, 629 of 6,111 registers have one group within 30
+       um and the rest two to eight; the metal-only change is planned
+   * - 24
+     - Spare registers hung on the three clock roots are sinks scattered 44 um apart over the die, with few of the
+       design's ungated registers near them, so the tree builds leaves for them alone and balances every other sink
+       to them. In a trial placement of release 2.0's sources with 90 spare registers on each root, the tree stage
+       estimated the latest ``clk_core`` sink at 253.9 ps against 245.7 ps in release 1.6 and added 225 trim delay
+       buffers against 164.
+     - high
+     - Each spare register takes the clock net of the nearest register of its domain within reach, so that the tree
+       gives it a leaf among that register's neighbours, and a group takes registers only of domains with a register
+       within reach.
+     - The tree stage's estimate and the project's clock report on release 2.0.
+     - planned: release 2.0's development run
+   * - 25
+     - A change that needs a register behind a clock gate, as the beam register of release 1.6 did, was to use an
+       ungated spare with a hold mux on ``D``. The gate's enable can run 90 um from the spare, and the mux needs
+       inverters, since the register has ``QN`` only.
+     - high
+     - Where no ungated register of its domain is within reach, the spare takes the gated net of its nearest register,
+       as in the tracker. The plan states the cells and the enable wire that a hold mux needs and the gating that it
+       loses (Akialoa-TSU specification, Spare cells, Connections).
+     - The spare report's list of gated spare registers; a metal-only change on release 2.0.
+     - partly passed: 60 of 228 spare registers are gated in the trial placement; the metal-only change is planned
+   * - 26
+     - The plan gave no procedure for the metal-only change. The ECO stage's late step, root balance, repair and
+       legalisation and the fill step add, remove or move cells, any of which breaks a check that keeps every cell
+       in its place.
+     - high
+     - The plan states that a metal-only change only takes pins off the ties, joins them, routes the changed nets and
+       times the result, with hold and slew fixed by spare buffers in reach. The spares are fixed in place after
+       their first legalisation.
+     - A metal-only change on release 2.0, judged with the sign-off's ``base_layers``.
+     - planned: the change after release 2.0
+   * - 27
+     - Every unused input of a used gate was left on the tie low, so a ``NAND3x1`` used as a two-input gate or a
+       ``NAND2x1`` used as an inverter settles to 1. The only constant 1 was a ``NAND2x1`` on the tie.
+     - medium
+     - A ``TIEHIx1`` in each group, which ties the registers' ``D``; unused inputs of a used AND or NAND term go to
+       it, those of an OR or NOR term stay low, or they join a used input. The kit's tie cells have no load limit, so
+       the tie nets are held by the sign-off's electrical check alone (31 pins on a ``TIELOx1``, up to 6 on a
+       ``TIEHIx1``).
+     - The spare report's connections item; the sign-off's electrical check.
+     - passed in the trial placement's spare report; the electrical check is planned on release 2.0
+   * - 28
+     - An LVT ``BUFx2`` delays about 12 ps at FF, so a group's three give about 40 ps of hold. A used spare register
+       on another leaf than its partner can see up to the domain's skew, 73.5 ps in release 1.5.
+     - medium
+     - Stated as a limit: a hold fix beyond one group's buffers takes buffers of the next group, and a spare register
+       is best used on the leaf of the registers it talks to, which its clock net gives near its neighbours.
+     - A metal-only change on release 2.0.
+     - planned: the change after release 2.0
+   * - 29
+     - The plan counted one 30 um wire for a joined spare. A spare in series has a wire out and a wire back, about
+       60 ps at SS behind a gate, and a used ``SDFHx1`` drives its wire from ``QN``.
+     - medium
+     - The plan states the cost of a spare in series and that a change at 1 GHz can take it only where the path has
+       the slack (Akialoa-TSU specification, Spare cells, Count and spacing).
+     - Timing at SS of a metal-only change on release 2.0.
+     - planned: the change after release 2.0
+   * - 30
+     - The reach is a sum of x and y distances between cell centres and ignores the macros, which block M1 to M4, so
+       a register beside a window macro can be 20 um from a group behind it and need a longer wire.
+     - medium
+     - The plan states that such a wire climbs over the macro on M5 to M7 or runs round it, and that the reach does
+       not count that detour.
+     - Not measured; the routed length of a metal-only change's wires.
+     - open: the detour is not computed
+   * - 31
+     - An unused spare has no timing path, so no crossing pair covers it. A change that makes a new crossing, such as
+       release 1.6's tag bits from ``clk_half`` to the egress on ``clk_qtr``, could meet an arrival spread over 80 ps
+       that no metal change can mend.
+     - medium
+     - Spare registers share their neighbours' clock net, so they arrive with the registers of their place, and the
+       clock report's skew within each domain includes them.
+     - The clock report's skew on release 2.0. Crossing pairs of spares are not computed.
+     - open: the spread to future crossing partners is not bounded
+   * - 32
+     - The final netlist holds spare registers that the RTL lacks, with ``QN`` on scan inputs, which the equivalence
+       and structure checks could reject or count as unmatched.
+     - medium
+     - Spare cells carry the prefix ``spare_``, their outputs reach only scan inputs, which the sign-off holds off by
+       ``scan_enable`` = 0, and their gates have no load.
+     - The sign-off's ``structure``, ``equiv`` and ``rtl`` on release 2.0.
+     - ``structure`` and ``equiv`` passed on a trial placement with 270 spare registers on the clock roots; on release
+       2.0 planned
+   * - 33
+     - The spares were legalised again at every later stage, and a group in a 10 um channel can be pushed out of its
+       8 um allowance by hold buffers at the macro pins, found only at sign-off.
+     - low
+     - The spares are fixed in place after the first detailed placement.
+     - The spare report's ``fixed`` and reach items on the final database.
+     - passed in the trial placement's spare report; on release 2.0 planned
+   * - 34
+     - The specification still gave chains of 762 or 763 flops, and the spare gates add faults that no pattern can
+       test.
+     - low
+     - The Test section gives the chain lengths with the spares. The project computes no fault coverage, so no
+       figure has to leave them out.
+     - The scan shift simulation on release 2.0.
+     - planned: release 2.0's development run
 
 Further cases
 -------------

@@ -831,7 +831,10 @@ The outline is a 2:1 rectangle, long west to east, at 52% starting utilization o
 core. The first core was sized from the planned areas below and set again from the frozen netlist at the same ratio
 and utilization, which gave a die of 228.26 x 114.13 um (26,051 um\ :sup:`2`) with the core at 2.16 um from the west and
 east edges and 1.08 um from the south and north edges. The flow settings fix the die and core at these dimensions, so
-that synthesis or repair no longer move them, and the limits hold the die area as a goal.
+that synthesis or repair no longer move them, and the limits hold the die area as a goal. A later netlist must start
+within one point of 52% of that core (51% to 53%), with and without the spare cells, or the outline is set again. The
+floorplan check holds every synthesized netlist to that band, and reports the placed and final utilization without
+tap, fill and decap cells.
 
 .. list-table::
    :header-rows: 1
@@ -1155,6 +1158,167 @@ power of the workload run with the macro powers below added.
      - 20
      -
      - 40.0
+
+Spare cells
+-----------
+
+The block carries spare cells so that a change after masks are made can be done in metal only, keeping every base
+layer and every cell in its place. The spares are placed with the design, timed, stitched and verified with it, and
+their mix, number and spacing follow from the one functional change made so far, the beam tag of release 1.6.
+
+Mix
+~~~
+
+The beam tag change used six registers, in pairs of one clock at three places (the tracker's beam register on the
+gated ``clk_half``, the tagger's tag bits on ``clk_half``, the egress bits on ``clk_qtr``), 28 gates over four units,
+and 11 buffers, six for ingress hold and five for slew. At each place it took two registers, three to nine gates of a
+few kinds (inverters, NAND, NOR, AND-OR and OR-AND terms, an address decoder) and up to six buffers. A group holds the
+registers and most of the gates of one such place, and a place that needs more draws on the other groups within reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``SDFHx1``
+     - 2 of each clock domain with a register within 30 um of the group
+     - Registers, scanned
+   * - ``INVx2``
+     - 2
+     - Inverters, drive
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Two-input terms, AND and OR with an inverter
+   * - ``NAND3x1``
+     - 1
+     - Decoder terms, load enables
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1 each
+     - Select and hold muxes, readback terms, OR-AND terms
+   * - ``XOR2x1``
+     - 1
+     - Parity, compare, inversion under control
+   * - ``BUFx2``
+     - 3
+     - Hold delay, short nets
+   * - ``BUFx4``
+     - 1
+     - Slew on long nets
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - The group's constants 0 and 1
+
+A group has 17 gates, buffers and ties (1.63 um\ :sup:`2`) and up to six registers (0.36 um\ :sup:`2` each). The
+registers are ``SDFHx1`` because every register of the design is a scan flop of that family, and the gates are LVT of
+the smallest drive that met the release 1.6 change, apart from the buffers, which are sized for hold and slew.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+Every register of the design must have a spare gate, buffer and tie of each type, and a spare register of its own
+clock domain, within 30 um, counted as the sum of the x and y distances between cell centres. Where a macro lies
+between the two, the wire climbs over it on M5 to M7, which the macros leave free, or runs round it, and the distance
+does not count that detour. At the platform's wire estimate (32 ohm and 0.17 fF per um), 30 um adds 5.2 fF and about
+2.5 ps of wire delay. With OpenSTA at SS, that load adds 27 ps to a ``NAND2x1`` and 12 ps to a ``BUFx2``, and the next
+gate takes about 3 ps more, so a spare costs about 30 ps for each wire behind a gate and 18 ps behind a buffer. A
+spare joined in series, with a wire out and a wire back, costs twice that, about 60 ps behind a gate, so a change at 1
+GHz can add a spare register or two gates in series only where the path has that slack.
+
+The groups stand on a staggered lattice over the standard-cell rows: rows of sites 22 um apart, sites 44 um apart in
+each row, and every other row shifted by 22 um, which leaves no point of the plane more than 22 um from a site. A site
+that falls on a macro or its halo moves to the nearest point of the rows within 11 um or is dropped. The rows are
+sampled every 2 um, and each sample point that no site reaches within 22 um gets a site of its own, at the sample
+point that reaches the most of the unreached ones, until none is left. The 8 um between 22 and 30 um allow 2 um for
+the sampling and the rest for the spread of a group (four rows about 2 um wide) and its legalisation. After placement
+629 of the 6,111 registers have one group within 30 um and the rest two to eight, so a place that needs more than one
+group holds, such as six hold buffers or four registers of one clock, takes the second group's cells from up to about
+50 um away there, or is not supported in metal only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lattice sites in the rows
+     - 25
+   * - Sites added in the channels and gaps
+     - 20
+   * - Groups
+     - 45
+   * - Spare cells
+     - 993, 228 of them registers
+   * - Share of the placed cells
+     - 1% to 2%, about 1.9% after placement and 1.7% in the final database
+   * - Cell area
+     - 157 um\ :sup:`2`, 0.63% of the core
+
+The added sites lie in the 10 um channels between window macro pairs, along the replica and profile columns and in
+the south gap, which the lattice cannot reach from the band.
+
+Placement
+~~~~~~~~~
+
+A script of the flow inserts the groups after global placement and before the scan stitch. It finds the standard-cell
+area from the rows, which the floorplan cut around each macro and its halo, and stops on a hard placement blockage,
+which it does not handle. The south gap's soft blockage holds registers, so it counts as row area. Each group's cells
+are set in four rows centred on its site, the detailed placement legalises them with the design, and they are fixed
+in place after it, so that later legalisations leave them where the reach was met.
+
+Connections
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Unused spare
+   * - Gate and buffer inputs
+     - The group's ``TIELOx1``
+   * - Gate and buffer outputs
+     - Left unconnected
+   * - Register ``D``
+     - The group's ``TIEHIx1``
+   * - Register ``CLK``
+     - The clock net of the nearest register of its domain within 30 um that no clock gate drives, or of the nearest
+       gated one where there is none; the tree then gives it a leaf among that register's neighbours
+   * - Register ``SI``, ``SE``, ``QN``
+     - In a scan chain, stitched with the design's flops of its clock domain
+
+The gates, buffers, tie cells and tie nets are ``dont_touch``, so that timing repair neither removes an unloaded
+buffer nor resizes or buffers a spare. The registers are not, because the tree build moves their clock pins onto its
+leaves.
+
+A spare register is a sink of its clock's tree from the start, so the tree builds and routes its leaf wire, and a
+metal-only change builds no clock wire. Because it hangs on the net of a register near it, its leaf is shared with the
+design's own registers and arrives with them, and it takes part in the tree's balance, skew and crossing figures.
+Where no ungated register of its domain is within reach, as in most of the tracker and the correlator's lane groups,
+the spare is behind the same clock gate as its neighbours and can serve only logic of that gate's enable. A change
+that needs an ungated register there, or a gated one where the spare is ungated, uses the spare with a hold mux on
+``D`` (the group's ``AO22x1`` and an inverter, since the register has ``QN`` only, with the gate's enable wired from
+wherever it runs), which loses the power saving of the gate for that register and adds the mux to its input path.
+The kit's scan flops have no reset pin and the design's resets are synchronous, so a spare register that needs a reset
+takes its domain's synchronized reset through a spare gate on ``D``, as the egress bits of release 1.6 did with a
+``NOR2x1``.
+
+A used gate's inputs that the change does not need go to the group's ``TIEHIx1`` for an AND or NAND term and stay on
+the ``TIELOx1`` for an OR or NOR term, or join a used input, so that the term does not settle to a constant. The spare
+registers are in the chains, so each chain grows by about 28 flops, and a used spare stays scan-testable in its place.
+Its ``D`` leaves the tie for the new logic, which changes nothing in the chain.
+
+A metal-only change may only take pins off the ties, join them to the design's nets, route the changed nets and time
+the result. It runs no placement, repair, clock tree or fill command, since any of them adds or moves cells, so a hold
+or slew fix in it is made with a spare buffer within reach, and the ``dont_touch`` of the spares it uses is lifted.
+
+Spare report
+~~~~~~~~~~~~
+
+The project's spare report runs on the final database in the sign-off. It checks that each group holds the gates,
+buffers and ties above and two registers of each domain it serves, that the spares are 1% to 2% of the placed cells
+(tap, fill and decap cells aside), that every unused spare is tied and connected as above and every spare gate is
+``dont_touch``, that every spare is fixed in place, and that every register of the design has a spare of each type
+within 30 um. It lists the distance from every register to the nearest spare of each type, the number of groups within
+reach of each register, the spare registers behind a clock gate, and the spares that a change has put in use.
 
 Test
 ----

@@ -54,9 +54,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare groups reach every point of the rows within 22 um, counted in x plus y, which leaves 8 um of the 30 um reach
+# for the sampling, the spread of a group and legalisation (specification, Spare cells).
+export SPARE_GROUPS ?= 1
+export SPARE_RADIUS = 22
+export SPARE_REACH = 30
+export SPARE_SAMPLE_STEP = 2
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/region_release.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_finish.tcl
 
 # clock tree
 # SLVT buffers, and BUFx12 at the roots and cluster leaves, take about 30 ps and 20 ps off each tree's delay at SS

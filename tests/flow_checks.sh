@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Plants one fault at a time in a placed run and expects the flow's hooks and tools/check_floorplan.tcl to stop on it,
-# after the unchanged run has passed check_floorplan.
+# Plants one fault at a time in a placed run and expects the flow's hooks, tools/check_floorplan.tcl and
+# tools/spare_report.tcl to stop on it, after the unchanged run has passed both tools.
 set -u
 cd "$(dirname "$0")/.."
 results=${1:?usage: tests/flow_checks.sh RESULTS_FOLDER (the run holding 2_floorplan.odb and 3_place.odb)}
@@ -12,8 +12,12 @@ trap 'rm -rf "$scratch"' EXIT
 failures=0
 
 check() {
-    CHECK_DB=$1 CHECK_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 tools/check_floorplan.tcl \
-        >"$scratch/check.log" 2>&1
+    CHECK_DB=$1 CHECK_SYNTH=${2:-$results/1_synth.odb} CHECK_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 \
+        tools/check_floorplan.tcl >"$scratch/check.log" 2>&1
+}
+spares() {
+    SPARE_DB=$1 SPARE_REPORT=$scratch/spare_report.txt openroad -exit -no_init -threads 4 tools/spare_report.tcl \
+        >"$scratch/spares.log" 2>&1
 }
 
 if check "$results/3_place.odb"; then
@@ -21,6 +25,13 @@ if check "$results/3_place.odb"; then
 else
     echo "FAIL  clean run fails check_floorplan"
     grep FAIL "$scratch/check.log"
+    failures=$((failures + 1))
+fi
+if spares "$results/3_place.odb"; then
+    echo "PASS  clean run passes spare_report"
+else
+    echo "FAIL  clean run fails spare_report"
+    grep FAIL "$scratch/spares.log"
     failures=$((failures + 1))
 fi
 
@@ -56,6 +67,36 @@ for case in mirrored_window:macro_orientation pin_off_edge:pin_sides cell_in_hal
         echo "PASS  $fault fails check_floorplan ($item)"
     else
         echo "FAIL  $fault: check_floorplan did not fail $item"
+        failures=$((failures + 1))
+    fi
+done
+
+# a synthesized netlist beyond the starting utilization band
+FAULT=netlist_overfilled FAULT_DB=$results/1_synth.odb FAULT_OUT=$scratch/overfilled.odb openroad -exit -no_init \
+    tests/cases/flow_faults/break_floorplan.tcl >"$scratch/overfilled.log" 2>&1
+if [ ! -f "$scratch/overfilled.odb" ]; then
+    echo "FAIL  netlist_overfilled: the fault could not be planted"
+    failures=$((failures + 1))
+elif ! check "$results/3_place.odb" "$scratch/overfilled.odb" && grep -q "^FAIL  utilization " "$scratch/check.log"; then
+    echo "PASS  netlist_overfilled fails check_floorplan (utilization)"
+else
+    echo "FAIL  netlist_overfilled: check_floorplan did not fail utilization"
+    failures=$((failures + 1))
+fi
+
+# faults that spare_report must reject
+for case in spare_cell_missing:group_mix spares_west_missing:reach_register_core; do
+    fault=${case%%:*}
+    item=${case#*:}
+    FAULT=$fault FAULT_DB=$results/3_place.odb FAULT_OUT=$scratch/$fault.odb openroad -exit -no_init \
+        tests/cases/flow_faults/break_floorplan.tcl >"$scratch/$fault.log" 2>&1
+    if [ ! -f "$scratch/$fault.odb" ]; then
+        echo "FAIL  $fault: the fault could not be planted"
+        failures=$((failures + 1))
+    elif ! spares "$scratch/$fault.odb" && grep -q "^FAIL  $item " "$scratch/spares.log"; then
+        echo "PASS  $fault fails spare_report ($item)"
+    else
+        echo "FAIL  $fault: spare_report did not fail $item"
         failures=$((failures + 1))
     fi
 done

@@ -1,6 +1,7 @@
 # Holds a placed database and the flow's settings to the floorplan and scan targets of the specification.
-# Run as: CHECK_DB=build/.../3_place.odb CHECK_CONFIG=flow/config.mk openroad -exit -no_init tools/check_floorplan.tcl
-# CHECK_CHAINS=1 also requires the scan chains to be stitched.
+# Run as: CHECK_DB=build/.../3_place.odb CHECK_SYNTH=build/.../1_synth.odb CHECK_CONFIG=flow/config.mk \
+#     openroad -exit -no_init tools/check_floorplan.tcl
+# CHECK_CHAINS=1 also requires the scan chains to be stitched; CHECK_PLACED names the placed database of a final one.
 
 set failures 0
 proc expect {name ok detail} {
@@ -50,27 +51,58 @@ set center_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
 # outline and utilization
 set ratio [expr {$die_width / $die_height}]
 expect outline [expr {abs($ratio - 2.0) <= 0.04}] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $ratio]
-set cell_area 0
-set macro_area 0
 set unplaced 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
     if {![$inst isPlaced]} {
         incr unplaced
     }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 expect placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
-expect utilization [expr {$utilization >= 52.0}] \
-    [format "%.1f%% of the core after placement (%.0f um2 of cells, %.0f um2 of macros)" \
-        $utilization $cell_area $macro_area]
+
+# Utilization over the core, of standard cells and macros. The synthesized netlist must start at 52% of the fixed
+# outline within one point either way (specification, Floorplan), with and without the spare groups; the placed and
+# final figures leave out tap, fill and decap cells.
+proc areas {block} {
+    set cells 0.0
+    set macros 0.0
+    set spares 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            set cells [expr {$cells + $area}]
+            if {[string match "spare_*" [$inst getName]]} {
+                set spares [expr {$spares + $area}]
+            }
+        }
+    }
+    return [list $cells $macros $spares]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+lassign [areas $block] cell_area macro_area spare_area
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {![info exists ::env(CHECK_SYNTH)] || ![file exists $::env(CHECK_SYNTH)]} {
+    expect utilization 0 "CHECK_SYNTH names no synthesized database"
+} else {
+    set synth_db [odb::dbDatabase_create]
+    odb::read_db $synth_db $::env(CHECK_SYNTH)
+    lassign [areas [[$synth_db getChip] getBlock]] synth_cells synth_macros
+    set start [expr {100.0 * ($synth_cells + $synth_macros) / $core_area}]
+    set start_spares [expr {100.0 * ($synth_cells + $spare_area + $synth_macros) / $core_area}]
+    set band_ok [expr {$start >= 51.0 && $start <= 53.0 && $start_spares >= 51.0 && $start_spares <= 53.0}]
+    expect utilization $band_ok [format "start %.2f%%, %.2f%% with %.0f um2 of spares (51 to 53%%);\
+        this database %.2f%% (%.0f um2 of cells, %.0f um2 of macros, no tap, fill or decap)" \
+        $start $start_spares $spare_area $utilization $cell_area $macro_area]
+}
+if {[info exists ::env(CHECK_PLACED)]} {
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $::env(CHECK_PLACED)
+    lassign [areas [[$placed_db getChip] getBlock]] placed_cells placed_macros
+    puts [format "      %-22s placed %.2f%%, final %.2f%% of the core" utilization_stages \
+        [expr {100.0 * ($placed_cells + $placed_macros) / $core_area}] $utilization]
+}
 
 # macros, orientation and the channels their pins face
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
