@@ -91,6 +91,37 @@ proc figures {label} {
 extract $::env(ECO_IN) ${name}_in
 lassign [figures before] setup hold slew cap
 
+# Ingress registers under the target at the pin edge at FF. The hold repair works only below half its margin, and a
+# repair of every endpoint to the target would also lengthen the clk_core paths that bind setup, so each ingress
+# register under the target gets one buffer at its D pin instead, ahead of every other edit of the round, since the
+# repair commands refuse an edit after one made on the database (EST-0104). Release 1.5's ECO stage left +5.7 ps at FF;
+# release 1.6's change put such a buffer at six registers under 12 ps and reached +13.8 ps.
+proc ingress_short {target} {
+    set ends {}
+    foreach path [find_timing_paths -from [get_ports {ingress_data[*] ingress_valid}] -path_delay min \
+            -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $target] {
+        lappend ends [list [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]]
+    }
+    return $ends
+}
+proc ingress_buffers {target} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set serial 0
+    foreach end [ingress_short $target] {
+        lassign $end pin_name slack
+        set pin [get_pins $pin_name]
+        set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$register getLocation] x y
+        incr serial
+        set name ingress_hold_$::name$serial
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+        utl::info FLW 1027 [format "eco %s: ingress hold buffer at %s (%.1f ps at the pin edge)" $::name $pin_name $slack]
+    }
+    return $serial
+}
+
 # repairs wanted by this round
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set tolerance $::env(ECO_BALANCE_TOLERANCE)
@@ -137,6 +168,11 @@ foreach step $::env(ECO_REPAIR) {
         hold {
             if {$hold < $hold_margin / 2.0} {
                 lappend wanted hold
+            }
+        }
+        ingress {
+            if {$mode eq "func" && [llength [ingress_short $::env(ECO_INGRESS_TARGET)]]} {
+                lappend wanted ingress
             }
         }
         default {
@@ -470,6 +506,9 @@ foreach step $wanted {
         }
         hold {
             repair_timing -hold -hold_margin $hold_margin -verbose
+        }
+        ingress {
+            ingress_buffers $::env(ECO_INGRESS_TARGET)
         }
     }
 }

@@ -124,7 +124,20 @@ namespace eval eco_skew {
         odb::dbNet_destroy $output
     }
 
-    # puts a buffer in front of the group's early sinks; returns 1 if one is kept
+    # worst setup slack in ps of the paths that the members' registers launch
+    proc launch_slack {members} {
+        set cells [lmap member $members {get_cells -of_objects [lindex $member 0]}]
+        set ends [find_timing_paths -from $cells -path_delay max -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+            return 1e9
+        }
+        return [expr {[[lindex $ends 0] slack] * 1e12}]
+    }
+
+    # Puts a buffer in front of the group's early sinks; returns 1 if one is kept. A later clock at a register takes
+    # its delay off every path that the register launches: in release 1.5 a buffer of this step on a correlator
+    # register left the block's worst setup path at +5.1 ps. A master that would leave a launched path under the
+    # launch margin, and worse than before, is not taken.
     proc lift {clock members floor latest} {
         variable masters
         variable count
@@ -149,6 +162,8 @@ namespace eval eco_skew {
         set x [expr {$x / [llength $early_members]}]
         set y [expr {$y / [llength $early_members]}]
         lassign [group_span $early_members $clock] before_late before_early
+        set launch_margin $::env(ECO_LAUNCH_MARGIN)
+        set launch_before [launch_slack $early_members]
         incr count
         set name skew_delay_${clock}_$count
         insert_buffer -buffer_cell [lindex $masters 0] -net $target_net -load_pins $loads \
@@ -163,6 +178,12 @@ namespace eval eco_skew {
             replace_cell [$buffer getName] $master
             lassign [group_span $early_members $clock] group_late group_early
             if {$group_late > $latest} {
+                break
+            }
+            set launch [launch_slack $early_members]
+            if {$launch < $launch_margin && $launch < $launch_before} {
+                utl::info FLW 1025 [format "eco skew: %s %s with %s would launch at %.1f ps of setup slack (%.1f before)" \
+                    $clock [get_full_name $driver] $master $launch $launch_before]
                 break
             }
             set best [list $master $group_late $group_early]

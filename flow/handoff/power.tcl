@@ -60,13 +60,27 @@ foreach {-> master value} [regexp -all -inline -line {^\s*macro_mw\.(\w+)\s*=\s*
 report_power
 set power [sta::design_power [sta::cmd_scene]]
 lassign $power internal switching leakage total
+
+# the spare cells' share, mostly their registers' clock pins and leakage
+set spare_total 0.0
+set spare_leakage 0.0
+set spare_cells [get_cells -quiet spare_*]
+foreach instance $spare_cells {
+    lassign [sta::instance_power $instance [sta::cmd_scene]] spare_internal spare_switching spare_leak spare_sum
+    set spare_total [expr {$spare_total + $spare_sum}]
+    set spare_leakage [expr {$spare_leakage + $spare_leak}]
+}
 # the design's figures come first, then those of the sequential, combinational, clock and macro groups
 set macro [lrange $power 16 19]
 set channel [open $::env(HANDOFF_POWER) w]
 puts $channel [list corner $corner pins $pins internal [expr {$internal * 1e3}] switching [expr {$switching * 1e3}] \
     leakage [expr {$leakage * 1e3}] total [expr {$total * 1e3}] macro_liberty [expr {[lindex $macro 3] * 1e3}] \
-    macros $macros stated $stated all [expr {$total * 1e3 + $stated}]]
+    macros $macros stated $stated all [expr {$total * 1e3 + $stated}] spare_cells [llength $spare_cells] \
+    spares [expr {$spare_total * 1e3}] spare_leakage [expr {$spare_leakage * 1e3}]]
 close $channel
 puts [format "handoff: power at %s, %.2f mW internal, %.2f switching, %.2f leakage, %.2f in all with %.1f mW stated for %d\
     macros, activity on %d pins" $corner [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] \
     [expr {$total * 1e3 + $stated}] $stated $macros $pins]
+puts [format "handoff: spares at %s, %d cells, %.3f mW (%.2f%% of the block), %.4f mW of it leakage" $corner \
+    [llength $spare_cells] [expr {$spare_total * 1e3}] [expr {100.0 * $spare_total * 1e3 / ($total * 1e3 + $stated)}] \
+    [expr {$spare_leakage * 1e3}]]
