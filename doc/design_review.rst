@@ -250,7 +250,8 @@ Findings
      - ``beam_switch``, which changes both while tracking in the allowed orders with a beam switch at each change and
        only 64 samples behind one occasion, and checks every occasion exactly on the beam that its tag names. With the
        shorter period written right after the shorter ``INTEG_LEN`` the run fails on mixed beams.
-     - passed in ``beam_switch`` (``make beam-tag-bench``, ``build/signoff/beam_tag_bench``)
+     - passed in ``beam_switch`` (release 1.6: ``make beam-tag-bench`` on the patched copy; release 2.0's sources:
+       ``make bench``)
    * - 21
      - The interface tied the start of tracking, where ``TRACK_BEAM`` is read, to the packet that sets
        ``TRACK_ENABLE``, but the tracker starts once ``TRACK_ENABLE`` and ``PEAK_VALID`` are both set. With
@@ -265,7 +266,8 @@ Findings
      - ``beam_switch``, which sets ``TRACK_ENABLE`` before the search and writes ``TRACK_BEAM`` before ``PEAK_VALID``
        rises, and checks the beam of occasion 1 and that of occasion 2, written after the search. With the monitor's
        earlier rule the run fails on the tag of occasion 1.
-     - passed in ``beam_switch`` (``make beam-tag-bench``, ``build/signoff/beam_tag_bench``)
+     - passed in ``beam_switch`` (release 1.6: ``make beam-tag-bench`` on the patched copy; release 2.0's sources:
+       ``make bench``)
    * - 22
      - After ``rst_half_n`` with ``TRACK_ENABLE`` still set, tracking started again by itself at the end of the reset,
        from ``PEAK_LAG`` and with the ``OCCASION_AT`` in force. That value was stale, so the samples of the first
@@ -279,7 +281,8 @@ Findings
      - ``beam_switch``, with a ``clk_half`` reset while tracking, ``OCCASION`` and ``TRACK_BEAM`` written during it
        and the whole first tag after it checked on the new beam. With the monitor's earlier rule the run fails on
        that tag. A start with a stale ``OCCASION_AT`` is not run, since its outcome is undefined.
-     - passed in ``beam_switch`` (``make beam-tag-bench``, ``build/signoff/beam_tag_bench``)
+     - passed in ``beam_switch`` (release 1.6: ``make beam-tag-bench`` on the patched copy; release 2.0's sources:
+       ``make bench``)
    * - 23
      - A group held 10 gates and four buffers, and on the lattice about 40% of the rows have only one group within
        30 um. Release 1.6's tracker place needed two registers and up to nine gates, its ingress place six hold

@@ -649,16 +649,14 @@ in release 1.5's final run its late step took seven delay buffers out and brough
 ps (run record Final run with the project's clock trees). A later ECO is made the same way, and the hand-off views are
 then written again with ``make handoff`` from the new database, and the integration trial is run again.
 
-The first such ECO, release 1.6, puts the tracked beam into tag bits 27:26 (``BEAM``) and moves ``ID`` to version 2
-(Akialoa-TSU interface, Tag). Its RTL, bench and model change is ``eco/beam_tag.patch``, applied to a copy of the
-sources by ``make beam-tag-tree``, and ``make beam-tag`` maps it by hand onto the signed-off database of release 1.5
-(``eco/beam_tag.tcl``: 6 scan registers on existing chains, 28 gates, the ingress sample select moved to the
-tracker's beam register, and a buffer at each ingress register under 12 ps of hold at the pin edge), then runs the ECO
-rounds above in a variant of its own. Its sign-off configuration, ``signoff/akialoa_tsu_beam_tag.toml``, holds ports,
-pins, pin order, outline, placement and the clock tree of release 1.5 frozen. In the release run (run record Release
-1.6) no start cell moved, 45 cells were added and 518 nets routed again, and the sign-off passed. ``make signoff``
-runs it after release 1.5's sign-off and writes its hand-off views to ``build/beam_tag/handoff``. For the SoC the
-pins, pin order, outline and grid are those of release 1.5; ``egress_tag[27:26]`` now carry ``BEAM``.
+The first such ECO, release 1.6, put the tracked beam into tag bits 27:26 (``BEAM``) and moved ``ID`` to version 2
+(Akialoa-TSU interface, Tag). At commit 096f8b0 its RTL, bench and model change was a patch applied to a copy of the
+sources, and a script mapped it by hand onto the signed-off database of release 1.5 (6 scan registers on existing
+chains, 28 gates, the ingress sample select moved to the tracker's beam register, and a buffer at each ingress register
+under 12 ps of hold at the pin edge), followed by the ECO rounds above. In its release run (run record Release 1.6) no
+start cell moved, 45 cells were added and 518 nets routed again, and the sign-off passed. From release 2.0 the change
+is part of the RTL, and the block is built again from synthesis with spare cells for later metal-only changes
+(Akialoa-TSU specification, Spare cells). For the SoC the pins, pin order, outline and grid stay those of release 1.5.
 
 Checks
 ------

@@ -1335,7 +1335,7 @@ the divider, and ``scan_enable`` shifts the scan flops and opens every clock gat
      - 8, from ``scan_in[7:0]`` to ``scan_out[7:0]``
    * - Order
      - By clock domain, ``clk_core``, then ``clk_half``, then ``clk_qtr``, and within a domain by placement, cut into
-       chains of equal length (762 or 763 flops at ``LANES`` 8)
+       chains of equal length (791 or 792 flops at ``LANES`` 8 with the 228 spare registers, 762 or 763 without)
    * - Stitching
      - By the project's own script after global placement
    * - Scan flops
