@@ -20,6 +20,9 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_MACROS = fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
 HANDOFF_OPENROAD = openroad -exit -no_init -threads $(HANDOFF_THREADS)
+# The abstract of each mode measures its table points in a session of its own, both at once on half the threads,
+# because most of their time goes to one-threaded path searches.
+HANDOFF_ABSTRACT_OPENROAD = openroad -exit -no_init -threads $(shell echo $$(( ($(HANDOFF_THREADS) + 1) / 2 )))
 
 # the kit's cell libraries of one corner in both flavours, and the macros' single view
 handoff_libs = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
@@ -45,15 +48,19 @@ define handoff_corner
 		HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
 		HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(mode).sdc HANDOFF_FACTS=$(HANDOFF_WORK)/facts_$(mode)_$(1).tcl \
 		$(HANDOFF_RUN)/facts.tcl $(call handoff_log,facts_$(mode)_$(1)) && grep '^handoff:' $(HANDOFF_WORK)/facts_$(mode)_$(1).log;)
-	$(foreach mode,$(HANDOFF_MODES),HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$(1) \
-		HANDOFF_MODE=$(mode) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" \
+	sessions=""; $(foreach mode,$(HANDOFF_MODES),HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) \
+		HANDOFF_CORNER=$(1) HANDOFF_MODE=$(mode) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef HANDOFF_SDC=$(HANDOFF_WORK)/$(mode)_model.sdc \
 		HANDOFF_FACTS=$(HANDOFF_WORK)/facts_$(mode)_$(1).tcl HANDOFF_REFERENCE_LIB=$(call handoff_reference,$(1)) \
 		HANDOFF_CONSTANT=$(HANDOFF_WORK)/constant_outputs.txt \
 		HANDOFF_LIBERTY_MAX=$(HANDOFF_DIR)/akialoa_tsu_$(mode)_$(1)_max.lib \
 		HANDOFF_LIBERTY_MIN=$(HANDOFF_DIR)/akialoa_tsu_$(mode)_$(1)_min.lib \
-		$(HANDOFF_RUN)/abstract.tcl $(call handoff_log,abstract_$(mode)_$(1)) \
-		&& grep '^handoff:' $(HANDOFF_WORK)/abstract_$(mode)_$(1).log;)
+		$(HANDOFF_ABSTRACT_OPENROAD) $(HANDOFF_SCRIPTS)/abstract.tcl > $(HANDOFF_WORK)/abstract_$(mode)_$(1).log 2>&1 \
+		& sessions="$$sessions $$!";) \
+	status=0; for session in $$sessions; do wait $$session || status=1; done; \
+	for mode in $(HANDOFF_MODES); do grep '^handoff:' $(HANDOFF_WORK)/abstract_$${mode}_$(1).log \
+		&& grep -q '^handoff: .* abstract at' $(HANDOFF_WORK)/abstract_$${mode}_$(1).log \
+		|| { tail -n 20 $(HANDOFF_WORK)/abstract_$${mode}_$(1).log; status=1; }; done; exit $$status
 
 endef
 

@@ -14,19 +14,18 @@ set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func
 # every arc of a mode counts from the one clock pin that the mode times
 set reference [dict get {func clk_core shift scan_clk} $mode]
 
-# The block's constraints without the driving cells, and each input given the slew that its driving cell made there,
-# so that every arc starts at the pin and the integrator's own driver adds its delay into the pin capacitance.
+# The block's constraints without the driving cells, so that every arc starts at the pin and the integrator's own
+# driver adds its delay into the pin capacitance.
 set ::clock_tree_built [expr {$::env(HANDOFF_STAGE) eq "routed"}]
 read_sdc $::env(HANDOFF_SDC)
-dict for {port sides} [dict get $facts slew] {
-    dict for {side edges} $sides {
-        dict for {edge slew} $edges {
-            set_input_transition -$side -$edge $slew [get_ports $port]
-        }
-    }
-}
-report_worst_slack -max
-report_worst_slack -min
+
+# Table indices, transitions in ps and loads in fF. The clock and load indices are the kit's own table breakpoints.
+# BUFx2_ASAP7_75t_L to BUFx8_ASAP7_75t_L make 9.6 to 68 ps at the clock pins and 4.4 to 15 ps at the data pins
+# over the three corners, and the outputs are specified for 5 to 30 fF.
+set clock_transitions {5 10 20 40 80}
+set data_transitions {4 10 20}
+set loads {1.44 2.88 5.76 11.52 23.04 46.08}
+set load_limit 30
 
 # signal ports only; the supplies are in the LEF
 proc signal_ports {} {
@@ -70,79 +69,146 @@ if {![dict exists $uncertainty $reference]} {
 }
 
 set resets {rst_core_n rst_half_n rst_qtr_n}
-set inputs {}
-set outputs {}
-set clocks {}
-foreach port [signal_ports] {
+
+# The arc of one port, edge and side at the present transitions and load, stored under the table point. A port with
+# no constrained path gets no arc, and returns 0.
+proc measure_arc {port direction edge side point} {
+    global inputs outputs clocks resets uncertainty reference
     set name [get_full_name $port]
-    set direction [get_property $port direction]
-    foreach edge {rise fall} {
-        foreach side {max min} {
-            set end [worst_end $port $direction $edge $side]
-            if {$end eq ""} continue
-            set points [get_property $end points]
-            # Point arrivals count from the launch edge, which is not at 0 where a clk_core launch meets a slower
-            # capture clock, so every figure below is taken from the points.
-            set arrival [get_property [lindex $points end] arrival]
-            if {$direction eq "input"} {
-                # pin to register, less the capture clock's insertion from the clk_core pin. A port timed against a
-                # reference pin has that pin's clock path ahead of it in the points.
-                set start ""
-                foreach point $points {
-                    if {[get_full_name [get_property $point pin]] eq $name} {
-                        set start [get_property $point arrival]
-                    }
-                }
-                if {$start eq ""} {
-                    error "$name: the $side path does not pass the port"
-                }
-                set internal [expr {$arrival - $start}]
-                set margin [ps [$end margin]]
-                set insertion [ps [$end target_clk_delay]]
-                set capture [get_full_name [$end target_clk]]
-                if {$name in $resets} {
-                    # bounded by set_max_delay -ignore_clock_latency, so the arc carries no insertion
-                    if {$side eq "min"} continue
-                    set value [expr {$internal + $margin}]
-                } elseif {$side eq "max"} {
-                    set value [expr {$internal + $margin - $insertion}]
-                    if {[string match scan_in* $name]} {
-                        set value [expr {$value + [dict get $uncertainty $capture] - [dict get $uncertainty $reference]}]
-                    }
-                } else {
-                    set value [expr {$insertion + $margin - $internal}]
-                }
-                dict set inputs $name [expr {$side eq "max" ? "setup" : "hold"}] $edge $value
-                dict set clocks $name $capture
-            } else {
-                # launch register's insertion from the clk_core pin, clock to output, wire and output buffer
-                set launch [get_full_name [get_property $end startpoint_clock]]
-                if {$arrival < 0 || $arrival >= 2000} {
-                    error "$name: $side arrival $arrival ps is not counted from the launch edge at 0"
-                }
-                dict set outputs $name $side $edge $arrival
-                dict set outputs $name slew $side $edge [get_property [sta::get_port_pin $port] slew_${side}_$edge]
-                dict set clocks $name $launch
+    set end [worst_end $port $direction $edge $side]
+    if {$end eq ""} {
+        return 0
+    }
+    set points [get_property $end points]
+    # Point arrivals count from the launch edge, which is not at 0 where a clk_core launch meets a slower capture
+    # clock, so every figure below is taken from the points.
+    set arrival [get_property [lindex $points end] arrival]
+    if {$direction eq "input"} {
+        # pin to register, less the capture clock's insertion from the clk_core pin. A port timed against a reference
+        # pin has that pin's clock path ahead of it in the points.
+        set start ""
+        foreach step $points {
+            if {[get_full_name [get_property $step pin]] eq $name} {
+                set start [get_property $step arrival]
             }
         }
+        if {$start eq ""} {
+            error "$name: the $side path does not pass the port"
+        }
+        set internal [expr {$arrival - $start}]
+        set margin [ps [$end margin]]
+        set insertion [ps [$end target_clk_delay]]
+        set capture [get_full_name [$end target_clk]]
+        if {$name in $resets} {
+            # bounded by set_max_delay -ignore_clock_latency, so the arc carries no insertion
+            if {$side eq "min"} {
+                return 0
+            }
+            set value [expr {$internal + $margin}]
+        } elseif {$side eq "max"} {
+            set value [expr {$internal + $margin - $insertion}]
+            if {[string match scan_in* $name]} {
+                set value [expr {$value + [dict get $uncertainty $capture] - [dict get $uncertainty $reference]}]
+            }
+        } else {
+            set value [expr {$insertion + $margin - $internal}]
+        }
+        dict set inputs $name [expr {$side eq "max" ? "setup" : "hold"}] $edge $point $value
+        dict set clocks $name $capture
+    } else {
+        # launch register's insertion from the clk_core pin, clock to output, wire and output buffer
+        set launch [get_full_name [get_property $end startpoint_clock]]
+        if {$arrival < 0 || $arrival >= 2000} {
+            error "$name: $side arrival $arrival ps is not counted from the launch edge at 0"
+        }
+        dict set outputs $name $side $edge $point $arrival
+        dict set outputs $name slew $side $edge $point [get_property [sta::get_port_pin $port] slew_${side}_$edge]
+        dict set clocks $name $launch
     }
+    return 1
 }
 
 # clock insertion to the sinks, the divider's own two flops aside
-set earliest ""
-set latest ""
-foreach pin [all_registers -clock_pins] {
-    if {[string match u_clock_gen.u_hub.count* [get_full_name $pin]]} continue
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {$early == 0 && $late == 0} continue
-    if {$earliest eq "" || $early < $earliest} {
-        set earliest $early
+proc insertion {} {
+    set earliest ""
+    set latest ""
+    foreach pin [all_registers -clock_pins] {
+        if {[string match u_clock_gen.u_hub.count* [get_full_name $pin]]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early == 0 && $late == 0} continue
+        if {$earliest eq "" || $early < $earliest} {
+            set earliest $early
+        }
+        if {$latest eq "" || $late > $latest} {
+            set latest $late
+        }
     }
-    if {$latest eq "" || $late > $latest} {
-        set latest $late
+    return [list $earliest $latest]
+}
+
+# The timer reduces each port net's parasitics once, with the load of that moment, and keeps the reduction through a
+# later set_load, so the parasitics are read again at every load. A changed input transition does not reach the
+# arrivals beyond the pin until every delay is invalidated.
+set clock_port [get_ports $reference]
+set data_ports {}
+foreach port [signal_ports] {
+    if {[get_property $port direction] eq "input" && [get_full_name $port] ne $reference} {
+        lappend data_ports $port
     }
 }
+set inputs {}
+set outputs {}
+set clocks {}
+set earliest {}
+set latest {}
+set timed {}
+foreach load $loads load_index [lsearch -all $loads *] {
+    set_load $load [all_outputs]
+    read_spef $::env(HANDOFF_SPEF)
+    foreach clock_transition $clock_transitions clock_index [lsearch -all $clock_transitions *] {
+        set_input_transition $clock_transition $clock_port
+        # the input tables once, at the first load; the outputs at the first data transition
+        set data_points [expr {$load_index == 0 ? [llength $data_transitions] : 1}]
+        for {set data_index 0} {$data_index < $data_points} {incr data_index} {
+            set_input_transition [lindex $data_transitions $data_index] $data_ports
+            sta::delays_invalid
+            if {$load_index == 0 && $data_index == 0} {
+                lassign [insertion] early late
+                lappend earliest $early
+                lappend latest $late
+            }
+            if {$load_index == 0 && $clock_index == 0 && $data_index == 0} {
+                # every signal port once, to find the arcs
+                foreach port [signal_ports] {
+                    set direction [get_property $port direction]
+                    set index [expr {$direction eq "input" ? $data_index : $load_index}]
+                    foreach edge {rise fall} {
+                        foreach side {max min} {
+                            if {[measure_arc $port $direction $edge $side [list $clock_index $index]]} {
+                                lappend timed [list $port $direction $edge $side]
+                            }
+                        }
+                    }
+                }
+                continue
+            }
+            foreach arc $timed {
+                lassign $arc port direction edge side
+                if {$direction eq "input" && $load_index > 0} continue
+                if {$direction eq "output" && $data_index > 0} continue
+                set index [expr {$direction eq "input" ? $data_index : $load_index}]
+                if {![measure_arc $port $direction $edge $side [list $clock_index $index]]} {
+                    error "[get_full_name $port]: no $side $edge arc at clock transition $clock_transition ps,\
+                        data transition [lindex $data_transitions $data_index] ps and load $load fF"
+                }
+            }
+        }
+    }
+    puts "handoff: $mode arcs at $corner measured at $load fF"
+}
+report_worst_slack -max
+report_worst_slack -min
 
 # operating point of the corner's own cell library
 set channel [open $::env(HANDOFF_REFERENCE_LIB)]
@@ -174,13 +240,38 @@ set pulse [dict get $facts pulse]
 set minimum_pulse [format %.2f [expr {$period / 2.0 - ([dict get $pulse actual] - [dict get $pulse required])}]]
 set minimum_period [format %.2f [expr {max([dict get $facts period minimum], $period - [dict get $facts internal_setup])}]]
 
-proc scalar {name value} {
-    format "%s (scalar) { values (\"%.2f\"); }" $name $value
+# One table, a row for each clock transition and a column for each data transition or load, as Liberty lines.
+# values holds the figures by table point, or is a plain list for a table over the clock transition alone.
+proc table {name template values rows columns} {
+    set text {}
+    for {set row 0} {$row < $rows} {incr row} {
+        if {$columns} {
+            set figures {}
+            for {set column 0} {$column < $columns} {incr column} {
+                lappend figures [format %.2f [dict get $values [list $row $column]]]
+            }
+            lappend text "\"[join $figures {, }]\""
+        } else {
+            lappend text [format %.2f [lindex $values $row]]
+        }
+    }
+    if {!$columns} {
+        return [list "$name ($template) \{ values (\"[join $text {, }]\"); \}"]
+    }
+    set lines [list "$name ($template) \{"]
+    foreach line $text position [lsearch -all $text *] {
+        set lead [expr {$position == 0 ? "  values (" : "          "}]
+        set tail [expr {$position == [llength $text] - 1 ? ");" : ", \\"}]
+        lappend lines "$lead$line$tail"
+    }
+    lappend lines "\}"
+    return $lines
 }
 
 proc pin_text {name direction side} {
-    upvar inputs inputs outputs outputs facts facts minimum_pulse minimum_pulse minimum_period minimum_period \
-        earliest earliest latest latest resets resets reference reference
+    global inputs outputs facts minimum_pulse minimum_period earliest latest resets reference clock_transitions \
+        data_transitions loads load_limit
+    set rows [llength $clock_transitions]
     set lines {}
     lappend lines "pin (\"$name\") \{" "  direction : $direction;"
     if {$direction eq "input"} {
@@ -190,20 +281,29 @@ proc pin_text {name direction side} {
         lappend lines "  clock : true;"
     }
     if {$name eq $reference} {
-        lappend lines "  min_pulse_width_high : $minimum_pulse;" "  min_pulse_width_low : $minimum_pulse;" \
+        lappend lines "  max_transition : [lindex $clock_transitions end];" \
+            "  min_pulse_width_high : $minimum_pulse;" "  min_pulse_width_low : $minimum_pulse;" \
             "  min_period : $minimum_period;"
-        foreach type {min_clock_tree_path max_clock_tree_path} value [list $earliest $latest] {
-            lappend lines "  timing () \{" "    timing_type : $type;" "    timing_sense : positive_unate;" \
-                "    [scalar cell_rise $value]" "    [scalar cell_fall $value]" "  \}"
+        foreach type {min_clock_tree_path max_clock_tree_path} values [list $earliest $latest] {
+            lappend lines "  timing () \{" "    timing_type : $type;" "    timing_sense : positive_unate;"
+            foreach edge {rise fall} {
+                foreach line [table cell_$edge clock_template $values $rows 0] {
+                    lappend lines "    $line"
+                }
+            }
+            lappend lines "  \}"
         }
     }
     if {[dict exists $inputs $name]} {
+        lappend lines "  max_transition : [lindex $data_transitions end];"
         foreach check {setup hold} {
             if {![dict exists $inputs $name $check]} continue
             lappend lines "  timing () \{" "    related_pin : \"$reference\";" "    timing_type : ${check}_rising;"
             foreach edge {rise fall} {
-                if {[dict exists $inputs $name $check $edge]} {
-                    lappend lines "    [scalar ${edge}_constraint [dict get $inputs $name $check $edge]]"
+                if {![dict exists $inputs $name $check $edge]} continue
+                foreach line [table ${edge}_constraint check_template [dict get $inputs $name $check $edge] $rows \
+                        [llength $data_transitions]] {
+                    lappend lines "    $line"
                 }
             }
             lappend lines "  \}"
@@ -213,11 +313,15 @@ proc pin_text {name direction side} {
         lappend lines "  function : \"[dict get $facts tied $name]\";"
     }
     if {[dict exists $outputs $name]} {
-        lappend lines "  max_capacitance : 10.0;" "  timing () \{" "    related_pin : \"$reference\";" \
+        lappend lines "  max_capacitance : $load_limit;" "  timing () \{" "    related_pin : \"$reference\";" \
             "    timing_type : rising_edge;" "    timing_sense : non_unate;"
         foreach edge {rise fall} {
-            lappend lines "    [scalar cell_$edge [dict get $outputs $name $side $edge]]" \
-                "    [scalar ${edge}_transition [dict get $outputs $name slew $side $edge]]"
+            foreach line [concat \
+                    [table cell_$edge delay_template [dict get $outputs $name $side $edge] $rows [llength $loads]] \
+                    [table ${edge}_transition delay_template [dict get $outputs $name slew $side $edge] $rows \
+                        [llength $loads]]] {
+                lappend lines "    $line"
+            }
         }
         lappend lines "  \}"
     }
@@ -226,9 +330,8 @@ proc pin_text {name direction side} {
 }
 
 proc write_library {file side} {
-    upvar corner corner voltage voltage temperature temperature process process area area buses buses \
-        inputs inputs outputs outputs facts facts minimum_pulse minimum_pulse minimum_period minimum_period \
-        earliest earliest latest latest resets resets clocks clocks mode mode reference reference
+    global corner voltage temperature process area buses inputs outputs clocks mode reference clock_transitions \
+        data_transitions loads
     set channel [open $file w]
     puts $channel "/* akialoa_tsu timing abstract, $mode mode, $corner, [expr {$side eq "max" ? "late (setup) delays" : "early (hold) delays"}]."
     puts $channel "   Written by flow/handoff/abstract.tcl from the routed database and its extracted parasitics. Read it with"
@@ -263,6 +366,23 @@ proc write_library {file side} {
     puts $channel "  nom_process : $process;"
     puts $channel "  nom_temperature : $temperature;"
     puts $channel "  nom_voltage : $voltage;"
+    foreach {template variables indices} [list \
+            check_template {related_pin_transition constrained_pin_transition} [list $clock_transitions $data_transitions] \
+            delay_template {input_net_transition total_output_net_capacitance} [list $clock_transitions $loads] \
+            clock_template {input_net_transition} [list $clock_transitions]] {
+        puts $channel "  lu_table_template ($template) \{"
+        foreach variable $variables number {1 2} {
+            if {$variable ne ""} {
+                puts $channel "    variable_$number : $variable;"
+            }
+        }
+        foreach index $indices number {1 2} {
+            if {$index ne ""} {
+                puts $channel "    index_$number (\"[join $index {, }]\");"
+            }
+        }
+        puts $channel "  \}"
+    }
     dict for {bus bits} $buses {
         set high [tcl::mathfunc::max {*}$bits]
         puts $channel "  type (\"$bus\") \{ base_type : array; data_type : bit; bit_width : [expr {$high + 1}];\
@@ -324,9 +444,10 @@ proc write_func_header {channel} {
     puts $channel "   divided capture clock in excess of clk_core's."
     puts $channel ""
     puts $channel "   The arcs include the divided clocks' insertion from the clk_core pin, the 5% cell and net derates and the"
-    puts $channel "   10% macro derates of the block's sign-off, so no derate is applied to them again. They are scalar, at the"
-    puts $channel "   input slew that BUFx4_ASAP7_75t_L makes at each pin and at 10 fF on each output; the driver's own delay"
-    puts $channel "   is left to the top level. */"
+    puts $channel "   10% macro derates of the block's sign-off, so no derate is applied to them again. Each arc is a table over"
+    puts $channel "   the transition at clk_core and the transition at the data pin (setup and hold) or the load on the output"
+    puts $channel "   (clock to output), measured on the routed block at every point. The driver's own delay is left to the"
+    puts $channel "   top level. */"
     puts $channel ""
 }
 
@@ -337,9 +458,10 @@ proc write_shift_header {channel} {
     puts $channel "   to the first synchronizer stage only and serve a set_max_delay -ignore_clock_latency bound."
     puts $channel ""
     puts $channel "   The arcs include the insertion of scan_clk from its pin, the 5% cell and net derates and the 10% macro"
-    puts $channel "   derates of the block's sign-off, so no derate is applied to them again. They are scalar, at the input slew"
-    puts $channel "   that BUFx4_ASAP7_75t_L makes at each pin and at 10 fF on each output; the driver's own delay is left to"
-    puts $channel "   the top level. */"
+    puts $channel "   derates of the block's sign-off, so no derate is applied to them again. Each arc is a table over the"
+    puts $channel "   transition at scan_clk and the transition at the data pin (setup and hold) or the load on the output"
+    puts $channel "   (clock to output), measured on the routed block at every point. The driver's own delay is left to the"
+    puts $channel "   top level. */"
     puts $channel ""
 }
 
@@ -394,4 +516,6 @@ foreach name [dict keys $clocks] {
 write_library $::env(HANDOFF_LIBERTY_MAX) max
 write_library $::env(HANDOFF_LIBERTY_MIN) min
 puts "handoff: $mode abstract at $corner, [dict size $inputs] inputs and [dict size $outputs] outputs with arcs,\
-    clock insertion [format %.1f $earliest] to [format %.1f $latest] ps"
+    clock insertion [format %.1f [lindex $earliest 0]] to [format %.1f [lindex $latest 0]] ps at\
+    [lindex $clock_transitions 0] ps and [format %.1f [lindex $earliest end]] to [format %.1f [lindex $latest end]] ps at\
+    [lindex $clock_transitions end] ps"

@@ -31,6 +31,21 @@ if {$operating ne [nominal $::env(HANDOFF_REFERENCE_LIB)]} {
     error "$name: written at $operating (V, C), not at the corner of [file tail $::env(HANDOFF_REFERENCE_LIB)]"
 }
 
+# Every arc is a table, and the load index spans the outputs' stated range of 5 to 30 fF.
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+if {[regexp {\(scalar\)} $text]} {
+    error "$name: scalar arcs, expected tables over transition and load"
+}
+if {![regexp {lu_table_template \(delay_template\) \{[^\}]*index_2 \("([^"]*)"\)} $text -> loads]} {
+    error "$name: no load index in delay_template"
+}
+set loads [lsort -real [split [string map {" " ""} $loads] ,]]
+if {[lindex $loads 0] > 5 || [lindex $loads end] < 30} {
+    error "$name: the load index [join $loads {, }] fF does not span 5 to 30 fF"
+}
+
 # ports against the pin order of the database
 set expected {}
 set channel [open $::env(HANDOFF_PINS)]
@@ -134,6 +149,6 @@ if {[llength $missing]} {
     error "$name: [llength $missing] arcs missing or out of place"
 }
 puts "handoff: $name loads as $library at $operating (V, C), [dict size $found] ports,\
-    [llength [$cell timing_arc_sets]] arc sets"
+    [llength [$cell timing_arc_sets]] arc sets, tables over loads of [join $loads {, }] fF"
 puts "handoff: $name times [join [lmap {group count} $counts {expr {$count > 1 ? "$group ($count bits)" : $group}}] {, }];\
     tied outputs without arcs: [expr {[llength $constant] ? [join $constant { }] : "none"}]"

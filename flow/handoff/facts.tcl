@@ -65,16 +65,6 @@ foreach port [get_ports *] {
     dict set facts launch [get_full_name $port] $launch
 }
 
-# input slew at every input pin, from the driving cell of the constraints
-foreach port [all_inputs] {
-    set pin [sta::get_port_pin $port]
-    foreach side {max min} {
-        foreach edge {rise fall} {
-            dict set facts slew [get_full_name $port] $side $edge [get_property $pin slew_${side}_$edge]
-        }
-    }
-}
-
 # pin capacitance: the routed net and its loads as seen from the pin
 foreach port [all_inputs] {
     set net [get_nets -quiet [get_full_name $port]]

@@ -54,28 +54,47 @@ for corner in SS FF; do
     done
 done
 
-# The scalar arcs against the block's own timing with another driver at every input and another load at every
-# output, at both ends of the range that the integration notes state: the flat netlist gives the block's figures
-# with that driver and load, and the top level from the abstracts must agree within the tolerance.
+# The tabulated arcs against the block's own timing at the four corners of the range that the integration notes
+# state, a driver from BUFx2_ASAP7_75t_L to BUFx8_ASAP7_75t_L at every input and a load from 5 to 30 fF at every
+# output: the flat netlist gives the block's figures with that driver and load, and the top level from the abstracts
+# must agree within the tolerance. The func and shift checks of one point run at once.
 range_check() {
-    local corner=$1 driver=$2 load=$3 log=$4
-    TRIAL_HANDOFF=$handoff TRIAL_CORNER=$corner TRIAL_MODE=func TRIAL_LIBS="$(corner_libs $corner)" \
-        TRIAL_DRIVER=$driver TRIAL_LOAD=$load TRIAL_FIGURES=$work/${log}_flat.txt \
-        sta -no_init -exit "$root/tests/integration/flat.tcl" > "$work/${log}_flat.log" 2>&1 \
-        || { tail -n 5 "$work/${log}_flat.log"; return 1; }
-    TRIAL_DRIVER=$driver TRIAL_LOAD=$load TRIAL_BLOCK_FIGURES=$work/${log}_flat.txt \
-        top func $corner "$handoff/akialoa_tsu_func_${corner}_max.lib" "$handoff/akialoa_tsu_func_${corner}_min.lib" $log
+    local mode=$1 corner=$2 driver=$3 load=$4 log=$5 max=${6:-} min=${7:-}
+    if [ -z "$max" ]; then
+        TRIAL_HANDOFF=$handoff TRIAL_CORNER=$corner TRIAL_MODE=$mode TRIAL_LIBS="$(corner_libs $corner)" \
+            TRIAL_DRIVER=$driver TRIAL_LOAD=$load TRIAL_FIGURES=$work/${log}_flat.txt \
+            sta -no_init -exit "$root/tests/integration/flat.tcl" > "$work/${log}_flat.log" 2>&1 \
+            || { tail -n 5 "$work/${log}_flat.log"; return 1; }
+        max=$handoff/akialoa_tsu_${mode}_${corner}_max.lib
+        min=$handoff/akialoa_tsu_${mode}_${corner}_min.lib
+    fi
+    TRIAL_DRIVER=$driver TRIAL_LOAD=$load TRIAL_BLOCK_FIGURES=${TRIAL_BLOCK_FIGURES:-$work/${log}_flat.txt} \
+        top $mode $corner "$max" "$min" $log
 }
 for corner in SS FF; do
-    for variant in BUFx2_ASAP7_75t_L:9:weak BUFx8_ASAP7_75t_L:10:strong; do
-        IFS=: read -r driver load name <<< "$variant"
-        range_check $corner $driver $load range_${name}_$corner || status=1
-        grep '^integration:' "$work/range_${name}_$corner.log" || { tail -n 5 "$work/range_${name}_$corner.log"; status=1; }
+    for driver in BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L; do
+        for load in 5 30; do
+            sessions=""
+            for mode in func shift; do
+                range_check $mode $corner $driver $load range_${mode}_${corner}_${driver%%_*}_$load &
+                sessions="$sessions $!"
+            done
+            for session in $sessions; do
+                wait $session || status=1
+            done
+            for mode in func shift; do
+                log=range_${mode}_${corner}_${driver%%_*}_$load
+                grep '^integration:' "$work/$log.log" || { tail -n 5 "$work/$log.log"; status=1; }
+            done
+        done
     done
 done
 
 # Negative cases, each of which must fail: the SS abstracts without the setup arc of ingress_data[0] in func and of
-# scan_in[0] in shift, the FF abstract read as SS, and the range check at 5 fF, below the stated range.
+# scan_in[0] in shift, the FF abstract read as SS, the range check at 60 fF, beyond the outputs' max_capacitance and
+# the load table, and the SS func abstract with the clock-to-output table of egress_valid raised by 20 ps from
+# 23.04 fF up, checked at 30 fF. The tables extrapolate to 60 fF within the tolerance, so that case fails on the
+# limit alone.
 remove_setup() {
     HANDOFF_IN=$1 HANDOFF_OUT=$2 HANDOFF_PIN=$3 tclsh /dev/stdin <<'EOF'
 set channel [open $::env(HANDOFF_IN)]
@@ -83,10 +102,11 @@ set lines [split [read $channel] \n]
 close $channel
 set pin [lsearch -exact $lines "      pin (\"$::env(HANDOFF_PIN)\") \{"]
 set type [lsearch -start [expr {max($pin, 0)}] -exact $lines "          timing_type : setup_rising;"]
-if {$pin < 0 || $type < 0 || [lindex $lines [expr {$type - 2}]] ne "        timing () \{"} {
+set close [lsearch -start [expr {max($type, 0)}] -exact $lines "        \}"]
+if {$pin < 0 || $type < 0 || $close < 0 || [lindex $lines [expr {$type - 2}]] ne "        timing () \{"} {
     error "no setup arc of $::env(HANDOFF_PIN) to remove"
 }
-set lines [lreplace $lines [expr {$type - 2}] [expr {$type + 3}]]
+set lines [lreplace $lines [expr {$type - 2}] $close]
 set channel [open $::env(HANDOFF_OUT) w]
 puts -nonewline $channel [join $lines \n]
 close $channel
@@ -118,8 +138,40 @@ negative negative_shift_arc "unconstrained top ports: .*tsu0_scan_in\[0\]" top s
     "$work/broken_shift_SS_max.lib" "$work/broken_shift_SS_min.lib"
 negative negative_corner "integration: FAIL func at SS" top func SS "$handoff/akialoa_tsu_func_FF_max.lib" \
     "$handoff/akialoa_tsu_func_FF_min.lib"
-negative negative_load "integration: FAIL func at SS, driven by BUFx4_ASAP7_75t_L, loaded with 5" \
-    range_check SS BUFx4_ASAP7_75t_L 5
+negative negative_load "integration: SS: .* pins beyond the abstracts' limits" \
+    range_check func SS BUFx8_ASAP7_75t_L 60
+for side in max min; do
+    HANDOFF_IN=$handoff/akialoa_tsu_func_SS_$side.lib HANDOFF_OUT=$work/raised_SS_$side.lib tclsh /dev/stdin <<'EOF' \
+        || { echo "integration: no abstract with a raised table"; status=1; }
+set channel [open $::env(HANDOFF_IN)]
+set lines [split [read $channel] \n]
+close $channel
+set pin [lsearch -exact $lines "    pin (\"egress_valid\") \{"]
+set table [lsearch -start [expr {max($pin, 0)}] -exact $lines "        cell_rise (delay_template) \{"]
+if {$pin < 0 || $table < 0} {
+    error "no clock-to-output table of egress_valid to raise"
+}
+set rows 0
+for {set line [expr {$table + 1}]} {![string match "*\}" [lindex $lines $line]]} {incr line} {
+    regexp {^(.*")([^"]*)(".*)$} [lindex $lines $line] -> head figures tail
+    set figures [split $figures ,]
+    set raised [lmap figure [lrange $figures end-1 end] {format " %.2f" [expr {$figure + 20}]}]
+    lset lines $line "$head[join [concat [lrange $figures 0 end-2] $raised] ,]$tail"
+    incr rows
+}
+if {!$rows} {
+    error "the table of egress_valid has no rows"
+}
+set channel [open $::env(HANDOFF_OUT) w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+EOF
+done
+raised_check() {
+    range_check func SS BUFx8_ASAP7_75t_L 30 $1 "$work/raised_SS_max.lib" "$work/raised_SS_min.lib"
+}
+TRIAL_BLOCK_FIGURES=$work/range_func_SS_BUFx8_30_flat.txt negative negative_table "egress_valid  *setup .*FAIL" \
+    raised_check
 
 if [ $status -ne 0 ]; then
     echo "integration: FAIL"

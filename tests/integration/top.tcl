@@ -105,6 +105,11 @@ foreach port [get_ports *] {
 }
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
 
+# The abstracts' max_transition and max_capacitance bound the range of their tables. A top-level port driven beyond
+# the kit's own limits (scan_mode, shared by four blocks) is the top level's concern, not the abstract's.
+with_output_to_variable limit_text { report_check_types -max_slew -max_capacitance -violators }
+set beyond [regexp -all -line -inline {^tsu\d/\S+(?=\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $limit_text]
+
 # worst slack of each instance's port groups, setup and hold
 set figures {}
 foreach port [get_ports *] {
@@ -187,6 +192,10 @@ close $channel
 if {[llength $unconstrained]} {
     puts "integration: $corner: unconstrained top ports: [join [lrange $unconstrained 0 9] { }]\
         ([llength $unconstrained] in all)"
+    incr failures
+}
+if {[llength $beyond]} {
+    puts "integration: $corner: [llength $beyond] pins beyond the abstracts' limits: [join [lrange $beyond 0 4] { }]"
     incr failures
 }
 if {[regexp {Warning|unconstrained|no clock} $setup_text]} {
