@@ -186,60 +186,50 @@ multicycle paths of four ``clk_core`` periods for setup and three for hold, from
 first synchronizer stage for a ``set_max_delay -ignore_clock_latency`` bound. The arcs include the divided clocks'
 insertion and the block's own 5% and 10% derates, so the top level sets no derate on them.
 
-The arcs are scalar. They are measured at the slew that ``BUFx4_ASAP7_75t_L`` makes at each input pin and at 10 fF on
-each output, which is also each output's ``max_capacitance``. The driving cell itself is left out of the arcs, and the
-top level adds the delay of its own driver into the pin capacitance that the abstract gives. From release 1.6,
-outputs ``egress_tag[31:28]`` are tied low in the layout and have no arc, since bits 27:26 carry ``BEAM`` (release 1.5
-tied bits 31:26 low). Each corner has a late view for setup and an early view for hold, read with
-``read_liberty -max`` and ``-min``.
+Every arc is a table, measured on the routed database with its extracted parasitics, in a session of its own for each
+corner and mode. Setup and hold arcs are indexed by the transition at the clock pin (``clk_core`` in ``func``,
+``scan_clk`` in ``shift``) and by the transition at the data pin. Clock-to-output arcs and output transitions are
+indexed by the transition at the clock pin and the load on the output. The clock pin's minimum and maximum tree paths
+are tables over its transition. The clock transitions are 5, 10, 20, 40 and 80 ps, the data transitions 4, 10 and 20
+ps, and the loads 1.44, 2.88, 5.76, 11.52, 23.04 and 46.08 fF, the kit's own breakpoints. Each input carries the
+capacitance of its routed net and loads, each timed input the last point of its index as its ``max_transition``, and
+each output a ``max_capacitance`` of 30 fF. The driving cell itself is left out of the arcs, and the top level adds the
+delay of its own driver into the pin capacitance that the abstract gives. Outputs ``egress_tag[31:28]`` are tied low in
+the layout and have no arc, since bits 27:26 carry ``BEAM``. Each corner has a late view for setup and an early view
+for hold, read with ``read_liberty -max`` and ``-min``.
 
-The scalar arcs hold within 5 ps of the block's own timing for any driver from ``BUFx2_ASAP7_75t_L`` to
-``BUFx8_ASAP7_75t_L`` at the inputs, ``clk_core`` included, and for any load from 9 fF to 10 fF at the outputs. No
-output may carry more than 10 fF. A lighter load makes an output faster than its arc says, by about 2.8 ps for each fF
-at SS, so below 9 fF the clock-to-output arcs are pessimistic for setup and optimistic for hold by that much. The
-integration trial times the block's netlist and the top level with the same driver and load at both ends of the range
-(`Checks`_), and the table gives the largest difference of any port group figure of the four instances (top level
-less block, ps) in the release run.
+The arcs hold for any driver from ``BUFx2_ASAP7_75t_L`` to ``BUFx8_ASAP7_75t_L`` at every input, the clock pins
+included, and for any load from 5 to 30 fF at every output. Over the three corners these drivers make 9.6 to 68 ps at
+the clock pins and 4.4 to 15 ps at the data pins. The integration trial times the block's netlist and the
+four-instance top level with the same driver and load at the four corners of this range, at SS and FF in both modes
+(`Checks`_). The table gives the largest difference of any port group figure (top level less block, ps), which was
+the same at 5 fF and at 30 fF, in the development trial on release 1.6's database. The top level reads slightly
+optimistic, most of all with a weak driver on ``scan_clk`` in ``shift``. The cause is taken to be the lumped pin
+capacitance that stands in for the routed net behind the driver, which was not confirmed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Driver at every input
-     - Load at every output
-     - Largest difference, inputs
-     - Largest difference, outputs
-     - Result
-   * - SS
+   * - Mode
+     - Corner
      - ``BUFx2_ASAP7_75t_L``
-     - 9 fF
-     - +2.9 (``ingress_data`` hold)
-     - +2.8 (``egress_rvalid`` hold)
-     - within 5 ps
-   * - SS
      - ``BUFx8_ASAP7_75t_L``
-     - 10 fF
-     - +1.6 (``div_sync`` setup)
-     - -2.0 (``egress_rdata`` setup)
-     - within 5 ps
-   * - FF
-     - ``BUFx2_ASAP7_75t_L``
-     - 9 fF
-     - +0.9 (``ingress_valid`` setup)
-     - +2.1 (``egress_data`` hold)
-     - within 5 ps
-   * - FF
-     - ``BUFx8_ASAP7_75t_L``
-     - 10 fF
-     - +0.7 (``div_sync`` setup)
-     - +0.8 (``egress_data`` hold)
-     - within 5 ps
-   * - SS
-     - ``BUFx4_ASAP7_75t_L``
-     - 5 fF, outside the range
-     - +1.4 (``div_sync`` setup)
-     - -14.5 (``egress_rdata`` setup), +13.4 (``egress_rvalid`` hold)
-     - fails, as it must
+   * - ``func``
+     - SS
+     - +2.7
+     - +0.7
+   * - ``func``
+     - FF
+     - +1.2
+     - +0.5
+   * - ``shift``
+     - SS
+     - +4.3
+     - +2.8
+   * - ``shift``
+     - FF
+     - +3.1
+     - +1.7
 
 The figures below are the worst slack of each port group (ps), at the block's pin edge as budgeted above, in the
 block's own timing of the routed database and in the four-instance top level timed from the abstracts. The sign-off
@@ -577,14 +567,14 @@ chain. Shift starts and ends with ``clk_core`` low. After a shift the power-up s
 before the block is used.
 
 The ``shift`` abstract relates every arc to the rising edge of ``scan_clk`` at the pin, with ``scan_mode`` high and
-``clk_core`` low. ``scan_in``, ``scan_enable``, ``ingress_data``, ``ingress_valid`` and ``div_sync`` have setup and
-hold arcs, ``scan_out`` and the egress outputs have clock-to-output arcs, and the resets give the delay to the first
+``clk_core`` low. ``scan_in``, ``scan_enable``, ``ingress_data``, ``ingress_valid`` and ``div_sync`` have setup and hold
+arcs, ``scan_out`` and the egress outputs have clock-to-output arcs, and the resets give the delay to the first
 synchronizer stage, as in ``func``. ``scan_mode`` and ``clk_core`` are held and have no arc. The arcs include the
-insertion of ``scan_clk`` and the block's own 5% and 10% derates, and they are scalar at the driver and load of the
-``func`` arcs. Their range (`Port timing`_) was checked in ``func`` only. The integration trial times four instances
-in ``shift`` from these abstracts with ``tests/integration/top_shift.sdc``, in which the tester drives and samples every
-data port as ``shift.sdc`` states, and in the release run every port group agreed with the block's own figure within
-3.7 ps at SS and 2.6 ps at FF. The scan ports' worst slack (ps, instance tsu0) is:
+insertion of ``scan_clk`` and the block's own 5% and 10% derates, and they are tables over the same indices as the
+``func`` arcs, checked over the same range (`Port timing`_). The integration trial times four instances in ``shift``
+from these abstracts with ``tests/integration/top_shift.sdc``, in which the tester drives and samples every data port as
+``shift.sdc`` states, and in the release run every port group agreed with the block's own figure within 3.7 ps at SS and
+2.6 ps at FF. The scan ports' worst slack (ps, instance tsu0) is:
 
 .. list-table::
    :header-rows: 1
@@ -669,12 +659,16 @@ an unconstrained endpoint, and on a port group whose top-level slack is more tha
 abstract and the block differ only in how the driver's delay into a pin is computed (a lumped pin capacitance in place
 of the routed net), which is under 2 ps on these pins, while an arc from another corner or clock edge moves a figure
 by tens of ps. The script also times the hand-off netlist and parasitics with the hand-off ``func.sdc`` and
-``shift.sdc`` at SS and FF, within 0.5 ps of the block's sign-off figures. For the range of the scalar arcs it times
-the netlist and parasitics with ``func.sdc`` and another driver and load, with ingress, egress and the divided
-domains' resets counted from the pin edge as the abstract counts them, and the top level with the same driver and
-load, and fails on a port group more than 5 ps apart. Four cases must fail: the SS ``func`` abstract without the setup
-arc of ``ingress_data[0]``, the SS ``shift`` abstract without the setup arc of ``scan_in[0]``, the FF abstract read
-as SS, and the range check at 5 fF. In the release run every check passed and the four cases failed as they must.
+``shift.sdc`` at SS and FF, within 0.5 ps of the block's sign-off figures. For the range of the arcs it times the
+netlist and parasitics with another driver and load in each mode, with ingress, egress and the divided domains' resets
+counted from the pin edge as the abstract counts them, and the top level with the same driver and load, at the four
+corners of the range, and fails on a port group more than 5 ps apart or on a pin beyond the abstracts'
+``max_transition`` or ``max_capacitance``. Five cases must fail: the SS ``func`` abstract without the setup arc of
+``ingress_data[0]``, the SS ``shift`` abstract without the setup arc of ``scan_in[0]``, the FF abstract read as SS, a
+load of 60 fF, beyond the abstracts' limit, and the SS ``func`` abstract with ``egress_valid``'s clock-to-output table
+raised by 20 ps from 23.04 fF up, timed at 30 fF. The Liberty check of each view fails on a scalar arc or on a load
+index that does not span 5 to 30 fF.
 
-The abstracts are not checked against the SoC's real loads, drivers or clock trees, and the range of the scalar arcs
-is not checked in ``shift``.
+The abstracts are not checked against the SoC's real loads, drivers or clock trees, and the TT views are not timed in
+the trial. At 60 fF the arcs extrapolate to within 2.5 ps of the block, so beyond the table only the limit stops a
+load.
