@@ -293,7 +293,7 @@ Findings
        group's cells from up to about 50 um, or is not supported in metal only (Akialoa-TSU specification, Spare
        cells). The mix is not raised to a whole release 1.6 place, which would pass 2% of the placed cells.
      - The spare report's count of groups within reach of each register; a metal-only change on release 2.0.
-     - partly passed: in the trial placement of release 2.0's sources, 629 of 6,111 registers have one group within 30
+     - partly passed: in the development run of release 2.0, 629 of 6,111 registers have one group within 30
        um and the rest two to eight; the metal-only change is planned
    * - 24
      - Spare registers hung on the three clock roots are sinks scattered 44 um apart over the die, with few of the
@@ -306,7 +306,9 @@ Findings
        gives it a leaf among that register's neighbours, and a group takes registers only of domains with a register
        within reach.
      - The tree stage's estimate and the project's clock report on release 2.0.
-     - planned: release 2.0's development run
+     - passed in the development run of release 2.0 (run record Release 2.0, development run with spare cells): the
+       tree stage's latest sinks 255.0 / 333.0 / 334.5 ps with 175 trim buffers, against 253.9 / 336.9 / 335.3 ps and
+       225 with the spares on the roots; routed skew 67.6 / 62.1 / 64.9 ps, insertion 325.7 / 357.0 / 341.6 ps
    * - 25
      - A change that needs a register behind a clock gate, as the beam register of release 1.6 did, was to use an
        ungated spare with a hold mux on ``D``. The gate's enable can run 90 um from the spare, and the mux needs
@@ -316,7 +318,7 @@ Findings
        as in the tracker. The plan states the cells and the enable wire that a hold mux needs and the gating that it
        loses (Akialoa-TSU specification, Spare cells, Connections).
      - The spare report's list of gated spare registers; a metal-only change on release 2.0.
-     - partly passed: 60 of 228 spare registers are gated in the trial placement; the metal-only change is planned
+     - partly passed: 60 of 228 spare registers are gated in the development run; the metal-only change is planned
    * - 26
      - The plan gave no procedure for the metal-only change. The ECO stage's late step, root balance, repair and
        legalisation and the fill step add, remove or move cells, any of which breaks a check that keeps every cell
@@ -336,7 +338,7 @@ Findings
        the tie nets are held by the sign-off's electrical check alone (31 pins on a ``TIELOx1``, up to 6 on a
        ``TIEHIx1``).
      - The spare report's connections item; the sign-off's electrical check.
-     - passed in the trial placement's spare report; the electrical check is planned on release 2.0
+     - passed in the development run's spare report and electrical check
    * - 28
      - An LVT ``BUFx2`` delays about 12 ps at FF, so a group's three give about 40 ps of hold. A used spare register
        on another leaf than its partner can see up to the domain's skew, 73.5 ps in release 1.5.
@@ -377,15 +379,15 @@ Findings
      - Spare cells carry the prefix ``spare_``, their outputs reach only scan inputs, which the sign-off holds off by
        ``scan_enable`` = 0, and their gates have no load.
      - The sign-off's ``structure``, ``equiv`` and ``rtl`` on release 2.0.
-     - ``structure`` and ``equiv`` passed on a trial placement with 270 spare registers on the clock roots; on release
-       2.0 planned
+     - passed: ``structure`` and ``equiv`` on a trial placement with 270 spare registers on the clock roots, and
+       ``structure``, ``equiv``, ``rtl`` and ``gatesim`` in the development run of release 2.0
    * - 33
      - The spares were legalised again at every later stage, and a group in a 10 um channel can be pushed out of its
        8 um allowance by hold buffers at the macro pins, found only at sign-off.
      - low
      - The spares are fixed in place after the first detailed placement.
      - The spare report's ``fixed`` and reach items on the final database.
-     - passed in the trial placement's spare report; on release 2.0 planned
+     - passed in the development run's spare report (the same reach after placement and in the final database)
    * - 34
      - The specification still gave chains of 762 or 763 flops, and the spare gates add faults that no pattern can
        test.
@@ -393,7 +395,7 @@ Findings
      - The Test section gives the chain lengths with the spares. The project computes no fault coverage, so no
        figure has to leave them out.
      - The scan shift simulation on release 2.0.
-     - planned: release 2.0's development run
+     - passed in the development run: 8 chains of 791 and 792 flops shift, and the broken link fails
 
 Further cases
 -------------

@@ -382,3 +382,14 @@ stage did not produce the figure.
      - 0
      - 7,606.5 um2 of cells, 57.3%
      - ``eco-beam-tag-release.rst``
+   * - Release 2.0 development run, RTL of 165f2b1 with the spare groups of 67d20bc, in the working tree
+     - GDS, ECO stage, full sign-off (SIGNOFF FAIL: hold at SS -0.75 ps on ``scan_in[5]``), clock report, scan shift,
+       four-state, floorplan check, spare report, hand-off and integration trial passed; the ECO stage of aa6bc2e on a
+       second variant passed ``slack``
+     - +25.1
+     - 0
+     - +9.4 (-0.75 at SS)
+     - 0
+     - 0
+     - 7,724.8 um2 of cells, 57.2%
+     - ``spares-development.rst``
