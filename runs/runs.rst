@@ -393,3 +393,13 @@ stage did not produce the figure.
      - 0
      - 7,724.8 um2 of cells, 57.2%
      - ``spares-development.rst``
+   * - Release run of 2346710 (release 2.0), clean-checkout ``make signoff``, SIGNOFF PASS
+     - GDS, ECO stage, full sign-off, clock report, scan shift, four-state, floorplan check, spare report, hand-off and
+       integration trial; ``signoff run --release`` (29 passed)
+     - +25.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,725.0 um2 of cells, 57.2%
+     - ``release-2.0.rst``
