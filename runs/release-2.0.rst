@@ -1,5 +1,5 @@
 Release 2.0: the new base with spare cells in one make signoff, commit 2346710
-=============================================================================
+==============================================================================
 
 One uninterrupted ``make signoff THREADS=8 FLOW_THREADS=8`` from a clean checkout of commit 2346710, started 2026-12-26
 at 11:32 UTC with an empty ``HOME``, built the RTL of record (165f2b1) from synthesis to GDS with the spare groups, ran
