@@ -306,7 +306,8 @@ Findings
        gives it a leaf among that register's neighbours, and a group takes registers only of domains with a register
        within reach.
      - The tree stage's estimate and the project's clock report on release 2.0.
-     - passed in the development run of release 2.0 (run record Release 2.0, development run with spare cells): the
+     - passed in the development run of release 2.0 (run record Release 2.0, development run with spare cells) and
+       in its release run (the same figures): the
        tree stage's latest sinks 255.0 / 333.0 / 334.5 ps with 175 trim buffers, against 253.9 / 336.9 / 335.3 ps and
        225 with the spares on the roots; routed skew 67.6 / 62.1 / 64.9 ps, insertion 325.7 / 357.0 / 341.6 ps
    * - 25
@@ -338,7 +339,7 @@ Findings
        the tie nets are held by the sign-off's electrical check alone (31 pins on a ``TIELOx1``, up to 6 on a
        ``TIEHIx1``).
      - The spare report's connections item; the sign-off's electrical check.
-     - passed in the development run's spare report and electrical check
+     - passed in the spare report and electrical check of release 2.0's development and release runs
    * - 28
      - An LVT ``BUFx2`` delays about 12 ps at FF, so a group's three give about 40 ps of hold. A used spare register
        on another leaf than its partner can see up to the domain's skew, 73.5 ps in release 1.5.
@@ -380,14 +381,15 @@ Findings
        ``scan_enable`` = 0, and their gates have no load.
      - The sign-off's ``structure``, ``equiv`` and ``rtl`` on release 2.0.
      - passed: ``structure`` and ``equiv`` on a trial placement with 270 spare registers on the clock roots, and
-       ``structure``, ``equiv``, ``rtl`` and ``gatesim`` in the development run of release 2.0
+       ``structure``, ``equiv``, ``rtl`` and ``gatesim`` in the development and release runs of release 2.0
    * - 33
      - The spares were legalised again at every later stage, and a group in a 10 um channel can be pushed out of its
        8 um allowance by hold buffers at the macro pins, found only at sign-off.
      - low
      - The spares are fixed in place after the first detailed placement.
      - The spare report's ``fixed`` and reach items on the final database.
-     - passed in the development run's spare report (the same reach after placement and in the final database)
+     - passed in the spare reports of release 2.0's development and release runs (the same reach after placement and in
+       the final database)
    * - 34
      - The specification still gave chains of 762 or 763 flops, and the spare gates add faults that no pattern can
        test.
@@ -395,7 +397,8 @@ Findings
      - The Test section gives the chain lengths with the spares. The project computes no fault coverage, so no
        figure has to leave them out.
      - The scan shift simulation on release 2.0.
-     - passed in the development run: 8 chains of 791 and 792 flops shift, and the broken link fails
+     - passed in release 2.0's development and release runs: 8 chains of 791 and 792 flops shift, and the broken
+       link fails
 
 Further cases
 -------------

@@ -499,5 +499,6 @@ Release 2.0 sources
 With the change in ``rtl/`` and ``tb/``, ``make bench THREADS=3`` on the working tree (signoff 1.6d, ``--out
 build/signoff/bench``) passed lock, design, bench (14 of 14 items) and coverage: 100% of lines (883 of 883) and of
 branches (338 of 338), with the exclusion of `Coverage`_, the same figures as the patched copy. The 26 model tests and
-all seven unit benches passed (``make test-model test-unit``). The mutant run of these sources is part of ``make ci``,
-and its figures are those of the CI run recorded in the README.
+all seven unit benches passed (``make test-model test-unit``). In the release run of release 2.0 the sign-off's
+mutant run caught 28 of 30 mutants over all modules and 18 of 20 in control logic, with the same survivors as before
+(`Known misses`_), and ``gatesim`` passed 22 of 22 items on the final netlist.
