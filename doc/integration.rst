@@ -7,11 +7,12 @@ combiner on its west edge and passes them, tagged, to the range-Doppler processo
 Every instance divides ``clk_core`` by 2 and by 4 itself, and ``div_sync`` aligns those dividers with the neighbors'
 own.
 
-These notes describe release 1.6. Every figure below comes from its release run (run record Release 1.6, commit
-096f8b0), whose layout, the beam tag ECO's database, is signed off (SIGNOFF PASS) with every clock target met, and from
-the hand-off views and integration trial that the run made from that database. Release 1.6 has release 1.5's pins, pin
-order, outline, grid and clock tree; where a figure of release 1.5 differs, it is given beside it. Figures that rest
-on the macros' typical-only Liberty views are estimates.
+These notes describe release 2.0. Every figure below comes from its release run (run record Release 2.0, commit
+2346710), whose layout is signed off (SIGNOFF PASS) with every clock target met, and from the hand-off views and
+integration trial that the run made from that database. Release 2.0 has the pins, pin order, outline and grid of
+releases 1.5 and 1.6, with the beam tag of release 1.6 in its RTL, a new layout and clock tree, and 45 groups of spare
+cells for later metal-only changes; release 1.6's figures are in its run record. Figures that rest on the macros'
+typical-only Liberty views are estimates.
 
 Hand-off views
 --------------
@@ -112,17 +113,17 @@ neighbors' dividers and trees with.
      - Latest sink (ps)
      - Skew (ps)
    * - ``clk_core``
-     - 311.8
-     - 334.2
-     - 72.9
+     - 309.6
+     - 325.7
+     - 67.6
    * - ``clk_half``
-     - 324.1
-     - 335.2
-     - 51.9
+     - 343.4
+     - 357.0
+     - 62.1
    * - ``clk_qtr``
-     - 322.9
-     - 336.4
-     - 51.0
+     - 323.5
+     - 341.6
+     - 64.9
 
 The latest sinks meet the specification's insertion limits (350 ps for ``clk_core``, 420 ps for the divided clocks),
 and skew is within the 80 ps limit in every domain. The abstract's clock tree
@@ -200,12 +201,12 @@ for hold, read with ``read_liberty -max`` and ``-min``.
 
 The arcs hold for any driver from ``BUFx2_ASAP7_75t_L`` to ``BUFx8_ASAP7_75t_L`` at every input, the clock pins
 included, and for any load from 5 to 30 fF at every output. Over the three corners these drivers make 9.6 to 68 ps at
-the clock pins and 4.4 to 15 ps at the data pins. The integration trial times the block's netlist and the
-four-instance top level with the same driver and load at the four corners of this range, at SS and FF in both modes
-(`Checks`_). The table gives the largest difference of any port group figure (top level less block, ps), which was
-the same at 5 fF and at 30 fF, in the development trial on release 1.6's database. The top level reads slightly
-optimistic, most of all with a weak driver on ``scan_clk`` in ``shift``. The cause is taken to be the lumped pin
-capacitance that stands in for the routed net behind the driver, which was not confirmed.
+the clock pins and 4.4 to 15 ps at the data pins. The integration trial times the block's netlist and the four-instance
+top level with the same driver and load at the four corners of this range, at SS and FF in both modes (`Checks`_). The
+table gives the largest difference in either direction between a port group figure of the top level and the block's
+(ps), over 5 fF and 30 fF, in the release run. The top level reads slightly optimistic, most of all with a weak driver
+on ``scan_clk`` in ``shift``. The cause is taken to be the lumped pin capacitance that stands in for the routed net
+behind the driver, which was not confirmed.
 
 .. list-table::
    :header-rows: 1
@@ -216,20 +217,20 @@ capacitance that stands in for the routed net behind the driver, which was not c
      - ``BUFx8_ASAP7_75t_L``
    * - ``func``
      - SS
-     - +2.7
-     - +0.7
+     - 2.5
+     - 0.8
    * - ``func``
      - FF
-     - +1.2
-     - +0.5
+     - 1.4
+     - 0.6
    * - ``shift``
      - SS
-     - +4.3
-     - +2.8
+     - 4.5
+     - 2.8
    * - ``shift``
      - FF
-     - +3.1
-     - +1.7
+     - 3.2
+     - 1.7
 
 The figures below are the worst slack of each port group (ps), at the block's pin edge as budgeted above, in the
 block's own timing of the routed database and in the four-instance top level timed from the abstracts. The sign-off
@@ -252,196 +253,196 @@ edge, as the abstract does, but the ingress maximum, the egress minimum and the 
      - FF sign-off
    * - ``div_sync``
      - hold
-     - 78.5
-     - 78.5
-     - 78.5
-     - 14.1
-     - 13.9
-     - 14.1
+     - 156.6
+     - 157.5
+     - 156.6
+     - 51.8
+     - 51.8
+     - 51.8
    * - ``div_sync``
      - setup
-     - 130.5
-     - 131.9
-     - 130.5
-     - 338.7
-     - 339.5
-     - 338.7
+     - 28.9
+     - 30.0
+     - 28.9
+     - 291.6
+     - 292.5
+     - 291.6
    * - ``egress_data``
      - hold
-     - 364.8
-     - 366.1
-     - 231.2
-     - 219.6
-     - 220.4
-     - 141.9
+     - 372.6
+     - 373.7
+     - 236.4
+     - 227.7
+     - 228.6
+     - 148.1
    * - ``egress_data``
      - setup
-     - 1235.1
-     - 1234.4
-     - 1235.1
-     - 1524.9
-     - 1524.4
-     - 1524.9
+     - 1358.2
+     - 1358.5
+     - 1358.2
+     - 1578.0
+     - 1577.6
+     - 1578.0
    * - ``egress_rdata``
      - hold
-     - 368.0
-     - 369.3
-     - 234.4
-     - 223.1
-     - 223.9
-     - 145.4
+     - 368.6
+     - 369.7
+     - 232.3
+     - 222.7
+     - 223.6
+     - 143.2
    * - ``egress_rdata``
      - setup
-     - 1375.2
-     - 1374.5
-     - 1375.2
-     - 1582.1
-     - 1581.6
-     - 1582.1
+     - 1356.4
+     - 1356.8
+     - 1356.4
+     - 1572.5
+     - 1572.2
+     - 1572.5
    * - ``egress_rvalid``
      - hold
-     - 425.8
-     - 427.1
-     - 292.2
-     - 246.8
-     - 247.6
-     - 169.1
+     - 382.2
+     - 383.3
+     - 246.0
+     - 229.1
+     - 230.0
+     - 149.6
    * - ``egress_rvalid``
      - setup
-     - 1377.8
-     - 1377.1
-     - 1377.8
-     - 1583.8
-     - 1583.3
-     - 1583.8
-   * - ``egress_tag``
-     - hold
-     - 370.3
-     - 371.6
-     - 236.7
-     - 225.1
-     - 225.9
-     - 147.4
-   * - ``egress_tag``
-     - setup
-     - 1228.1
-     - 1227.4
-     - 1228.1
-     - 1520.5
-     - 1520.0
-     - 1520.5
-   * - ``egress_valid``
-     - hold
-     - 380.3
-     - 381.6
-     - 246.7
-     - 228.2
-     - 229.0
-     - 150.5
-   * - ``egress_valid``
-     - setup
-     - 1420.0
+     - 1418.9
      - 1419.3
-     - 1420.0
-     - 1605.0
-     - 1604.5
-     - 1605.0
+     - 1418.9
+     - 1603.5
+     - 1603.1
+     - 1603.5
+   * - ``egress_tag``
+     - hold
+     - 372.2
+     - 373.2
+     - 235.9
+     - 220.8
+     - 221.7
+     - 141.3
+   * - ``egress_tag``
+     - setup
+     - 1262.4
+     - 1262.7
+     - 1262.4
+     - 1535.7
+     - 1535.3
+     - 1535.7
+   * - ``egress_valid``
+     - hold
+     - 420.5
+     - 421.5
+     - 284.2
+     - 243.9
+     - 244.8
+     - 164.4
+   * - ``egress_valid``
+     - setup
+     - 1372.4
+     - 1372.8
+     - 1372.4
+     - 1587.5
+     - 1587.2
+     - 1587.5
    * - ``ingress_data``
      - hold
-     - 82.5
-     - 82.4
-     - 104.6
-     - 13.8
-     - 13.6
-     - 26.0
+     - 83.5
+     - 84.6
+     - 105.9
+     - 12.9
+     - 13.0
+     - 25.5
    * - ``ingress_data``
      - setup
-     - 1851.7
-     - 1853.0
-     - 1718.1
-     - 2099.8
-     - 2100.6
-     - 2022.1
+     - 1844.4
+     - 1845.5
+     - 1708.1
+     - 2094.6
+     - 2095.6
+     - 2015.1
    * - ``ingress_valid``
      - hold
-     - 172.5
-     - 172.5
-     - 194.5
-     - 49.5
-     - 49.3
-     - 61.7
+     - 145.5
+     - 146.7
+     - 167.9
+     - 36.0
+     - 36.1
+     - 48.6
    * - ``ingress_valid``
      - setup
-     - 1877.8
-     - 1879.2
-     - 1744.2
-     - 2107.3
-     - 2108.1
-     - 2029.6
+     - 1900.8
+     - 1901.9
+     - 1764.5
+     - 2118.7
+     - 2119.6
+     - 2039.2
    * - ``rst_core_n``
      - setup
-     - 953.5
-     - 953.5
-     - 953.5
-     - 977.9
-     - 977.9
-     - 977.9
+     - 954.1
+     - 954.1
+     - 954.1
+     - 977.8
+     - 977.8
+     - 977.8
    * - ``rst_half_n``
      - setup
-     - 946.8
-     - 946.8
-     - 807.5
-     - 973.1
-     - 973.1
-     - 889.8
+     - 946.0
+     - 946.0
+     - 812.1
+     - 974.3
+     - 974.3
+     - 894.3
    * - ``rst_qtr_n``
      - setup
-     - 947.7
-     - 947.7
-     - 792.1
-     - 973.4
-     - 973.4
-     - 883.5
+     - 948.3
+     - 948.2
+     - 789.6
+     - 975.5
+     - 975.4
+     - 883.4
    * - ``scan_in``
      - hold
-     - 26.3
-     - 26.0
-     - 26.3
-     - 24.7
      - 24.5
-     - 24.7
+     - 25.5
+     - 24.5
+     - 12.3
+     - 12.2
+     - 12.3
    * - ``scan_in``
      - setup
-     - 192.4
-     - 193.8
-     - 192.4
-     - 232.8
-     - 233.7
-     - 232.8
+     - 165.8
+     - 166.9
+     - 165.8
+     - 242.4
+     - 243.3
+     - 242.4
    * - ``scan_out``
      - hold
-     - 207.3
-     - 208.6
-     - 207.3
-     - 109.9
-     - 110.8
-     - 109.9
+     - 167.2
+     - 168.3
+     - 167.2
+     - 90.2
+     - 91.1
+     - 90.2
    * - ``scan_out``
      - setup
-     - 494.4
-     - 493.7
-     - 494.4
-     - 649.1
-     - 648.7
-     - 649.1
+     - 542.6
+     - 543.0
+     - 542.6
+     - 686.9
+     - 686.6
+     - 686.9
 
-Ingress hold at the pin edge is met by 82.5 ps at SS and by 13.8 ps at FF in the block's own timing (13.6 ps at the top
-level), with the 10 ps hold uncertainty already counted. In release 1.5 it was 5.7 ps at FF (5.5 ps at the top level);
-release 1.6 has a buffer at the D pin of each ingress register that had under 12 ps, so that the SoC's flat timing,
-which reads a few ps less than the block alone, keeps about 10 ps. Release 1.1 (commit b247f2f) missed it by 1.2 ps at
-FF, where its sign-off read +9.8 ps, because the sign-off credits clock reconvergence pessimism on the path from the
-``clk_core`` pin to the divider (Akialoa-TSU design review, finding 19). The hold stages at global route now check
-ingress from the pin edge as well, and so do the ECO stage's ``func`` rounds.
+Ingress hold at the pin edge is met by 83.5 ps at SS and by 12.9 ps at FF in the block's own timing (13.0 ps at the top
+level), with the 10 ps hold uncertainty already counted. In release 1.5 it was 5.7 ps at FF (5.5 ps at the top level)
+and in release 1.6 13.8 ps (13.6 ps). Since release 1.6 a buffer sits at the D pin of each ingress register that had
+under 12 ps, so that the SoC's flat timing, which reads a few ps less than the block alone, keeps about 10 ps. Release
+1.1 (commit b247f2f) missed it by 1.2 ps at FF, where its sign-off read +9.8 ps, because the sign-off credits clock
+reconvergence pessimism on the path from the ``clk_core`` pin to the divider (Akialoa-TSU design review, finding 19).
+The hold stages at global route now check ingress from the pin edge as well, and so do the ECO stage's ``func`` rounds.
 
 Constraints
 -----------
@@ -476,37 +477,32 @@ does not change with the corner. The figures (mW) are from the release run, in `
      - Macros' stated power
      - Total
    * - SS, 0.63 V, 100 C
-     - 71.77
-     - 3.44
+     - 71.60
+     - 3.46
      - 3.43
-     - 78.65
+     - 78.49
      - 67.16
      - 40.00
-     - 118.65
+     - 118.49
    * - TT, 0.70 V, 25 C
-     - 72.89
-     - 4.41
+     - 72.70
+     - 4.43
      - 2.68
-     - 79.98
+     - 79.81
      - 67.16
      - 40.00
-     - 119.98
+     - 119.81
    * - FF, 0.77 V, 0 C
-     - 75.84
-     - 5.64
+     - 75.51
+     - 5.67
      - 2.63
-     - 84.12
+     - 83.82
      - 67.16
      - 40.00
-     - 124.12
+     - 123.82
 
-Release 1.5 read 118.64, 119.97 and 124.12 mW. The SS total agrees with the power check of the release run's
-sign-off, 118.6477 mW against 118.6483 mW, 0.6 uW lower: internal power 1.3 uW lower and leakage 0.8 uW higher. Both
-add the same stated macro power to the Liberty power of the same layout and identical parasitics, each with the
-activity of its own run of the workload on the netlist. The two runs start from different random states and use
-different cell models, so the duty of nets that no reset clears, and a toggle or two at the start, differ between
-them, which moves the state-dependent leakage of some cell types by a few uW in both directions (shown by cell type
-for release 1.5, where the difference was 0.5 uW).
+Release 1.6 read 118.65, 119.98 and 124.12 mW. The 993 spare cells take 0.13, 0.14 and 0.18 mW of the
+Liberty totals at SS, TT and FF, mostly at the clock pins of the spare registers.
 
 .. list-table::
    :header-rows: 1
@@ -554,10 +550,10 @@ them from the SoC's own layers, on as many of the pins as its drop allows.
 Scan
 ----
 
-The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 762 to 765 flops each, ordered by
-clock domain (``clk_core``, then ``clk_half``, then ``clk_qtr``) and by placement. Chains 0 to 3 start in ``clk_core``
-and chains 4 to 7 in the divided domains. The hub divider counter and the first stage of every synchronizer are left
-out.
+The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 791 or 792 flops each with the 228 spare
+registers, ordered by clock domain (``clk_core``, then ``clk_half``, then ``clk_qtr``) and by placement. Chains 0 to 3
+start in ``clk_core`` and chains 4 to 7 in the divided domains. The hub divider counter and the first stage of every
+synchronizer are left out.
 
 To shift, ``scan_mode`` is set high, which selects ``scan_clk`` at every clock root and holds the divider, and then
 ``scan_enable`` is set high. ``scan_clk`` runs at up to 100 MHz. Every data port is driven and sampled by the tester
@@ -573,8 +569,8 @@ synchronizer stage, as in ``func``. ``scan_mode`` and ``clk_core`` are held and 
 insertion of ``scan_clk`` and the block's own 5% and 10% derates, and they are tables over the same indices as the
 ``func`` arcs, checked over the same range (`Port timing`_). The integration trial times four instances in ``shift``
 from these abstracts with ``tests/integration/top_shift.sdc``, in which the tester drives and samples every data port as
-``shift.sdc`` states, and in the release run every port group agreed with the block's own figure within 3.7 ps at SS and
-2.6 ps at FF. The scan ports' worst slack (ps, instance tsu0) is:
+``shift.sdc`` states, and in the release run every port group agreed with the block's own figure within 3.3 ps at SS and
+2.5 ps at FF. The scan ports' worst slack (ps, instance tsu0) is:
 
 .. list-table::
    :header-rows: 1
@@ -587,40 +583,40 @@ from these abstracts with ``tests/integration/top_shift.sdc``, in which the test
      - FF top level
    * - ``scan_enable``
      - hold
-     - 119.8
-     - 119.0
-     - 69.1
-     - 68.0
+     - 96.4
+     - 95.4
+     - 56.4
+     - 54.9
    * - ``scan_enable``
      - setup
-     - 6239.8
-     - 6242.4
-     - 6431.7
-     - 6434.2
+     - 6259.4
+     - 6262.7
+     - 6448.2
+     - 6450.6
    * - ``scan_in``
      - hold
-     - 26.1
-     - 24.1
-     - 20.3
-     - 19.2
+     - 50.3
+     - 50.2
+     - 21.0
+     - 20.2
    * - ``scan_in``
      - setup
-     - 6535.4
-     - 6538.0
-     - 6619.1
-     - 6621.0
+     - 6532.3
+     - 6534.7
+     - 6622.2
+     - 6624.7
    * - ``scan_out``
      - hold
-     - 202.2
-     - 204.8
-     - 111.2
-     - 113.7
+     - 159.7
+     - 162.9
+     - 86.1
+     - 88.5
    * - ``scan_out``
      - setup
-     - 6440.4
-     - 6438.1
-     - 6587.2
-     - 6585.2
+     - 6505.3
+     - 6504.2
+     - 6631.5
+     - 6630.3
 
 ECO
 ---

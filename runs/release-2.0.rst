@@ -3,9 +3,10 @@ Release 2.0: the new base with spare cells in one make signoff, commit 2346710
 
 One uninterrupted ``make signoff THREADS=8 FLOW_THREADS=8`` from a clean checkout of commit 2346710, started 2026-12-26
 at 11:32 UTC with an empty ``HOME``, built the RTL of record (165f2b1) from synthesis to GDS with the spare groups, ran
-the ECO stage, and ran the sign-off and the project's scripts on the ECO stage's database. At this record's
-commit the run had reached its hand-off views: 63 minutes to the routed database, 46 for the ECO stage, 15 for the
-sign-off and 10 for the clock report, scan shift, four-state, floorplan check and spare report. It shared the machine with the development run's
+the ECO stage, and ran the sign-off and the project's scripts on the ECO stage's database. It took 217 minutes
+(15:09 UTC) and exited with status 0: 63 minutes to the routed database, 46 for the ECO stage, 15 for the
+sign-off, 10 for the clock report, scan shift, four-state, floorplan check and spare report, and the rest for the
+clock levels, the hand-off views and the integration trial. It shared the machine with the development run's
 sign-off, scripts and hand-off, a second ECO variant of that run and a CI run.
 
 Sign-off verdict, in ``func`` and ``shift`` at SS, TT and FF: **SIGNOFF PASS** (27 passed).
@@ -120,8 +121,15 @@ ECO stage's root balance aims ``clk_core``'s mean 20 ps below the divided clocks
 at 355.6 ps into ``clk_core`` registers that capture at 272.2 ps. The spare report lists 60 spare registers behind a
 clock gate, 629 of the 6,111 registers with one group within 30 um, and no spare in use.
 
-The hand-off views and the integration trial were still running at this record's commit; the development run's
-(run record Release 2.0, development run with spare cells) passed on a database that differs by two hold buffers.
+Hand-off and integration trial
+------------------------------
+
+``make handoff`` wrote 23 views with the tabulated abstracts. Power in ``func`` with the workload's activity is
+118.49 / 119.81 / 123.82 mW at SS / TT / FF, of which the 993 spare cells take 0.13 / 0.14 / 0.18 mW, mostly
+at the clock pins of the spare registers. The integration trial passed: the largest difference of any port group
+figure between the top level and the block over the four corners of the range (BUFx2 to BUFx8, 5 to 30 fF) at SS and
+FF in both modes is 4.5 ps against the 5 ps tolerance, and the 5 negative cases failed as they must. Ingress hold at
+the pin edge at FF is +12.9 ps in the block and +13.0 ps at the top level.
 
 Against release 1.6
 -------------------
@@ -140,7 +148,7 @@ Against release 1.6
      - +9.4 ps
    * - Ingress hold at the pin edge at FF, block / top level
      - +13.8 / +13.6 ps
-     - +12.9 / +13.0 ps in the development run
+     - +12.9 / +13.0 ps
    * - Skew ``clk_core`` / ``clk_half`` / ``clk_qtr``
      - 72.9 / 51.9 / 51.0 ps
      - 67.6 / 62.1 / 64.9 ps
@@ -161,7 +169,7 @@ Against release 1.6
      - 2.03 / 1.43%
    * - Power at SS / TT / FF
      - 118.65 / 119.98 / 124.12 mW
-     - 118.49 / 119.81 / 123.82 mW in the development run, 0.13 / 0.14 / 0.18 mW of it the spares'
+     - 118.49 / 119.81 / 123.82 mW, 0.13 / 0.14 / 0.18 mW of it the spares'
    * - Placed cells, cell area
      - 57,299, 7,606.5 um2
      - 57,773 with 993 spares, 7,725.0 um2
