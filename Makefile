@@ -5,12 +5,24 @@ UNITS = tsu_clock_gen tsu_config tsu_window_writer tsu_correlator tsu_farrow tsu
 
 include flow/Makefile.inc
 include flow/handoff.mk
+include eco/saturated_bench.mk
+include eco/saturated.mk
 
 .PHONY: ci test vectors test-model test-unit bench mutants early signoff integration-trial
 
-# continuous integration: model, unit benches, sign-off front end, flow through placement, early sign-off, floorplan
-ci: test-model test-unit bench mutants place check-floorplan flow-checks early
-	@echo "ci: 8 passed, 0 failed"
+# continuous integration: model, unit benches, sign-off front end, then the flow through placement, early sign-off and
+# floorplan beside the sign-off front end and mutants of release 2.1's change
+ci: test-model test-unit bench mutants
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow ci-saturated
+	@echo "ci: 10 passed, 0 failed"
+
+# The two lines run side by side, each in its own order, and their output comes a target at a time. The change's
+# sign-off takes 7 threads beside the flow's 8.
+.NOTPARALLEL: ci-flow ci-saturated
+.PHONY: ci-flow ci-saturated
+ci-flow: place check-floorplan flow-checks early
+ci-saturated: saturated-bench saturated-mutants
+ci-saturated: THREADS = 7
 
 test: ci
 
@@ -34,11 +46,23 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 # the whole sign-off: every stage from a clean checkout, the ECO stage on the routed database (make eco), signoff on the
-# ECO stage's database, then the project's own scripts on that database
+# ECO stage's database, then the project's own scripts on that database (release 2.0), and beside them the metal-only
+# change of release 2.1 on that database with its own sign-off and scripts (eco/saturated.mk). The change's output
+# goes to build/signoff_saturated.log, which is printed when both are done.
 CLOCK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_* $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*) \
 	$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-signoff: eco
+.PHONY: signoff-base
+signoff: saturated-synth eco
+	rm -f build/signoff_saturated.log build/signoff_saturated.status
+	{ $(MAKE) --no-print-directory signoff-saturated > build/signoff_saturated.log 2>&1; \
+		echo $$? > build/signoff_saturated.status; } & \
+	$(MAKE) --no-print-directory signoff-base; base=$$?; wait; \
+	cat build/signoff_saturated.log; change=$$(cat build/signoff_saturated.status); \
+	echo "signoff: release 2.0 status $$base, release 2.1 status $$change"; \
+	test "$$base" = 0 && test "$$change" = 0
+
+signoff-base:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D final=$(ECO_VARIANT) -j $(THREADS) --record --out build/signoff/full || status=1; \
 	CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_LIBS="$(CLOCK_LIBS)" \

@@ -9,7 +9,9 @@ each changed the plan. Findings 20 to 22 came from a review of the release 1.6 c
 by a trace of the patched tracker and ingress. They were fixed in the interface, the specification and the testbench,
 and the RTL of the change stayed as it was. Findings 23 to 34 came from a review of the spare cell plan of release 2.0
 by reading the requirements and the specification alone, before the base was built; finding 24's failing case was then
-measured on a trial placement.
+measured on a trial placement. Findings 35 to 42 came from a review of the change plan of release 2.1 (SATURATED in the tag) by
+reading the requirements, the specification, the change script and release 2.0's spare and clock reports, with the gate
+functions of the release 2.0 netlist worked through, after a first trial of the change had been routed.
 
 A finding of high severity would miss a requirement or a sign-off target, and one of medium severity would likely force a
 re-spin. A finding whose covering runs pass is marked passed, with the runs. A covering test or run that has not been run
@@ -399,6 +401,67 @@ Findings
      - The scan shift simulation on release 2.0.
      - passed in release 2.0's development and release runs: 8 chains of 791 and 792 flops shift, and the broken
        link fails
+   * - 35
+     - The change's ``[frozen]`` table listed as ``layers`` the layers that the change uses, M1 to M7. The sign-off
+       holds every listed layer unchanged, so each layer that a rerouted net crosses fails.
+     - high
+     - ``layers`` names what the change must not touch: V6, M7, V7, M8, V8 and M9. The plan states the layers that
+       the change uses, M1 to M6 and V1 to V5.
+     - The sign-off's ``frozen`` on the change.
+     - planned: the development run of the change
+   * - 36
+     - The ``TIELOx1`` that held ``egress_tag[28]`` low was left with its output open. A cell without a connected pin
+       drops out of the netlist, so the sign-off counts it as removed and ``cells_removed`` is 1 against a goal of 0.
+     - high
+     - The tie keeps its output on a net of its own, ``saturated_tie28_open``, and stays in place.
+     - The sign-off's ``frozen`` and ``goals`` (``cells_removed``) on the change.
+     - planned: the development run of the change
+   * - 37
+     - The two used registers keep their spare names (``spare_30_half_reg_0``, ``spare_34_qtr_reg_0``), which match
+       no register of the resynthesised RTL (``u_tagger.tag[28]``, ``u_egress.egress_tag[28]``). The proof must pair
+       them by function, and an undecided point fails ``equiv``.
+     - medium
+     - Run ``equiv`` and ``rtl`` on the change. A register pair left undecided would be named through its nets.
+     - The sign-off's ``equiv``, ``rtl`` and ``gatesim`` on the change.
+     - planned: the development run of the change
+   * - 38
+     - The plan said that every other wire keeps its shapes, and the change script counted 28 rerouted nets. The
+       router also rerouted three kept nets while it cleared its violations.
+     - low
+     - The count is the sign-off's ``nets_rerouted``, against a bound of 100 that the plan derives, and the script
+       reports the nets that it opens and those that the router names apart.
+     - The sign-off's ``goals`` (``nets_rerouted``).
+     - planned: the development run of the change
+   * - 39
+     - The plan's timing came from before routing and from ``func`` alone. Three rerouted nets are scan links
+       (``address_a_q[4]``'s ``QN`` and the two used registers' ``QN``), whose hold in ``shift`` was not measured.
+     - low
+     - The routed change is timed by the sign-off in both modes at every corner, and the change's timing script gives
+       the new paths from the change's own extraction.
+     - The sign-off's ``slack``; ``make saturated-timing``.
+     - planned: the development run of the change
+   * - 40
+     - The integration notes still said that ``egress_tag[31:28]`` are tied low with no arc, and the README gave
+       version 2. The views of the change gain a clock-to-output arc on ``egress_tag[28]``, whose pin an ``INVx2``
+       drives from 22.5 um away, where every other output has a port buffer at the pin.
+     - low
+     - The notes and the README describe release 2.1. The integration trial times the new arc with the other egress
+       pins.
+     - The integration trial on the change's views.
+     - planned: the development run of the change
+   * - 41
+     - The plan expected the run east on M4 to M7 and said that the tie wires ran on M1. In the trial the run is on M6,
+       no M1 wire changes, and V1's enclosure changes M1 shapes.
+     - low
+     - The plan gives the layers that the trial used.
+     - The sign-off's ``frozen`` layers on the change.
+     - planned: the development run of the change
+   * - 42
+     - The plan's list of the 13 release 2.0 nets that gain loads named 14 items.
+     - low
+     - The list was written again.
+     - Reading.
+     - passed: the list in the specification names 13 nets
 
 Further cases
 -------------

@@ -190,7 +190,7 @@ Registers are 64 bits wide. Unused bits read as zero and ignore writes.
      - ``ID``
      - RO
      -
-     - [63:32] ``32'h54535531``, [31:16] version 2, [15:8] ``LANES``
+     - [63:32] ``32'h54535531``, [31:16] version 3, [15:8] ``LANES``
    * - ``0x0001``
      - ``CONTROL``
      - RW
@@ -433,8 +433,11 @@ Tag
      - ``VALID``, set once an occasion has completed
    * - 54:32
      - ``CORRECTION``, the tracked delay minus ``BASELINE``, signed, in 2\ :sup:`-8` samples, saturated
-   * - 31:28
+   * - 31:29
      - Zero
+   * - 28
+     - ``SATURATED``, set when the tracked delay minus ``BASELINE`` lay above 0x3FFFFF or below -0x400000, so that
+       ``CORRECTION`` holds its rail value rather than the difference
    * - 27:26
      - ``BEAM``, the beam whose samples the occasion took
    * - 25:0
@@ -443,7 +446,10 @@ Tag
 
 The tag changes only between two egress words. A new tag is in force at the egress pins at most 64 ``clk_qtr`` cycles
 after the last sample of its occasion has been sampled at the ingress pins. ``egress_tag`` is zero until the first
-occasion has completed. Release 1.5 has version 1 in ``ID`` and tag bits 31:26 at zero.
+occasion has completed. With ``SATURATED`` clear, a ``CORRECTION`` of 0x3FFFFF or -0x400000 is the true difference.
+``SATURATED`` is loaded and cleared with the rest of the tag, so it changes only at the egress edge at which the other
+fields take a new tag, and it is zero from a ``clk_half`` reset until the first occasion after it. Release 2.0 has
+version 2 in ``ID`` and tag bit 28 at zero, and release 1.5 has version 1 and tag bits 31:26 at zero.
 
 Requests that meet
 ------------------

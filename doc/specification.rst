@@ -290,15 +290,18 @@ unsigned), the tag is
 .. code-block:: text
 
    CORRECTION = sat23(t - BASELINE)
+   SATURATED  = (t - BASELINE) > 0x3FFFFF or (t - BASELINE) < -0x400000
    RANGE      = (t * RANGE_SCALE) >> 8
    BEAM       = the beam of the occasion
    SEQUENCE   = occasions completed, modulo 256
    VALID      = 1
 
-where ``DELAY_INT`` and ``DELAY_FRAC`` are taken in the cycle that the occasion's last chip is processed. ``BASELINE``
-and ``RANGE_SCALE`` are read when the tag is computed, up to 16 ``clk_half`` cycles after that, so a write in that window
-may or may not apply to the occasion's tag. The tag crosses
-to ``clk_qtr`` and is attached to every egress word from the next word on.
+where ``DELAY_INT`` and ``DELAY_FRAC`` are taken in the cycle that the occasion's last chip is processed, and sat23
+clips to the signed 23-bit range of -0x400000 to 0x3FFFFF. The difference is formed in 33 bits, so it never wraps.
+``SATURATED`` is set exactly when sat23 changed the difference, so a difference of 0x3FFFFF or -0x400000 leaves it
+clear. ``BASELINE`` and ``RANGE_SCALE`` are read when the tag is computed, up to 16 ``clk_half`` cycles after that, so a
+write in that window may or may not apply to the occasion's tag. The tag, ``SATURATED`` included, crosses to ``clk_qtr``
+in one transfer and is attached to every egress word from the next word on.
 
 Pipelines
 ---------
@@ -693,7 +696,8 @@ the discriminator is registered at stage 18 and ``RATE`` and the tag at stage 21
        with ``occasion_done``
    * - Tag
      - ``clk_half``
-     - ``tag_q``, with ``CORRECTION`` saturated between the two stages and ``BEAM`` from ``occasion_beam``
+     - ``tag_q``, with ``CORRECTION`` saturated between the two stages, ``SATURATED`` from the same comparisons and
+       ``BEAM`` from ``occasion_beam``
 
 The tag follows ``occasion_done`` by two ``clk_half`` edges, at the tracker's stage 21, together with ``RATE``.
 ``occasion_done`` rises with ``filter_valid_q[2]``, and ``tag_q`` loads on the edge at which ``fields_valid_q``, the
@@ -1313,12 +1317,251 @@ or slew fix in it is made with a spare buffer within reach, and the ``dont_touch
 Spare report
 ~~~~~~~~~~~~
 
-The project's spare report runs on the final database in the sign-off. It checks that each group holds the gates,
-buffers and ties above and two registers of each domain it serves, that the spares are 1% to 2% of the placed cells
-(tap, fill and decap cells aside), that every unused spare is tied and connected as above and every spare gate is
-``dont_touch``, that every spare is fixed in place, and that every register of the design has a spare of each type
-within 30 um. It lists the distance from every register to the nearest spare of each type, the number of groups within
-reach of each register, the spare registers behind a clock gate, and the spares that a change has put in use.
+The project's spare report runs on the final database in the sign-off. It takes a spare as used when an input has
+left its group's ties or its output has a load. For a register only ``D`` counts among the inputs, and a load of
+``QN`` counts only beyond its scan link, which is followed through the buffers that hold repair puts on it. A tie is
+used when a cell from outside its group hangs on it. Every other spare is unused. The report fails on any of these
+items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Spares
+     - Requirement
+   * - ``group_mix``
+     - All
+     - Each group holds the gates, buffers and ties above and two registers of each domain it serves.
+   * - ``count``
+     - All
+     - 1% to 2% of the placed cells, tap, fill and decap cells aside.
+   * - ``master``
+     - All
+     - The master that the instance name gives.
+   * - ``fixed``
+     - All
+     - Fixed in place.
+   * - ``connections``
+     - Unused
+     - Tied and connected as in Connections, each register on a clock of the domain in its name and in a scan chain.
+   * - ``dont_touch``
+     - Unused gates, buffers and ties
+     - ``dont_touch`` set.
+   * - ``used_connections``
+     - Used
+     - Every input on a design net or on its own group's ties, and the output loaded. A register has ``D`` on a design
+       net and keeps its clock and scan pins as an unused one does.
+   * - ``used_dont_touch``
+     - Used
+     - ``dont_touch`` lifted.
+   * - ``reach_`` and the type
+     - All
+     - Every register of the design within 30 um of a spare of the type.
+
+The ties of a used gate are checked on the cell's function. With each tied pin at its constant, every design net on
+the gate's inputs must be able to switch the output. This accepts the rule of Connections and any other tie that keeps
+the term live, and it rejects a tie that holds the output constant or masks an input (a ``NAND2x1`` with its unneeded
+input on ``TIELOx1``). The report reads one database, so it cannot compare a used spare with the base. A used spare
+counts as in place when it is fixed, and a used register's clock and scan pins are checked against its domain and
+chain, not against the nets that it had before.
+
+The report lists every used spare with its group, its master and the net on each signal pin, and each group's used and
+remaining cells by type. The reach is also given over the unused spares alone, as a figure and not a check, since the
+plan promises reach for the base only. It gives the worst distance for each type, the number of registers that have no
+unused spare of the type within 30 um, and the number that lack at least one type. A used tie still counts as
+remaining, because it can take more loads. The report file holds a table with the distance from every register to
+the nearest spare of each type, followed after a slash by the distance to the nearest unused one where that is
+farther, and the number of groups within reach of each register. The report also counts the spare registers behind a
+clock gate.
+
+In CI the report runs on the placed database and on copies of it with planted faults, each of which must fail its
+item: a group short of one cell (``group_mix``), the groups west of 60 um removed (``reach_register_core``), a used
+spare left ``dont_touch`` (``used_dont_touch``) and a used ``NAND2x1`` with its unneeded input on ``TIELOx1``
+(``used_connections``). A copy with a correct use of five cells of one group (an inverter, a ``NAND2x1`` on the
+group's ``TIEHIx1``, an ``AO22x1`` select mux, a register and a buffer) must pass and list the five.
+
+Metal-only change of release 2.1
+--------------------------------
+
+Release 2.1 adds ``SATURATED`` to tag bit 28 and reads version 3 in ``ID`` (interface, Tag and Registers) on the
+final database of release 2.0, in metal only. Every cell keeps its master and place, and the base layers and the fill
+are those of release 2.0. The change takes 13 spares of three groups off their ties and joins them to nets that the
+release 2.0 netlist already carries, so the logic below is written in those nets. Release 2.0's synthesis formed the
+saturation of ``CORRECTION`` from two terms, which the tag bits' next-state gates share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Function
+     - Driver in release 2.0
+   * - ``below_high``
+     - ``difference_q`` not above 0x3FFFFF
+     - The ``AO21x1`` on input A2 of the ``AO21x1`` before tag bit 40's ``AOI21x1``
+   * - ``low_or_idle``
+     - ``difference_q`` below -0x400000, or ``fields_valid_q`` low
+     - The ``AO21x1`` on input B of the same gate
+   * - ``fields_idle``
+     - ``fields_valid_q`` low
+     - The ``BUFx3`` after ``fields_valid_q`` on input A of the hold ``NAND2x1`` of tag bit 40
+   * - ``reset_half``
+     - The tagger's ``reset_q``
+     - The ``BUFx2`` on input B of tag bit 40's ``AOI21x1``
+   * - ``reset_qtr``
+     - The egress ``reset_q``
+     - The ``BUFx3`` on input B of egress tag bit 27's ``NOR2x1``
+   * - ``not_tag``
+     - Readback address other than ``TAG`` (0x0010)
+     - The ``OR2x2`` of ``address_a_q[4]``'s ``QN`` and ``not_low``
+   * - ``not_low``
+     - Readback address with a bit other than bit 4 set
+     - The ``OR3x1`` on input B of that ``OR2x2``
+   * - ``read16_low``, ``read28_low``
+     - The inverted readback term of bits 16 and 28
+     - The gate before the ``BUFx2`` that leads to the ``INVx1`` on ``read_data_b_q``'s ``D``
+
+With ``q`` for the stored ``SATURATED`` (the register's ``QN`` is ``q_n``), the next state is
+``~(reset_half | (below_high & ~low_or_idle) | (fields_idle & q_n))``. With ``fields_valid_q`` high the middle term is
+the correction in range, so the register loads the saturation, and with it low the register holds. The egress register
+takes ``~(q_n | reset_qtr)`` as the other egress tag bits do. The readback terms gain ``SATURATED`` at ``TAG`` and
+bit 16 at ``ID``, the only bit in which version 3 differs from version 2. The change script finds each release 2.0 net
+by this structure and stops where the structure differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spare
+     - Pins and nets
+     - Function
+   * - ``spare_30``
+     - ``invx2_0``
+     - A ``low_or_idle``, Y ``saturated_low_n``
+     - Saturation
+   * - ``spare_30``
+     - ``ao22x1_0``
+     - A1 ``below_high``, A2 ``saturated_low_n``, B1 ``fields_idle``, B2 ``q_n``, Y ``saturated_tag28_clear``
+     - Load and hold
+   * - ``spare_30``
+     - ``nor2x1_0``
+     - A ``saturated_tag28_clear``, B ``reset_half``, Y ``saturated_tag28_next``
+     - Reset
+   * - ``spare_30``
+     - ``half_reg_0``
+     - D ``saturated_tag28_next``, QN ``q_n``; CLK, SI, SE as placed
+     - ``SATURATED`` in ``clk_half``
+   * - ``spare_30``
+     - ``nor2x1_1``
+     - A ``q_n``, B ``reset_qtr``, Y ``saturated_egress28_next``
+     - Egress reset
+   * - ``spare_30``
+     - ``bufx4_0``
+     - A ``saturated_egress28_next``, Y ``saturated_egress28_far``
+     - Drive of the 92 um run east
+   * - ``spare_34``
+     - ``qtr_reg_0``
+     - D ``saturated_egress28_far``; CLK, SI, SE as placed
+     - Egress port register in ``clk_qtr``
+   * - ``spare_34``
+     - ``invx2_0``
+     - A its ``QN``, Y ``egress_tag[28]``
+     - Pin driver
+   * - ``spare_30``
+     - ``oai22x1_0``
+     - A1 ``not_tag``, A2 ``q_n``, B1 and B2 ``read28_low``, Y ``saturated_read28``
+     - Readback of ``TAG`` bit 28
+   * - ``spare_30``
+     - ``invx2_1``
+     - A ``saturated_read28``, Y ``saturated_read28_n`` to the bit 28 readback ``BUFx2``
+     - Readback drive
+   * - ``spare_25``
+     - ``invx2_0``
+     - A ``address_a_q[4]``'s ``QN``, Y ``saturated_address4``
+     - Address bit 4
+   * - ``spare_25``
+     - ``oai22x1_0``
+     - A1 ``not_low``, A2 ``saturated_address4``, B1 and B2 ``read16_low``, Y ``saturated_read16``
+     - Version bit at ``ID``
+   * - ``spare_25``
+     - ``invx2_1``
+     - A ``saturated_read16``, Y ``saturated_read16_n`` to the bit 16 readback ``BUFx2``
+     - Readback drive
+
+Group ``spare_30`` stands 12.8 um from the nearest tag register and 6 to 7 um from the saturation terms. It gives its
+``clk_half`` register, both inverters, both ``NOR2x1``, the ``AO22x1``, the ``OAI22x1`` and the ``BUFx4``. Group
+``spare_34`` holds the ``clk_qtr`` register nearest the ``egress_tag[28]`` pin, 22.5 um from it, and ``spare_25`` lies
+14 to 16 um from the address register and the bit 16 readback term. The readback register of bit 28 sits at the east
+edge, 80 um from its term, so its ``OAI22x1`` takes the term where it is formed and drives the existing buffer and
+wire. No unneeded input is left on a tie: the ``OAI22x1`` gates join B1 and B2. The change takes every inverter, ``NOR2x1``,
+``AO22x1``, ``OAI22x1`` and ``BUFx4`` of ``spare_30``, and the tag registers have two or three more groups within
+30 um for a later change there.
+
+Nets
+~~~~
+
+The change opens 28 nets and routes them again. Ten are new (``saturated_*``). The 13 nets of release 2.0 that gain
+loads are the eight terms above and ``address_a_q[4]``'s ``QN``, which feed the spares, the two registers' ``QN``
+nets, and ``read28_low`` and ``read16_low``, each of which trades a buffer input for the ``OAI22x1``. The port net
+``egress_tag[28]`` changes its driver, and the tie nets of the three groups lose pins (five nets). The ``TIELOx1`` that
+held the pin low stays in place with its output on a net of its own, ``saturated_tie28_open``, which has no wire,
+because a cell without a connected pin drops out of the netlist and would count as removed. The pins of the spares
+were routed to their ties in release 2.0, so the router has an access point for each.
+
+The router may also reroute a kept net beside a new wire while it clears its violations, and the count comes from the
+sign-off's comparison of the final database with release 2.0 (``nets_rerouted``). Its bound is 100: the 28 opened nets
+and up to about two more for each of the 37 signal pins of the used spares. The trial of the change rerouted 31, three
+beside the opened ones.
+
+Release 2.0 routes signals on M2 to M7 and reaches cell pins from M2 through V1. The change's nets take M2 to M6 and
+V1 to V5 in the trial, with the run east on M6 (90 um), and their vias to the pins also change the M1 shapes of V1's
+enclosure. The layers from V6 up (M7, which the change does not need, and the grid on M8 and M9 with their vias) are
+held as release 2.0 has them by the sign-off's ``[frozen]`` layers.
+
+Timing
+~~~~~~
+
+The figures below come from ``eco/saturated_timing.tcl`` on the changed netlist before routing, with release 2.0's
+extracted parasitics and placement estimates for the 28 opened nets, at SS (setup) and FF (hold) in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``SATURATED`` register ``D``
+     - +1,492.5
+     - +45.7
+   * - Egress port register ``D``
+     - +1,631.1
+     - +41.0
+   * - ``read_data_b_q[16]`` ``D``
+     - +1,413.4
+     - +75.5
+   * - ``read_data_b_q[28]`` ``D``
+     - +1,467.0
+     - +59.0
+   * - ``egress_tag[28]`` against the egress budget
+     - +1,422.6
+     - +161.6
+   * - Block, worst
+     - +25.1, as release 2.0
+     - +9.4, as release 2.0
+
+Every new path starts in ``clk_half`` or ``clk_qtr`` and has more than 1.4 ns of setup slack, so the paths behind two
+gates and a 92 um wire cost nothing that binds. Every new hold path has over 40 ps at FF, so the change takes none of
+the group's ``BUFx2`` spares for hold. The loads added to ``below_high`` and ``low_or_idle`` (each with 23 loads) and to
+``fields_idle`` lie on ``clk_half`` paths with over 1.4 ns to spare.
+
+The egress port register's clock arrives at 341.0 ps at SS and its ``QN`` and the ``INVx2`` reach the pin at 488.2 ps,
+1,422.6 ps inside the 2.0 ns egress budget. At FF its clock arrives at 187.5 ps (early) and 216.6 ps (late), against a
+mean of 186.3 ps over the 386 ``clk_qtr`` port registers of release 2.0, whose largest distance from the mean was
+16.2 ps. The new register therefore sets the ``clk_qtr`` port register skew at about 30 ps, within its 200 ps.
+
+The ``SATURATED`` register launches two crossing pairs into ``clk_qtr``. From the routed tree of release 2.0 (the
+clock report on the changed netlist, 1,246 pairs), its late arrival is 340.3 ps at SS, and the pairs spread 59.8 ps
+to ``read_data_b_q[28]`` and 43.0 ps to the egress port register, within the 80 ps. The readback of ``ID`` adds no
+pair, since address and readback registers are both in ``clk_qtr``.
 
 Test
 ----

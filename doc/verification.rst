@@ -502,3 +502,109 @@ branches (338 of 338), with the exclusion of `Coverage`_, the same figures as th
 all seven unit benches passed (``make test-model test-unit``). In the release run of release 2.0 the sign-off's
 mutant run caught 28 of 30 mutants over all modules and 18 of 20 in control logic, with the same survivors as before
 (`Known misses`_), and ``gatesim`` passed 22 of 22 items on the final netlist.
+
+Saturated correction
+--------------------
+
+From release 2.1 tag bit 28 is ``SATURATED`` and ``ID`` reads version 3 (Akialoa-TSU interface, Tag). Release 2.0's
+``rtl/``, ``tb/``, ``model/`` and ``tests/`` stay as they are, and the change is ``eco/saturated.patch``: the range
+tagger and ``ID`` in the RTL, the bench, the model with its tests and tag vectors, the unit benches of ``tsu_config``
+and ``tsu_range_tagger``, and the ``ID`` of the four-state benches. ``make saturated-tree`` applies it to a copy in
+``build/saturated/tree``, made again when the hash of the patch, its make file or the copied sources changes, and fails
+unless the copy's model gives the patch's vectors again. ``make saturated-bench`` runs the copy's model tests and the
+unit benches of ``tsu_config``, ``tsu_range_tagger`` and ``tsu_tracker``, then ``signoff run
+signoff/akialoa_tsu_saturated.toml --only lock,design,bench,coverage``, and ``make saturated-mutants`` runs ``--only
+mutants``. ``make ci`` runs both beside the flow through placement (``make -j 2`` with output a target at a time, 7
+threads for the change's sign-off beside the flow's 8).
+
+The patched model sets bit 28 in 147 of the 300 rows of ``tests/cases/unit/tag.hex`` and adds six rows at the rails.
+Since the sign-off runs the bench from the project's root, the copy's ``design.json`` sets the bench define
+``BENCH_CASES`` to the copy's ``tests/cases``. Without the define the bench reads ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``ID``
+     - Version 3 in every read of ``ID``, alone and back to back.
+   * - Bit 28 at the egress pins, in every run
+     - At each ``clk_qtr`` launch edge bit 28 changes only if another tag bit changes at the same edge, and it is clear
+       while ``VALID`` is clear, which is from a ``clk_half`` reset to the first occasion after it. Bits 31:29 are zero
+       at every tag update.
+   * - Rails, in ``tracking``
+     - Six single occasions at ``PEAK_LAG``, with ``BASELINE`` such that the difference is 0x3FFFFF, 0x400000,
+       0x3FFFFE, -0x400000, -0x400001 and -0x3FFFFF. Each first tag is checked whole, with ``SATURATED`` set at
+       0x400000 and -0x400001 only. A minimum-length ``clk_half`` reset comes before the last case, while
+       ``SATURATED`` is set. ``RANGE_SCALE`` steps by one from case to case, so that no two successive tags differ in
+       bit 28 alone.
+   * - Changes of bit 28, in ``tracking``
+     - After the rail cases, bit 28 must have risen at least twice and fallen at least twice with a new tag, and cleared
+       with the whole tag in a ``clk_half`` reset at least once. Without this, the pin check would pass on a block whose
+       bit 28 never moves.
+
+The unit bench of ``tsu_range_tagger`` checks the same six differences, that bit 28 never changes at a ``clk_half``
+edge at which the rest of the tag holds, that a saturated tag holds while tracking is stopped and clears in reset, and
+that bit 28 changed at least eight times.
+
+Failure on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every file of the patch outside ``rtl/`` was applied to a copy of the sources with release 2.0's ``rtl/``, and the bench
+was built and run there with the commands under `Running`_. All eleven runs end in ``BENCH FAIL``, each on ``ID``
+(``88.5 ns ERROR ID reads 5453553100020800``) and ``tracking`` with six errors in all:
+
+.. code-block:: text
+
+   88.5 ns ERROR ID reads 5453553100020800
+   70636.5 ns ERROR restart 0: first tag 01bfffff0802e4a9, expected 01bfffff1802e4a9
+   74836.5 ns ERROR restart 1: first tag 01c000000802e4a9, expected 01c000001802e4a9
+   99976.5 ns ERROR CORRECTION difference 4194304: first tag 01bfffff0802e4be, expected 01bfffff1802e4be
+   112584.5 ns ERROR CORRECTION difference -4194305: first tag 01c000000802e4fd, expected 01c000001802e4fd
+   116860.5 ns ERROR egress_tag bit 28 rose 0, fell 0 and cleared in a reset 0 times with a new tag
+
+The cases at the rails and inside them pass there, as they must. The pin check of bit 28 saw no change on release 2.0
+and fails only through the count of changes. The patched unit bench of ``tsu_range_tagger`` fails with 108 errors,
+106 of them on tags (``FAIL tagger occasion: tag 04c000000c000061, expected 04c000001c000061``), and the one of
+``tsu_config`` with two, both on ``ID`` (``FAIL at edge 23: ID: read 5453553100020c00, expected
+5453553100030c00``). The tracker's unit bench passes on both, since its tags never saturate.
+
+The copy's bench was then run on release 2.0's synthesized and final netlists of the release run by the sign-off's
+gate-level check: ``signoff run --only gatesim -j 4`` with the contents of ``signoff/akialoa_tsu_saturated.toml`` and
+a ``[files]`` table naming that run's ``build/flow/base/results/asap7/akialoa_tsu/base/1_2_yosys.v`` and
+``build/flow/eco/results/asap7/akialoa_tsu/eco/6_final.odb`` (signoff 1.6d, ``--out
+build/signoff/saturated_gatesim_rel20``). The final netlist that the check wrote from the database is identical to
+that run's ``6_final.v``. The check failed 22 of 22 items. Every run fails from all four starts on both
+netlists, each first on ``91.5 ns ERROR ID reads 5453553100020800``, and ``tracking`` with the same six errors as on
+the RTL, each 1 ns earlier.
+
+Copies of the changed RTL with a planted fault were run with ``tracking``. With bit 28 taken two ``clk_half`` edges
+after the rest of the tag, the run failed with 27 errors, the first of the pin check being ``egress_tag bit 28 changed
+alone, from 01bfffff0802e4a9 to 01bfffff1802e4a9 (launch edge 17656)``. With bit 28 in a register of its own that
+loads with the tag but has no reset, it failed at the ``clk_half`` reset with ``egress_tag 0000000010000000 has bit
+28 set before an occasion``.
+
+Result on the changed RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make saturated-bench THREADS=4`` (signoff 1.6d, ``--out build/signoff/saturated_bench``) passed lock, design, bench
+(14 of 14 items) and coverage: 100% of lines (886 of 886) and of branches (338 of 338), with the exclusion of
+`Coverage`_. The 27 model tests and the three unit benches passed, and the eleven runs took 4.2 s of simulation. The
+target took 94 s at four threads. ``make saturated-mutants THREADS=4`` (``--out build/signoff/saturated_mutants``)
+caught 28 of 30 mutants over all modules and 18 of 20 in control logic in 170 s, with the four survivors of release 2.0
+(`Known misses`_). The draw put one mutant in the changed logic, bit 0 of the constant in ``difference_q <
+-33'sh0_0040_0000`` inverted, which ``tracking`` caught on the rail case at -0x400000.
+
+One of those survivors is in the range tagger, which loads ``RANGE`` in every cycle except at an occasion end. Its
+only effect at the ports is that the tag takes ``RANGE_SCALE`` one ``clk_half`` edge earlier, inside the window in
+which the interface lets a write apply or not, so no check at the ports can catch it. The tagger's unit bench fails on
+it (315 failing checks on a copy with the change by hand), but the sign-off's mutant check runs only the top-level
+bench.
+
+Not covered: a bit 28 that changes one ``clk_half`` edge ahead of the rest of the tag. A copy that took it straight from
+the comparison passed ``tracking``, ``resets`` and ``beam_switch``, because in these runs the egress register took the
+changes of both edges at once. A later occasion with ``SATURATED`` set is not checked, since the check of later
+occasions rebuilds the delay from ``CORRECTION``. Every later tag of the runs has it clear and is checked as clear.
+Two successive tags that differ in bit 28 alone would be taken as a change alone, and no run makes such a pair. The
+four-state and phase benches of the copy, with version 3, were not run here, and the copy's bench ran at gate level
+only on release 2.0's netlists. The time of ``make ci`` with the change's bench and mutants has not been measured yet.

@@ -84,8 +84,9 @@ else
     failures=$((failures + 1))
 fi
 
-# faults that spare_report must reject
-for case in spare_cell_missing:group_mix spares_west_missing:reach_register_core; do
+# faults that spare_report must reject, the last two on spares that a metal-only change has used
+for case in spare_cell_missing:group_mix spares_west_missing:reach_register_core spare_use_dont_touch:used_dont_touch \
+        spare_use_wrong_tie:used_connections; do
     fault=${case%%:*}
     item=${case#*:}
     FAULT=$fault FAULT_DB=$results/3_place.odb FAULT_OUT=$scratch/$fault.odb openroad -exit -no_init \
@@ -100,6 +101,21 @@ for case in spare_cell_missing:group_mix spares_west_missing:reach_register_core
         failures=$((failures + 1))
     fi
 done
+
+# a correct use of five spares of one group, which spare_report must pass and list
+FAULT=spare_use FAULT_DB=$results/3_place.odb FAULT_OUT=$scratch/spare_use.odb openroad -exit -no_init \
+    tests/cases/flow_faults/break_floorplan.tcl >"$scratch/spare_use.log" 2>&1
+if [ ! -f "$scratch/spare_use.odb" ]; then
+    echo "FAIL  spare_use: the use could not be planted"
+    failures=$((failures + 1))
+elif spares "$scratch/spare_use.odb" \
+    && [ "$(grep -c '^      used             spare_17_' "$scratch/spares.log")" -eq 5 ]; then
+    echo "PASS  spare_use passes spare_report, which lists its five spares"
+else
+    echo "FAIL  spare_use: spare_report failed or did not list the five spares"
+    grep "FAIL\|used  " "$scratch/spares.log"
+    failures=$((failures + 1))
+fi
 
 echo "flow_checks: $failures failed"
 [ $failures -eq 0 ]

@@ -1,5 +1,5 @@
 # Writes a copy of a placed or synthesized database with the fault named by FAULT, for tools/check_floorplan.tcl or
-# tools/spare_report.tcl to reject.
+# tools/spare_report.tcl to reject, or with a correct use of spares (spare_use) that the spare report must accept.
 read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
 
@@ -75,6 +75,50 @@ switch $::env(FAULT) {
                 $inst setDoNotTouch 0
                 odb::dbInst_destroy $inst
             }
+        }
+    }
+    spare_use - spare_use_dont_touch - spare_use_wrong_tie {
+        # A select mux into a spare register of group 17 and a buffer out of it, wired as a metal-only change would:
+        # the select and data come from the QN of the design registers nearest the group, the buffer drives the D of
+        # the fourth. The NAND2 inverts its data with B on the group's TIEHI, where the wrong tie leaves it on TIELO.
+        set prefix spare_17
+        set low [$block findNet ${prefix}_tielo_net]
+        set high [$block findNet ${prefix}_tiehi_net]
+        $low setDoNotTouch 0
+        $high setDoNotTouch 0
+        lassign [[$block findInst ${prefix}_ao22x1_0] getLocation] x y
+        set nearby {}
+        foreach inst [$block getInsts] {
+            if {[string match "SDFH*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
+                lassign [$inst getLocation] register_x register_y
+                lappend nearby [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $inst]
+            }
+        }
+        lassign [lmap entry [lrange [lsort -integer -index 0 $nearby] 0 3] {lindex $entry 1}] first second third sink
+        set select [[$first findITerm QN] getNet]
+        set data [[$second findITerm QN] getNet]
+        set other [[$third findITerm QN] getNet]
+        set select_n [odb::dbNet_create $block eco_spare_select_n]
+        set data_n [odb::dbNet_create $block eco_spare_data_n]
+        set next [odb::dbNet_create $block eco_spare_next]
+        set out [odb::dbNet_create $block eco_spare_out]
+        set register [$block findInst ${prefix}_core_reg_0]
+        set tie [expr {$::env(FAULT) eq "spare_use_wrong_tie" ? $low : $high}]
+        foreach {cell pin net} [list invx2_0 A $select invx2_0 Y $select_n nand2x1_0 A $data nand2x1_0 B $tie \
+                nand2x1_0 Y $data_n ao22x1_0 A1 $select ao22x1_0 A2 $data_n ao22x1_0 B1 $select_n ao22x1_0 B2 $other \
+                ao22x1_0 Y $next core_reg_0 D $next bufx2_0 A [[$register findITerm QN] getNet] bufx2_0 Y $out] {
+            set inst [$block findInst ${prefix}_$cell]
+            $inst setDoNotTouch 0
+            set iterm [$inst findITerm $pin]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$sink findITerm D] disconnect
+        [$sink findITerm D] connect $out
+        $low setDoNotTouch 1
+        $high setDoNotTouch 1
+        if {$::env(FAULT) eq "spare_use_dont_touch"} {
+            [$block findInst ${prefix}_ao22x1_0] setDoNotTouch 1
         }
     }
     default {
