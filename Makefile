@@ -11,18 +11,21 @@ include eco/saturated.mk
 .PHONY: ci test vectors test-model test-unit bench mutants early signoff integration-trial
 
 # continuous integration: model, unit benches, sign-off front end, then the flow through placement, early sign-off and
-# floorplan beside the sign-off front end and mutants of release 2.1's change
+# floorplan beside the sign-off front end and mutants of release 2.1's change. The change's line runs in the
+# background with 7 threads beside the flow's 8, without make's job server, which would let the flow's own make run its
+# steps at once; its output goes to build/ci_saturated.log, which is printed when both are done.
 ci: test-model test-unit bench mutants
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow ci-saturated
+	mkdir -p build && rm -f build/ci_saturated.log build/ci_saturated.status
+	{ $(MAKE) --no-print-directory ci-saturated THREADS=7 > build/ci_saturated.log 2>&1; \
+		echo $$? > build/ci_saturated.status; } & \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; wait; \
+	cat build/ci_saturated.log; change=$$(cat build/ci_saturated.status); \
+	test "$$flow" = 0 && test "$$change" = 0
 	@echo "ci: 10 passed, 0 failed"
 
-# The two lines run side by side, each in its own order, and their output comes a target at a time. The change's
-# sign-off takes 7 threads beside the flow's 8.
-.NOTPARALLEL: ci-flow ci-saturated
 .PHONY: ci-flow ci-saturated
 ci-flow: place check-floorplan flow-checks early
 ci-saturated: saturated-bench saturated-mutants
-ci-saturated: THREADS = 7
 
 test: ci
 

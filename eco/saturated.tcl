@@ -269,5 +269,8 @@ for {set pass 1} {1} {incr pass} {
     }
 }
 write_db $::env(SATURATED_OUT)
+set stream [open [file rootname $::env(SATURATED_OUT)]_nets.txt w]
+puts $stream [join [lsort [concat [dict keys $touched] $named]] "\n"]
+close $stream
 utl::info FLW 1106 "saturated: [dict size $touched] nets opened, [llength $named] more named by the router, in\
     $::env(SATURATED_OUT)"

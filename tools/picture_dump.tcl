@@ -36,4 +36,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# wires of the nets to draw, by exact name (PICTURE_NETS, optional)
+set nets [expr {[info exists ::env(PICTURE_NETS)] ? $::env(PICTURE_NETS) : {}}]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        puts stderr "picture_dump: no routed net $name"
+        exit 1
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                puts $out "wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+            }
+        }
+    }
+}
 close $out

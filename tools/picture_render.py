@@ -43,6 +43,11 @@ for r in rows:
         g = 6/scale
         rect([b[0]-g, b[1]-g, b[2]+g, b[3]+g], color)
 for r in rows:
+    if r[0] == 'wire':
+        b = [int(v) for v in r[1:5]]
+        g = 1.5/scale
+        rect([b[0]-g, b[1]-g, b[2]+g, b[3]+g], (255,140,0))
+for r in rows:
     if r[0] == 'mark':
         b = [int(v) for v in r[1:5]]
         g = 10/scale
