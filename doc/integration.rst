@@ -9,10 +9,11 @@ own.
 
 These notes describe release 2.0. Every figure below comes from its release run (run record Release 2.0, commit
 2346710), whose layout is signed off (SIGNOFF PASS) with every clock target met, and from the hand-off views and
-integration trial that the run made from that database. Release 2.0 has the pins, pin order, outline and grid of
-releases 1.5 and 1.6, with the beam tag of release 1.6 in its RTL, a new layout and clock tree, and 45 groups of spare
-cells for later metal-only changes; release 1.6's figures are in its run record. Figures that rest on the macros'
-typical-only Liberty views are estimates.
+integration trial that the run made from that database. The trial's TT figures and the parts of its largest difference
+come from later runs on the release run's hand-off views (`Port timing`_). Release 2.0 has the pins, pin order, outline
+and grid of releases 1.5 and 1.6, with the beam tag of release 1.6 in its RTL, a new layout and clock tree, and 45
+groups of spare cells for later metal-only changes; release 1.6's figures are in its run record. Figures that rest on
+the macros' typical-only Liberty views are estimates.
 
 Hand-off views
 --------------
@@ -202,11 +203,10 @@ for hold, read with ``read_liberty -max`` and ``-min``.
 The arcs hold for any driver from ``BUFx2_ASAP7_75t_L`` to ``BUFx8_ASAP7_75t_L`` at every input, the clock pins
 included, and for any load from 5 to 30 fF at every output. Over the three corners these drivers make 9.6 to 68 ps at
 the clock pins and 4.4 to 15 ps at the data pins. The integration trial times the block's netlist and the four-instance
-top level with the same driver and load at the four corners of this range, at SS and FF in both modes (`Checks`_). The
-table gives the largest difference in either direction between a port group figure of the top level and the block's
-(ps), over 5 fF and 30 fF, in the release run. The top level reads slightly optimistic, most of all with a weak driver
-on ``scan_clk`` in ``shift``. The cause is taken to be the lumped pin capacitance that stands in for the routed net
-behind the driver, which was not confirmed.
+top level with the same driver and load at the four corners of this range, at SS, TT and FF in both modes (`Checks`_).
+The table gives the largest difference in either direction between a port group figure of the top level and the block's
+(ps), over 5 fF and 30 fF. The SS and FF figures are from the release run. TT was first timed in a later run of the
+trial on the release run's hand-off views, which gave the same SS and FF figures.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +220,10 @@ behind the driver, which was not confirmed.
      - 2.5
      - 0.8
    * - ``func``
+     - TT
+     - 1.5
+     - 0.6
+   * - ``func``
      - FF
      - 1.4
      - 0.6
@@ -228,9 +232,71 @@ behind the driver, which was not confirmed.
      - 4.5
      - 2.8
    * - ``shift``
+     - TT
+     - 3.8
+     - 2.2
+   * - ``shift``
      - FF
      - 3.2
      - 1.7
+
+The top level reads optimistic, most of all behind a weak driver on ``scan_clk`` in ``shift``. The largest difference is
+the setup of ``ingress_valid`` in ``shift`` at SS behind ``BUFx2_ASAP7_75t_L``, 6113.66 ps at the top level against
+6109.23 ps in the block (4.43 ps, shown as 4.5 because the trial compares with the block's figure rounded to 0.1 ps).
+The setup of the other inputs and the hold of the outputs differ by 3.4 to 4.4 ps at that point. The cause is the wire
+from the ``scan_clk`` pin to its three loads (1.2 to 1.4 kohm, 8.1 fF), which the timer handles in two ways. The
+abstract's arcs are measured from a ramp at the pin, with no driver, and the timer then adds a delay on the wire after
+the pin (4.8 ps to the first load in the early path) and slows the transition at the first load (79.1 ps from 63.0 ps at
+the pin). Behind a driving cell, as in the trial's flat timing of the block, the same net gets no delay after the pin
+and 65.7 ps at the first load, and its resistance raises the driver's own delay instead (27.7 ps, against 26.1 ps for
+the same driver into the abstract's lumped 9.66 fF). The clock path in the abstract is therefore 6.5 to 6.9 ps later
+than in the block, and the lumped pin capacitance takes 1.6 to 3.6 ps of that back, so the lumped capacitance is not the
+cause and acts the other way. The parts of the difference (ps, top level less block) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``BUFx2_ASAP7_75t_L``
+     - ``BUFx4_ASAP7_75t_L``
+     - ``BUFx8_ASAP7_75t_L``
+   * - ``scan_clk`` pin to register, ramp at the pin against the driven net
+     - +6.8
+     - +6.5
+     - +6.9
+   * - ``ingress_valid`` pin to register, the same
+     - -0.5
+     - -0.5
+     - -0.5
+   * - Driver into the lumped pin capacitance against the routed net, ``scan_clk``
+     - -1.6
+     - -2.8
+     - -3.6
+   * - The same, ``ingress_valid``
+     - +0.5
+     - +0.5
+     - +0.5
+   * - Transitions at the pins, lumped against routed
+     - -0.4
+     - -0.4
+     - -0.4
+   * - Interpolation in the tables
+     - -0.4
+     - -0.1
+     - -0.2
+   * - Setup slack of ``ingress_valid``
+     - +4.4
+     - +3.2
+     - +2.7
+
+These parts come from release 2.0's hand-off netlist and SS parasitics, timed with ``tests/integration/pin_arc.tcl`` in
+``shift``: once behind the driver at every input, and once with ramps at ``scan_clk`` and ``ingress_valid`` of the
+transitions that the driver gave at the pins and of those that the trial's top level gives there. The top level's
+figures are those of the trial at the same point. From a ramp, the wire after ``scan_clk`` adds 5.0 ps in ``shift`` at
+FF and the wire after ``clk_core`` adds 3.1 ps in ``func`` at SS. The largest differences in ``func`` and at TT and FF
+were not split into parts. A smaller pin capacitance would offset part of the difference only by understating the load
+on the SoC's driver, which the SoC's own transition and power checks read, and tables measured behind one driver would
+hold for that driver's delay only. The views are therefore unchanged.
 
 The figures below are the worst slack of each port group (ps), at the block's pin edge as budgeted above, in the
 block's own timing of the routed database and in the four-instance top level timed from the abstracts. The sign-off
@@ -570,7 +636,7 @@ insertion of ``scan_clk`` and the block's own 5% and 10% derates, and they are t
 ``func`` arcs, checked over the same range (`Port timing`_). The integration trial times four instances in ``shift``
 from these abstracts with ``tests/integration/top_shift.sdc``, in which the tester drives and samples every data port as
 ``shift.sdc`` states, and in the release run every port group agreed with the block's own figure within 3.3 ps at SS and
-2.5 ps at FF. The scan ports' worst slack (ps, instance tsu0) is:
+2.5 ps at FF. The later run with TT gave 2.9 ps at TT. The scan ports' worst slack (ps, instance tsu0) is:
 
 .. list-table::
    :header-rows: 1
@@ -649,22 +715,30 @@ Checks
 
 ``tests/integration/run.sh`` reads only the hand-off folder and the ASAP7 kit. It places four instances in a small top
 level, each with its own ``clk_core``, ``scan_clk``, ``div_sync``, ``scan_enable`` and reset ports standing for the
-ends of the SoC's trees, and times it at SS and FF from the ``func`` abstracts with ``tests/integration/top.sdc`` and
-from the ``shift`` abstracts with ``tests/integration/top_shift.sdc``. It fails on a port that is not constrained, on
-an unconstrained endpoint, and on a port group whose top-level slack is more than 5 ps from the block's figure. The
-abstract and the block differ only in how the driver's delay into a pin is computed (a lumped pin capacitance in place
-of the routed net), which is under 2 ps on these pins, while an arc from another corner or clock edge moves a figure
-by tens of ps. The script also times the hand-off netlist and parasitics with the hand-off ``func.sdc`` and
-``shift.sdc`` at SS and FF, within 0.5 ps of the block's sign-off figures. For the range of the arcs it times the
-netlist and parasitics with another driver and load in each mode, with ingress, egress and the divided domains' resets
-counted from the pin edge as the abstract counts them, and the top level with the same driver and load, at the four
-corners of the range, and fails on a port group more than 5 ps apart or on a pin beyond the abstracts'
-``max_transition`` or ``max_capacitance``. Five cases must fail: the SS ``func`` abstract without the setup arc of
-``ingress_data[0]``, the SS ``shift`` abstract without the setup arc of ``scan_in[0]``, the FF abstract read as SS, a
+ends of the SoC's trees, and times it at SS, TT and FF from the ``func`` abstracts with ``tests/integration/top.sdc``
+and from the ``shift`` abstracts with ``tests/integration/top_shift.sdc``. It fails on a port that is not constrained,
+on an unconstrained endpoint, and on a port group whose top-level slack is more than 5 ps from the block's figure. The
+abstract and the block differ in how the net behind a pin is timed (from a ramp at the pin when the arcs are measured,
+from the SoC's driver through the lumped pin capacitance at the top level), which moves a figure by up to 4.4 ps
+(`Port timing`_), while an arc from another corner or clock edge moves a figure by tens of ps. The script also times
+the hand-off netlist and parasitics with the hand-off ``func.sdc`` and ``shift.sdc`` at SS, TT and FF, within 0.5 ps of
+the block's sign-off figures. For the range of the arcs it times the netlist and parasitics with another driver and
+load in each mode, with ingress, egress and the divided domains' resets counted from the pin edge as the abstract
+counts them, and the top level with the same driver and load, at the four corners of the range at each of the three
+corners, and fails on a port group more than 5 ps apart or on a pin beyond the abstracts' ``max_transition`` or
+``max_capacitance``. Six cases must fail: the SS ``func`` abstract without the setup arc of ``ingress_data[0]``, the SS
+``shift`` abstract without the setup arc of ``scan_in[0]``, the FF abstract read as SS, the SS abstract read as TT, a
 load of 60 fF, beyond the abstracts' limit, and the SS ``func`` abstract with ``egress_valid``'s clock-to-output table
 raised by 20 ps from 23.04 fF up, timed at 30 fF. The Liberty check of each view fails on a scalar arc or on a load
 index that does not span 5 to 30 fF.
 
-The abstracts are not checked against the SoC's real loads, drivers or clock trees, and the TT views are not timed in
-the trial. At 60 fF the arcs extrapolate to within 2.5 ps of the block, so beyond the table only the limit stops a
-load.
+The script takes the hand-off folder and a work folder, which it empties first, as its two arguments (the work folder
+also as ``INTEGRATION_WORK``). They default to ``build/handoff`` and to ``integration`` beside the hand-off folder, so
+the views of a second database, such as those of a metal-only change in a folder of their own, are checked without
+touching the first database's trial. It stops before timing anything if a view that it reads is missing, or if the
+work folder holds the hand-off folder or lies inside it. It runs at most four timer sessions at once, each on one
+thread. The later run with TT took TRIAL_MINUTES minutes on the release run's views, and the same script without TT
+SSFF_MINUTES minutes, on a machine shared with other work.
+
+The abstracts are not checked against the SoC's real loads, drivers or clock trees. At 60 fF the arcs extrapolate to
+within 2.5 ps of the block, so beyond the table only the limit stops a load.

@@ -1217,6 +1217,12 @@ A group has 17 gates, buffers and ties (1.63 um\ :sup:`2`) and up to six registe
 registers are ``SDFHx1`` because every register of the design is a scan flop of that family, and the gates are LVT of
 the smallest drive that met the release 1.6 change, apart from the buffers, which are sized for hold and slew.
 
+The change of release 2.1 took both inverters and the only ``OAI22x1``, ``AO22x1`` and ``BUFx4`` of its main group,
+which left 420 of the 6,111 registers without an unused spare of some type within 30 um, most of them short of an
+``OAI22x1`` or an ``INVx2`` (Akialoa-TSU design review, finding 43). The next base therefore gives each group four ``INVx2`` and two
+``OAI22x1``, 20 gates, buffers and ties in all (about 1.9 um\ :sup:`2`), so the 1,128 spare cells stay just under 2% of the
+placed cells.
+
 Count and spacing
 ~~~~~~~~~~~~~~~~~
 

@@ -403,3 +403,15 @@ stage did not produce the figure.
      - 0
      - 7,725.0 um2 of cells, 57.2%
      - ``release-2.0.rst``
+   * - Release 2.1 development run, the SATURATED change of 3f29f5f on release 2.0's release database, in the
+       working tree
+     - metal-only change routed (0 violations, 31 nets rerouted), full sign-off on the change's configuration (29
+       passed, ``record`` without a row), clock report, scan shift, four-state, floorplan check, spare report, clock
+       levels
+     - +25.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,725.0 um2 of cells, 57.2%
+     - ``saturated-development.rst``
