@@ -714,31 +714,31 @@ Checks
 ------
 
 ``tests/integration/run.sh`` reads only the hand-off folder and the ASAP7 kit. It places four instances in a small top
-level, each with its own ``clk_core``, ``scan_clk``, ``div_sync``, ``scan_enable`` and reset ports standing for the
-ends of the SoC's trees, and times it at SS, TT and FF from the ``func`` abstracts with ``tests/integration/top.sdc``
-and from the ``shift`` abstracts with ``tests/integration/top_shift.sdc``. It fails on a port that is not constrained,
-on an unconstrained endpoint, and on a port group whose top-level slack is more than 5 ps from the block's figure. The
+level, each with its own ``clk_core``, ``scan_clk``, ``div_sync``, ``scan_enable`` and reset ports standing for the ends
+of the SoC's trees, and times it at SS, TT and FF from the ``func`` abstracts with ``tests/integration/top.sdc`` and
+from the ``shift`` abstracts with ``tests/integration/top_shift.sdc``. It fails on a port that is not constrained, on an
+unconstrained endpoint, and on a port group whose top-level slack is more than 5 ps from the block's figure. The
 abstract and the block differ in how the net behind a pin is timed (from a ramp at the pin when the arcs are measured,
-from the SoC's driver through the lumped pin capacitance at the top level), which moves a figure by up to 4.4 ps
-(`Port timing`_), while an arc from another corner or clock edge moves a figure by tens of ps. The script also times
-the hand-off netlist and parasitics with the hand-off ``func.sdc`` and ``shift.sdc`` at SS, TT and FF, within 0.5 ps of
-the block's sign-off figures. For the range of the arcs it times the netlist and parasitics with another driver and
-load in each mode, with ingress, egress and the divided domains' resets counted from the pin edge as the abstract
-counts them, and the top level with the same driver and load, at the four corners of the range at each of the three
-corners, and fails on a port group more than 5 ps apart or on a pin beyond the abstracts' ``max_transition`` or
-``max_capacitance``. Six cases must fail: the SS ``func`` abstract without the setup arc of ``ingress_data[0]``, the SS
-``shift`` abstract without the setup arc of ``scan_in[0]``, the FF abstract read as SS, the SS abstract read as TT, a
-load of 60 fF, beyond the abstracts' limit, and the SS ``func`` abstract with ``egress_valid``'s clock-to-output table
-raised by 20 ps from 23.04 fF up, timed at 30 fF. The Liberty check of each view fails on a scalar arc or on a load
-index that does not span 5 to 30 fF.
+from the SoC's driver through the lumped pin capacitance at the top level), which moves a figure by up to 4.5 ps in the
+trial (`Port timing`_), while an arc from another corner or clock edge moves a figure by tens of ps. The script also
+times the hand-off netlist and parasitics with the hand-off ``func.sdc`` and ``shift.sdc`` at SS, TT and FF, within 0.5
+ps of the block's sign-off figures. For the range of the arcs it times the netlist and parasitics with another driver
+and load in each mode, with ingress, egress and the divided domains' resets counted from the pin edge as the abstract
+counts them, and the top level with the same driver and load, at the four corners of the range at SS, TT and FF, and
+fails on a port group more than 5 ps apart or on a pin beyond the abstracts' ``max_transition`` or ``max_capacitance``.
+Six cases must fail: the SS ``func`` abstract without the setup arc of ``ingress_data[0]``, the SS ``shift`` abstract
+without the setup arc of ``scan_in[0]``, the FF abstract read as SS, the SS abstract read as TT, a load of 60 fF, beyond
+the abstracts' limit, and the SS ``func`` abstract with ``egress_valid``'s clock-to-output table raised by 20 ps from
+23.04 fF up, timed at 30 fF. The Liberty check of each view fails on a scalar arc or on a load index that does not span
+5 to 30 fF.
 
 The script takes the hand-off folder and a work folder, which it empties first, as its two arguments (the work folder
 also as ``INTEGRATION_WORK``). They default to ``build/handoff`` and to ``integration`` beside the hand-off folder, so
 the views of a second database, such as those of a metal-only change in a folder of their own, are checked without
-touching the first database's trial. It stops before timing anything if a view that it reads is missing, or if the
-work folder holds the hand-off folder or lies inside it. It runs at most four timer sessions at once, each on one
-thread. The later run with TT took TRIAL_MINUTES minutes on the release run's views, and the same script without TT
-SSFF_MINUTES minutes, on a machine shared with other work.
+touching the first database's trial. It stops before timing anything if a view that it reads is missing, or if the work
+folder holds the hand-off folder or lies inside it. It runs at most four timer sessions at once, each on one thread. On
+the release run's views it took 12 to 13 minutes in two runs with TT, and 9 minutes with TT left out, on a machine
+shared with other work.
 
 The abstracts are not checked against the SoC's real loads, drivers or clock trees. At 60 fF the arcs extrapolate to
 within 2.5 ps of the block, so beyond the table only the limit stops a load.

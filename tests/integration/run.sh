@@ -1,13 +1,60 @@
 #!/bin/bash
-# usage: [INTEGRATION_WORK=folder] tests/integration/run.sh [HANDOFF_DIR]
+# usage: tests/integration/run.sh [HANDOFF_DIR [WORK_DIR]]
+# WORK_DIR can also come from INTEGRATION_WORK. It defaults to integration beside HANDOFF_DIR and is emptied first.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-handoff=$(cd "${1:-$root/build/handoff}" && pwd) || exit 1
-work=${INTEGRATION_WORK:-$root/build/integration}
+handoff=${1:-$root/build/handoff}
+[ -d "$handoff" ] || { echo "integration: no hand-off folder $handoff"; exit 1; }
+handoff=$(realpath "$handoff")
+work=$(realpath -m "${2:-${INTEGRATION_WORK:-$(dirname "$handoff")/integration}}")
 platform=/opt/orfs/flow/platforms/asap7
+corners="SS TT FF"
 status=0
+
+# The work folder is removed before the run, so it must neither hold the hand-off folder nor lie inside it.
+case "$handoff/" in
+    "$work"/*)
+        echo "integration: the work folder $work holds the hand-off folder"
+        exit 1 ;;
+esac
+case "$work/" in
+    "$handoff"/*)
+        echo "integration: the work folder $work lies inside the hand-off folder"
+        exit 1 ;;
+esac
+views="akialoa_tsu.v akialoa_tsu_pins.txt akialoa_tsu_ports.txt func.sdc shift.sdc"
+for corner in $corners; do
+    views="$views akialoa_tsu_$corner.spef"
+    for mode in func shift; do
+        views="$views akialoa_tsu_${mode}_${corner}_max.lib akialoa_tsu_${mode}_${corner}_min.lib"
+    done
+done
+for view in $views; do
+    [ -s "$handoff/$view" ] || { echo "integration: no $view in $handoff"; exit 1; }
+done
 rm -rf "$work"
 mkdir -p "$work"
+
+# Timer sessions run in the background, at most four at once on one thread each, and a session that fails fails the
+# trial. Their results are read from the logs once all have ended, in a fixed order.
+sessions=0
+session() {
+    if [ $sessions -ge 4 ]; then
+        wait -n || status=1
+        sessions=$((sessions - 1))
+    fi
+    "$@" &
+    sessions=$((sessions + 1))
+}
+settle() {
+    while [ $sessions -gt 0 ]; do
+        wait -n || status=1
+        sessions=$((sessions - 1))
+    done
+}
+result() {
+    grep '^integration:' "$work/$1.log" || { tail -n 5 "$work/$1.log"; status=1; }
+}
 
 corner_libs() {
     local libs=""
@@ -31,39 +78,41 @@ top() {
     mkdir -p "$work/$log"
     TRIAL_HANDOFF=$handoff TRIAL_WORK=$work/$log TRIAL_CORNER=$corner TRIAL_MODE=$mode TRIAL_PLATFORM=$platform \
         TRIAL_LIBERTY_MAX=$max TRIAL_LIBERTY_MIN=$min TRIAL_SDC=$sdc \
-        sta -no_init -exit "$root/tests/integration/top.tcl" > "$work/$log.log" 2>&1
+        sta -no_init -threads 1 -exit "$root/tests/integration/top.tcl" > "$work/$log.log" 2>&1
 }
 
 # four abstracts in one top level, in each mode
-for corner in SS FF; do
+nominal_log() {
+    if [ $1 = shift ]; then echo shift_$2; else echo top_$2; fi
+}
+for corner in $corners; do
     for mode in func shift; do
-        log=top_$corner
-        [ $mode = shift ] && log=shift_$corner
-        top $mode $corner "$handoff/akialoa_tsu_${mode}_${corner}_max.lib" "$handoff/akialoa_tsu_${mode}_${corner}_min.lib" \
-            $log || status=1
-        grep '^integration:' "$work/$log.log" || { tail -n 5 "$work/$log.log"; status=1; }
+        session top $mode $corner "$handoff/akialoa_tsu_${mode}_${corner}_max.lib" \
+            "$handoff/akialoa_tsu_${mode}_${corner}_min.lib" $(nominal_log $mode $corner)
     done
 done
 
 # the hand-off constraints on the hand-off netlist and parasitics
-for corner in SS FF; do
+flat() {
+    TRIAL_HANDOFF=$handoff TRIAL_CORNER=$2 TRIAL_MODE=$1 TRIAL_LIBS="$(corner_libs $2)" \
+        sta -no_init -threads 1 -exit "$root/tests/integration/flat.tcl" > "$work/flat_$1_$2.log" 2>&1
+}
+for corner in $corners; do
     for mode in func shift; do
-        TRIAL_HANDOFF=$handoff TRIAL_CORNER=$corner TRIAL_MODE=$mode TRIAL_LIBS="$(corner_libs $corner)" \
-            sta -no_init -exit "$root/tests/integration/flat.tcl" > "$work/flat_${mode}_$corner.log" 2>&1 || status=1
-        grep '^integration:' "$work/flat_${mode}_$corner.log" || { tail -n 5 "$work/flat_${mode}_$corner.log"; status=1; }
+        session flat $mode $corner
     done
 done
 
 # The tabulated arcs against the block's own timing at the four corners of the range that the integration notes
 # state, a driver from BUFx2_ASAP7_75t_L to BUFx8_ASAP7_75t_L at every input and a load from 5 to 30 fF at every
 # output: the flat netlist gives the block's figures with that driver and load, and the top level from the abstracts
-# must agree within the tolerance. The func and shift checks of one point run at once.
+# must agree within the tolerance.
 range_check() {
     local mode=$1 corner=$2 driver=$3 load=$4 log=$5 max=${6:-} min=${7:-}
     if [ -z "$max" ]; then
         TRIAL_HANDOFF=$handoff TRIAL_CORNER=$corner TRIAL_MODE=$mode TRIAL_LIBS="$(corner_libs $corner)" \
             TRIAL_DRIVER=$driver TRIAL_LOAD=$load TRIAL_FIGURES=$work/${log}_flat.txt \
-            sta -no_init -exit "$root/tests/integration/flat.tcl" > "$work/${log}_flat.log" 2>&1 \
+            sta -no_init -threads 1 -exit "$root/tests/integration/flat.tcl" > "$work/${log}_flat.log" 2>&1 \
             || { tail -n 5 "$work/${log}_flat.log"; return 1; }
         max=$handoff/akialoa_tsu_${mode}_${corner}_max.lib
         min=$handoff/akialoa_tsu_${mode}_${corner}_min.lib
@@ -71,30 +120,44 @@ range_check() {
     TRIAL_DRIVER=$driver TRIAL_LOAD=$load TRIAL_BLOCK_FIGURES=${TRIAL_BLOCK_FIGURES:-$work/${log}_flat.txt} \
         top $mode $corner "$max" "$min" $log
 }
-for corner in SS FF; do
-    for driver in BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L; do
-        for load in 5 30; do
-            sessions=""
+drivers="BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L"
+loads="5 30"
+for corner in $corners; do
+    for driver in $drivers; do
+        for load in $loads; do
             for mode in func shift; do
-                range_check $mode $corner $driver $load range_${mode}_${corner}_${driver%%_*}_$load &
-                sessions="$sessions $!"
+                session range_check $mode $corner $driver $load range_${mode}_${corner}_${driver%%_*}_$load
             done
-            for session in $sessions; do
-                wait $session || status=1
-            done
+        done
+    done
+done
+settle
+
+for corner in $corners; do
+    for mode in func shift; do
+        result $(nominal_log $mode $corner)
+    done
+done
+for corner in $corners; do
+    for mode in func shift; do
+        result flat_${mode}_$corner
+    done
+done
+for corner in $corners; do
+    for driver in $drivers; do
+        for load in $loads; do
             for mode in func shift; do
-                log=range_${mode}_${corner}_${driver%%_*}_$load
-                grep '^integration:' "$work/$log.log" || { tail -n 5 "$work/$log.log"; status=1; }
+                result range_${mode}_${corner}_${driver%%_*}_$load
             done
         done
     done
 done
 
 # Negative cases, each of which must fail: the SS abstracts without the setup arc of ingress_data[0] in func and of
-# scan_in[0] in shift, the FF abstract read as SS, the range check at 60 fF, beyond the outputs' max_capacitance and
-# the load table, and the SS func abstract with the clock-to-output table of egress_valid raised by 20 ps from
-# 23.04 fF up, checked at 30 fF. The tables extrapolate to 60 fF within the tolerance, so that case fails on the
-# limit alone.
+# scan_in[0] in shift, the FF abstract read as SS, the SS abstract read as TT, the range check at 60 fF, beyond the
+# outputs' max_capacitance and the load table, and the SS func abstract with the clock-to-output table of
+# egress_valid raised by 20 ps from 23.04 fF up, checked at 30 fF. The tables extrapolate to 60 fF within the
+# tolerance, so that case fails on the limit alone.
 remove_setup() {
     HANDOFF_IN=$1 HANDOFF_OUT=$2 HANDOFF_PIN=$3 tclsh /dev/stdin <<'EOF'
 set channel [open $::env(HANDOFF_IN)]
@@ -138,6 +201,8 @@ negative negative_shift_arc "unconstrained top ports: .*tsu0_scan_in\[0\]" top s
     "$work/broken_shift_SS_max.lib" "$work/broken_shift_SS_min.lib"
 negative negative_corner "integration: FAIL func at SS" top func SS "$handoff/akialoa_tsu_func_FF_max.lib" \
     "$handoff/akialoa_tsu_func_FF_min.lib"
+negative negative_typical "integration: FAIL func at TT" top func TT "$handoff/akialoa_tsu_func_SS_max.lib" \
+    "$handoff/akialoa_tsu_func_SS_min.lib"
 negative negative_load "integration: SS: .* pins beyond the abstracts' limits" \
     range_check func SS BUFx8_ASAP7_75t_L 60
 for side in max min; do
