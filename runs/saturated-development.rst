@@ -78,6 +78,9 @@ Against release 2.0
    * - Wire length, vias
      - 372,754.5 um, 581,700
      - 372,995.4 um (+240.9), 581,866 (+166)
+   * - Vias V1 / V2 / V3 / V4 / V5 / V6
+     - 178,823 / 322,321 / 64,691 / 9,846 / 5,705 / 314
+     - 178,833 / 322,395 / 64,727 / 9,872 / 5,725 / 314
    * - Setup at SS, hold at FF (``func``)
      - +25.092 ps, +9.418 ps
      - +25.094 ps, +9.418 ps
@@ -96,6 +99,9 @@ Against release 2.0
    * - Power at SS (sign-off's workload)
      - 118.489 mW
      - 118.489 mW
+
+Wire lengths and the via total are the sign-off's; the vias by layer come from ``tools/wire_layers.tcl`` on both
+databases, whose total differs by the same 166. No wire or via from V6 up changed.
 
 The change gives no margin of release 2.0 away. Its new paths (``make saturated-timing``, from the change's own
 extraction) have at least 1.41 ns of setup slack at SS and 28.2 ps of hold at FF:
