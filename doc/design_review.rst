@@ -458,7 +458,8 @@ Findings
      - The notes and the README describe release 2.1. The integration trial times the new arc with the other egress
        pins.
      - The integration trial on the change's views.
-     - planned: the hand-off and integration trial on the change's views
+     - passed in the development run of release 2.1: the integration trial passed on the change's views at SS, TT
+       and FF, largest difference 4.5 ps as for release 2.0; the notes and the README describe release 2.1
    * - 41
      - The plan expected the run east on M4 to M7 and said that the tie wires ran on M1. In the trial the run is on M6,
        no M1 wire changes, and V1's enclosure changes M1 shapes.

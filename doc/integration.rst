@@ -15,6 +15,13 @@ and grid of releases 1.5 and 1.6, with the beam tag of release 1.6 in its RTL, a
 groups of spare cells for later metal-only changes; release 1.6's figures are in its run record. Figures that rest on
 the macros' typical-only Liberty views are estimates.
 
+Release 2.1 changes the layout in metal only: tag bit 28 carries ``SATURATED`` from a port register in ``clk_qtr``, and
+``ID`` reads version 3 (Akialoa-TSU interface, Tag). Pins, pin order, outline, grid and every cell stay release 2.0's.
+Its views, from the development run of the change (run record Release 2.1, development run), gave the same port group
+figures, ingress hold at the pin edge and power as release 2.0's, with an arc on ``egress_tag[28]`` added, and the
+trial passed on them with the same largest difference. Until release 2.1's release run is recorded, the figures below
+are release 2.0's.
+
 Hand-off views
 --------------
 
@@ -196,8 +203,8 @@ are tables over its transition. The clock transitions are 5, 10, 20, 40 and 80 p
 ps, and the loads 1.44, 2.88, 5.76, 11.52, 23.04 and 46.08 fF, the kit's own breakpoints. Each input carries the
 capacitance of its routed net and loads, each timed input the last point of its index as its ``max_transition``, and
 each output a ``max_capacitance`` of 30 fF. The driving cell itself is left out of the arcs, and the top level adds the
-delay of its own driver into the pin capacitance that the abstract gives. Outputs ``egress_tag[31:28]`` are tied low in
-the layout and have no arc, since bits 27:26 carry ``BEAM``. Each corner has a late view for setup and an early view
+delay of its own driver into the pin capacitance that the abstract gives. Outputs ``egress_tag[31:29]`` are tied low in
+the layout and have no arc (``egress_tag[31:28]`` in release 2.0, before ``SATURATED``). Each corner has a late view for setup and an early view
 for hold, read with ``read_liberty -max`` and ``-min``.
 
 The arcs hold for any driver from ``BUFx2_ASAP7_75t_L`` to ``BUFx8_ASAP7_75t_L`` at every input, the clock pins
@@ -709,6 +716,10 @@ under 12 ps of hold at the pin edge), followed by the ECO rounds above. In its r
 start cell moved, 45 cells were added and 518 nets routed again, and the sign-off passed. From release 2.0 the change
 is part of the RTL, and the block is built again from synthesis with spare cells for later metal-only changes
 (Akialoa-TSU specification, Spare cells). For the SoC the pins, pin order, outline and grid stay those of release 1.5.
+Release 2.1 is the first change made in metal only with those spares (Akialoa-TSU specification, Metal-only change of
+release 2.1): ``make saturated`` joins 13 spares to the design's nets and routes the 28 changed nets again, with no
+repair, placement or fill step, and ``make signoff-saturated`` writes its views into ``build/saturated/handoff`` and runs
+the trial on them.
 
 Checks
 ------

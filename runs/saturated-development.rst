@@ -158,8 +158,30 @@ The spare report passed every item and lists the 13 spares with their nets. Over
 (42.8 um), 16 an ``AO22x1`` (31.1 um) and 12 a ``BUFx4`` (30.7 um). That is finding 43 of the design review, and the
 next base's mix takes it up.
 
+Hand-off and integration trial
+------------------------------
+
+``make handoff`` with the change's database, configuration and patched bench (the overrides that
+``make signoff-saturated`` passes) wrote 23 views into ``build/saturated/handoff`` in about 64 minutes, and the integration
+trial of commit 753b9fa passed on them in 744 s (``tests/integration/run.sh build/saturated/handoff``), at SS, TT and FF
+in both modes and at the four corners of the range, with its six negative cases failing as they must. The abstracts
+now carry a clock-to-output arc on ``egress_tag[28]``, which the trial times in the ``egress_tag`` group.
+
+.. code-block:: text
+
+   func  SS  2.5 ps  ingress_valid hold,   BUFx2, 30 fF
+   shift SS  4.5 ps  ingress_valid setup,  BUFx2, 30 fF
+   func  TT  1.5 ps  div_sync setup,       BUFx2, 30 fF
+   shift TT  3.8 ps  ingress_valid setup,  BUFx2, 30 fF
+   func  FF  1.4 ps  div_sync setup,       BUFx2, 30 fF
+   shift FF  3.2 ps  egress_data hold,     BUFx2, 30 fF
+
+These are the largest differences between the top level and the block in each mode and corner, the same as release
+2.0's views give. Ingress hold at the ``clk_core`` pin edge at FF is +12.9 ps in the block and +13.0 ps at the top
+level, as in release 2.0. Power in ``func`` with the workload's activity is 118.49 / 119.81 / 123.82 mW at SS / TT / FF,
+of which the spare cells take 0.13 / 0.14 / 0.18 mW, unchanged at this resolution.
+
 Not run here
 ------------
 
-``signoff run --record`` and ``--release`` on the change (the release run makes the record), and the hand-off and
-integration trial on the change's views, which follow in the next section once they have run.
+``signoff run --record`` and ``--release`` on the change's configuration. The release run makes the record.
