@@ -1554,8 +1554,12 @@ extracted parasitics and placement estimates for the 28 opened nets, at SS (setu
      - +25.1, as release 2.0
      - +9.4, as release 2.0
 
-Every new path starts in ``clk_half`` or ``clk_qtr`` and has more than 1.4 ns of setup slack, so the paths behind two
-gates and a 92 um wire cost nothing that binds. Every new hold path has over 40 ps at FF, so the change takes none of
+The longest new paths at SS take 410 ps from the tagger's ``reset_q`` through its buffers and the ``NOR2x1`` into the
+``SATURATED`` register, 378 ps and 334 ps from the tracker's registers through the old readback terms, the ``OAI22x1``
+and the inverter into ``read_data_b_q[16]`` and ``[28]``, 171 ps from the ``SATURATED`` register along the run east,
+and 147 ps from the egress port register's clock pin to ``egress_tag[28]``. Every new path starts in ``clk_half`` or
+``clk_qtr`` and has more than 1.4 ns of setup slack, so the paths behind two gates and a 92 um wire cost nothing that
+binds. Every new hold path has over 40 ps at FF, so the change takes none of
 the group's ``BUFx2`` spares for hold. The loads added to ``below_high`` and ``low_or_idle`` (each with 23 loads) and to
 ``fields_idle`` lie on ``clk_half`` paths with over 1.4 ns to spare.
 
