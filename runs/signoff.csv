@@ -31,3 +31,19 @@ akialoa_tsu_beam_tag,setup_slack_ns,0.004959
 akialoa_tsu_beam_tag,synth_cells,51171
 akialoa_tsu_beam_tag,timed_endpoints,36145
 akialoa_tsu_beam_tag,wire_length_um,385722
+akialoa_tsu_saturated,bench_latency_qtr_cycles,3
+akialoa_tsu_saturated,bench_pass_cycles,512
+akialoa_tsu_saturated,cell_area_um2,7724.98
+akialoa_tsu_saturated,core_area_um2,25031.8
+akialoa_tsu_saturated,die_area_um2,26051.3
+akialoa_tsu_saturated,excepted_endpoints,20
+akialoa_tsu_saturated,exceptions,9
+akialoa_tsu_saturated,hold_slack_ns,0.009418
+akialoa_tsu_saturated,latency_spread_qtr_cycles,0
+akialoa_tsu_saturated,max_delays_ns,1
+akialoa_tsu_saturated,period_ns,1
+akialoa_tsu_saturated,power_mw,118.489
+akialoa_tsu_saturated,setup_slack_ns,0.025094
+akialoa_tsu_saturated,synth_cells,51558
+akialoa_tsu_saturated,timed_endpoints,36835
+akialoa_tsu_saturated,wire_length_um,372995
