@@ -298,7 +298,7 @@ Findings
      - The spare report's count of groups within reach of each register; a metal-only change on release 2.0.
      - partly passed: in the development run of release 2.0, 629 of 6,111 registers have one group within 30
        um and the rest two to eight. The change of release 2.1 took all it needed from three groups, each the
-       nearest to its place, and used no second group (the development run of release 2.1 (run record Release 2.1, development run)); finding 43 gives what it left
+       nearest to its place, and used no second group (the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1)); finding 43 gives what it left
    * - 24
      - Spare registers hung on the three clock roots are sinks scattered 44 um apart over the die, with few of the
        design's ungated registers near them, so the tree builds leaves for them alone and balances every other sink
@@ -325,7 +325,7 @@ Findings
      - The spare report's list of gated spare registers; a metal-only change on release 2.0.
      - partly passed: 60 of 228 spare registers are gated in the development run of release 2.0. The change of
        release 2.1 needed two ungated registers and found them on free leaves in reach, so no hold mux was built
-       (the development run of release 2.1 (run record Release 2.1, development run))
+       (the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1))
    * - 26
      - The plan gave no procedure for the metal-only change. The ECO stage's late step, root balance, repair and
        legalisation and the fill step add, remove or move cells, any of which breaks a check that keeps every cell
@@ -335,7 +335,7 @@ Findings
        times the result, with hold and slew fixed by spare buffers in reach. The spares are fixed in place after
        their first legalisation.
      - A metal-only change on release 2.0, judged with the sign-off's ``base_layers``.
-     - passed in the development run of release 2.1 (run record Release 2.1, development run): ``frozen`` keeps base layers, placement, clock tree, ports, pins, pin order and outline, with
+     - passed in the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1): ``frozen`` keeps base layers, placement, clock tree, ports, pins, pin order and outline, with
        no cell added, removed, moved or resized and 31 nets rerouted
    * - 27
      - Every unused input of a used gate was left on the tie low, so a ``NAND3x1`` used as a two-input gate or a
@@ -354,7 +354,7 @@ Findings
      - Stated as a limit: a hold fix beyond one group's buffers takes buffers of the next group, and a spare register
        is best used on the leaf of the registers it talks to, which its clock net gives near its neighbours.
      - A metal-only change on release 2.0.
-     - passed in the development run of release 2.1 (run record Release 2.1, development run): the change's new hold paths have +28.2 ps or more at FF after routing, and it took no spare
+     - passed in the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1): the change's new hold paths have +28.2 ps or more at FF after routing, and it took no spare
        buffer for hold
    * - 29
      - The plan counted one 30 um wire for a joined spare. A spare in series has a wire out and a wire back, about
@@ -363,7 +363,7 @@ Findings
      - The plan states the cost of a spare in series and that a change at 1 GHz can take it only where the path has
        the slack (Akialoa-TSU specification, Spare cells, Count and spacing).
      - Timing at SS of a metal-only change on release 2.0.
-     - passed in the development run of release 2.1 (run record Release 2.1, development run): every new path has over 1.41 ns of setup slack at SS in ``clk_half`` or ``clk_qtr``, the
+     - passed in the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1): every new path has over 1.41 ns of setup slack at SS in ``clk_half`` or ``clk_qtr``, the
        egress path with a ``NOR2x1``, a ``BUFx4`` and a 95 um wire in series included
    * - 30
      - The reach is a sum of x and y distances between cell centres and ignores the macros, which block M1 to M4, so
@@ -372,7 +372,7 @@ Findings
      - The plan states that such a wire climbs over the macro on M5 to M7 or runs round it, and that the reach does
        not count that detour.
      - Not measured on the base; the routed length of a metal-only change's wires.
-     - partly passed: in the development run of release 2.1 (run record Release 2.1, development run) the 92 um run east climbs over the ``fakeram`` macros on M6 and is 94.9 um long as
+     - partly passed: in the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1) the 92 um run east climbs over the ``fakeram`` macros on M6 and is 94.9 um long as
        routed; the reach still counts no detour
    * - 31
      - An unused spare has no timing path, so no crossing pair covers it. A change that makes a new crossing, such as
@@ -382,7 +382,7 @@ Findings
      - Spare registers share their neighbours' clock net, so they arrive with the registers of their place, and the
        clock report's skew within each domain includes them.
      - The clock report's skew on release 2.0, and its crossing pairs on a metal-only change.
-     - partly passed: the two pairs that the change of release 2.1 made spread 59.8 and 43.0 ps (the development run of release 2.1 (run record Release 2.1, development run)); the spread to
+     - partly passed: the two pairs that the change of release 2.1 made spread 59.8 and 43.0 ps (the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1)); the spread to
        other future partners is not bounded
    * - 32
      - The final netlist holds spare registers that the RTL lacks, with ``QN`` on scan inputs, which the equivalence
@@ -417,14 +417,14 @@ Findings
      - ``layers`` names what the change must not touch: V6, M7, V7, M8, V8 and M9. The plan states the layers that
        the change uses, M1 to M6 and V1 to V5.
      - The sign-off's ``frozen`` on the change.
-     - passed in the development run of release 2.1: ``frozen`` 13 of 13 items, with V6 to M9 unchanged
+     - passed in the development and release runs of release 2.1: ``frozen`` 13 of 13 items, with V6 to M9 unchanged
    * - 36
      - The ``TIELOx1`` that held ``egress_tag[28]`` low was left with its output open. A cell without a connected pin
        drops out of the netlist, so the sign-off counts it as removed and ``cells_removed`` is 1 against a goal of 0.
      - high
      - The tie keeps its output on a net of its own, ``saturated_tie28_open``, and stays in place.
      - The sign-off's ``frozen`` and ``goals`` (``cells_removed``) on the change.
-     - passed in the development run of release 2.1: ``cells_removed`` 0, and ``frozen`` and ``goals`` passed
+     - passed in the development and release runs of release 2.1: ``cells_removed`` 0, and ``frozen`` and ``goals`` passed
    * - 37
      - The two used registers keep their spare names (``spare_30_half_reg_0``, ``spare_34_qtr_reg_0``), which match
        no register of the resynthesised RTL (``u_tagger.tag[28]``, ``u_egress.egress_tag[28]``). The proof must pair
@@ -432,7 +432,7 @@ Findings
      - medium
      - Run ``equiv`` and ``rtl`` on the change. A register pair left undecided would be named through its nets.
      - The sign-off's ``equiv``, ``rtl`` and ``gatesim`` on the change.
-     - passed in the development run of release 2.1: ``equiv`` 6 of 6 items, ``rtl`` 7 of 7 and ``gatesim`` 22 of 22
+     - passed in the development and release runs of release 2.1: ``equiv`` 6 of 6 items, ``rtl`` 7 of 7 and ``gatesim`` 22 of 22
    * - 38
      - The plan said that every other wire keeps its shapes, and the change script counted 28 rerouted nets. The
        router also rerouted three kept nets while it cleared its violations.
@@ -440,7 +440,7 @@ Findings
      - The count is the sign-off's ``nets_rerouted``, against a bound of 100 that the plan derives, and the script
        reports the nets that it opens and those that the router names apart.
      - The sign-off's ``goals`` (``nets_rerouted``).
-     - passed in the development run of release 2.1: ``nets_rerouted`` 31 of at most 100
+     - passed in the development and release runs of release 2.1: ``nets_rerouted`` 31 of at most 100
    * - 39
      - The plan's timing came from before routing and from ``func`` alone. Three rerouted nets are scan links
        (``address_a_q[4]``'s ``QN`` and the two used registers' ``QN``), whose hold in ``shift`` was not measured.
@@ -448,7 +448,7 @@ Findings
      - The routed change is timed by the sign-off in both modes at every corner, and the change's timing script gives
        the new paths from the change's own extraction.
      - The sign-off's ``slack``; ``make saturated-timing``.
-     - passed in the development run of release 2.1: ``slack`` 36 of 36 items, hold in ``shift`` at FF +10.2 ps for the block, and the new paths
+     - passed in the development and release runs of release 2.1: ``slack`` 36 of 36 items, hold in ``shift`` at FF +10.2 ps for the block, and the new paths
        +28.2 ps or more at FF in ``func``
    * - 40
      - The integration notes still said that ``egress_tag[31:28]`` are tied low with no arc, and the README gave
@@ -458,7 +458,7 @@ Findings
      - The notes and the README describe release 2.1. The integration trial times the new arc with the other egress
        pins.
      - The integration trial on the change's views.
-     - passed in the development run of release 2.1: the integration trial passed on the change's views at SS, TT
+     - passed in the development and release runs of release 2.1: the integration trial passed on the change's views at SS, TT
        and FF, largest difference 4.5 ps as for release 2.0; the notes and the README describe release 2.1
    * - 41
      - The plan expected the run east on M4 to M7 and said that the tie wires ran on M1. In the trial the run is on M6,
@@ -466,7 +466,7 @@ Findings
      - low
      - The plan gives the layers that the trial used.
      - The sign-off's ``frozen`` layers on the change.
-     - passed in the development run of release 2.1: the layers from V6 up are unchanged, and the plan gives M6 for the run east
+     - passed in the development and release runs of release 2.1: the layers from V6 up are unchanged, and the plan gives M6 for the run east
    * - 42
      - The plan's list of the 13 release 2.0 nets that gain loads named 14 items.
      - low
@@ -483,7 +483,7 @@ Findings
        The mix of the next base gives each group four ``INVx2`` and two ``OAI22x1`` (Akialoa-TSU specification,
        Spare cells, Mix).
      - The spare report's reach over the unused spares on the change.
-     - open for the next base: measured in the development run of release 2.1 (run record Release 2.1, development run)
+     - open for the next base: measured in the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1)
 
 Further cases
 -------------

@@ -17,10 +17,10 @@ the macros' typical-only Liberty views are estimates.
 
 Release 2.1 changes the layout in metal only: tag bit 28 carries ``SATURATED`` from a port register in ``clk_qtr``, and
 ``ID`` reads version 3 (Akialoa-TSU interface, Tag). Pins, pin order, outline, grid and every cell stay release 2.0's.
-Its views, from the development run of the change (run record Release 2.1, development run), gave the same port group
-figures, ingress hold at the pin edge and power as release 2.0's, with an arc on ``egress_tag[28]`` added, and the
-trial passed on them with the same largest difference. Until release 2.1's release run is recorded, the figures below
-are release 2.0's.
+Its views from the release run of commit 753b9fa (run record Release 2.1), equal to those of the change's development
+run, give the same port group figures, ingress hold at the pin edge and power as release 2.0's, with an arc on
+``egress_tag[28]`` added, and the trial passed on them with the same largest difference. The figures below are release
+2.0's, which release 2.1's views repeat.
 
 Hand-off views
 --------------

@@ -605,6 +605,11 @@ Not covered: a bit 28 that changes one ``clk_half`` edge ahead of the rest of th
 the comparison passed ``tracking``, ``resets`` and ``beam_switch``, because in these runs the egress register took the
 changes of both edges at once. A later occasion with ``SATURATED`` set is not checked, since the check of later
 occasions rebuilds the delay from ``CORRECTION``. Every later tag of the runs has it clear and is checked as clear.
-Two successive tags that differ in bit 28 alone would be taken as a change alone, and no run makes such a pair. The
-four-state and phase benches of the copy, with version 3, were not run here, and the copy's bench ran at gate level
-only on release 2.0's netlists. The time of ``make ci`` with the change's bench and mutants has not been measured yet.
+Two successive tags that differ in bit 28 alone would be taken as a change alone, and no run makes such a pair.
+
+In the release run of commit 753b9fa (run record Release 2.1) the sign-off of the change's configuration passed
+``bench`` (14 of 14 items), ``coverage`` (886 of 886 lines, 338 of 338 branches), ``mutants`` (28 of 30 and 18 of 20,
+the same four survivors) and ``gatesim`` (22 of 22 items on the synthesised and the change's final netlist), and the
+copy's four-state and phase benches passed on the change's netlist with ``ID`` version 3 and latency 3 at every
+``div_sync`` phase. ``make ci`` with the change's bench and mutants beside the flow passed from a clean clone of commit
+3f29f5f in 23.3 minutes while other runs shared the machine.

@@ -415,3 +415,15 @@ stage did not produce the figure.
      - 0
      - 7,725.0 um2 of cells, 57.2%
      - ``saturated-development.rst``
+   * - Release run of 753b9fa (release 2.1 and release 2.0 again), clean-checkout ``make signoff``, SIGNOFF PASS for
+       both
+     - release 2.0 bit for bit, the metal-only change (0 violations, 31 nets rerouted), sign-off of both, clock
+       report, scan shift, four-state, floorplan check, spare report, clock levels, hand-off and integration trial of
+       both; ``signoff run --release`` on the change (30 passed)
+     - +25.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,725.0 um2 of cells, 57.2%
+     - ``release-2.1.rst``
