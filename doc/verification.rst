@@ -612,4 +612,4 @@ In the release run of commit 753b9fa (run record Release 2.1) the sign-off of th
 the same four survivors) and ``gatesim`` (22 of 22 items on the synthesised and the change's final netlist), and the
 copy's four-state and phase benches passed on the change's netlist with ``ID`` version 3 and latency 3 at every
 ``div_sync`` phase. ``make ci`` with the change's bench and mutants beside the flow passed from a clean clone of commit
-3f29f5f in 23.3 minutes while other runs shared the machine.
+c435a3b in 19.0 minutes on an otherwise idle machine, and of commit 3f29f5f in 23.3 minutes while other runs shared it.
