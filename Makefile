@@ -5,27 +5,13 @@ UNITS = tsu_clock_gen tsu_config tsu_window_writer tsu_correlator tsu_farrow tsu
 
 include flow/Makefile.inc
 include flow/handoff.mk
-include eco/saturated_bench.mk
-include eco/saturated.mk
 
-.PHONY: ci test vectors test-model test-unit bench mutants early signoff integration-trial
+.PHONY: ci test vectors test-model test-unit unit-faults bench mutants early signoff integration-trial
 
-# continuous integration: model, unit benches, sign-off front end, then the flow through placement, early sign-off and
-# floorplan beside the sign-off front end and mutants of release 2.1's change. The change's line runs in the
-# background with 7 threads beside the flow's 8, without make's job server, which would let the flow's own make run its
-# steps at once; its output goes to build/ci_saturated.log, which is printed when both are done.
-ci: test-model test-unit bench mutants
-	mkdir -p build && rm -f build/ci_saturated.log build/ci_saturated.status
-	{ $(MAKE) --no-print-directory ci-saturated THREADS=7 > build/ci_saturated.log 2>&1; \
-		echo $$? > build/ci_saturated.status; } & \
-	$(MAKE) --no-print-directory ci-flow; flow=$$?; wait; \
-	cat build/ci_saturated.log; change=$$(cat build/ci_saturated.status); \
-	test "$$flow" = 0 && test "$$change" = 0
-	@echo "ci: 10 passed, 0 failed"
-
-.PHONY: ci-flow ci-saturated
-ci-flow: place check-floorplan flow-checks early
-ci-saturated: saturated-bench saturated-mutants
+# continuous integration: model, unit benches and their planted faults, sign-off front end, flow through placement,
+# early sign-off, floorplan
+ci: test-model test-unit unit-faults bench mutants place check-floorplan flow-checks early
+	@echo "ci: 9 passed, 0 failed"
 
 test: ci
 
@@ -39,6 +25,10 @@ test-model:
 test-unit:
 	@for unit in $(UNITS); do tests/unit/run.sh $$unit | tail -n 1 | grep -qx "PASS $$unit" || { echo "FAIL $$unit"; exit 1; }; echo "PASS $$unit"; done
 
+# a copy of the sources with each planted fault must fail its unit bench
+unit-faults:
+	tests/unit/faults.sh
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/bench
 
@@ -49,21 +39,13 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 # the whole sign-off: every stage from a clean checkout, the ECO stage on the routed database (make eco), signoff on the
-# ECO stage's database, then the project's own scripts on that database (release 2.0), and beside them the metal-only
-# change of release 2.1 on that database with its own sign-off and scripts (eco/saturated.mk). The change's output
-# goes to build/signoff_saturated.log, which is printed when both are done.
+# ECO stage's database, then the project's own scripts on that database
 CLOCK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_* $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*) \
 	$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 .PHONY: signoff-base
-signoff: saturated-synth eco
-	rm -f build/signoff_saturated.log build/signoff_saturated.status
-	{ $(MAKE) --no-print-directory signoff-saturated > build/signoff_saturated.log 2>&1; \
-		echo $$? > build/signoff_saturated.status; } & \
-	$(MAKE) --no-print-directory signoff-base; base=$$?; wait; \
-	cat build/signoff_saturated.log; change=$$(cat build/signoff_saturated.status); \
-	echo "signoff: release 2.0 status $$base, release 2.1 status $$change"; \
-	test "$$base" = 0 && test "$$change" = 0
+signoff: eco
+	$(MAKE) --no-print-directory signoff-base
 
 signoff-base:
 	status=0; \

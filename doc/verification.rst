@@ -613,3 +613,39 @@ the same four survivors) and ``gatesim`` (22 of 22 items on the synthesised and 
 copy's four-state and phase benches passed on the change's netlist with ``ID`` version 3 and latency 3 at every
 ``div_sync`` phase. ``make ci`` with the change's bench and mutants beside the flow passed from a clean clone of commit
 c435a3b in 19.0 minutes on an otherwise idle machine, and of commit 3f29f5f in 23.3 minutes while other runs shared it.
+
+Release 3.0 sources
+~~~~~~~~~~~~~~~~~~~
+
+From release 3.0 the change is part of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` as ``eco/saturated.patch`` had it,
+so ``make ci`` runs the model tests, the unit benches, the bench, coverage and mutants on the changed sources directly,
+and the copy, its make file and its sign-off configuration are gone. The bench and its data (``tb/``,
+``tests/cases/search_*`` and ``tests/cases/unit``) are locked from here on, so ``signoff lock`` fails on any change to
+them. ``make bench THREADS=4`` on the folded working tree (signoff 1.6d, ``--out build/signoff/bench``) passed lock (3
+of 3 items), design, bench (14 of 14 items) and coverage: 100% of lines (886 of 886) and of branches (338 of 338), the
+figures of the patched copy, with ``bench_pass_cycles`` 512 and a latency of 3 ``clk_qtr`` cycles in every run. The 27
+model tests and the seven unit benches passed (``make test-model test-unit``).
+
+The two weaknesses of the top-level bench that release 2.1 found stay, since the bench is locked: ``SATURATED`` taken
+one ``clk_half`` edge ahead of the rest of the tag passes it, and so does the range tagger that loads ``RANGE`` in every
+cycle but an occasion end. Both are caught in the unit bench of ``tsu_range_tagger``. ``make unit-faults``
+(``tests/unit/faults.sh``) applies each fault in ``tests/unit/faults`` to a copy of the sources, runs the unit bench on
+it, and fails unless the bench fails with the message that belongs to the fault. ``make ci`` runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Check that catches it
+     - Result of ``make unit-faults``
+   * - ``SATURATED`` in a register of its own, loaded with reset at ``occasion_done`` from the comparison, so that bit
+       28 changes one ``clk_half`` edge ahead of the rest of the tag
+     - Bit 28 never changes at an edge at which the rest of the tag holds
+     - 209 failing checks, the first ``FAIL tagger: SATURATED changed alone, tag 038000801003d98a after
+       038000800003d98a``
+   * - ``RANGE`` loaded in every cycle except at an occasion end (the surviving mutant of ``u_tagger.range_q``)
+     - Every tag checked whole against the expected one
+     - 315 failing checks, the first ``FAIL tagger occasion: tag 0283ffff0c3b81ed, expected 0283ffff0c4e0fec``
+
+The script was seen to fail once, on a fault file that only declares an unused register: ``FAIL
+tsu_range_tagger_saturated_early: the unit bench of tsu_range_tagger passed the faulty copy``, exit status 1.

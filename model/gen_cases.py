@@ -243,6 +243,11 @@ def tag_rows(rng):
             baseline = rng.choice((-(1 << 31), (1 << 31) - 1, 0, t))
         scale = rng.choice((0x1384, 0, 0xFFFF, rng.getrandbits(16)))
         rows.append([delay_int, delay_frac, baseline, scale, model.tag(delay_int, delay_frac, baseline, scale)])
+
+    # CORRECTION at each rail and one step either side of it
+    for difference in (0x3FFFFF, 0x400000, 0x3FFFFE, -0x400000, -0x400001, -0x3FFFFF):
+        baseline = (1000 << 8) - difference
+        rows.append([1000, 0, baseline, 0x1384, model.tag(1000, 0, baseline, 0x1384)])
     return rows
 
 

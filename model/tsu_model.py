@@ -233,14 +233,15 @@ def integ_length(value):
 
 def tag_fields(delay_int, delay_frac, baseline, range_scale):
     t = delay_int << 8 | delay_frac >> 32
-    correction = saturate(t - signed(baseline, 32), 23)
+    difference = t - signed(baseline, 32)
+    correction = saturate(difference, 23)
     distance = (t * range_scale) >> 8
-    return correction, distance
+    return correction, distance, correction != difference
 
 
-def tag_word(correction, distance, sequence, valid, beam=0):
-    return (wrap(sequence, 8) << 56 | int(valid) << 55 | wrap(correction, 23) << 32 | wrap(beam, 2) << 26
-            | wrap(distance, 26))
+def tag_word(correction, distance, saturated, sequence, valid, beam=0):
+    return (wrap(sequence, 8) << 56 | int(valid) << 55 | wrap(correction, 23) << 32 | int(saturated) << 28
+            | wrap(beam, 2) << 26 | wrap(distance, 26))
 
 
 def tag(delay_int, delay_frac, baseline, range_scale, sequence=0, valid=False, beam=0):

@@ -277,7 +277,7 @@ module tsu_config #(
     case (address_a_q)
       ADDRESS_ID: begin
         read_data[63:32] = 32'h54535531;
-        read_data[31:16] = 16'd2;
+        read_data[31:16] = 16'd3;
         read_data[15:8] = 8'(LANES);
       end
       ADDRESS_CONTROL: begin

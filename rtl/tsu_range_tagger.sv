@@ -23,6 +23,7 @@ module tsu_range_tagger (
   logic [33:0]        range_product;
   logic [25:0]        range_q;
   logic [22:0]        correction;
+  logic               saturated;
   logic [63:0]        tag_q;
 
   // reset fan-out and configuration from clk_qtr
@@ -65,10 +66,13 @@ module tsu_range_tagger (
   always_comb begin
     if (difference_q > 33'sh0_003F_FFFF) begin
       correction = 23'h3F_FFFF;
+      saturated = 1'b1;
     end else if (difference_q < -33'sh0_0040_0000) begin
       correction = 23'h40_0000;
+      saturated = 1'b1;
     end else begin
       correction = difference_q[22:0];
+      saturated = 1'b0;
     end
   end
 
@@ -78,7 +82,7 @@ module tsu_range_tagger (
     if (reset_q) begin
       tag_q <= '0;
     end else if (fields_valid_q) begin
-      tag_q <= {sequence_q, 1'b1, correction, 4'd0, occasion_beam, range_q};
+      tag_q <= {sequence_q, 1'b1, correction, 3'd0, saturated, occasion_beam, range_q};
     end
   end
 

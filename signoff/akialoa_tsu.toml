@@ -90,5 +90,5 @@ reason = "the core samples every profile read on the clk_qtr strobe between read
 
 [[allow]]
 what = "constant_output"
-names = ["egress_tag[28]", "egress_tag[29]", "egress_tag[30]", "egress_tag[31]"]
-reason = "tag bits 31:28 are zero by the interface's tag layout; BEAM takes bits 27:26 and RANGE needs 26 bits"
+names = ["egress_tag[29]", "egress_tag[30]", "egress_tag[31]"]
+reason = "tag bits 31:29 are zero by the interface's tag layout; SATURATED takes bit 28, BEAM bits 27:26 and RANGE needs 26 bits"

@@ -55,7 +55,7 @@ package akialoa_tsu_bench_pkg;
   localparam logic [63:0] TRACK_CONFIG_MASK = 64'h0000_0000_DF1F_FFFF;
   localparam logic [63:0] RANGE_SCALE_RESET = 64'h1384;
   localparam logic [63:0] CONTROL_MASK = 64'hC;
-  localparam logic [15:0] ID_VERSION = 16'd2;
+  localparam logic [15:0] ID_VERSION = 16'd3;
 
   function automatic logic [127:0] make_packet(logic [7:0] kind, logic [15:0] address, logic [63:0] data,
                                                logic [15:0] reserved);
@@ -125,6 +125,7 @@ package akialoa_tsu_bench_pkg;
     range = (delay_fine * range_scale) >>> 8;
     tag = '0;
     tag[54:32] = correction[22:0];
+    tag[28] = correction != delay_fine - baseline;
     tag[27:26] = 2'(beam);
     tag[25:0] = range[25:0];
     return tag;

@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 
+// The model's vectors are read from the project's root. A copy of the sources with vectors of its own names its
+// folder here.
+`ifndef BENCH_CASES
+`define BENCH_CASES "tests/cases"
+`endif
+
 module akialoa_tsu_tb;
 
   import akialoa_tsu_bench_pkg::*;
@@ -12,6 +18,8 @@ module akialoa_tsu_tb;
   localparam int PASS_LATENCY = 3;
   localparam int SEARCH_TAIL = 64;
   localparam int RATE_STAGE = 21;
+  localparam longint RAIL_DIFFERENCES [6] = '{64'sh3F_FFFF, 64'sh40_0000, 64'sh3F_FFFE, -64'sh40_0000, -64'sh40_0001,
+                                              -64'sh3F_FFFF};
 
   // ports
   logic clk_core = 1'b0;
@@ -218,6 +226,12 @@ module akialoa_tsu_tb;
   logic [63:0] tag_change_value [$];
   int last_tag_edge = -1;
   logic [257:0] outputs_last = '0;
+
+  // SATURATED (tag bit 28) at the egress pins, and how often it moved with a new tag
+  logic [63:0] tag_previous = '0;
+  int saturated_rises = 0;
+  int saturated_falls = 0;
+  int saturated_clears = 0;
 
   // TRACK_BEAM writes and TRACK_ENABLE as accepted at the ingress pins, for the BEAM of each tag
   int beam_write_edge [$];
@@ -469,6 +483,7 @@ module akialoa_tsu_tb;
       end
       judging = 1'b1;
       last_tag = '0;
+      tag_previous = '0;
     end
     if (zero_required(m)) begin
       if (egress_valid || egress_data != 0 || egress_rvalid || egress_rdata != 0 || egress_tag != 0) begin
@@ -568,8 +583,8 @@ module akialoa_tsu_tb;
   // end, after its last sample and no more than 64 cycles before its tag
   function automatic void check_beam(int m, logic [63:0] tag, bit restart);
     logic [3:0] choices;
-    if (tag[31:28] != 0) begin
-      fail($sformatf("egress_tag %h has bits 31:28 set", tag));
+    if (tag[31:29] != 0) begin
+      fail($sformatf("egress_tag %h has bits 31:29 set", tag));
     end
     if (restart) begin
       if (enable_edge < 0) begin
@@ -591,6 +606,24 @@ module akialoa_tsu_tb;
     logic [63:0] tag;
     bit restart;
     tag = egress_tag;
+
+    // SATURATED moves only at the edge at which the other fields take a new tag, and is clear until an occasion
+    if (tag[28] != tag_previous[28]) begin
+      if ({tag[63:29], tag[27:0]} == {tag_previous[63:29], tag_previous[27:0]}) begin
+        fail($sformatf("egress_tag bit 28 changed alone, from %h to %h (launch edge %0d)", tag_previous, tag, m));
+      end else if (tag[28]) begin
+        saturated_rises++;
+      end else if (tag == 0) begin
+        saturated_clears++;
+      end else begin
+        saturated_falls++;
+      end
+    end
+    if (tag[28] && !tag[55]) begin
+      fail($sformatf("egress_tag %h has bit 28 set before an occasion", tag));
+    end
+    tag_previous = tag;
+
     if (half_zero_pending && tag == 0) begin
       half_zero_pending = 1'b0;
     end
@@ -1290,7 +1323,7 @@ module akialoa_tsu_tb;
       int handle;
       foreach (case_profile[i]) case_profile[i] = '0;
       foreach (case_params[i]) case_params[i] = '1;
-      path = {"tests/cases/", name, "/"};
+      path = {`BENCH_CASES, "/", name, "/"};
       handle = $fopen({path, "params.hex"}, "r");
       if (handle == 0) begin
         fail($sformatf("vector file %sparams.hex not found", path));
@@ -2171,9 +2204,9 @@ module akialoa_tsu_tb;
       foreach (farrow_rows[i]) farrow_rows[i] = '1;
       foreach (loop_rows[i]) loop_rows[i] = '1;
       foreach (tag_rows[i]) tag_rows[i] = '1;
-      $readmemh("tests/cases/unit/farrow.hex", farrow_rows);
-      $readmemh("tests/cases/unit/loop.hex", loop_rows);
-      $readmemh("tests/cases/unit/tag.hex", tag_rows);
+      $readmemh({`BENCH_CASES, "/unit/farrow.hex"}, farrow_rows);
+      $readmemh({`BENCH_CASES, "/unit/loop.hex"}, loop_rows);
+      $readmemh({`BENCH_CASES, "/unit/tag.hex"}, tag_rows);
       rows = 0;
       for (int r = 0; r < 600 && farrow_rows[6 * r][16] == 1'b0; r++) begin
         y = farrow($signed(farrow_rows[6 * r][15:0]), $signed(farrow_rows[6 * r + 1][15:0]),
@@ -2319,7 +2352,28 @@ module akialoa_tsu_tb;
         check_first_occasion(occasion, lag, $sformatf("restart %0d", i));
       end
       integ_len = 512;
+
+      // CORRECTION at each rail and one step either side of it, where only the steps beyond set SATURATED. A
+      // clk_half reset with SATURATED set comes before the last one. RANGE_SCALE steps with each case, since two
+      // tags that differ in SATURATED alone would look like a change of bit 28 alone.
+      for (int i = 0; i < 6; i++) begin
+        stop_tracking();
+        if (i == 5) begin
+          reset_pulse("half", 8);
+          while (half_in_reset || core_edge < half_release_core + 8) @(core_tick);
+        end
+        baseline = lag * 256 - RAIL_DIFFERENCES[i];
+        range_scale = 64'h2345 + 64'(i);
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        start_tracking(occasion, 0);
+        check_first_occasion(occasion, lag, $sformatf("CORRECTION difference %0d", RAIL_DIFFERENCES[i]));
+      end
+      if (saturated_rises < 2 || saturated_falls < 2 || saturated_clears < 1) begin
+        fail($sformatf("egress_tag bit 28 rose %0d, fell %0d and cleared in a reset %0d times with a new tag",
+                       saturated_rises, saturated_falls, saturated_clears));
+      end
       baseline = lag * 256;
+      range_scale = 64'h2345;
 
       // path at half a sample, where the tracker must settle on the true delay
       stop_tracking();

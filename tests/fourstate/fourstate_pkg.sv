@@ -24,7 +24,7 @@ package fourstate_pkg;
   localparam logic [15:0] REPLICA0_BASE = 16'h2000;
 
   // ID above LANES
-  localparam logic [47:0] ID_VALUE = 48'h5453_5531_0002;
+  localparam logic [47:0] ID_VALUE = 48'h5453_5531_0003;
 
   // CONTROL and STATUS bits
   localparam logic [63:0] CAPTURE_ARM = 64'h1;

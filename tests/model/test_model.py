@@ -200,15 +200,27 @@ def test_nco_by_hand():
 def test_tag_by_hand():
     # t = 137 * 256 + 0x80 = 35200 and 35200 * 4996 / 256 = 686950
     frac = 0x80_0000_0001
-    assert model.tag_fields(137, frac, 35000, 0x1384) == (200, 686950)
+    assert model.tag_fields(137, frac, 35000, 0x1384) == (200, 686950, False)
     assert model.tag(137, frac, 35000, 0x1384) == 200 << 32 | 686950
     assert model.tag(137, frac, 36000, 0x1384, 3, True) == 3 << 56 | 1 << 55 | 0x7FFCE0 << 32 | 686950
-    assert model.tag_fields(1023, 2**40 - 1, -(2**31), 0xFFFF)[0] == 2**22 - 1
-    assert model.tag_fields(0, 0, 2**31 - 1, 0)[0] == -(2**22)
-    assert model.tag_fields(0, 0, 0xFFFFFFFF, 0)[0] == 1
+    assert model.tag_fields(1023, 2**40 - 1, -(2**31), 0xFFFF)[0:3:2] == (2**22 - 1, True)
+    assert model.tag_fields(0, 0, 2**31 - 1, 0)[0:3:2] == (-(2**22), True)
+    assert model.tag_fields(0, 0, 0xFFFFFFFF, 0)[0:3:2] == (1, False)
     assert model.tag_fields(1023, 2**40 - 1, 0, 0xFFFF)[1] == (262143 * 65535) >> 8
     assert model.tag(1023, 2**40 - 1, 0, 0xFFFF, 255, True, 3) >> 26 & 0x3F == 3
     assert model.tag(137, frac, 35000, 0x1384, 3, True, 2) == 3 << 56 | 1 << 55 | 200 << 32 | 2 << 26 | 686950
+
+
+def test_tag_saturated():
+    # the rails themselves are true differences; one step beyond them is clipped and flagged
+    t = 1000 << 8
+    cases = ((0x3FFFFF, 0x3FFFFF, False), (0x400000, 0x3FFFFF, True), (0x3FFFFE, 0x3FFFFE, False),
+             (-0x400000, -0x400000, False), (-0x400001, -0x400000, True), (-0x3FFFFF, -0x3FFFFF, False))
+    for difference, correction, saturated in cases:
+        assert model.tag_fields(1000, 0, t - difference, 0x1384) == (correction, (t * 0x1384) >> 8, saturated)
+        word = model.tag(1000, 0, t - difference, 0x1384, 9, True, 3)
+        assert word == (9 << 56 | 1 << 55 | (correction & 0x7FFFFF) << 32 | int(saturated) << 28 | 3 << 26
+                        | (t * 0x1384) >> 8)
 
 
 def test_packet_by_hand():

@@ -329,7 +329,7 @@ module tsu_config_tb;
     return {16'd0, 16'(searches), 16'(conflicts), 16'(header_errors)};
   endfunction
 
-  localparam logic [63:0] ID_VALUE = {32'h54535531, 16'd2, 8'(LANES), 8'd0};
+  localparam logic [63:0] ID_VALUE = {32'h54535531, 16'd3, 8'(LANES), 8'd0};
 
   int           sent;
   int           sent_list [4];

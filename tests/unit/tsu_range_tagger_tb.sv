@@ -16,6 +16,8 @@ module tsu_range_tagger_tb;
   int errors = 0;
   int checked = 0;
   int sequence_count = 0;
+  int saturated_changes = 0;
+  logic [63:0] tag_previous = '0;
 
   tsu_range_tagger u_dut (
     .clk_half_root  (clk),
@@ -39,8 +41,20 @@ module tsu_range_tagger_tb;
     difference = t - base;
     correction = difference > 64'sd4194303 ? 64'sd4194303 : (difference < -64'sd4194304 ? -64'sd4194304 : difference);
     distance = (t * scale) >>> 8;
-    return {8'(count), 1'b1, 23'(correction), 4'd0, beam, 26'(distance)};
+    return {8'(count), 1'b1, 23'(correction), 3'd0, correction != difference, beam, 26'(distance)};
   endfunction
+
+  // SATURATED changes only on an edge at which the rest of the tag changes too
+  always @(negedge clk) begin
+    if (tag[28] !== tag_previous[28]) begin
+      saturated_changes++;
+      if ({tag[63:29], tag[27:0]} === {tag_previous[63:29], tag_previous[27:0]}) begin
+        errors++;
+        $display("FAIL tagger: SATURATED changed alone, tag %h after %h", tag, tag_previous);
+      end
+    end
+    tag_previous = tag;
+  end
 
   task automatic check(string what, logic [63:0] value);
     checked++;
@@ -71,6 +85,8 @@ module tsu_range_tagger_tb;
 
   initial begin
     logic [63:0] held;
+    longint rail_differences [6];
+    rail_differences = '{64'sh3F_FFFF, 64'sh40_0000, 64'sh3F_FFFE, -64'sh40_0000, -64'sh40_0001, -64'sh3F_FFFF};
 
     repeat (8) @(posedge clk);
     rst_half <= 1'b0;
@@ -97,6 +113,13 @@ module tsu_range_tagger_tb;
     baseline <= 32'h0004_0000;
     occasion(18'h3FFFF);
 
+    // each rail of CORRECTION and one step either side of it
+    range_scale <= 16'h1384;
+    foreach (rail_differences[i]) begin
+      baseline <= 32'(64'sd70000 - rail_differences[i]);
+      occasion(18'd70000);
+    end
+
     for (int i = 0; i < 300; i++) begin
       baseline <= (i % 3 == 0) ? $urandom() : 32'($urandom_range(300000)) - 32'd20000;
       range_scale <= 16'($urandom());
@@ -112,9 +135,25 @@ module tsu_range_tagger_tb;
     sequence_count = 0;
     occasion(18'd777);
 
+    // a saturated tag holds while nothing completes, and the reset clears it with the rest
+    baseline <= 32'hFF00_0000;
+    occasion(18'd777);
+    held = tag;
+    tracking <= 1'b0;
+    repeat (6) @(posedge clk);
+    check("held saturated", held);
+    if (!held[28]) begin
+      errors++;
+      $display("FAIL tagger: SATURATED clear after a difference of 0x%h", 64'sd777 + 64'sh100_0000);
+    end
+
     rst_half <= 1'b1;
     repeat (6) @(posedge clk);
     check("reset", 64'd0);
+    if (saturated_changes < 8) begin
+      errors++;
+      $display("FAIL tagger: SATURATED changed %0d times", saturated_changes);
+    end
 
     $display("tagger: %0d checks, %0d errors", checked, errors);
     if (errors == 0) begin
