@@ -1,7 +1,14 @@
 set hub u_clock_gen.u_hub
 
 # clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The speed grade is clk_core's period in ps, CORE_PERIOD from the environment (1000 for the 1.0 GHz grade, 833.3 for
+# 1.2 GHz); the divided clocks follow it.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 1000
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # functional operation: every clock root selects its functional input
 set_case_analysis 0 [get_ports scan_mode]
@@ -98,7 +105,7 @@ set_input_delay -clock clk_half 0 [get_ports rst_half_n]
 set_input_delay -clock clk_qtr 0 [get_ports rst_qtr_n]
 set resets [get_ports {rst_core_n rst_half_n rst_qtr_n}]
 # each reset pin is asynchronous and reaches only the first stage of its synchronizers, whose second stage resolves
-# metastability, so the path is bounded rather than timed to a clock edge
-set_max_delay 1000 -ignore_clock_latency -from $resets
+# metastability, so the path is bounded by one clk_core period rather than timed to a clock edge
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # no hold check on an asynchronous pin; the synchronizer takes either value
 set_false_path -hold -from $resets

@@ -11,6 +11,8 @@ RTL_FILES ?= $(if $(DESIGN_JSON),$(shell python3 -c 'import json, sys; print(" "
 export VERILOG_FILES ?= $(abspath $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# speed grade: clk_core's period in ps, which the constraints read (1000 for 1.0 GHz, 833.3 for 1.2 GHz)
+export CORE_PERIOD ?= 1000
 
 # libraries
 MACRO_NAMES = fakeregfile_128x64 fakeram_256x64 fakeram7_256x32

@@ -6,7 +6,7 @@
 # the final run of commit b247f2f, which read +9.8 ps at sign-off and -1.2 ps from the pin edge (Akialoa-TSU design
 # review, finding 19). The check is added beside the constraints' own, so both must hold; the sign-off does not read
 # it.
-create_clock -name clk_qtr_pin -period 4000 -waveform {0 2000}
+create_clock -name clk_qtr_pin -period [expr {4 * $core_period}] -waveform [list 0 [expr {2 * $core_period}]]
 set_clock_uncertainty -setup 120 [get_clocks clk_qtr_pin]
 set_clock_uncertainty -hold 10 [get_clocks clk_qtr_pin]
 set_input_delay -clock clk_qtr_pin -max 1600 -add_delay [get_ports {ingress_data[*] ingress_valid}]
