@@ -13,6 +13,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 # speed grade: clk_core's period in ps, which the constraints read (1000 for 1.0 GHz, 833.3 for 1.2 GHz)
 export CORE_PERIOD ?= 1000
+# The flow reads synthesis's clock period from the constraints' first -period, which is a variable there.
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD)
 
 # libraries
 MACRO_NAMES = fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
