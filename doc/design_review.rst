@@ -12,7 +12,9 @@ by reading the requirements and the specification alone, before the base was bui
 measured on a trial placement. Findings 35 to 42 came from a review of the change plan of release 2.1 (SATURATED in the tag) by
 reading the requirements, the specification, the change script and release 2.0's spare and clock reports, with the gate
 functions of the release 2.0 netlist worked through, after a first trial of the change had been routed. Finding 43 came
-from the spare report on the development run of the change.
+from the spare report on the development run of the change. Findings 44 to 50 came from a review of the speed grade plan of release 3.0
+(Akialoa-TSU specification, Speed grades) by reading the requirements, the specification with the plan, release 2.1's
+reports and its timing at 833.3 ps, before the RTL changed for the grade.
 
 A finding of high severity would miss a requirement or a sign-off target, and one of medium severity would likely force a
 re-spin. A finding whose covering runs pass is marked passed, with the runs. A covering test or run that has not been run
@@ -484,6 +486,66 @@ Findings
        Spare cells, Mix).
      - The spare report's reach over the unused spares on the change.
      - open for the next base: measured in the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1)
+   * - 44
+     - The 1.2 GHz configuration runs the power check on the workload, which must clock ``clk_core`` at the period of
+       its constraints within 1%. The sign-off appends the design's ``+period_ns=1``, so the workload would run 20% slow
+       against 833.3 ps and the check would fail.
+     - medium
+     - The configuration names the workload with ``+period_ns=0.8333``, which the bench reads first (Akialoa-TSU
+       specification, Speed grades, Power and IR drop).
+     - The sign-off's power check at 1.2 GHz.
+     - planned
+   * - 45
+     - The plan aimed the three clocks at one mean of 300 ps. ``clk_qtr`` has no balance buffer and ran at 323.5 ps in
+       release 2.1, so no common mean lies below it. With equal means ``clk_core``'s latest sink, 16.1 ps above its
+       mean, stands at 339.6 ps, 10.4 ps under its limit and 2.4 ps under the ECO stage's late step. The 78.4 ps pair
+       came from the 27.3 ps root buffer that put ``clk_half`` 19.9 ps above ``clk_qtr``.
+     - medium
+     - ``clk_core`` aims 10 ps below the divided clocks, which keeps either clock from chasing the other within the
+       balance tolerance of 7 ps (Akialoa-TSU specification, Speed grades, Clock trees).
+     - The clock report on the new base: insertion, skew and every crossing pair.
+     - planned
+   * - 46
+     - The peak search's fallback cut ``power`` and the beam sums only. The squarer (48 endpoints, -127.3 ps) and the
+       compare into ``max_power`` and ``max_lag`` (39 endpoints, -104.8 ps), a one-cycle loop, were left out, and its
+       120 registers with their tags would have taken the starting utilization over 53%.
+     - medium
+     - No cut is planned in the peak search. Vt and sizing close it, and a cut would be chosen from a placed trial
+       with its tags and logic counted, the compare loop left out.
+     - Placed trials at 833.3 ps, and the sign-off's timing at 1.2 GHz.
+     - planned
+   * - 47
+     - The NCO adds ``RATE`` once a ``clk_half`` cycle, 2.035 cycles a sample at 1.0 GHz and 2.441 at 1.2 GHz, so one
+       configuration gives 1.2 times the delay step and loop gain at the higher grade, and ``ingress_valid`` is high
+       in 81.9% of ``clk_qtr`` cycles rather than 98.3%.
+     - medium
+     - The specification states that ``RATE``, ``KP_SHIFT`` and ``KI_SHIFT`` are set for the grade in use.
+     - Not covered: the bench is locked, streams in 58 of 59 ``clk_qtr`` slots and runs at 1.0 ns in every run.
+     - open
+   * - 48
+     - The plan gave ``HB4xp67`` an SS to FF delay ratio of 2.7 and SLVT buffers 1.4. Edge for edge the figures are 2.0
+       and 1.6, so 200 ps at FF costs about 354 ps at SS, within the 512 ps left for the chain. ``scan_in[7]`` in
+       ``func`` runs through 464 ps of hold cells from ``shift``, which setup repair cannot remove.
+     - low
+     - The plan states the corrected ratios. Where ``scan_in`` falls short its hold delay is built from SLVT buffers
+       too.
+     - The sign-off's timing at 1.2 GHz in ``func`` at SS and in ``shift`` at FF.
+     - planned
+   * - 49
+     - The plan's crossing figure, +35.9 ps, was ``scan_in[6]`` into a scan input, and the worst crossing between
+       registers has +249.2 ps. The tracker figure, +238.9 ps, ended at ``slot1_q``, not at the NCO. 107.16 mW was
+       read as the macros' internal power, which put 141 mW at 1.2 GHz where the dynamic part alone scales to 133.5 mW.
+     - low
+     - Corrected in the plan's tables and power estimate.
+     - The plan's tables against the timing run of release 2.1 at 833.3 ps.
+     - passed
+   * - 50
+     - Two 3:2 levels leave free low bits for two of the four chip carries, and the final add's carry-in for a third.
+     - low
+     - A third level takes the remaining carries.
+     - Equivalence of the lane against its release 2.1 form (``tests/unit/lane_equiv.sh``), and the unit bench of
+       ``tsu_correlator``.
+     - planned
 
 Further cases
 -------------

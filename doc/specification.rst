@@ -1189,7 +1189,7 @@ registers and most of the gates of one such place, and a place that needs more d
      - 2 of each clock domain with a register within 30 um of the group
      - Registers, scanned
    * - ``INVx2``
-     - 2
+     - 4
      - Inverters, drive
    * - ``NAND2x1``, ``NOR2x1``
      - 2 each
@@ -1197,9 +1197,12 @@ registers and most of the gates of one such place, and a place that needs more d
    * - ``NAND3x1``
      - 1
      - Decoder terms, load enables
-   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+   * - ``OAI22x1``
+     - 2
+     - Select and hold muxes, OR-AND terms
+   * - ``AOI22x1``, ``AO22x1``
      - 1 each
-     - Select and hold muxes, readback terms, OR-AND terms
+     - Select and hold muxes, readback terms
    * - ``XOR2x1``
      - 1
      - Parity, compare, inversion under control
@@ -1213,15 +1216,15 @@ registers and most of the gates of one such place, and a place that needs more d
      - 1 each
      - The group's constants 0 and 1
 
-A group has 17 gates, buffers and ties (1.63 um\ :sup:`2`) and up to six registers (0.36 um\ :sup:`2` each). The
+A group has 20 gates, buffers and ties (about 1.9 um\ :sup:`2`) and up to six registers (0.36 um\ :sup:`2` each). The
 registers are ``SDFHx1`` because every register of the design is a scan flop of that family, and the gates are LVT of
 the smallest drive that met the release 1.6 change, apart from the buffers, which are sized for hold and slew.
 
 The change of release 2.1 took both inverters and the only ``OAI22x1``, ``AO22x1`` and ``BUFx4`` of its main group,
 which left 420 of the 6,111 registers without an unused spare of some type within 30 um, most of them short of an
-``OAI22x1`` or an ``INVx2`` (Akialoa-TSU design review, finding 43). The next base therefore gives each group four ``INVx2`` and two
-``OAI22x1``, 20 gates, buffers and ties in all (about 1.9 um\ :sup:`2`), so the 1,128 spare cells stay just under 2% of the
-placed cells.
+``OAI22x1`` or an ``INVx2`` (Akialoa-TSU design review, finding 43). From release 3.0 each group therefore has four
+``INVx2`` and two ``OAI22x1``, so the 1,128 spare cells stay just under 2% of the placed cells. Releases up to 2.1 had
+two ``INVx2`` and one ``OAI22x1``, 17 gates, buffers and ties (1.63 um\ :sup:`2`).
 
 Count and spacing
 ~~~~~~~~~~~~~~~~~
@@ -1788,3 +1791,211 @@ takes the setup uncertainty of its capture clock. The strobes of `Crossings`_ le
      - 0.12
      - 0.08
      - 1.80
+
+Speed grades
+------------
+
+The block is built once and signed off at two grades. Only the clock frequencies differ, and every other target keeps
+its absolute value: uncertainties, derates, port delays, skew, crossing spread, insertion, outline and utilization,
+layers, Vt mix, IR drop, latency and pass length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core`` (ps)
+     - ``clk_half`` (ps)
+     - ``clk_qtr`` (ps)
+     - ``scan_clk`` (ps)
+     - Pass of 512 cycles (ns)
+   * - 1.0 GHz
+     - 1000
+     - 2000
+     - 4000
+     - 10000
+     - 512
+   * - 1.2 GHz
+     - 833.3
+     - 1666.7
+     - 3333.3
+     - 10000
+     - 427
+
+The constraints take the grade from ``CORE_PERIOD``, ``clk_core``'s period in ps, and the divided clocks follow it. The
+reset pins' bound is one ``clk_core`` period. The flow builds the database for the 1.2 GHz grade
+(``CORE_PERIOD=833.3``), and the sign-off judges that database at both grades.
+
+Ingress carries 245.76 Msps at both grades, so ``ingress_valid`` is high in 98.3% of the ``clk_qtr`` cycles at 1.0 GHz
+and in 81.9% at 1.2 GHz. The delay NCO adds ``RATE`` once a ``clk_half`` cycle, which is 2.035 cycles a sample at 1.0
+GHz and 2.441 at 1.2 GHz. ``RATE``, ``KP_SHIFT`` and ``KI_SHIFT`` therefore mean 1.2 times the delay step and loop gain at
+the higher grade, and the configuration must be set for the grade in use (Akialoa-TSU interface, Tracker registers).
+
+Release 2.1 at 833.3 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's routed database was timed at SS in ``func`` with ``CORE_PERIOD=833.3``, with the SPEF of its release run
+and the committed constraints, in one OpenSTA session of that corner. Setup WNS is -141.6 ps and TNS -25.2 ns over 346
+endpoints, against +25.1 ps at 1.0 GHz. Hold does not depend on the period, since every hold check, crossings included,
+is made at one ``clk_core`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Failing endpoints
+     - Worst slack (ps)
+     - TNS (ps)
+     - Cause
+   * - Correlator lanes, word stage (chip line and group broadcast to ``word_i``, ``word_q``)
+     - 60
+     - -141.6
+     - -4,466
+     - About 830 ps of logic: the chip decode, then four 9-bit terms and four carries added by near-ripple chains
+   * - Correlator lanes, accumulate (``accum_*``, ``result_*``)
+     - 178
+     - -134.9
+     - -12,984
+     - The first-word mux ahead of a 21-bit add, and one ``first_q`` for the four lanes of a group, since synthesis
+       merges equal registers, driving 84 loads in each lane
+   * - Peak search (squarer, ``power``, ``total``, ``max_power``, ``max_lag``)
+     - 106
+     - -136.2
+     - -7,659
+     - Adds and compares of 32 to 40 bits, each in one cycle
+   * - ``div_sync`` port register
+     - 1
+     - -137.8
+     - -138
+     - Eight ``HB4xp67`` hold cells, 660 ps at SS for the 200 ps that hold needs at FF
+   * - ``scan_in[7]`` in ``func`` into a ``clk_qtr`` chain head
+     - 1
+     - -1.8
+     - -2
+     - 464 ps of hold cells from ``shift``, under the tester timing of a port without function in ``func``
+   * - Correlator control, replica address
+     - 0
+     - +10.6
+     - 0
+     - ``chip_q`` to the replica macro address
+   * - Memory read paths (window and replica macros to their capture registers)
+     - 0
+     - +361.6
+     - 0
+     -
+   * - Crossings between ``clk_core`` and the divided clocks
+     - 0
+     - +249.2
+     - 0
+     - Timed at one ``clk_core`` period, 833.3 ps
+   * - Tracker and range tagger (``clk_half``), the NCO's accumulate included
+     - 0
+     - +238.9
+     - 0
+     - The NCO's 40-bit accumulate has over +400 ps
+
+Swapping the cells of every failing path to SLVT, in four rounds with nothing resized or moved, took 2,279 cells to SLVT
+(3,210 of 57,773 in all, 5.6%) and WNS to -21.8 ps: -18.8 ps on the word stage, -1.1 ps on the accumulate stage, -20.4
+ps on the peak search's ``power``, -19.9 ps on ``total``, -9.0 ps on the squarer. The same swap took ``div_sync`` to
+-1.7 ps at SS, but it shortens the hold cells at FF as well, so it is no fix there.
+
+The present RTL, synthesised at 833.3 ps and placed on the release 2.0 floorplan with ideal clocks and no setup repair,
+gave -106.3 ps, of which the accumulate stage took 195 endpoints (worst -106.3 ps), the word stage 56 (-89.7 ps) and the
+peak search 23 (-37.9 ps). ``div_sync`` has no hold cells at that point.
+
+Changes for 1.2 GHz
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Change
+     - Cost
+     - Effect on cycles and latency
+   * - Correlator lanes, word stage
+     - The four terms and their four carries are compressed by 3:2 carry-save adders into two vectors and added once.
+       The function in every cycle is unchanged.
+     - No register
+     - None
+   * - Correlator lanes, accumulate
+     - The first word selects between the word and the sum behind the adder instead of clearing the adder's input, so
+       ``first_q`` no longer lies on the add path.
+     - No register
+     - None
+   * - Peak search
+     - Vt and sizing. The placed trial leaves -37.9 ps on 23 endpoints, within what repair reached on the routed
+       database of release 2.1. A second stage would be cut only if the placed run after the lane changes still misses
+       by more than 5% there. The compare into ``max_power`` is a one-cycle loop and would need two interleaved maxima
+       that keep the smallest-lag rule, so it stays out of any cut.
+     - SLVT cells, counted against the Vt limit
+     - None
+   * - ``div_sync``
+     - The hold delay is built from SLVT buffers, whose delay at SS is about 1.6 times that at FF, against 2.0 for
+       ``HB4xp67`` edge for edge. About 200 ps at FF then costs about 350 ps at SS, where the setup budget leaves 512
+       ps for the chain behind the input buffer.
+     - About 14 SLVT buffers
+     - None
+   * - ``scan_in`` in ``func``
+     - Repair at 833.3 ps, with the tester timing of `Timing budgets`_ kept. Where the shift hold cells leave it short,
+       its hold delay is built from SLVT buffers as for ``div_sync``.
+     - A few SLVT buffers
+     - None
+   * - Everything else
+     - Repair and sizing at 833.3 ps
+     - SLVT cells
+     - None
+
+No change adds a register on the path from ingress to egress or to a pass, so a pass stays 512 ``clk_core`` cycles and
+the latency stays 3 ``clk_qtr`` cycles at every ``div_sync`` phase. ``LANES`` stays 8. The NCO's 40-bit accumulate
+keeps one ``clk_half`` cycle, now 1,666.7 ps.
+
+Utilization
+~~~~~~~~~~~
+
+The outline stays 228.26 x 114.13 um with a core of 25,031.8 um2, where 1% is 250 um2, or about 690 ``SDFHx1``. The
+placed trial of the present RTL at 833.3 ps starts at 52.11%, and at 52.80% with 172 um2 of spares of the new mix, which
+leaves 50 um2 under the 53% ceiling. A change that adds registers is counted against that, tags and logic included.
+
+Clock trees
+~~~~~~~~~~~
+
+The insertion limits, 350 ps for ``clk_core`` and 420 ps for the divided clocks, and the 80 ps skew and crossing spread
+are absolute, so the trees keep their structure. In release 2.1 at SS the late means were 309.6 ps for ``clk_core``,
+343.4 ps for ``clk_half`` and 323.5 ps for ``clk_qtr``, which has no balance buffer, and ``clk_core``'s latest sink was
+16.1 ps above its mean with 67.6 ps of skew. The balance aimed ``clk_core`` 20 ps below the divided clocks. ``clk_core``
+came out later than that aim, so the target that it set gave ``clk_half`` a 27.3 ps root buffer, 19.9 ps above
+``clk_qtr``, and the worst pair, 78.4 ps, runs from ``clk_half`` into ``clk_core``.
+
+With no offset, ``clk_core`` would take a root buffer up to the divided clocks' mean, and its latest sink would stand at
+339.6 ps, 10.4 ps under its limit and 2.4 ps under the point where the ECO stage's late step starts. The balance now aims
+``clk_core`` 10 ps below the divided clocks, so that neither clock chases the other within the balance tolerance of 7
+ps, and ``clk_core``'s latest sink stays near 330 ps.
+
+Vt and sizing
+~~~~~~~~~~~~~
+
+Synthesis still maps to LVT only, and SLVT enters with timing repair, which the Vt limit of 32% bounds. The swap
+experiment above puts the share near 6% before sizing. Setup repair at the tree and at global route runs at 833.3 ps,
+and the 1.0 GHz grade is met by the same database.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At 1.0 GHz the workload gave 118.49 mW at SS: 71.59 mW internal, 3.46 mW switching and 3.43 mW leakage in the cells and
+the macros' Liberty, and 40 mW of the stated macro power (2.0 mW for each 1R1W macro, 2.5 mW for each 256x64 and 1.5 mW
+for each 256x32). The dynamic part scales with frequency and the stated macro power does not, so about 133.5 mW is
+expected at SS at 1.2 GHz, plus the leakage of the added SLVT cells. The static drop, 2.03% at 1.0 GHz, is expected
+near 2.3%, within 3%.
+
+The power check runs the workload at the period of its constraints. The bench takes the first ``+period_ns`` it is
+given, so the 1.2 GHz configuration runs the workload with ``+period_ns=0.8333`` ahead of the design's 1.0 ns. The bench
+keeps its ingress pattern in ``clk_qtr`` cycles, so at 1.2 GHz it carries 295 Msps rather than 245.76, and the power of
+the window writer is overstated by about a fifth.
+
+Sign-off at two grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/akialoa_tsu.toml`` judges the database at 1.0 GHz with the specification's limits. A second configuration,
+``signoff/akialoa_tsu_1g2.toml``, judges it at 1.2 GHz with ``CORE_PERIOD`` set to 833.3 in its modes and a goal of at
+most 0.8334 ns on ``period_ns``. Both include ``signoff/akialoa_tsu.common.toml``, run on one routed database, and must
+give SIGNOFF PASS.
