@@ -6,7 +6,7 @@ UNITS = tsu_clock_gen tsu_config tsu_window_writer tsu_correlator tsu_farrow tsu
 include flow/Makefile.inc
 include flow/handoff.mk
 
-.PHONY: ci test vectors test-model test-unit unit-faults bench mutants early signoff integration-trial
+.PHONY: ci test vectors test-model test-unit unit-faults lane-equiv bench mutants early signoff integration-trial
 
 # continuous integration: model, unit benches and their planted faults, sign-off front end, flow through placement,
 # early sign-off, floorplan
@@ -28,6 +28,10 @@ test-unit:
 # a copy of the sources with each planted fault must fail its unit bench
 unit-faults:
 	tests/unit/faults.sh
+
+# the correlator lane proved equal, register for register, to the lane of release 2.1
+lane-equiv:
+	tests/unit/lane_equiv.sh
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/bench

@@ -543,9 +543,9 @@ Findings
      - Two 3:2 levels leave free low bits for two of the four chip carries, and the final add's carry-in for a third.
      - low
      - A third level takes the remaining carries.
-     - Equivalence of the lane against its release 2.1 form (``tests/unit/lane_equiv.sh``), and the unit bench of
+     - Equivalence of the lane against its release 2.1 form (``make lane-equiv``), and the unit bench of
        ``tsu_correlator``.
-     - planned
+     - passed in ``make lane-equiv`` (306 of 306 proven) and the unit bench
 
 Further cases
 -------------

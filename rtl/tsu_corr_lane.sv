@@ -19,12 +19,23 @@ module tsu_corr_lane (
     logic [8:0]  term_q [4];
     logic [3:0]  carry_i;
     logic [3:0]  carry_q;
+    logic [10:0] row_i [4];
+    logic [10:0] row_q [4];
+
+    logic [10:0] csa_sum_i [3];
+    logic [10:0] csa_sum_q [3];
+    logic [10:0] majority_i [3];
+    logic [10:0] majority_q [3];
+    logic [10:0] csa_carry_i [3];
+    logic [10:0] csa_carry_q [3];
 
     logic [10:0] word_i;
     logic [10:0] word_q;
     logic        first_q;
     logic        last_q;
 
+    logic [20:0] word_wide_i;
+    logic [20:0] word_wide_q;
     logic [20:0] accum_i;
     logic [20:0] accum_q;
     logic [20:0] total_i;
@@ -46,24 +57,49 @@ module tsu_corr_lane (
         assign carry_i[f] = chip_valid[f] & chip_i[f];
         assign term_q[f] = chip_valid[f] ? ((swap ? sum : diff) ^ {9{~chip_q[f]}}) : 9'd0;
         assign carry_q[f] = chip_valid[f] & ~chip_q[f];
+
+        assign row_i[f] = {{2{term_i[f][8]}}, term_i[f]};
+        assign row_q[f] = {{2{term_q[f][8]}}, term_q[f]};
     end
+
+    // carry-save reduction
+    // each carry vector moves up one place and takes a chip carry in its free low bit. Two levels leave room
+    // for only two of the four carries, so a third level takes the other two.
+    assign csa_sum_i[0] = row_i[0] ^ row_i[1] ^ row_i[2];
+    assign majority_i[0] = (row_i[0] & row_i[1]) | ((row_i[0] | row_i[1]) & row_i[2]);
+    assign csa_carry_i[0] = {majority_i[0][9:0], carry_i[0]};
+    assign csa_sum_i[1] = csa_sum_i[0] ^ csa_carry_i[0] ^ row_i[3];
+    assign majority_i[1] = (csa_sum_i[0] & csa_carry_i[0]) | ((csa_sum_i[0] | csa_carry_i[0]) & row_i[3]);
+    assign csa_carry_i[1] = {majority_i[1][9:0], carry_i[1]};
+    assign csa_sum_i[2] = csa_sum_i[1] ^ csa_carry_i[1] ^ {10'd0, carry_i[2]};
+    assign majority_i[2] = (csa_sum_i[1] & csa_carry_i[1]) | ((csa_sum_i[1] | csa_carry_i[1]) & {10'd0, carry_i[2]});
+    assign csa_carry_i[2] = {majority_i[2][9:0], carry_i[3]};
+
+    assign csa_sum_q[0] = row_q[0] ^ row_q[1] ^ row_q[2];
+    assign majority_q[0] = (row_q[0] & row_q[1]) | ((row_q[0] | row_q[1]) & row_q[2]);
+    assign csa_carry_q[0] = {majority_q[0][9:0], carry_q[0]};
+    assign csa_sum_q[1] = csa_sum_q[0] ^ csa_carry_q[0] ^ row_q[3];
+    assign majority_q[1] = (csa_sum_q[0] & csa_carry_q[0]) | ((csa_sum_q[0] | csa_carry_q[0]) & row_q[3]);
+    assign csa_carry_q[1] = {majority_q[1][9:0], carry_q[1]};
+    assign csa_sum_q[2] = csa_sum_q[1] ^ csa_carry_q[1] ^ {10'd0, carry_q[2]};
+    assign majority_q[2] = (csa_sum_q[1] & csa_carry_q[1]) | ((csa_sum_q[1] | csa_carry_q[1]) & {10'd0, carry_q[2]});
+    assign csa_carry_q[2] = {majority_q[2][9:0], carry_q[3]};
 
     // word sums
     // the four terms and their carries are added a cycle ahead, so the accumulator stage is a single add
     always_ff @(posedge clk) begin
-        word_i <= {{2{term_i[0][8]}}, term_i[0]} + {{2{term_i[1][8]}}, term_i[1]}
-                + {{2{term_i[2][8]}}, term_i[2]} + {{2{term_i[3][8]}}, term_i[3]}
-                + {10'd0, carry_i[0]} + {10'd0, carry_i[1]} + {10'd0, carry_i[2]} + {10'd0, carry_i[3]};
-        word_q <= {{2{term_q[0][8]}}, term_q[0]} + {{2{term_q[1][8]}}, term_q[1]}
-                + {{2{term_q[2][8]}}, term_q[2]} + {{2{term_q[3][8]}}, term_q[3]}
-                + {10'd0, carry_q[0]} + {10'd0, carry_q[1]} + {10'd0, carry_q[2]} + {10'd0, carry_q[3]};
+        word_i <= csa_sum_i[2] + csa_carry_i[2];
+        word_q <= csa_sum_q[2] + csa_carry_q[2];
         first_q <= first;
         last_q <= last;
     end
 
     // accumulate
-    assign total_i = (first_q ? 21'd0 : accum_i) + {{10{word_i[10]}}, word_i};
-    assign total_q = (first_q ? 21'd0 : accum_q) + {{10{word_q[10]}}, word_q};
+    // the first word of a pass is selected after the adder, which keeps first_q off the carry path
+    assign word_wide_i = {{10{word_i[10]}}, word_i};
+    assign word_wide_q = {{10{word_q[10]}}, word_q};
+    assign total_i = first_q ? word_wide_i : accum_i + word_wide_i;
+    assign total_q = first_q ? word_wide_q : accum_q + word_wide_q;
 
     // the result registers form a chain that shifts toward lane 0 after each pass
     always_ff @(posedge clk) begin
