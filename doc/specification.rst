@@ -1971,6 +1971,18 @@ With no offset, ``clk_core`` would take a root buffer up to the divided clocks' 
 ``clk_core`` 10 ps below the divided clocks, so that neither clock chases the other within the balance tolerance of 7
 ps, and ``clk_core``'s latest sink stays near 330 ps.
 
+Synthesis
+~~~~~~~~~
+
+ABC maps a module against its longest path and recovers area on every shorter one, and the flow's speed script gives it
+no target period. In the flat netlist the lanes and the peak search, on ``clk_core``, are therefore mapped against the
+tracker's ``clk_half`` paths, which may take twice as long. Keeping the lanes and the peak search as modules of their
+own in synthesis passed their accumulate and beam sum stages at placement, but grew the lanes by 270 um2 and put the
+starting utilization at 53.61% with the spares, over the ceiling. Synthesis stays flat, and the carry-save lane alone,
+placed at 833.3 ps, read -82.4 ps (the word stage; -68.7 ps on the accumulate stage, -33.4 ps on the peak search)
+before setup repair and met after one setup repair at SS with 399 cells resized, 276 of them to SLVT
+(``runs/speed-grade-placement.rst``). The RTL is frozen at commit 94c4a29 on that reading.
+
 Vt and sizing
 ~~~~~~~~~~~~~
 

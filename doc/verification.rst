@@ -654,7 +654,7 @@ The correlator lane of release 3.0 adds its four terms and carries by carry-save
 a pass behind the accumulator's adder (Akialoa-TSU specification, Speed grades). ``make lane-equiv``
 (``tests/unit/lane_equiv.sh``) proves it equal to release 2.1's lane, register for register, with Yosys's
 ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct -seq 2``: 306 of 306 equivalence cells proven. The script
-failed, as it must, on a copy with the last chip carry of the I part in the wrong level (11 cells unproven). On the
+failed, as it must, on a copy whose last carry-save level takes chip carry 2 of the I part twice and carry 3 not at all (11 cells unproven). On the
 changed RTL ``make bench THREADS=3`` passed lock, design, bench (14 of 14 items) and coverage with 100% of lines (884
 of 884) and of branches (342 of 342), and ``make mutants THREADS=3`` caught 28 of 30 and 18 of 20 with the same four
 survivors. The draw put one mutant in the lane, bit 0 of the last carry vector inverted, which ``phase3`` caught.

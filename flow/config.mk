@@ -11,8 +11,9 @@ RTL_FILES ?= $(if $(DESIGN_JSON),$(shell python3 -c 'import json, sys; print(" "
 export VERILOG_FILES ?= $(abspath $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-# speed grade: clk_core's period in ps, which the constraints read (1000 for 1.0 GHz, 833.3 for 1.2 GHz)
-export CORE_PERIOD ?= 1000
+# speed grade: clk_core's period in ps, which the constraints read. The database is built for the 1.2 GHz grade
+# and signed off at 1.0 GHz as well.
+export CORE_PERIOD ?= 833.3
 # The flow reads synthesis's clock period from the constraints' first -period, which is a variable there.
 export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD)
 

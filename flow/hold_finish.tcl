@@ -14,7 +14,21 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
+# div_sync has a window, hold at FF against setup at SS, that HB4xp67 cells, about twice as slow at SS as at FF, leave
+# only at 1.0 GHz. SLVT buffers, about 1.6 times as slow, give its hold delay ahead of the general repair, which then
+# finds the pin above its margin.
 set margin $::env(HOLD_SLACK_MARGIN)
+set div_sync_pin [get_pins -of_objects [get_cells {u_clock_gen.div_sync_q*}] -filter "direction == input && name == D"]
+set div_sync_buffers 0
+while {$div_sync_buffers < 40} {
+    set slack [get_property $div_sync_pin slack_min]
+    if {$slack >= $margin} break
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $div_sync_pin \
+        -buffer_name "div_sync_hold_[incr div_sync_buffers]" -net_name "div_sync_hold_net_$div_sync_buffers"
+    estimate_parasitics -placement
+}
+utl::info FLW 1028 [format "hold finish: %d SLVT buffers on div_sync, hold slack %.1f ps at FF" $div_sync_buffers $slack]
+
 repair_timing -hold -hold_margin $margin -verbose
 
 # Repair can stop at a few endpoints (RSZ-0064), mostly port paths that need several delay cells. Each endpoint still

@@ -12,12 +12,12 @@ set step [expr {$::env(SPARE_SAMPLE_STEP) * $dbu}]
 
 # gates and buffers of every group
 set group_gates {
-    INVx2_ASAP7_75t_L 2
+    INVx2_ASAP7_75t_L 4
     NAND2x1_ASAP7_75t_L 2
     NOR2x1_ASAP7_75t_L 2
     NAND3x1_ASAP7_75t_L 1
     AOI22x1_ASAP7_75t_L 1
-    OAI22x1_ASAP7_75t_L 1
+    OAI22x1_ASAP7_75t_L 2
     AO22x1_ASAP7_75t_L 1
     XOR2x1_ASAP7_75t_L 1
     BUFx2_ASAP7_75t_L 3

@@ -427,3 +427,13 @@ stage did not produce the figure.
      - 0
      - 7,725.0 um2 of cells, 57.2%
      - ``release-2.1.rst``
+   * - Placement trials at 833.3 ps: release 2.1's lane (trial 0), the carry-save lane (trial 1), lanes and peak
+       search kept as modules (trial 2)
+     - placement
+     - -106.3 / -82.4 / -48.2 (ideal clocks; 0 after one setup repair for trials 0 and 1)
+     - -13,678 / -4,600 / -741
+     - -
+     - -
+     - -
+     - 12,910.4 / 12,818.8 / 13,116.8 synthesized
+     - ``speed-grade-placement.rst``

@@ -26,7 +26,7 @@ if {![file exists $::env(SPARE_DB)]} {
 set reach 30.0
 set share_low 1.0
 set share_high 2.0
-set planned_mix [dict create INVx2 2 NAND2x1 2 NOR2x1 2 NAND3x1 1 AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1 BUFx2 3 \
+set planned_mix [dict create INVx2 4 NAND2x1 2 NOR2x1 2 NAND3x1 1 AOI22x1 1 OAI22x1 2 AO22x1 1 XOR2x1 1 BUFx2 3 \
     BUFx4 1 TIELOx1 1 TIEHIx1 1]
 set registers_per_domain 2
 set hub u_clock_gen.u_hub
