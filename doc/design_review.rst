@@ -482,10 +482,12 @@ Findings
        ``OAI22x1`` (worst 43.6 um), 377 an ``INVx2`` (42.8 um), 16 an ``AO22x1`` and 12 a ``BUFx4``.
      - medium
      - The reach is promised for the base only, and a second change at the same place takes the next group's cells.
-       The mix of the next base gives each group four ``INVx2`` and two ``OAI22x1`` (Akialoa-TSU specification,
-       Spare cells, Mix).
-     - The spare report's reach over the unused spares on the change.
-     - open for the next base: measured in the development and release runs of release 2.1 (run records Release 2.1, development run, and Release 2.1)
+       From release 3.0 each group has four ``INVx2`` and two ``OAI22x1`` (Akialoa-TSU specification, Spare cells,
+       Mix), and the share allowed goes from 2% to 2.5% of the placed cells.
+     - The spare report's reach over the unused spares with release 2.1's 13 cells taken (``SPARE_TAKEN``).
+     - partly passed: on release 2.0's database with the 13 cells taken the report gives 420, as after the real
+       change; on the placed trial 1 of release 3.0 (``runs/speed-grade-placement.rst``) 4 of 6,113 registers are
+       short, each of an ``AO22x1`` at up to 30.1 um. The final database's figure comes from ``make signoff``.
    * - 44
      - The 1.2 GHz configuration runs the power check on the workload, which must clock ``clk_core`` at the period of
        its constraints within 1%. The sign-off appends the design's ``+period_ns=1``, so the workload would run 20% slow

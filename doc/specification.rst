@@ -1223,7 +1223,8 @@ the smallest drive that met the release 1.6 change, apart from the buffers, whic
 The change of release 2.1 took both inverters and the only ``OAI22x1``, ``AO22x1`` and ``BUFx4`` of its main group,
 which left 420 of the 6,111 registers without an unused spare of some type within 30 um, most of them short of an
 ``OAI22x1`` or an ``INVx2`` (Akialoa-TSU design review, finding 43). From release 3.0 each group therefore has four
-``INVx2`` and two ``OAI22x1``, so the 1,128 spare cells stay just under 2% of the placed cells. Releases up to 2.1 had
+``INVx2`` and two ``OAI22x1``. That is 1,132 spare cells, 2.18% of the cells after placement, so the share allowed
+goes from 2% to 2.5%, and 172 um\ :sup:`2`, 0.69% of the core. Releases up to 2.1 had
 two ``INVx2`` and one ``OAI22x1``, 17 gates, buffers and ties (1.63 um\ :sup:`2`).
 
 Count and spacing
@@ -1262,7 +1263,8 @@ group holds, such as six hold buffers or four registers of one clock, takes the 
    * - Spare cells
      - 993, 228 of them registers
    * - Share of the placed cells
-     - 1% to 2%, about 1.9% after placement and 1.7% in the final database
+     - 1% to 2.5%. With the mix of releases up to 2.1, 993 cells, about 1.9% after placement and 1.7% in the final
+       database. With the mix of release 3.0, 1,132 cells, 2.18% after placement
    * - Cell area
      - 157 um\ :sup:`2`, 0.63% of the core
 
@@ -1332,6 +1334,11 @@ left its group's ties or its output has a load. For a register only ``D`` counts
 used when a cell from outside its group hangs on it. Every other spare is unused. The report fails on any of these
 items.
 
+``SPARE_TAKEN`` names spare instances that the reach over unused spares treats as used, without changing any other
+item, so that a planned change can be judged before it is made. A name that is no spare of the database fails the
+report. The sign-off runs the report once more with the 13 cells that release 2.1's change took, which measures the
+mix of release 3.0 against the 420 registers that change left short (Akialoa-TSU design review, finding 43).
+
 .. list-table::
    :header-rows: 1
 
@@ -1343,7 +1350,7 @@ items.
      - Each group holds the gates, buffers and ties above and two registers of each domain it serves.
    * - ``count``
      - All
-     - 1% to 2% of the placed cells, tap, fill and decap cells aside.
+     - 1% to 2.5% of the placed cells, tap, fill and decap cells aside.
    * - ``master``
      - All
      - The master that the instance name gives.

@@ -2,6 +2,8 @@
 # reach from every register to the nearest spare of each type, how unused spares are tied, connected and placed, and
 # how a metal-only change has connected the spares it uses.
 # Run as: SPARE_DB=build/.../6_final.odb SPARE_REPORT=build/spare_report.txt openroad -exit -no_init tools/spare_report.tcl
+# SPARE_TAKEN="spare_30_invx2_0 spare_30_bufx4_0 ..." also counts the named spares as used in the reach over the unused
+# spares, which gives the reach that a change taking them would leave.
 
 set failures 0
 proc expect {name ok detail} {
@@ -25,7 +27,7 @@ if {![file exists $::env(SPARE_DB)]} {
 # the plan
 set reach 30.0
 set share_low 1.0
-set share_high 2.0
+set share_high 2.5
 set planned_mix [dict create INVx2 4 NAND2x1 2 NOR2x1 2 NAND3x1 1 AOI22x1 1 OAI22x1 2 AO22x1 1 XOR2x1 1 BUFx2 3 \
     BUFx4 1 TIELOx1 1 TIEHIx1 1]
 set registers_per_domain 2
@@ -144,6 +146,27 @@ foreach inst [$block getInsts] {
     }
 }
 expect inputs [expr {[llength $registers] > 0}] "[llength $registers] registers, [dict size $groups] spare groups"
+
+# spares taken for the reach alone
+set taken [dict create]
+if {[info exists ::env(SPARE_TAKEN)]} {
+    set spare_types [dict create]
+    dict for {type members} $spares {
+        foreach inst $members {
+            dict set spare_types [$inst getName] $type
+        }
+    }
+    set names [regexp -all -inline {[^\s,]+} $::env(SPARE_TAKEN)]
+    set unknown [lmap name $names {expr {[dict exists $spare_types $name] ? [continue] : $name}}]
+    if {![llength $names] || [llength $unknown]} {
+        puts "FAIL  taken            SPARE_TAKEN names [llength $names] cells, [llength $unknown] of them no spare of\
+            the database [lrange $unknown 0 4]"
+        exit 1
+    }
+    foreach name $names {
+        dict set taken $name [dict get $spare_types $name]
+    }
+}
 
 # mix of each group: the planned gates, buffers and ties, and two registers of each domain it holds
 set wrong_groups {}
@@ -360,11 +383,27 @@ dict for {group counts} $summary {
         puts "      used             $group used $used_types, remaining $left_types"
     }
 }
+if {[dict size $taken]} {
+    set taken_groups [dict create]
+    dict for {name type} $taken {
+        regexp {^(spare_\d+)_} $name -> prefix
+        dict lappend taken_groups $prefix $type
+    }
+    set already [llength [lmap name [dict keys $taken] {expr {[dict exists $used $name] ? $name : [continue]}}]]
+    puts "      taken            [dict size $taken] spares taken for the remaining reach, $already of them in use"
+    foreach prefix [lsort [dict keys $taken_groups]] {
+        set counts [dict create]
+        foreach type [dict get $taken_groups $prefix] {
+            dict incr counts $type
+        }
+        puts "      taken            $prefix [lsort -stride 2 $counts]"
+    }
+}
 
 # Reach: every register to the nearest spare of each type, in x plus y between cell centres, over all spares (the
-# plan's check) and over the unused ones (a figure). Spare registers count for the registers of their own clock domain
-# only; every other type for every register. A tie in use still counts as remaining, since it can take more loads.
-# Groups in reach are those with a cell within the reach.
+# plan's check) and over the unused ones that SPARE_TAKEN does not name (a figure). Spare registers count for the
+# registers of their own clock domain only; every other type for every register. A tie in use or taken still counts as
+# remaining, since it can take more loads. Groups in reach are those with a cell within the reach.
 set types [lsort [concat [dict keys $planned_mix] register_core register_half register_qtr]]
 set positions [dict create]
 set left_positions [dict create]
@@ -372,7 +411,9 @@ foreach type $types {
     set members [expr {[dict exists $spares $type] ? [dict get $spares $type] : {}}]
     dict set positions $type [lmap inst $members {center $inst}]
     dict set left_positions $type [lmap inst $members {
-        expr {[dict exists $used [$inst getName]] && $type ni {TIELOx1 TIEHIx1} ? [continue] : [center $inst]}
+        set name [$inst getName]
+        set gone [expr {[dict exists $used $name] || [dict exists $taken $name]}]
+        expr {$gone && $type ni {TIELOx1 TIEHIx1} ? [continue] : [center $inst]}
     }]
 }
 set group_positions [dict create]
@@ -397,6 +438,9 @@ set report [open $::env(SPARE_REPORT) w]
 puts $report "# spares in use: name, group, master, then every signal pin with its net"
 foreach name [lsort [dict keys $used]] {
     puts $report "$name [join [dict get $used $name]]"
+}
+if {[dict size $taken]} {
+    puts $report "# spares taken for the remaining reach: [lsort [dict keys $taken]]"
 }
 puts $report "# spares of every group: group, then the used and the remaining cells by type"
 dict for {group counts} $summary {
