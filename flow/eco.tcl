@@ -500,12 +500,30 @@ foreach step $wanted {
             eco_skew::fix $skew_target
         }
         setup {
+            # On a database that an earlier round has routed, rebuffering stopped on a net whose global route reached
+            # one of its three pins (RSZ-0074, the check round at SS of the first run at 833.3 ps), so the rounds
+            # that route their change repair setup by sizing and Vt alone.
+            set moves [expr {$::env(ECO_ROUTE) eq "all" ? {-skip_buffering -skip_gate_cloning} : {}}]
             if {[sta::worst_slack_cmd max] < 0} {
-                repair_timing -setup -setup_margin 5 -verbose
+                repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$moves -verbose
             }
         }
         hold {
             repair_timing -hold -hold_margin $hold_margin -verbose
+
+            # Repair can leave a pin that it will not touch (RSZ-0064): a scan input in func at SS, -13.3 ps in the
+            # first run at 833.3 ps. Each such pin gets one delay cell of its own, up to three times.
+            for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
+                foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+                    set pin [get_full_name [get_property $path endpoint]]
+                    incr ::hold_serial
+                    set cell_name hold_${::name}_$::hold_serial
+                    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins $pin] \
+                        -buffer_name $cell_name -net_name ${cell_name}_net
+                    utl::info FLW 1029 "eco $::name: delay cell at $pin"
+                }
+                repair_timing -hold -hold_margin $hold_margin
+            }
         }
         ingress {
             ingress_buffers $::env(ECO_INGRESS_TARGET)

@@ -192,7 +192,7 @@ expect group_mix [expr {[dict size $groups] > 0 && ![llength $wrong_groups]}] \
     [lrange $wrong_groups 0 2]"
 set share [expr {$placed_cells ? 100.0 * $spare_count / $placed_cells : 0}]
 expect count [expr {$share >= $share_low && $share <= $share_high}] \
-    [format "%d spare cells, %.2f%% of %d placed cells (plan %.0f to %.0f%%)" $spare_count $share $placed_cells \
+    [format "%d spare cells, %.2f%% of %d placed cells (plan %g to %g%%)" $spare_count $share $placed_cells \
         $share_low $share_high]
 
 # Used and unused spares. A gate or buffer is in use when an input has left its group's ties or its output has a
