@@ -496,7 +496,7 @@ Findings
      - The configuration names the workload with ``+period_ns=0.8333``, which the bench reads first (Akialoa-TSU
        specification, Speed grades, Power and IR drop).
      - The sign-off's power check at 1.2 GHz.
-     - planned
+     - passed in the first run of the new base (133.85 mW at SS, ``runs/speed-grade-development.rst``)
    * - 45
      - The plan aimed the three clocks at one mean of 300 ps. ``clk_qtr`` has no balance buffer and ran at 323.5 ps in
        release 2.1, so no common mean lies below it. With equal means ``clk_core``'s latest sink, 16.1 ps above its
@@ -506,7 +506,8 @@ Findings
      - ``clk_core`` aims 10 ps below the divided clocks, which keeps either clock from chasing the other within the
        balance tolerance of 7 ps (Akialoa-TSU specification, Speed grades, Clock trees).
      - The clock report on the new base: insertion, skew and every crossing pair.
-     - planned
+     - failed in the first run of the new base: one pair at 82.0 ps, since a root buffer on ``clk_core`` moved the
+       target and the balance delayed ``clk_qtr`` after it (``runs/speed-grade-development.rst``)
    * - 46
      - The peak search's fallback cut ``power`` and the beam sums only. The squarer (48 endpoints, -127.3 ps) and the
        compare into ``max_power`` and ``max_lag`` (39 endpoints, -104.8 ps), a one-cycle loop, were left out, and its
@@ -515,7 +516,7 @@ Findings
      - No cut is planned in the peak search. Vt and sizing close it, and a cut would be chosen from a placed trial
        with its tags and logic counted, the compare loop left out.
      - Placed trials at 833.3 ps, and the sign-off's timing at 1.2 GHz.
-     - planned
+     - partly passed: the first run of the new base left one peak search path at -0.8 ps at 1.2 GHz
    * - 47
      - The NCO adds ``RATE`` once a ``clk_half`` cycle, 2.035 cycles a sample at 1.0 GHz and 2.441 at 1.2 GHz, so one
        configuration gives 1.2 times the delay step and loop gain at the higher grade, and ``ingress_valid`` is high
@@ -532,7 +533,8 @@ Findings
      - The plan states the corrected ratios. Where ``scan_in`` falls short its hold delay is built from SLVT buffers
        too.
      - The sign-off's timing at 1.2 GHz in ``func`` at SS and in ``shift`` at FF.
-     - planned
+     - partly passed: ``div_sync`` met setup and hold with 19 SLVT buffers in the first run of the new base;
+       ``scan_in[7]`` missed setup by 20.3 ps after the ECO stage put an ``HB4xp67`` in its 72 ps window
    * - 49
      - The plan's crossing figure, +35.9 ps, was ``scan_in[6]`` into a scan input, and the worst crossing between
        registers has +249.2 ps. The tracker figure, +238.9 ps, ended at ``slot1_q``, not at the NCO. 107.16 mW was

@@ -437,3 +437,14 @@ stage did not produce the figure.
      - -
      - 12,910.4 / 12,818.8 / 13,116.8 synthesized
      - ``speed-grade-placement.rst``
+   * - First run of the new base at 833.3 ps (sources of 00d70f3), ``make eco`` and ``make eco-final``, sign-off at
+       both grades
+     - GDS, sign-off at 1.0 GHz (all but ``record``) and 1.2 GHz (``slack``, ``record`` failed), project scripts but
+       the hand-off
+     - -20.3 at 1.2 GHz, +146.4 at 1.0 GHz
+     - -21.2 at 1.2 GHz
+     - +3.1 (at SS)
+     - 0
+     - 0
+     - 7,829.3 um2 of cells, 58.2%
+     - ``speed-grade-development.rst``
