@@ -22,11 +22,65 @@ run, give the same port group figures, ingress hold at the pin edge and power as
 ``egress_tag[28]`` added, and the trial passed on them with the same largest difference. The figures below are release
 2.0's, which release 2.1's views repeat.
 
+Release 3.0 adds a 1.2 GHz speed grade to the 1.0 GHz grade of these releases (`Speed grades`_). It is not signed off,
+and no figure in these notes comes from its database.
+
+Speed grades
+------------
+
+The block has two speed grades, which differ only in their clock periods. One database serves both, and each grade has
+hand-off views of its own. Every other figure in these notes, the port delays, uncertainties, derates and clock
+targets among them, is absolute and holds at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core`` (ps)
+     - ``clk_half`` (ps)
+     - ``clk_qtr`` (ps)
+     - ``scan_clk`` (ps)
+   * - 1.2 GHz
+     - 833.3
+     - 1666.6
+     - 3333.2
+     - 10000
+   * - 1.0 GHz
+     - 1000
+     - 2000
+     - 4000
+     - 10000
+
+``make handoff`` writes the views of the grade given as ``HANDOFF_PERIOD``, ``clk_core``'s period in ps (833.3 unless
+set), into the folder given as ``HANDOFF_DIR``, for example::
+
+   make handoff HANDOFF_PERIOD=833.3 HANDOFF_DIR=build/handoff
+   make handoff HANDOFF_PERIOD=1000 HANDOFF_DIR=build/handoff_1g0
+
+The views of one folder belong together, and a top level timed at one grade must take its views from that grade's
+folder. Between the grades ``func.sdc``, the ``func`` port figures and the power differ, and each names its grade in
+its first lines (`Hand-off views`_). ``func.sdc`` sets ``core_period`` to the grade's period and derives the divided
+clocks and the reset pins' bound from it. The ``func`` abstracts name their grade too, but their arcs count from the
+``clk_core`` edge at the pin and do not depend on the period. Their ``min_period`` is the grade's period less the
+block's worst setup slack between its registers at that corner, so it stands above the grade's period where the block
+misses setup at that grade.
+
+The hand-off and the integration trial were run at both grades on release 2.1's routed database, which was closed at
+1.0 GHz. At 1.0 GHz the views equal release 2.1's apart from the grade named in their headers, and the trial's figures
+equal those of its release run. At 1.2 GHz hold and the ``func`` abstracts are unchanged apart from the header, while
+the ``func`` setup figures are 166.7 ps lower at the ports timed against ``clk_core`` and 666.8 ps lower at ingress and
+egress. That database misses setup at 1.2 GHz, as the SS abstract's ``min_period`` of 974.91 ps and the setup of
+``div_sync`` at SS (-137.8 ps) show, and its power at SS is 133.43 mW against 118.49 mW. The trial passed at both
+grades, since it compares the top level with the block and does not judge slack. Note that at 1.2 GHz the top level
+read the setup of ``scan_in`` in ``func`` at SS as +0.2 ps against -0.9 ps in the block, within the trial's tolerance
+but on the other side of zero.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database into ``build/handoff`` and checks each one against the
-database. The files are generated and are not kept in the repository.
+``make handoff`` writes the views of one speed grade from the routed database into the folder given as
+``HANDOFF_DIR`` (``build/handoff`` unless set) and checks each one against the database and the grade. The files are
+generated and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -34,37 +88,52 @@ database. The files are generated and are not kept in the repository.
    * - File
      - Content
      - Check
+     - Speed grade
    * - ``akialoa_tsu.gds``
      - Layout
      - Identical to the flow's GDS
+     - Same at both
    * - ``akialoa_tsu.lef``
      - Abstract: pins on their edges and layers, M1 to M7 obstructed over the outline, supply pins on M8 and M9
      - Every pin of the pin order on its layer at its place, every supply shape of the database and no other, the
        obstructions
+     - Same at both
    * - ``akialoa_tsu.v``
      - Netlist without taps, fillers and decaps
      - Identical to the flow's netlist
+     - Same at both
    * - ``akialoa_tsu_SS.spef``, ``_TT``, ``_FF``
      - Extracted parasitics. ASAP7 has one rule set, so the three are alike.
      - Design name and nets present
+     - Same at both
    * - ``akialoa_tsu_func_SS_max.lib``, ``_min.lib``, and the same for TT and FF
      - Timing abstract of ``func``, late and early view at each corner
-     - Ports as in the database, operating point of the corner, the arcs of `Port timing`_
+     - Ports as in the database, operating point of the corner, the arcs of `Port timing`_, the grade in the header
+     - Named in the header
    * - ``akialoa_tsu_shift_SS_max.lib``, ``_min.lib``, and the same for TT and FF
      - Timing abstract of ``shift``, late and early view at each corner
      - Ports as in the database, operating point of the corner, the arcs of `Scan`_
-   * - ``func.sdc``, ``shift.sdc``
-     - The block's constraints, standalone
+     - Same at both
+   * - ``func.sdc``
+     - The block's ``func`` constraints, standalone
      - Timed on the hand-off netlist and parasitics, they give the sign-off figures (`Checks`_)
+     - The grade's own, named in the header
+   * - ``shift.sdc``
+     - The block's ``shift`` constraints, standalone
+     - As ``func.sdc``
+     - Same at both
    * - ``akialoa_tsu_pins.txt``
      - Pin order: port, direction, edge, layer and place, by edge and along it
      - Written from the database
+     - Same at both
    * - ``akialoa_tsu_ports.txt``
      - Worst slack of every port group in the block's own timing, by mode and corner
      - Written from the database
+     - The grade's own in ``func``, named in the header
    * - ``akialoa_tsu_power.txt``
      - Power in ``func`` at SS, TT and FF with the workload's activity (`Power`_)
-     - Every connected pin of the netlist has the workload's activity
+     - Every connected pin of the netlist has the workload's activity, and the workload ran at the grade's period
+     - The grade's own, named in the header
 
 Floorplan
 ---------
@@ -98,10 +167,10 @@ its own layer.
 Clocks and div_sync
 -------------------
 
-``clk_core`` runs at 1.0 GHz and must reach the four ``clk_core`` pins from one balanced SoC tree. The block makes
-``clk_half`` (2.0 ns) and ``clk_qtr`` (4.0 ns) at a hub in the die center, and both rise on one ``clk_core`` rising
-edge in four. ``scan_clk`` is used only in scan shift and must be held low in functional operation, together with
-``scan_mode`` and ``scan_enable``.
+``clk_core`` runs at the frequency of the speed grade and must reach the four ``clk_core`` pins from one balanced SoC
+tree. The block makes ``clk_half`` (two ``clk_core`` periods) and ``clk_qtr`` (four) at a hub in the die center, and
+both rise on one ``clk_core`` rising edge in four. ``scan_clk`` is used only in scan shift and must be held low in
+functional operation, together with ``scan_mode`` and ``scan_enable``.
 
 ``div_sync`` is sampled on every ``clk_core`` rising edge. A pulse must be sampled high on at least four consecutive
 edges. Let edge *k* be the first edge that samples it low again. Then ``clk_qtr`` rises at edge *k* + 1 + 4\ *n* and
@@ -141,7 +210,8 @@ Resets
 ------
 
 Each reset pin is asynchronous, synchronized in its own domain and applied synchronously. The pins are bounded by a
-1.0 ns maximum delay to their synchronizers and have no hold check.
+maximum delay to their synchronizers, one ``clk_core`` period of the speed grade in ``func`` and 1.0 ns in
+``shift``, and have no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +375,9 @@ were not split into parts. A smaller pin capacitance would offset part of the di
 on the SoC's driver, which the SoC's own transition and power checks read, and tables measured behind one driver would
 hold for that driver's delay only. The views are therefore unchanged.
 
-The figures below are the worst slack of each port group (ps), at the block's pin edge as budgeted above, in the
-block's own timing of the routed database and in the four-instance top level timed from the abstracts. The sign-off
+The figures below are the worst slack of each port group (ps) at the 1.0 GHz grade, at the block's pin edge as budgeted
+above, in the block's own timing of the routed database and in the four-instance top level timed from the abstracts.
+Hold does not depend on the grade. The sign-off
 column is the block's sign-off figure. Its constraints count the ingress minimum and the egress maximum from the pin
 edge, as the abstract does, but the ingress maximum, the egress minimum and the divided domains' resets from
 ``clk_qtr`` or ``clk_half`` at the divider output, which is pessimistic for those checks.
@@ -521,11 +592,12 @@ Constraints
 -----------
 
 ``func.sdc`` and ``shift.sdc`` in the hand-off are the block's own constraints with every figure resolved, and they read
-no other file. The scan ports in ``func``, and every data port in ``shift``, are timed against the arrival of the clock
-at one register near the mean of its domain, which differs by corner, so ``akialoa_tsu_corner`` must be set to SS, TT
-or FF before either file is read. The top level uses its own constraints. Top-level files written from these notes,
-as the integration trial uses them, are ``tests/integration/top.sdc`` and, for ``shift``,
-``tests/integration/top_shift.sdc``.
+no other file. ``func.sdc`` sets ``core_period`` to ``clk_core``'s period of its speed grade, where the block's
+constraints take it from ``CORE_PERIOD``. The scan ports in ``func``, and every data port in ``shift``, are timed
+against the arrival of the clock at one register near the mean of its domain, which differs by corner, so
+``akialoa_tsu_corner`` must be set to SS, TT or FF before either file is read. The top level uses its own
+constraints. Top-level files written from these notes, as the integration trial uses them, are
+``tests/integration/top.sdc`` and, for ``shift``, ``tests/integration/top_shift.sdc``.
 
 Power
 -----
@@ -536,7 +608,12 @@ the bench's workload run (175.3 us, 175,260 ``clk_core`` cycles) on the hand-off
 without cell delays and written as SAIF, and the session stops unless every connected pin has it. The macros' Liberty
 views hold only part of their power, so the stated power of each macro in the sign-off configuration (40.0 mW for the
 twenty) is added on top, as the sign-off adds it. The macros have one typical view for all corners, so their share
-does not change with the corner. The figures (mW) are from the release run, in ``akialoa_tsu_power.txt``.
+does not change with the corner. The workload runs with ``clk_core`` at the period of the speed grade, given to the
+bench as ``+period_ns`` ahead of its own, and the hand-off stops unless the run's mean ``clk_core`` period, its
+duration over its ``clk_core`` cycles, is within 2 ps of the grade's. The bench keeps its ingress pattern in ``clk_qtr``
+cycles, so at 1.2 GHz it carries more than 245.76 Msps and overstates the window writer's power (Akialoa-TSU
+specification, Power and IR drop). The figures (mW) are those of the 1.0 GHz grade from the release run, in
+``akialoa_tsu_power.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -737,19 +814,25 @@ ps of the block's sign-off figures. For the range of the arcs it times the netli
 and load in each mode, with ingress, egress and the divided domains' resets counted from the pin edge as the abstract
 counts them, and the top level with the same driver and load, at the four corners of the range at SS, TT and FF, and
 fails on a port group more than 5 ps apart or on a pin beyond the abstracts' ``max_transition`` or ``max_capacitance``.
-Six cases must fail: the SS ``func`` abstract without the setup arc of ``ingress_data[0]``, the SS ``shift`` abstract
-without the setup arc of ``scan_in[0]``, the FF abstract read as SS, the SS abstract read as TT, a load of 60 fF, beyond
-the abstracts' limit, and the SS ``func`` abstract with ``egress_valid``'s clock-to-output table raised by 20 ps from
-23.04 fF up, timed at 30 fF. The Liberty check of each view fails on a scalar arc or on a load index that does not span
-5 to 30 fF.
+Seven cases must fail: the SS ``func`` abstract without the setup arc of ``ingress_data[0]``, the SS ``shift``
+abstract without the setup arc of ``scan_in[0]``, the FF abstract read as SS, the SS abstract read as TT, the SS
+``func`` abstract in a top level at the other grade's ``clk_core`` period, a load of 60 fF, beyond the abstracts'
+limit, and the SS ``func`` abstract with ``egress_valid``'s clock-to-output table raised by 20 ps from 23.04 fF up,
+timed at 30 fF. The Liberty check of each view fails on a scalar arc or on a load index that does not span 5 to 30 fF,
+and on a ``func`` view whose header names another grade than the hand-off's.
+
+The trial takes the speed grade from ``core_period`` in the hand-off's ``func.sdc``. In ``func`` the top level runs
+``clk_core`` at that period and the neighbors' ``clk_qtr`` at four periods, and bounds the reset pins at one period. In
+``shift`` the reset bound stays 1.0 ns, as in the block's own ``shift`` constraints.
 
 The script takes the hand-off folder and a work folder, which it empties first, as its two arguments (the work folder
 also as ``INTEGRATION_WORK``). They default to ``build/handoff`` and to ``integration`` beside the hand-off folder, so
 the views of a second database, such as those of a metal-only change in a folder of their own, are checked without
-touching the first database's trial. It stops before timing anything if a view that it reads is missing, or if the work
-folder holds the hand-off folder or lies inside it. It runs at most four timer sessions at once, each on one thread. On
-the release run's views it took 12 to 13 minutes in two runs with TT, and 9 minutes with TT left out, on a machine
-shared with other work.
+touching the first database's trial. The views of the two speed grades lie beside each other, so the second grade's
+trial needs a work folder of its own (``tests/integration/run.sh build/handoff_1g0 build/integration_1g0``). It stops
+before timing anything if a view that it reads is missing, or if the work folder holds the hand-off folder or lies
+inside it. It runs at most four timer sessions at once, each on one thread. On the release run's views it took 12 to 13
+minutes in two runs with TT, and 9 minutes with TT left out, on a machine shared with other work.
 
 The abstracts are not checked against the SoC's real loads, drivers or clock trees. At 60 fF the arcs extrapolate to
 within 2.5 ps of the block, so beyond the table only the limit stops a load.

@@ -1,9 +1,14 @@
+# The speed grade is clk_core's period in ps (833.3 for 1.2 GHz, the grade that the flow builds for, and 1000 for
+# 1.0 GHz). Every session that reads the constraints gets it as CORE_PERIOD. The views of each grade go into a folder
+# of their own.
+HANDOFF_PERIOD ?= 833.3
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_DB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
 HANDOFF_FLOW_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 HANDOFF_CONSTRAINTS ?= $(FLOW_ROOT)/constraints
-# the sign-off configuration that states the macros' power, and the bench whose workload gives the activity
+# the sign-off configuration that states the macros' power, directly or in a file that it includes, and the bench
+# whose workload gives the activity
 HANDOFF_SIGNOFF_CONFIG ?= $(FLOW_ROOT)/signoff/akialoa_tsu.toml
 HANDOFF_BENCH ?= $(FLOW_ROOT)/tb/akialoa_tsu_bench_pkg.sv $(FLOW_ROOT)/tb/akialoa_tsu_tb.sv
 HANDOFF_MACRO_MODELS ?= $(FLOW_ROOT)/sim/fakeregfile_128x64.sv $(FLOW_ROOT)/sim/fakeram_256x64.sv \
@@ -33,6 +38,7 @@ handoff_reference = $(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_
 HANDOFF_VIEWS = akialoa_tsu.gds akialoa_tsu.lef akialoa_tsu.v akialoa_tsu_pins.txt akialoa_tsu_ports.txt func.sdc shift.sdc \
 	akialoa_tsu_power.txt $(foreach corner,$(HANDOFF_CORNERS),akialoa_tsu_$(corner).spef \
 	$(foreach mode,$(HANDOFF_MODES),akialoa_tsu_$(mode)_$(corner)_max.lib akialoa_tsu_$(mode)_$(corner)_min.lib))
+HANDOFF_GRADE = CORE_PERIOD=$(HANDOFF_PERIOD) HANDOFF_PERIOD=$(HANDOFF_PERIOD)
 HANDOFF_RUN = $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)
 handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 
@@ -47,7 +53,7 @@ define handoff_corner
 	$(foreach mode,$(HANDOFF_MODES),HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(mode) \
 		HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
 		HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(mode).sdc HANDOFF_FACTS=$(HANDOFF_WORK)/facts_$(mode)_$(1).tcl \
-		$(HANDOFF_RUN)/facts.tcl $(call handoff_log,facts_$(mode)_$(1)) && grep '^handoff:' $(HANDOFF_WORK)/facts_$(mode)_$(1).log;)
+		$(HANDOFF_GRADE) $(HANDOFF_RUN)/facts.tcl $(call handoff_log,facts_$(mode)_$(1)) && grep '^handoff:' $(HANDOFF_WORK)/facts_$(mode)_$(1).log;)
 	sessions=""; $(foreach mode,$(HANDOFF_MODES),HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STAGE=$(HANDOFF_STAGE) \
 		HANDOFF_CORNER=$(1) HANDOFF_MODE=$(mode) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef HANDOFF_SDC=$(HANDOFF_WORK)/$(mode)_model.sdc \
@@ -55,7 +61,7 @@ define handoff_corner
 		HANDOFF_CONSTANT=$(HANDOFF_WORK)/constant_outputs.txt \
 		HANDOFF_LIBERTY_MAX=$(HANDOFF_DIR)/akialoa_tsu_$(mode)_$(1)_max.lib \
 		HANDOFF_LIBERTY_MIN=$(HANDOFF_DIR)/akialoa_tsu_$(mode)_$(1)_min.lib \
-		$(HANDOFF_ABSTRACT_OPENROAD) $(HANDOFF_SCRIPTS)/abstract.tcl > $(HANDOFF_WORK)/abstract_$(mode)_$(1).log 2>&1 \
+		$(HANDOFF_GRADE) $(HANDOFF_ABSTRACT_OPENROAD) $(HANDOFF_SCRIPTS)/abstract.tcl > $(HANDOFF_WORK)/abstract_$(mode)_$(1).log 2>&1 \
 		& sessions="$$sessions $$!";) \
 	status=0; for session in $$sessions; do wait $$session || status=1; done; \
 	for mode in $(HANDOFF_MODES); do grep '^handoff:' $(HANDOFF_WORK)/abstract_$${mode}_$(1).log \
@@ -69,7 +75,7 @@ define handoff_check_liberty
 		HANDOFF_LIBERTY=$(HANDOFF_DIR)/akialoa_tsu_$(mode)_$(1)_$(side).lib \
 		HANDOFF_LIBRARY=akialoa_tsu_$(mode)_$(1)_$(side) HANDOFF_PINS=$(HANDOFF_DIR)/akialoa_tsu_pins.txt \
 		HANDOFF_CONSTANT=$(HANDOFF_WORK)/constant_outputs.txt HANDOFF_REFERENCE_LIB=$(call handoff_reference,$(1)) \
-		sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl $(call handoff_log,check_$(mode)_$(1)_$(side)) \
+		$(HANDOFF_GRADE) sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl $(call handoff_log,check_$(mode)_$(1)_$(side)) \
 		&& grep '^handoff:' $(HANDOFF_WORK)/check_$(mode)_$(1)_$(side).log;))
 
 endef
@@ -84,12 +90,14 @@ handoff_power_libs = $(filter-out $(foreach macro,$(HANDOFF_MACROS),%/$(macro).l
 handoff_power = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(strip $(call handoff_power_libs,$(1)))" \
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/akialoa_tsu.v HANDOFF_SPEF=$(HANDOFF_DIR)/akialoa_tsu_$(1).spef \
 	HANDOFF_SDC=$(HANDOFF_DIR)/func.sdc HANDOFF_SAIF=$(HANDOFF_WORK)/$(HANDOFF_WORKLOAD).saif \
-	HANDOFF_SAIF_SCOPE=activity_bench/bench/dut HANDOFF_SIGNOFF_CONFIG=$(HANDOFF_SIGNOFF_CONFIG) \
-	HANDOFF_POWER=$(HANDOFF_WORK)/power_$(1).txt sta -no_init -exit $(HANDOFF_SCRIPTS)/power.tcl \
+	HANDOFF_SAIF_SCOPE=activity_bench/bench/dut HANDOFF_SIGNOFF_CONFIG=$(HANDOFF_SIGNOFF_CONFIG) HANDOFF_ROOT=$(FLOW_ROOT) \
+	HANDOFF_POWER=$(HANDOFF_WORK)/power_$(1).txt $(HANDOFF_GRADE) sta -no_init -exit $(HANDOFF_SCRIPTS)/power.tcl \
 	> $(HANDOFF_WORK)/power_$(1).log 2>&1 & sessions="$$sessions $$!";
 
 .PHONY: handoff
 handoff:
+	awk 'BEGIN {exit !("$(HANDOFF_PERIOD)" ~ /^[0-9]+(\.[0-9]+)?$$/ && $(HANDOFF_PERIOD) > 0)}' \
+		|| { echo "handoff: HANDOFF_PERIOD is '$(HANDOFF_PERIOD)', expected clk_core's period in ps"; exit 1; }
 	test -s $(HANDOFF_DB) || { echo "handoff: no database $(HANDOFF_DB)"; exit 1; }
 	test -s $(HANDOFF_GDS) || { echo "handoff: no GDS $(HANDOFF_GDS)"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
@@ -111,16 +119,16 @@ handoff:
 
 	$(foreach mode,$(HANDOFF_MODES),HANDOFF_SOURCE_SDC=$(HANDOFF_CONSTRAINTS)/$(mode).sdc HANDOFF_MODE=$(mode) \
 		HANDOFF_FACTS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/facts_$(mode)_$(corner).tcl)" \
-		HANDOFF_OUT=$(HANDOFF_DIR)/$(mode).sdc tclsh $(HANDOFF_SCRIPTS)/constraints.tcl &&) true
-	! grep -n '/opt/signoff\|at_mean_arrival' $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+		HANDOFF_OUT=$(HANDOFF_DIR)/$(mode).sdc $(HANDOFF_GRADE) tclsh $(HANDOFF_SCRIPTS)/constraints.tcl &&) true
+	! grep -n '/opt/signoff\|at_mean_arrival\|::env' $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
 	HANDOFF_FACTS="$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/facts_$(mode)_$(corner).tcl))" \
-		HANDOFF_OUT=$(HANDOFF_DIR)/akialoa_tsu_ports.txt tclsh $(HANDOFF_SCRIPTS)/figures.tcl
+		HANDOFF_OUT=$(HANDOFF_DIR)/akialoa_tsu_ports.txt $(HANDOFF_GRADE) tclsh $(HANDOFF_SCRIPTS)/figures.tcl
 
 # power at each corner with the activity of the bench's workload on the hand-off netlist
 	HANDOFF_ACTIVITY=$(HANDOFF_WORK)/activity HANDOFF_SAIF=$(HANDOFF_WORK)/$(HANDOFF_WORKLOAD).saif \
 		HANDOFF_NETLIST=$(HANDOFF_DIR)/akialoa_tsu.v HANDOFF_KIT_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/stdcell \
 		HANDOFF_BENCH="$(HANDOFF_BENCH)" HANDOFF_MACRO_MODELS="$(HANDOFF_MACRO_MODELS)" \
-		HANDOFF_TEST=$(HANDOFF_WORKLOAD) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+		HANDOFF_TEST=$(HANDOFF_WORKLOAD) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_PERIOD=$(HANDOFF_PERIOD) \
 		$(HANDOFF_SCRIPTS)/activity.sh $(call handoff_log,activity)
 	grep '^handoff:' $(HANDOFF_WORK)/activity.log
 	$(foreach macro,$(HANDOFF_MACROS),sed 's/timing_type : rising_edge;/timing_type : combinational;/' \
@@ -133,7 +141,7 @@ handoff:
 		|| { tail -n 5 $(HANDOFF_WORK)/power_$$corner.log; status=1; }; done; exit $$status
 	HANDOFF_POWER="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/power_$(corner).txt)" \
 		HANDOFF_SAIF=$(HANDOFF_WORK)/$(HANDOFF_WORKLOAD).saif HANDOFF_OUT=$(HANDOFF_DIR)/akialoa_tsu_power.txt \
-		tclsh $(HANDOFF_SCRIPTS)/power_table.tcl
+		$(HANDOFF_GRADE) tclsh $(HANDOFF_SCRIPTS)/power_table.tcl
 
 	cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
 		test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
@@ -153,4 +161,4 @@ handoff:
 		$(HANDOFF_RUN)/check_lef.tcl $(call handoff_log,check_lef)
 	grep '^handoff:' $(HANDOFF_WORK)/check_lef.log
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check_liberty,$(corner)))
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), clk_core at $(HANDOFF_PERIOD) ps"

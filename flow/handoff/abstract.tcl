@@ -118,7 +118,7 @@ proc measure_arc {port direction edge side point} {
     } else {
         # launch register's insertion from the clk_core pin, clock to output, wire and output buffer
         set launch [get_full_name [get_property $end startpoint_clock]]
-        if {$arrival < 0 || $arrival >= 2000} {
+        if {$arrival < 0 || $arrival >= 2 * $::env(HANDOFF_PERIOD)} {
             error "$name: $side arrival $arrival ps is not counted from the launch edge at 0"
         }
         dict set outputs $name $side $edge $point $arrival
@@ -231,11 +231,7 @@ foreach port [signal_ports] {
     }
 }
 
-set channel [open $::env(HANDOFF_SDC)]
-if {![regexp "create_clock -name $reference -period (\\S+)" [read $channel] -> period]} {
-    error "no period of $reference in $::env(HANDOFF_SDC)"
-}
-close $channel
+set period [format %.2f [expr {[[get_clocks $reference] period] * 1e12}]]
 set pulse [dict get $facts pulse]
 set minimum_pulse [format %.2f [expr {$period / 2.0 - ([dict get $pulse actual] - [dict get $pulse required])}]]
 set minimum_period [format %.2f [expr {max([dict get $facts period minimum], $period - [dict get $facts internal_setup])}]]
@@ -435,6 +431,14 @@ proc write_library {file side} {
 }
 
 proc write_func_header {channel} {
+    global minimum_period
+    set grade $::env(HANDOFF_PERIOD)
+    puts $channel "   Speed grade [format %.1f [expr {1000.0 / $grade}]] GHz: clk_core at [format %g $grade] ps, clk_half at\
+        [format %g [expr {2 * $grade}]] ps and clk_qtr at [format %g [expr {4 * $grade}]] ps. Take the constraints,"
+    puts $channel "   port figures and power of this grade from the same hand-off folder. min_period ($minimum_period ps) is the"
+    puts $channel "   grade's period less the worst setup slack between the block's registers at this corner, or the cells' own"
+    puts $channel "   minimum period where that is larger, so it lies above the grade's period where the block misses setup."
+    puts $channel ""
     puts $channel "   Every arc counts from a rising edge of clk_core at the pin. clk_qtr rises on the clk_core edge k + 1 + 4n,"
     puts $channel "   where k is the first edge that samples div_sync low after a pulse, and clk_half on k + 1 + 2n. The"
     puts $channel "   ingress and egress arcs hold only at the clk_qtr edges, and the top level must time them as multicycle"

@@ -32,10 +32,24 @@ verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps 
     --top-module activity_bench "$work/trace.vlt" --Mdir "$work/obj" -o bench --build-jobs "$HANDOFF_THREADS" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     "$HANDOFF_NETLIST" $HANDOFF_MACRO_MODELS "$models"/*.v "$models"/*.sv $HANDOFF_BENCH "$scripts/activity_bench.sv" \
     > "$work/build.log" 2>&1 || { tail -n 20 "$work/build.log"; exit 1; }
-"$work/obj/bench" +verilator+rand+reset+2 +verilator+seed+1 +test=$HANDOFF_TEST +saif="$HANDOFF_SAIF" \
-    > "$work/run.log" 2>&1 || { tail -n 20 "$work/run.log"; exit 1; }
+
+# The bench takes the first period it is given, so the grade's period goes ahead of any other.
+period_ns=$(awk -v period="$HANDOFF_PERIOD" 'BEGIN {printf "%g", period / 1000}')
+"$work/obj/bench" +period_ns=$period_ns +verilator+rand+reset+2 +verilator+seed+1 +test=$HANDOFF_TEST \
+    +saif="$HANDOFF_SAIF" > "$work/run.log" 2>&1 || { tail -n 20 "$work/run.log"; exit 1; }
 grep -q '^BENCH PASS' "$work/run.log" \
     || { echo "handoff: the $HANDOFF_TEST run did not pass"; tail -n 20 "$work/run.log"; exit 1; }
-grep -q '(DURATION' "$HANDOFF_SAIF" || { echo "handoff: $HANDOFF_SAIF has no duration"; exit 1; }
 summary=$(grep -h '^FIGURE\|^run ' "$work/run.log" | paste -sd ' ')
-echo "handoff: activity of the $HANDOFF_TEST run in $(basename "$HANDOFF_SAIF"), $summary"
+
+# The run's mean clk_core period, its SAIF duration over its core cycles, must be the grade's. The bench's 1 ps
+# precision makes a period of 833.3 ps 834 ps.
+duration=$(grep -m 1 '^(DURATION [0-9]*)$' "$HANDOFF_SAIF" | tr -dc 0-9)
+grep -q '^(TIMESCALE 1ps)$' "$HANDOFF_SAIF" && [ -n "$duration" ] \
+    || { echo "handoff: $HANDOFF_SAIF has no duration in ps"; exit 1; }
+cycles=$(sed -n 's/^run [^:]*: \([0-9]*\) core cycles.*/\1/p' "$work/run.log")
+[ -n "$cycles" ] || { echo "handoff: the $HANDOFF_TEST run gives no core cycle count"; exit 1; }
+mean=$(awk -v duration="$duration" -v cycles="$cycles" 'BEGIN {printf "%.1f", duration / cycles}')
+awk -v mean="$mean" -v period="$HANDOFF_PERIOD" 'BEGIN {exit !(mean > period - 2 && mean < period + 2)}' \
+    || { echo "handoff: the $HANDOFF_TEST run has clk_core at $mean ps, the grade $HANDOFF_PERIOD ps"; exit 1; }
+echo "handoff: activity of the $HANDOFF_TEST run in $(basename "$HANDOFF_SAIF"), +period_ns=$period_ns," \
+    "clk_core at $mean ps over $duration ps, $summary"

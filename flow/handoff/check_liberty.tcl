@@ -31,10 +31,21 @@ if {$operating ne [nominal $::env(HANDOFF_REFERENCE_LIB)]} {
     error "$name: written at $operating (V, C), not at the corner of [file tail $::env(HANDOFF_REFERENCE_LIB)]"
 }
 
-# Every arc is a table, and the load index spans the outputs' stated range of 5 to 30 fF.
 set channel [open $liberty]
 set text [read $channel]
 close $channel
+
+# a func view names its speed grade, that of the hand-off
+if {$mode eq "func"} {
+    if {![regexp {Speed grade [0-9.]+ GHz: clk_core at ([0-9.]+) ps} $text -> grade]} {
+        error "$name: no speed grade in the header"
+    }
+    if {abs($grade - $::env(HANDOFF_PERIOD)) > 0.01} {
+        error "$name: written for clk_core at $grade ps, the hand-off's grade is $::env(HANDOFF_PERIOD) ps"
+    }
+}
+
+# Every arc is a table, and the load index spans the outputs' stated range of 5 to 30 fF.
 if {[regexp {\(scalar\)} $text]} {
     error "$name: scalar arcs, expected tables over transition and load"
 }

@@ -17,11 +17,25 @@ foreach file $::env(HANDOFF_FACTS) {
 }
 
 set channel [open $source]
-set lines [split [string trimright [read $channel] \n] \n]
+set text [string trimright [read $channel] \n]
 close $channel
+
+# The source reads the speed grade from CORE_PERIOD, so the grade's period is written in its place, with a comment
+# of its own.
+set grade $::env(HANDOFF_PERIOD)
+set label "[format %.1f [expr {1000.0 / $grade}]] GHz"
+set resolved [regsub {(?:\n#[^\n]*CORE_PERIOD[^\n]*(?:\n#[^\n]*)*)?\nif \{\[info exists ::env\(CORE_PERIOD\)\]\} \{\n\s*set (\w+) \$::env\(CORE_PERIOD\)\n\} else \{\n\s*set \1 [0-9.]+\n\}} \
+    $text "\n# speed grade $label: clk_core's period in ps, which the divided clocks follow\nset \\1 $grade" text]
+if {$mode eq "func" && $resolved != 1} {
+    error "[file tail $source]: no CORE_PERIOD in the form that this script resolves"
+}
+set lines [split $text \n]
 
 set out {}
 lappend out "# written by flow/handoff/constraints.tcl from [file tail $source] and the routed database; it reads no other file"
+if {$resolved} {
+    lappend out "# for the $label grade, clk_core at $grade ps, as the views beside it"
+}
 set variables {}
 set replaced 0
 foreach line $lines {
@@ -56,7 +70,7 @@ foreach line $lines {
         incr replaced
         continue
     }
-    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $line]} {
+    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|::env} $line]} {
         error "no rule for this line of [file tail $source]: $line"
     }
     lappend out $line

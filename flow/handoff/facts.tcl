@@ -96,9 +96,14 @@ foreach end [find_timing_paths -from [all_registers] -to [all_registers] -path_d
 dict set facts internal_setup $internal
 
 if {$mode eq "func"} {
+    set period [expr {[[get_clocks clk_core] period] * 1e12}]
+    if {abs($period - $::env(HANDOFF_PERIOD)) > 0.01} {
+        error "the constraints give clk_core [format %.2f $period] ps, the hand-off's grade is $::env(HANDOFF_PERIOD) ps"
+    }
+
     # The same ports against clk_qtr at the clk_core pin edge, before the divider, as the specification counts them.
     # The block's constraints count from the generated clk_qtr, whose edge the timer places at the divider output.
-    create_clock -name clk_qtr_pin -period 4000 -waveform {0 2000}
+    create_clock -name clk_qtr_pin -period [expr {4 * $period}] -waveform [list 0 [expr {2 * $period}]]
     set_clock_uncertainty -setup 120 [get_clocks clk_qtr_pin]
     set_clock_uncertainty -hold 10 [get_clocks clk_qtr_pin]
     set ingress [get_ports {ingress_data[*] ingress_valid}]

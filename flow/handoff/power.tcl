@@ -14,6 +14,11 @@ sta::set_path_divider /
 set ::clock_tree_built 1
 set ::akialoa_tsu_corner $corner
 read_sdc $::env(HANDOFF_SDC)
+set period [expr {[[get_clocks clk_core] period] * 1e12}]
+if {abs($period - $::env(HANDOFF_PERIOD)) > 0.01} {
+    error "[file tail $::env(HANDOFF_SDC)] gives clk_core [format %.2f $period] ps, the hand-off's grade is\
+        $::env(HANDOFF_PERIOD) ps"
+}
 
 # activity of the workload run on the hand-off netlist
 if {![file readable $::env(HANDOFF_SAIF)]} {
@@ -39,12 +44,21 @@ if {!$pins || [llength $missing]} {
 }
 
 # The macros' Liberty views carry only part of their power, so the stated power of each macro is added on top, as
-# the block's sign-off adds it.
-set channel [open $::env(HANDOFF_SIGNOFF_CONFIG)]
-set text [read $channel]
-close $channel
-if {![regexp {\[power\]([^\[]*)} $text -> section]} {
-    error "no \[power\] table in $::env(HANDOFF_SIGNOFF_CONFIG)"
+# the block's sign-off adds it. A grade's configuration includes the file that states it, with paths from the
+# project's root.
+set configs [list $::env(HANDOFF_SIGNOFF_CONFIG)]
+set section ""
+while {[llength $configs]} {
+    set configs [lassign $configs config]
+    set channel [open $config]
+    set text [read $channel]
+    close $channel
+    foreach {-> include} [regexp -all -inline -line {^\s*include\s*=\s*"([^"]+)"} $text] {
+        lappend configs [file join $::env(HANDOFF_ROOT) $include]
+    }
+    foreach {-> table} [regexp -all -inline {\[power\]([^\[]*)} $text] {
+        append section $table
+    }
 }
 set stated 0.0
 set macros 0
@@ -55,6 +69,9 @@ foreach {-> master value} [regexp -all -inline -line {^\s*macro_mw\.(\w+)\s*=\s*
     }
     set stated [expr {$stated + $count * $value}]
     incr macros $count
+}
+if {!$macros} {
+    error "no macro_mw in a \[power\] table of $::env(HANDOFF_SIGNOFF_CONFIG) or the files that it includes"
 }
 
 report_power

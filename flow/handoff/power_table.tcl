@@ -20,9 +20,11 @@ foreach file $::env(HANDOFF_POWER) {
 }
 
 set channel [open $::env(HANDOFF_OUT) w]
-puts $channel "# written by flow/handoff/power_table.tcl: power in mW of the hand-off netlist in func, with the extracted"
-puts $channel "# parasitics of each corner and the activity of the bench's workload run on that netlist over\
-    [format %.1f [expr {$duration / 1e6}]] us."
+puts $channel "# written by flow/handoff/power_table.tcl: power in mW of the hand-off netlist in func at the\
+    [format %.1f [expr {1000.0 / $::env(HANDOFF_PERIOD)}]] GHz grade"
+puts $channel "# (clk_core at $::env(HANDOFF_PERIOD) ps), with the extracted parasitics of each corner and the activity of the\
+    bench's workload"
+puts $channel "# run on that netlist at that period over [format %.1f [expr {$duration / 1e6}]] us."
 puts $channel "# internal, switching and leakage add up to liberty, the timer's figure from the Liberty views with the macros'"
 puts $channel "# share in macro_liberty; stated is the macros' stated power of the sign-off configuration, added on top as the"
 puts $channel "# sign-off adds it; total = liberty + stated; spares is the spare cells' part of liberty"

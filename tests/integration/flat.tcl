@@ -63,7 +63,8 @@ set figures [group_slacks]
 if {$variant ne ""} {
     set pin_edge {}
     if {$mode eq "func"} {
-        create_clock -name clk_qtr_pin -period 4000 -waveform {0 2000}
+        set period [expr {[[get_clocks clk_core] period] * 1e12}]
+        create_clock -name clk_qtr_pin -period [expr {4 * $period}] -waveform [list 0 [expr {2 * $period}]]
         set_clock_uncertainty -setup 120 [get_clocks clk_qtr_pin]
         set_clock_uncertainty -hold 10 [get_clocks clk_qtr_pin]
         set ingress [get_ports {ingress_data[*] ingress_valid}]

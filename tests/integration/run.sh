@@ -32,6 +32,12 @@ done
 for view in $views; do
     [ -s "$handoff/$view" ] || { echo "integration: no $view in $handoff"; exit 1; }
 done
+
+# The speed grade is that of the hand-off's func constraints, which the top level takes on.
+period=$(sed -n 's/^set core_period \([0-9.]*\)$/\1/p' "$handoff/func.sdc")
+[ $(echo "$period" | wc -w) -eq 1 ] || { echo "integration: no single core_period in $handoff/func.sdc"; exit 1; }
+echo "integration: views of the $(awk -v period=$period 'BEGIN {printf "%.1f", 1000 / period}') GHz grade," \
+    "clk_core at $period ps"
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -154,10 +160,10 @@ for corner in $corners; do
 done
 
 # Negative cases, each of which must fail: the SS abstracts without the setup arc of ingress_data[0] in func and of
-# scan_in[0] in shift, the FF abstract read as SS, the SS abstract read as TT, the range check at 60 fF, beyond the
-# outputs' max_capacitance and the load table, and the SS func abstract with the clock-to-output table of
-# egress_valid raised by 20 ps from 23.04 fF up, checked at 30 fF. The tables extrapolate to 60 fF within the
-# tolerance, so that case fails on the limit alone.
+# scan_in[0] in shift, the FF abstract read as SS, the SS abstract read as TT, the SS func abstract in a top level at
+# the other grade's clk_core period, the range check at 60 fF, beyond the outputs' max_capacitance and the load table,
+# and the SS func abstract with the clock-to-output table of egress_valid raised by 20 ps from 23.04 fF up, checked
+# at 30 fF. The tables extrapolate to 60 fF within the tolerance, so that case fails on the limit alone.
 remove_setup() {
     HANDOFF_IN=$1 HANDOFF_OUT=$2 HANDOFF_PIN=$3 tclsh /dev/stdin <<'EOF'
 set channel [open $::env(HANDOFF_IN)]
@@ -203,6 +209,9 @@ negative negative_corner "integration: FAIL func at SS" top func SS "$handoff/ak
     "$handoff/akialoa_tsu_func_FF_min.lib"
 negative negative_typical "integration: FAIL func at TT" top func TT "$handoff/akialoa_tsu_func_SS_max.lib" \
     "$handoff/akialoa_tsu_func_SS_min.lib"
+other_period=$(awk -v period=$period 'BEGIN {print (period == 1000 ? 833.3 : 1000)}')
+TRIAL_PERIOD=$other_period negative negative_grade "integration: FAIL func at SS, clk_core at $other_period ps" \
+    top func SS "$handoff/akialoa_tsu_func_SS_max.lib" "$handoff/akialoa_tsu_func_SS_min.lib"
 negative negative_load "integration: SS: .* pins beyond the abstracts' limits" \
     range_check func SS BUFx8_ASAP7_75t_L 60
 for side in max min; do
@@ -242,4 +251,4 @@ if [ $status -ne 0 ]; then
     echo "integration: FAIL"
     exit 1
 fi
-echo "integration: PASS"
+echo "integration: PASS, clk_core at $period ps"

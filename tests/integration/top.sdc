@@ -1,9 +1,10 @@
-# clocks: clk_core at the four block pins, the ends of the SoC's balanced tree
-create_clock -name clk_core -period 1000 [get_ports tsu*_clk_core]
+# clocks: clk_core at the four block pins, the ends of the SoC's balanced tree, at the period of the blocks' speed
+# grade (core_period, ps)
+create_clock -name clk_core -period $core_period [get_ports tsu*_clk_core]
 set_propagated_clock [get_clocks clk_core]
 # clk_qtr of the neighbours at the block pins: it rises on the clk_core edge that div_sync makes the clk_qtr edge of
 # every block, so it is a virtual clock aligned with clk_core
-create_clock -name soc_qtr -period 4000 -waveform {0 2000}
+create_clock -name soc_qtr -period [expr {4 * $core_period}] -waveform [list 0 [expr {2 * $core_period}]]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 120 [get_clocks soc_qtr]
@@ -50,7 +51,7 @@ set_output_delay -clock clk_core -min [expr {0 - [dict get $tester_latency min]}
 set resets [get_ports {tsu*_rst_core_n tsu*_rst_half_n tsu*_rst_qtr_n}]
 set_input_delay -clock clk_core 0 $resets
 # each reset pin is asynchronous and reaches only the first stage of a synchronizer in its block, so the path is
-# bounded rather than timed to a clock edge
-set_max_delay 1000 -ignore_clock_latency -from $resets
+# bounded by one clk_core period rather than timed to a clock edge
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # no hold check on an asynchronous pin; the synchronizer takes either value
 set_false_path -hold -from $resets

@@ -74,6 +74,17 @@ if {![regexp -line "^set $variable \\\[dict get (.*) \\\$::akialoa_tsu_corner\\\
     error "no $variable in $handoff/$mode.sdc"
 }
 set tester_latency [dict get [lindex $table 0] $corner]
+
+# the speed grade of the hand-off, from its func constraints, unless the caller gives another
+set channel [open $handoff/func.sdc]
+set text [read $channel]
+close $channel
+if {![regexp -line {^set core_period ([0-9.]+)$} $text -> core_period]} {
+    error "no core_period in $handoff/func.sdc"
+}
+if {[info exists ::env(TRIAL_PERIOD)]} {
+    set core_period $::env(TRIAL_PERIOD)
+}
 read_sdc $::env(TRIAL_SDC)
 
 # another driver at every input, or another load at every output, than the constraints'
@@ -154,6 +165,9 @@ foreach {name label} {TRIAL_DRIVER "driven by" TRIAL_LOAD "loaded with"} {
     if {[info exists ::env($name)]} {
         append variant ", $label $::env($name)"
     }
+}
+if {[info exists ::env(TRIAL_PERIOD)]} {
+    append variant ", clk_core at $core_period ps"
 }
 foreach key [lsort [dict keys $figures]] {
     lassign $key instance group check

@@ -27,7 +27,8 @@ set_output_delay -clock scan_clk -min [expr {0 - [dict get $tester_latency min]}
 set resets [get_ports {tsu*_rst_core_n tsu*_rst_half_n tsu*_rst_qtr_n}]
 set_input_delay -clock scan_clk 0 $resets
 # each reset pin is asynchronous and reaches only the first stage of a synchronizer in its block, so the path is
-# bounded rather than timed to a clock edge
+# bounded rather than timed to a clock edge. The bound is 1.0 ns at both speed grades, as in the blocks' own shift
+# constraints, because clk_core is held in shift.
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # no hold check on an asynchronous pin; the synchronizer takes either value
 set_false_path -hold -from $resets
