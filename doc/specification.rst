@@ -1823,8 +1823,8 @@ layers, Vt mix, IR drop, latency and pass length.
      - 512
    * - 1.2 GHz
      - 833.3
-     - 1666.7
-     - 3333.3
+     - 1666.6
+     - 3333.2
      - 10000
      - 427
 
@@ -1954,7 +1954,7 @@ Changes for 1.2 GHz
 
 No change adds a register on the path from ingress to egress or to a pass, so a pass stays 512 ``clk_core`` cycles and
 the latency stays 3 ``clk_qtr`` cycles at every ``div_sync`` phase. ``LANES`` stays 8. The NCO's 40-bit accumulate
-keeps one ``clk_half`` cycle, now 1,666.7 ps.
+keeps one ``clk_half`` cycle, now 1,666.6 ps.
 
 Utilization
 ~~~~~~~~~~~
