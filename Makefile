@@ -6,12 +6,13 @@ UNITS = tsu_clock_gen tsu_config tsu_window_writer tsu_correlator tsu_farrow tsu
 include flow/Makefile.inc
 include flow/handoff.mk
 
-.PHONY: ci test vectors test-model test-unit unit-faults lane-equiv bench mutants early signoff integration-trial
+.PHONY: ci test vectors test-model test-unit unit-faults lane-equiv bench mutants clock-pairs early signoff \
+	integration-trial
 
-# continuous integration: model, unit benches and their planted faults, sign-off front end, flow through placement,
-# early sign-off, floorplan
-ci: test-model test-unit unit-faults bench mutants place check-floorplan flow-checks early
-	@echo "ci: 9 passed, 0 failed"
+# continuous integration: model, unit benches and their planted faults, sign-off front end, clock report on small
+# netlists, flow through placement, early sign-off, floorplan
+ci: test-model test-unit unit-faults bench mutants clock-pairs place check-floorplan flow-checks early
+	@echo "ci: 10 passed, 0 failed"
 
 test: ci
 
@@ -38,6 +39,10 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants
+
+# the clock report on placed netlists of the clock hub's shape, each with one crossing pair that it must pass or fail
+clock-pairs:
+	tests/clock/hub_pair.sh
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

@@ -1084,8 +1084,11 @@ clock paths therefore add to the nominal spread.
    * - Limit
      - 80
 
-The clock script reports skew, insertion and spread at every crossing register pair, with the derates applied, launch
-late and capture early, after common path pessimism removal.
+The clock script reports skew and insertion in each domain and the spread at every crossing register pair, with the
+derates applied. The spread of a pair is the larger of two differences: the launch register's late arrival less the
+capture register's early arrival, and the capture register's late arrival less the launch register's early arrival.
+Each is taken after removing the common path pessimism of its own check, setup for the first and hold for the second,
+so the derates add to the nominal spread whichever clock arrives later.
 
 Trees built by the project
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -125,8 +125,8 @@ if {[catch {
     say ""
     say "Times are in ps. Clock arrivals are the timer's, from the clock edge at the clk_core pin through the"
     say "dividers, and include the delay of the driving cell that the constraints set on that pin. They carry the"
-    say "derates of the constraints: late for the latest sink and the launch register, early for the earliest sink"
-    say "and the capture register."
+    say "derates of the constraints: late for the latest sink, early for the earliest sink, and both for each"
+    say "register of a crossing pair."
 
     foreach clock $domains {
         if {![llength [get_clocks -quiet $clock]]} {
@@ -269,18 +269,21 @@ if {[catch {
     }
 
     # The timer's clock skew of a path leaves a generated clock's source latency out of the launch side, so the
-    # common path pessimism is found from that skew with the late arrival at the clock's source pin added back.
+    # common path pessimism is found from that skew with the arrival at the clock's source pin added back, late for
+    # a setup check and early for a hold check.
     set source_latency [dict create]
     foreach clock $domains {
         set object [sta::find_clock $clock]
-        set latency 0.0
-        if {[$object is_generated]} {
-            set latency [clock_arrival [lindex [$object sources] 0] $clock max]
-            if {$latency eq ""} {
-                error "no arrival at the source pin of $clock"
+        foreach min_max {max min} {
+            set latency 0.0
+            if {[$object is_generated]} {
+                set latency [clock_arrival [lindex [$object sources] 0] $clock $min_max]
+                if {$latency eq ""} {
+                    error "no arrival at the source pin of $clock"
+                }
             }
+            dict set source_latency $clock $min_max $latency
         }
-        dict set source_latency $clock $latency
     }
 
     # crossing pairs
@@ -317,31 +320,49 @@ if {[catch {
     dict for {pair endpoints} $pairs {
         lassign $pair launch capture
         set endpoint [lindex $endpoints 0]
-        set ends [find_timing_paths -from [get_pins $launch] -to [get_pins $endpoint] -path_delay max]
-        if {![llength $ends] || ![[lindex $ends 0] is_check]} {
+        set launch_clock [dict get $domain_of $launch]
+
+        # The setup check gives the launch register late and the capture register early, the hold check the
+        # reverse, and each has its own common path pessimism, found from that check's clock skew.
+        set terms {}
+        foreach {check launch_arrivals capture_arrivals source_side} {max late early max min early late min} {
+            set ends [find_timing_paths -from [get_pins $launch] -to [get_pins $endpoint] -path_delay $check]
+            if {![llength $ends] || ![[lindex $ends 0] is_check]} {
+                break
+            }
+            set end [lindex $ends 0]
+            set launch_arrival [dict get [set $launch_arrivals] $launch]
+            set capture_arrival [dict get [set $capture_arrivals] $capture]
+            set target [expr {[$end target_clk_delay] * 1e12}]
+            if {abs($target - $capture_arrival) > 0.5} {
+                fail [format "pair %s to %s: the timer's %s capture arrival %.1f ps differs from %.1f ps" \
+                    $launch $endpoint $capture_arrivals $target $capture_arrival]
+            }
+            set crpr [expr {$launch_arrival - [dict get $source_latency $launch_clock $source_side] - $target \
+                - [$end clk_skew] * 1e12}]
+            if {$crpr < -0.5} {
+                fail [format "pair %s to %s: negative common path pessimism %.1f ps" $launch $endpoint $crpr]
+            }
+            set difference [expr {$launch_arrival - $capture_arrival}]
+            if {$check eq "min"} {
+                set difference [expr {-$difference}]
+            }
+            lappend terms $launch_arrival $capture_arrival $crpr [expr {$difference - $crpr}]
+        }
+        if {[llength $terms] != 8} {
             incr untimed
-            fail "pair $launch to $endpoint has no timed setup check"
+            set kind [expr {[llength $terms] ? "hold" : "setup"}]
+            fail "pair $launch to $endpoint has no timed $kind check"
             continue
         }
-        set end [lindex $ends 0]
-        set launch_late [dict get $late $launch]
-        set capture_early [dict get $early $capture]
-        set target [expr {[$end target_clk_delay] * 1e12}]
-        if {abs($target - $capture_early) > 0.5} {
-            fail [format "pair %s to %s: the timer's capture arrival %.1f ps differs from %.1f ps" \
-                $launch $endpoint $target $capture_early]
-        }
-        set launch_clock [dict get $domain_of $launch]
-        set crpr [expr {$launch_late - [dict get $source_latency $launch_clock] - $target \
-            - [$end clk_skew] * 1e12}]
-        if {$crpr < -0.5} {
-            fail [format "pair %s to %s: negative common path pessimism %.1f ps" $launch $endpoint $crpr]
-        }
-        set spread [expr {$launch_late - $capture_early - $crpr}]
+        set late_launch [lindex $terms 3]
+        set late_capture [lindex $terms 7]
+        set spread [expr {max($late_launch, $late_capture)}]
+        set binding [expr {$late_capture > $late_launch ? "capture" : "launch"}]
         regexp {^(.*)/[^/]+$} $endpoint -> capture_register
         set ports [lmap pin $endpoints {lindex [split $pin /] end}]
-        lappend rows [list [expr {abs($spread)}] $spread $launch $launch_clock $capture_register/[join $ports ,] \
-            [dict get $domain_of $capture] $launch_late $capture_early $crpr]
+        lappend rows [list $spread $binding $launch $launch_clock $capture_register/[join $ports ,] \
+            [dict get $domain_of $capture] {*}$terms]
     }
     set rows [lsort -real -decreasing -index 0 $rows]
 
@@ -364,21 +385,27 @@ if {[catch {
         }
     }
     say ""
-    say [format "%-5s %8s %8s %8s %8s %-10s %-10s  %s" rank spread launch capture crpr from to \
-        "launch clock pin / capture pins"]
+    say [string trimright [format "%-5s %8s %-7s  %-33s  %s" "" "" "" "launch late, capture early" \
+        "capture late, launch early"]]
+    say [format "%-5s %8s %-7s  %8s %8s %6s %8s  %8s %8s %6s %8s  %-10s %-10s  %s" rank spread late launch capture \
+        crpr spread capture launch crpr spread from to "launch clock pin / capture pins"]
     set rank 0
     foreach row $rows {
-        lassign $row magnitude spread launch launch_clock endpoint capture_clock launch_late capture_early crpr
+        lassign $row spread binding launch launch_clock endpoint capture_clock \
+            launch_late capture_early launch_crpr late_launch launch_early capture_late capture_crpr late_capture
         incr rank
-        say [format "%5d %8.1f %8.1f %8.1f %8.1f %-10s %-10s  %s / %s%s" $rank $magnitude $launch_late \
-            $capture_early $crpr $launch_clock $capture_clock $launch $endpoint \
-            [expr {$magnitude > $spread_limit ? "  over" : ""}]]
+        say [format "%5d %8.1f %-7s  %8.1f %8.1f %6.1f %8.1f  %8.1f %8.1f %6.1f %8.1f  %-10s %-10s  %s / %s%s" $rank \
+            $spread $binding $launch_late $capture_early $launch_crpr $late_launch $capture_late $launch_early \
+            $capture_crpr $late_capture $launch_clock $capture_clock $launch $endpoint \
+            [expr {$spread > $spread_limit ? "  over" : ""}]]
     }
     say ""
     say "A pair is a launch register and a capture register in different functional clocks that the timer links by a"
-    say "setup path. The spread is the launch late arrival less the capture early arrival, less the common path"
-    say "pessimism, taken as an absolute value. The capture pins are those that the launch register reaches. A pair"
-    say "captured only on a scan input (SI) is listed too, because the timer checks that input in functional mode."
+    say "setup path. The spread is the larger of two differences, each less the common path pessimism of its own"
+    say "check: the launch late arrival less the capture early arrival (setup check), and the capture late arrival"
+    say "less the launch early arrival (hold check). Late names the register whose late arrival gives the spread."
+    say "The capture pins are those that the launch register reaches. A pair captured only on a scan input (SI) is"
+    say "listed too, because the timer checks that input in functional mode."
     say "Pairs: [llength $rows], over $spread_limit ps: $over."
     foreach name $other_endpoints {
         say "Crossing endpoint that is no register or macro pin, left out: $name"
