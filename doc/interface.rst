@@ -167,7 +167,8 @@ words are ignored. A packet whose check field or type is wrong is dropped and co
      - Write data; ignored in a read
 
 Packets take effect in arrival order, one per ``clk_qtr`` cycle. A read returns the value left by all earlier packets.
-The exception is status that the ``clk_core`` domain decides. A request that the core refuses is counted in ``CONFLICTS``,
+Status that packets do not set is returned by a read sampled at edge *n* as it stands after edge *n* + 1. The exception
+is status that the ``clk_core`` domain decides. A request that the core refuses is counted in ``CONFLICTS``,
 and an arm that it refuses is cleared from ``CAPTURE_ARMED``, within 4 ``clk_qtr`` cycles of the packet. ``SEARCH_BUSY``
 falls in the same cycle that ``PEAK``, ``PEAK_VALID`` and ``SEARCHES`` change.
 Every read packet gives exactly one readback word on ``egress_rdata`` with ``egress_rvalid`` high, in order, so reads may
@@ -300,7 +301,12 @@ chips long and starts at word ``REPLICA_BASE`` of the replica that ``REPLICA_SEL
 of word ``REPLICA_BASE`` + *n* / 32.
 
 ``PROFILE`` entries above the ``LAST_LAG`` of the last search keep what they held before it. After power-up they are
-undefined until a search has written them.
+undefined until a search has written them. After a search that ``rst_qtr_n`` aborts, the entries up to its ``LAST_LAG``
+are undefined until a search writes them. After one that ``rst_core_n`` aborts, each of them holds its old value or the
+aborted search's.
+
+``CORE_IN_RESET`` and ``HALF_IN_RESET`` in ``STATUS`` follow the application and the release of their domain's reset
+within 4 ``clk_qtr`` cycles.
 
 Capture and search
 ------------------
@@ -445,7 +451,9 @@ Tag
        16-bit scale, shifted right by 8).
 
 The tag changes only between two egress words. A new tag is in force at the egress pins at most 64 ``clk_qtr`` cycles
-after the last sample of its occasion has been sampled at the ingress pins. ``egress_tag`` is zero until the first
+after the ingress pins have sampled sample *p* + 3 of its occasion's last chip (Interpolation in the Akialoa-TSU
+specification). With mu below 512 that is the sample after the occasion's last sample, so when idle words or packets
+follow the last sample the tag waits for the next sample. ``egress_tag`` is zero until the first
 occasion has completed. With ``SATURATED`` clear, a ``CORRECTION`` of 0x3FFFFF or -0x400000 is the true difference.
 ``SATURATED`` is loaded and cleared with the rest of the tag, so it changes only at the egress edge at which the other
 fields take a new tag, and it is zero from a ``clk_half`` reset until the first occasion after it. Release 2.0 has
@@ -471,6 +479,8 @@ Requests that meet
      - The shifter has priority. The tracker's read is served in a free cycle, and its results do not depend on when.
    * - ``PROFILE`` read while a search runs
      - Returns ``BUSY`` with a zero entry.
+   * - ``PROFILE`` read while ``rst_core_n`` is asserted
+     - Returns the entry.
    * - Read against read
      - Served in order, one readback word for each read packet, back to back.
    * - Write and read of one register in successive packets
@@ -496,6 +506,9 @@ Requests that meet
    * - Any packet or sample while ``rst_qtr_n`` is asserted
      - Dropped. Nothing is counted, and ``egress_valid`` and ``egress_rvalid`` stay low.
 
+A search runs until the edge at which ``SEARCH_BUSY`` falls. A request sampled before the first ``STATUS`` read that
+shows it low can therefore be refused as one made during the search, also where a ``div_sync`` pulse delays that edge.
+
 Resets
 ------
 
@@ -510,14 +523,15 @@ reset. The reset of one domain leaves the other two running.
      - Effect
    * - ``rst_core_n``
      - 8 ``clk_core`` rising edges
-     - Aborts a search (``PEAK`` keeps the last completed result), stops serving tracker replica reads, releases the window.
+     - Aborts a search (``PEAK`` keeps the last completed result), stops serving tracker replica reads, releases the window:
+       ``WINDOW_VALID`` stays set and the window can be searched again.
    * - ``rst_half_n``
      - 8 ``clk_half`` rising edges
      - Stops tracking and clears the tracker and the tag. ``egress_tag`` becomes zero. With ``TRACK_ENABLE`` and
        ``PEAK_VALID`` still set, tracking starts again when the reset ends (`Tracking`_).
    * - ``rst_qtr_n``
      - 8 ``clk_qtr`` rising edges
-     - Clears configuration, counters, the sample count, capture and readback. Aborts a search, and refuses a new capture
+     - Clears configuration, counters, the sample count, capture, ``PEAK``, ``PEAK_VALID`` and readback. Aborts a search, and refuses a new capture
        until the aborted search has stopped. Samples and packets are dropped and egress outputs are zero.
 
 A reset pin is sampled on its own clock's rising edges. The first edge that samples it low starts the reset. The block

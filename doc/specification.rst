@@ -187,7 +187,9 @@ Delay NCO
 ~~~~~~~~~
 
 While tracking, on every ``clk_half`` cycle ``DELAY_FRAC`` takes ``RATE`` in a 40-bit add. A carry out steps ``DELAY_INT``
-up by one and a borrow steps it down by one in the same cycle. ``DELAY_INT`` is 10 bits and wraps.
+up by one and a borrow steps it down by one in the same cycle. ``DELAY_INT`` is 10 bits and wraps. A tracked delay that
+wraps past 0 or 1023 makes the occasion read samples about 1,024 samples away, so its results and tag are undefined, and
+a tracked path must stay within the range.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -196,7 +198,9 @@ Occasion *k* starts at sample ``O = OCCASION_AT + k * OCCASION_PERIOD``. For chi
 takes ``DELAY_INT`` and ``mu = DELAY_FRAC[39:30]`` at the time it processes the chip, and interpolates at sample position
 ``p + mu / 1024`` with ``p = O + DELAY_INT + n``. Prompt is ``y(p, mu)``. Early is ``y(p, mu - 512)`` when mu is at least
 512 and ``y(p - 1, mu + 512)`` otherwise. Late is ``y(p, mu + 512)`` when mu is below 512 and ``y(p + 1, mu - 512)``
-otherwise. Early and late are therefore half a sample before and after prompt.
+otherwise. Early and late are therefore half a sample before and after prompt. The cycle in which chip *n* takes ``DELAY_INT``
+and mu is free between the ingress pins' sampling of sample *p* + 3 and that of sample *p* + 16, the window that the
+tracker's buffer holds (assertion ``a_window_in_buffer``).
 
 ``y(p, mu)`` is a cubic Lagrange interpolation by the Farrow structure over ``a = x[p-1]``, ``b = x[p]``, ``c = x[p+1]``,
 ``d = x[p+2]``, done for the in-phase and quadrature parts alike and scaled by 6 to stay in integers:
