@@ -308,6 +308,7 @@ module akialoa_tsu #(
     .replica_select        (replica_select),
     .replica_base          (replica_base),
     .qtr_in_reset          (qtr_in_reset),
+    .half_in_reset         (half_in_reset),
     .capture_grant         (capture_grant),
     .search_done           (search_done),
     .peak_lag              (search_lag),

@@ -21,6 +21,7 @@ module tsu_correlator #(
     input  logic          replica_select,
     input  logic [7:0]    replica_base,
     input  logic          qtr_in_reset,
+    input  logic          half_in_reset,
 
     output logic          capture_grant,
     output logic          search_done,
@@ -89,7 +90,8 @@ module tsu_correlator #(
     assign stop = reset_q | (qtr_strobe & qtr_in_reset);
     assign search_accept = qtr_strobe & search_request & ~active_q & ~reset_q & ~qtr_in_reset;
     assign capture_accept = qtr_strobe & capture_request & ~active_q & ~search_accept;
-    assign write_accept = qtr_strobe & replica_write & ~active_q & ~reset_q & ~search_accept;
+    // a write taken at the edge where the reset begins would be cleared before it reaches the macro
+    assign write_accept = qtr_strobe & replica_write & ~active_q & ~reset_q & ~rst_core & ~search_accept;
     assign refused = (search_request & ~search_accept)
                    | (capture_request & ~capture_accept)
                    | (replica_write & ~write_accept);
@@ -354,7 +356,7 @@ module tsu_correlator #(
     for (genvar r = 0; r < 2; r++) begin : g_replica
         assign shift_hit[r] = shift_read & (select_q == 1'(r));
         assign write_hit[r] = write_pending_q & (write_select_q == 1'(r)) & ~shift_hit[r];
-        assign track_hit[r] = track_pending_q & (track_select_q == 1'(r)) & ~shift_hit[r] & ~write_hit[r];
+        assign track_hit[r] = track_pending_q & (track_select_q == 1'(r)) & ~shift_hit[r] & ~write_hit[r] & ~reset_q;
 
         always_ff @(posedge clk) begin
             if (reset_q) begin
@@ -408,8 +410,10 @@ module tsu_correlator #(
             live_select_q <= replica_select;
     end
 
+    // The tracker waits for every reply, so a request and its reply stay through a core reset and the request
+    // is served after it. Only the tracker's own reset drops a waiting request.
     always_ff @(posedge clk) begin
-        if (reset_q)
+        if (half_strobe & half_in_reset)
             track_pending_q <= 1'b0;
         else if (half_strobe & replica_read_request)
             track_pending_q <= 1'b1;
@@ -425,19 +429,12 @@ module tsu_correlator #(
     end
 
     always_ff @(posedge clk) begin
-        if (reset_q) begin
-            track_d[1] <= 1'b0;
-            track_d[2] <= 1'b0;
-        end else begin
-            track_d[1] <= |track_hit;
-            track_d[2] <= track_d[1];
-        end
+        track_d[1] <= |track_hit;
+        track_d[2] <= track_d[1];
     end
 
     always_ff @(posedge clk) begin
-        if (reset_q)
-            track_ready_q <= 1'b0;
-        else if (track_d[2])
+        if (track_d[2])
             track_ready_q <= 1'b1;
         else if (half_strobe)
             track_ready_q <= 1'b0;

@@ -18,6 +18,7 @@ module akialoa_tsu_tb;
   localparam int PASS_LATENCY = 3;
   localparam int SEARCH_TAIL = 64;
   localparam int RATE_STAGE = 21;
+  localparam int HELD_CORE_RESET = 64;
   localparam longint RAIL_DIFFERENCES [6] = '{64'sh3F_FFFF, 64'sh40_0000, 64'sh3F_FFFE, -64'sh40_0000, -64'sh40_0001,
                                               -64'sh3F_FFFF};
 
@@ -183,6 +184,7 @@ module akialoa_tsu_tb;
   ingress_t force_queue [$];
   ingress_t pins = '{word: '0, valid: 1'b0, kind: WORD_IDLE, id: -1};
   bit stream_on = 1'b0;
+  bit stream_gapless = 1'b0;
   int slot = 0;
   int next_id = 0;
   packet_state_t packet_state [int];
@@ -299,7 +301,7 @@ module akialoa_tsu_tb;
       slot++;
       if (packet_queue.size() > 0) begin
         next = packet_queue.pop_front();
-      end else if (stream_on && slot % 59 != 0) begin
+      end else if (stream_on && (stream_gapless || slot % 59 != 0)) begin
         // the sample count stands still through a clk_qtr reset, so a stream word there would repeat the first
         // accepted one and could be matched to it. Slots that cannot be accepted carry random data instead.
         next.word = qtr_edge + 1 < qtr_accept_from ? random_word() : stream_word(sample_count);
@@ -927,6 +929,7 @@ module akialoa_tsu_tb;
   longint baseline = 0;
   longint range_scale = 64'h1384;
   longint previous_rate = 0;
+  int lag_estimate = 0;
 
   function automatic void sample_parts(longint count, int beam, output longint part_i, output longint part_q);
     logic [127:0] word;
@@ -2235,6 +2238,126 @@ module akialoa_tsu_tb;
       if (rows < 100) fail($sformatf("only %0d unit vector rows read", rows));
     endtask
 
+    // clk_core reset pin low for the given number of edges, falling the given clk_core cycles after the edge
+    // that samples the given sample
+    static task automatic core_reset_after(longint sample, int cycles, int edges);
+      wait_samples(sample + 1);
+      wait_core(cycles);
+      #(period_ns * 0.3);
+      set_reset("core", 1'b0);
+      release_reset("core", edges);
+      while (core_in_reset || core_edge < core_accept_from) @(core_tick);
+    endtask
+
+    // tags of the occasions up to the given one, each in force at most 64 clk_qtr cycles after its last sample.
+    // With blocking clear, only the tags already launched and the deadlines already passed are judged.
+    static task automatic check_tags_until(longint first, int period, int number, bit blocking, inout int checked,
+                                           input string what);
+      int launch;
+      logic [63:0] tag;
+      longint start;
+      longint fine;
+      longint last_sample;
+      longint due;
+      while (checked < number) begin
+        start = first + longint'(period) * checked;
+        due = start + lag_estimate + effective_integ_len() + 2;
+        if (!blocking && tag_change_edge.size() == 0
+            && (sample_count <= due || qtr_edge <= history_edge[due % HISTORY] + 64)) begin
+          break;
+        end
+        wait_tag(effective_integ_len() * 2 + 400, launch, tag);
+        checked++;
+        if (tag[63:56] != 8'(checked)) begin
+          fail($sformatf("%s: tag %h, expected SEQUENCE %0d", what, tag, checked));
+        end
+        fine = longint'($signed(tag[54:32])) + baseline;
+        last_sample = start + (fine >> 8) + effective_integ_len() + 1 + fine[7];
+        lag_estimate = int'(fine >> 8);
+        if (sample_count <= last_sample || launch <= history_edge[last_sample % HISTORY]) begin
+          fail($sformatf("%s: tag %h came before sample %0d arrived", what, tag, last_sample));
+        end else if (launch > history_edge[last_sample % HISTORY] + 64) begin
+          fail($sformatf("%s: tag of occasion %0d in force %0d clk_qtr cycles after its last sample", what, checked,
+                         launch - history_edge[last_sample % HISTORY]));
+        end
+      end
+    endtask
+
+    // clk_core resets that meet the tracker's replica reads, with a sample in every cycle. The pin falls 1 to 5
+    // samples after the last sample of an occasion, where the tracker fetches the next occasion's first words, or
+    // after the sample that issues chip 32 j + 31, where it fetches word j + 2. The resets last the minimum and
+    // HELD_CORE_RESET edges, and every occasion must still give its tag in time. Then a reset far longer, in which
+    // software stops tracking, and tracking started again after it.
+    static task automatic check_core_reset_reads(longint capture_at, int lag);
+      int lengths [3] = '{32, 100, 200};
+      int periods [3] = '{136, 264, 330};
+      longint occasion;
+      longint point;
+      int number;
+      int checked;
+      int fetches;
+      int offset;
+      int edges;
+      string what;
+      kp_shift = 0;
+      disc_shift = 24;
+      for (int c = 0; c < 3; c++) begin
+        stop_tracking();
+        integ_len = lengths[c];
+        baseline = lag * 256 + 30 + c;
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        start_tracking(occasion, periods[c]);
+        what = $sformatf("clk_core resets at replica reads, INTEG_LEN %0d", integ_len);
+        check_first_occasion(occasion, lag, what);
+        flush_packets();
+        stream_gapless = 1'b1;
+        lag_estimate = lag;
+        checked = 1;
+        number = 3;
+        fetches = (integ_len - 33) / 32;
+        for (int round = 0; round < 20; round++) begin
+          edges = round < 10 ? 8 : HELD_CORE_RESET;
+          offset = 4 * (round % 5) + 4;
+          if (fetches > 0 && round % 10 >= 5) begin
+            offset = 2 * (round % 5) + 2;
+            point = occasion + longint'(periods[c]) * (number - 1) + lag_estimate + 32 * (round % fetches) + 34;
+          end else begin
+            point = occasion + longint'(periods[c]) * (number - 2) + lag_estimate + integ_len + 1;
+          end
+          core_reset_after(point, offset, edges);
+          check_tags_until(occasion, periods[c], number - 1, 1'b0, checked, what);
+          number++;
+        end
+        check_tags_until(occasion, periods[c], number, 1'b1, checked, what);
+        stream_gapless = 1'b0;
+      end
+
+      // a reset that holds a read past the time the occasion needs it
+      stop_tracking();
+      baseline = lag * 256 + 33;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, periods[2]);
+      check_first_occasion(occasion, lag, "clk_core reset of 400 edges");
+      point = occasion + periods[2] + lag + 32 + 34;
+      wait_samples(point + 1);
+      wait_core(8);
+      #(period_ns * 0.3);
+      set_reset("core", 1'b0);
+      wait_core(200);
+      stop_tracking();
+      release_reset("core", 400);
+      while (core_in_reset || core_edge < core_accept_from) @(core_tick);
+      baseline = lag * 256 + 34;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 0);
+      check_first_occasion(occasion, lag, "tracking started after a clk_core reset of 400 edges");
+      stop_tracking();
+      baseline = lag * 256;
+      kp_shift = 4;
+      disc_shift = 16;
+      integ_len = 512;
+    endtask
+
     static task automatic test_tracking();
       logic [63:0] words [64];
       logic [31:0] expected [512];
@@ -2451,6 +2574,7 @@ module akialoa_tsu_tb;
       integ_len = 512;
       disc_shift = 16;
       baseline = lag * 256;
+      check_core_reset_reads(capture_at, lag);
       check_counters("at the end");
     endtask
 
@@ -2797,6 +2921,69 @@ module akialoa_tsu_tb;
     endtask
 
     // minimum-length resets, alone and together, at every clk_core offset of a clk_qtr period
+    // replica writes whose packet meets the start of a clk_core reset, the pin falling 0 to 4 clk_core cycles after
+    // the edge that samples the packet. Each write is either performed or refused and counted, and a search after
+    // the reset shows which.
+    static task automatic check_write_at_core_reset();
+      logic [31:0] written [512];
+      logic [31:0] kept [512];
+      logic [63:0] counters;
+      logic [63:0] word;
+      logic [63:0] kept_word;
+      longint capture_at;
+      longint duration;
+      int address;
+      int id;
+      int cycles;
+      int refusals;
+      bit refused;
+      string outcomes;
+      refusals = 0;
+      outcomes = "";
+      start_case("search_lag0", 1'b1, 64'h0, capture_at);
+      set_search_config(qshift, lanes - 1, power_shift, replica_select, replica_base);
+      quantize_window(case_samples, qshift);
+      for (int round = 0; round < 8; round++) begin
+        cycles = round < 6 ? round / 2 + 1 : (round == 6 ? 0 : 4);
+        address = replica_base + round % 2;
+        word = {$urandom, $urandom};
+        kept_word = replica_image[replica_select][address];
+        for (int lag = 0; lag < lanes; lag++) kept[lag] = profile_entry(lag, power_shift);
+        replica_image[replica_select][address] = word;
+        for (int lag = 0; lag < lanes; lag++) written[lag] = profile_entry(lag, power_shift);
+        replica_image[replica_select][address] = kept_word;
+        if (written[0] == kept[0]) fail("bench: the replica word written leaves PROFILE 0 as it was");
+        flush_packets();
+        @(qtr_tick);
+        id = queue_packet(WORD_WRITE, make_packet(TYPE_WRITE, (replica_select ? REPLICA1_BASE : REPLICA0_BASE)
+                                                  + 16'(address), word, 16'($urandom)), 1'b1);
+        while (packet_state[id] == PACKET_PENDING) @(core_tick);
+        wait_core(cycles);
+        #(period_ns * 0.3);
+        set_reset("core", 1'b0);
+        release_reset("core", 12);
+        while (core_in_reset || core_edge < core_accept_from) @(core_tick);
+        read_reg(REG_COUNTERS, counters);
+        refused = counters[31:16] == 16'(expected_conflicts + 1);
+        if (refused) begin
+          expected_conflicts++;
+          refusals++;
+        end else begin
+          replica_image[replica_select][address] = word;
+        end
+        check_counters($sformatf("replica write with rst_core_n low %0d cycles after its packet", cycles));
+        outcomes = {outcomes, $sformatf(" %0d ", cycles), refused ? "refused," : "performed,"};
+        run_search(duration, 1'b1);
+        check_profile(0, lanes - 1, refused ? kept : written,
+                      $sformatf("search after a replica write %s, rst_core_n low %0d cycles later",
+                                refused ? "refused" : "performed", cycles));
+      end
+      note({"replica writes by cycles from the packet to rst_core_n low:", outcomes});
+      if (refusals == 0 || refusals == 8) begin
+        fail($sformatf("bench: %0d of 8 replica writes at the start of a clk_core reset were refused", refusals));
+      end
+    endtask
+
     static task automatic test_resets();
       longint capture_at;
       longint occasion;
@@ -2951,6 +3138,8 @@ module akialoa_tsu_tb;
         expect_all_images("after a minimum clk_qtr reset");
         check_counters("after a minimum clk_qtr reset");
       end
+
+      check_write_at_core_reset();
 
       // all three together at their minimum lengths, with random offsets
       start_case("search_lag0", 1'b1, 64'h0, capture_at);

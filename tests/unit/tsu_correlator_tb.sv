@@ -44,6 +44,7 @@ module tsu_correlator_tb #(
     logic        replica_select = 1'b0;
     logic [7:0]  replica_base = '0;
     logic        qtr_in_reset = 1'b0;
+    logic        half_in_reset = 1'b0;
     logic        replica_read_request = 1'b0;
     logic [7:0]  replica_read_word = '0;
 
@@ -113,6 +114,7 @@ module tsu_correlator_tb #(
         .replica_select        (replica_select),
         .replica_base          (replica_base),
         .qtr_in_reset          (qtr_in_reset),
+        .half_in_reset         (half_in_reset),
         .capture_grant         (capture_grant),
         .search_done           (search_done),
         .peak_lag              (peak_lag),
@@ -607,6 +609,97 @@ module tsu_correlator_tb #(
         check(peak_lag == kept_lag && peak_power == kept_power, "peak changed by abort");
     endtask
 
+    // one tracker read, the request held over one half_strobe, and the answers seen in the next 40 cycles
+    task automatic tracker_read(int select, int word, int reset_cycles, bit tracker_reset, output int answers,
+                                output logic [63:0] data);
+        replica_select <= select[0];
+        repeat (8)
+            @(negedge clk);
+        while (!half_strobe)
+            @(negedge clk);
+        if (reset_cycles > 0)
+            rst_core <= 1'b1;
+        @(negedge clk);
+        replica_read_request <= 1'b1;
+        replica_read_word <= 8'(word);
+        repeat (2)
+            @(negedge clk);
+        replica_read_request <= 1'b0;
+        answers = 0;
+        for (int k = 0; k < reset_cycles + 40; k++) begin
+            if (tracker_reset && k == 4)
+                half_in_reset <= 1'b1;
+            if (tracker_reset && k == 8)
+                half_in_reset <= 1'b0;
+            if (k == reset_cycles)
+                rst_core <= 1'b0;
+            if (half_strobe && replica_read_valid) begin
+                answers++;
+                data = replica_read_data;
+                check(k > reset_cycles, "tracker read answered during a core reset");
+            end
+            @(negedge clk);
+        end
+    endtask
+
+    // replica write whose decision falls one cycle before, at or after the edge where a core reset begins
+    task automatic write_at_reset(int select, int word, logic [63:0] data, int lead, output bit refused);
+        replica_write_address = {select[0], word[7:0]};
+        replica_write_data = data;
+        @(negedge clk);
+        while (!qtr_strobe)
+            @(negedge clk);
+        @(negedge clk);
+        replica_write <= 1'b1;
+        while (!qtr_strobe)
+            @(negedge clk);
+        if (lead == 1)
+            rst_core <= 1'b1;
+        @(negedge clk);
+        replica_write <= 1'b0;
+        refused = conflict;
+        if (lead == 0)
+            rst_core <= 1'b1;
+        repeat (16)
+            @(negedge clk);
+        rst_core <= 1'b0;
+        repeat (8)
+            @(negedge clk);
+    endtask
+
+    // requests that meet a core reset
+    task automatic core_reset_requests();
+        int answers;
+        logic [63:0] data;
+        logic [63:0] word;
+        bit refused;
+
+        repeat (40)
+            @(negedge clk);
+        tracker_read(1, 17, 0, 1'b0, answers, data);
+        check(answers == 1 && data == replica_words[1][17], "tracker read without a reset");
+        for (int length = 8; length <= 64; length *= 2) begin
+            tracker_read(0, length, length, 1'b0, answers, data);
+            check(answers == 1 && data == replica_words[0][length],
+                  $sformatf("tracker read in a core reset of %0d cycles answered %0d times", length, answers));
+        end
+        tracker_read(1, 40, 20, 1'b1, answers, data);
+        check(answers == 0, "tracker read kept through a tracker reset");
+        tracker_read(1, 41, 0, 1'b0, answers, data);
+        check(answers == 1 && data == replica_words[1][41], "tracker read after a tracker reset");
+
+        word = {$urandom, $urandom};
+        write_at_reset(0, 5, word, 1, refused);
+        check(refused, "replica write at the edge where a core reset begins not refused");
+        tracker_read(0, 5, 0, 1'b0, answers, data);
+        check(answers == 1 && data == replica_words[0][5], "replica write refused at a core reset written");
+        write_at_reset(0, 6, word, 0, refused);
+        check(!refused, "replica write before a core reset refused");
+        replica_words[0][6] = word;
+        tracker_read(0, 6, 0, 1'b0, answers, data);
+        check(answers == 1 && data == word, "replica write before a core reset lost");
+    endtask
+
     // sequence
     initial begin
         bit refused;
@@ -694,6 +787,7 @@ module tsu_correlator_tb #(
         abort_search(1'b1);
         run_search(SECOND_LAST_LAG, 0, 1'b0);
         check(pass_gap_min == 512 && pass_gap_max == 512, "pass start spacing other than 512 cycles");
+        core_reset_requests();
 
         if (errors == 0)
             $display("PASS");
