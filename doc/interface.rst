@@ -492,7 +492,8 @@ Requests that meet
        ``TRACK_ENABLE`` and ``PEAK_VALID`` set, tracking starts again at the end of the reset and reads them there.
    * - ``SEARCH_START``, ``CAPTURE_ARM`` with ``AUTO_SEARCH``, or a replica write while ``rst_core_n`` is asserted
      - A search start and a replica write are refused and counted in ``CONFLICTS``. A capture proceeds, and its automatic
-       search is refused and counted when the capture ends.
+       search is refused and counted when the capture ends. A replica write whose packet comes just before the reset
+       begins is either performed or refused and counted.
    * - Any packet or sample while ``rst_qtr_n`` is asserted
      - Dropped. Nothing is counted, and ``egress_valid`` and ``egress_rvalid`` stay low.
 
@@ -510,7 +511,8 @@ reset. The reset of one domain leaves the other two running.
      - Effect
    * - ``rst_core_n``
      - 8 ``clk_core`` rising edges
-     - Aborts a search (``PEAK`` keeps the last completed result), stops serving tracker replica reads, releases the window.
+     - Aborts a search (``PEAK`` keeps the last completed result), holds tracker replica reads until it ends, releases
+       the window.
    * - ``rst_half_n``
      - 8 ``clk_half`` rising edges
      - Stops tracking and clears the tracker and the tag. ``egress_tag`` becomes zero. With ``TRACK_ENABLE`` and
@@ -524,3 +526,10 @@ A reset pin is sampled on its own clock's rising edges. The first edge that samp
 accepts samples and packets again from the fourth ``clk_qtr`` edge after the edge that first samples ``rst_qtr_n`` high,
 and the other domains act on transfers from the fourth edge of their own clock after their reset is sampled high. The
 minimum lengths cover the synchronizer, the reset fan-out, the clock gates' latch and every handshake that must clear.
+
+A tracker replica read that meets a ``rst_core_n`` reset waits and is served when the reset ends. The tracker fetches
+each replica word at least 32 chips before it uses it, so a reset of at most 64 ``clk_core`` edges delays no occasion
+and every tag keeps the timing that `Tag`_ gives. A longer reset can hold a read past the chip that needs it. That
+occasion then waits for the read, and its results and tag are undefined, as are the tracked delay and rate from then
+on. After such a reset, software clears ``TRACK_ENABLE`` and sets it again once the reset has ended, which starts
+tracking from ``PEAK_LAG`` as `Tracking`_ describes.

@@ -110,9 +110,11 @@ settles. The configuration registers a request at the edge after the packet is s
 ``qtr_strobe`` and launches ``conflict`` or ``capture_grant`` there, the configuration samples it at the next
 ``clk_qtr`` edge, and counts the refusal or clears ``CAPTURE_ARMED`` at the edge after, three ``clk_qtr`` edges after
 the packet. While ``rst_core_n`` holds the core in reset, the configuration refuses search starts and replica writes
-itself from the sampled ``core_in_reset`` and sends a capture straight to the writer. ``SEARCH_BUSY`` reads as the
-sampled ``search_busy`` or ``search_done``, so it stays high through the edge that loads ``PEAK`` and ``PEAK_VALID``
-and counts ``SEARCHES``, and falls together with them.
+itself from the sampled ``core_in_reset`` and sends a capture straight to the writer. The core also refuses a replica
+write at the ``qtr_strobe`` edge at which its reset begins (``rst_core`` high, ``reset_q`` still low), because the reset
+would clear the write before it reaches the macro. ``SEARCH_BUSY`` reads as the sampled ``search_busy`` or
+``search_done``, so it stays high through the edge that loads ``PEAK`` and ``PEAK_VALID`` and counts ``SEARCHES``, and
+falls together with them.
 
 Gate-level simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -524,9 +526,12 @@ The replica macro ports serve the shifter first, then a replica write, then a tr
      - ``replica_read_valid``, ``replica_read_data`` to the tracker
 
 With the macro free, a tracker request launched at a ``clk_half`` edge is taken one ``clk_core`` cycle later, and the
-reply is captured at the third ``clk_half`` edge after the request. The status for the configuration, ``capture_grant``,
-``conflict``, ``search_done``, ``search_busy``, ``core_in_reset``, ``profile_data_valid`` and ``profile_data``, is
-registered on ``qtr_strobe``, and ``peak_lag`` and ``peak_power`` load on the same edge as ``search_done``.
+reply is captured at the third ``clk_half`` edge after the request. The tracker waits for every reply, so a core reset
+only keeps a request from the port. ``track_pending_q`` and the reply stages have no core reset, and a request taken
+before or during the reset is served when it ends. The tracker's own reset, sampled on ``half_strobe`` as
+``half_in_reset``, clears ``track_pending_q``. The status for the configuration, ``capture_grant``, ``conflict``,
+``search_done``, ``search_busy``, ``core_in_reset``, ``profile_data_valid`` and ``profile_data``, is registered on
+``qtr_strobe``, and ``peak_lag`` and ``peak_power`` load on the same edge as ``search_done``.
 
 ``tsu_peak_search``
 ~~~~~~~~~~~~~~~~~~~
@@ -802,7 +807,7 @@ least one ``clk_half`` period later.
      - ``clk_half``
      - same clock
    * - Tracker and correlator
-     - ``replica_read_request``, ``replica_read_word`` to the correlator. ``replica_read_data``,
+     - ``replica_read_request``, ``replica_read_word``, ``half_in_reset`` to the correlator. ``replica_read_data``,
        ``replica_read_valid`` back.
      - ``clk_half`` and ``clk_core``
      - ``half_strobe``
