@@ -134,6 +134,7 @@ module akialoa_tsu #(
   logic        track_toggle;
   logic        replica_read_request;
   logic [7:0]  replica_read_word;
+  logic        replica_read_select;
   logic [63:0] replica_read_data;
   logic        replica_read_valid;
   logic [9:0]  delay_int;
@@ -319,6 +320,7 @@ module akialoa_tsu #(
     .core_in_reset         (core_in_reset),
     .replica_read_request  (replica_read_request),
     .replica_read_word     (replica_read_word),
+    .replica_read_select   (replica_read_select),
     .replica_read_data     (replica_read_data),
     .replica_read_valid    (replica_read_valid),
     .window_ren            (window_read_enable),
@@ -417,6 +419,7 @@ module akialoa_tsu #(
     .quant_shift          (quant_shift),
     .peak_lag             (peak_lag),
     .peak_valid           (peak_valid),
+    .replica_select       (replica_select),
     .replica_base         (replica_base),
     .track_beam           (track_beam),
     .track_sample         (track_sample),
@@ -425,6 +428,7 @@ module akialoa_tsu #(
     .track_toggle         (track_toggle),
     .replica_read_request (replica_read_request),
     .replica_read_word    (replica_read_word),
+    .replica_read_select  (replica_read_select),
     .replica_read_data    (replica_read_data),
     .replica_read_valid   (replica_read_valid),
     .delay_int            (delay_int),

@@ -34,6 +34,7 @@ module tsu_correlator #(
 
     input  logic          replica_read_request,
     input  logic [7:0]    replica_read_word,
+    input  logic          replica_read_select,
     output logic [63:0]   replica_read_data,
     output logic          replica_read_valid,
 
@@ -343,7 +344,6 @@ module tsu_correlator #(
     logic       track_pending_q;
     logic       track_select_q;
     logic [7:0] track_word_q;
-    logic       live_select_q;
     logic [1:0] shift_hit;
     logic [1:0] write_hit;
     logic [1:0] track_hit;
@@ -404,11 +404,6 @@ module tsu_correlator #(
     logic [63:0] track_data_q;
 
     always_ff @(posedge clk) begin
-        if (qtr_strobe)
-            live_select_q <= replica_select;
-    end
-
-    always_ff @(posedge clk) begin
         if (reset_q)
             track_pending_q <= 1'b0;
         else if (half_strobe & replica_read_request)
@@ -420,7 +415,7 @@ module tsu_correlator #(
     always_ff @(posedge clk) begin
         if (half_strobe & replica_read_request) begin
             track_word_q <= replica_read_word;
-            track_select_q <= live_select_q;
+            track_select_q <= replica_read_select;
         end
     end
 

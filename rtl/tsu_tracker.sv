@@ -15,6 +15,7 @@ module tsu_tracker (
     input  wire logic [3:0]  quant_shift,
     input  wire logic [8:0]  peak_lag,
     input  wire logic        peak_valid,
+    input  wire logic        replica_select,
     input  wire logic [7:0]  replica_base,
     input  wire logic [1:0]  track_beam,
     input  wire logic [31:0] track_sample,
@@ -23,6 +24,7 @@ module tsu_tracker (
     input  wire logic        track_toggle,
     output logic             replica_read_request,
     output logic [7:0]       replica_read_word,
+    output logic             replica_read_select,
     input  wire logic [63:0] replica_read_data,
     input  wire logic        replica_read_valid,
     output logic [9:0]       delay_int,
@@ -46,17 +48,13 @@ module tsu_tracker (
   logic        track_enable_q;
   logic        peak_valid_q;
   logic [8:0]  peak_lag_q;
-  logic [31:0] occasion_at_q;
-  logic [11:0] integ_len_q;
   logic        response_valid_q;
 
   logic [3:0]  kp_shift_q;
   logic [3:0]  ki_shift_q;
   logic        ki_enable_q;
   logic [4:0]  disc_shift_q;
-  logic [31:0] occasion_period_q;
   logic [3:0]  quant_shift_q;
-  logic [7:0]  replica_base_q;
   logic [31:0] sample_q;
   logic        sample_valid_q;
   logic [31:0] sample_count_q;
@@ -66,11 +64,14 @@ module tsu_tracker (
   logic tracking_q;
   logic starting_q;
   logic finished_q;
+  logic stopping_q;
   logic pending_q;
   logic request_q;
   logic done_q;
   logic start;
   logic active;
+  logic finishing;
+  logic stop;
   logic load;
   logic occasion_end;
   logic single_end;
@@ -80,6 +81,8 @@ module tsu_tracker (
   logic [6:0]  words_next;
   logic [10:0] last_chip_q;
   logic [6:0]  words_q;
+  logic        replica_select_q;
+  logic [7:0]  replica_base_q;
 
   logic [49:0] delay_q;
   logic [9:0]  delay_int_q;
@@ -199,8 +202,6 @@ module tsu_tracker (
     track_enable_q <= track_enable;
     peak_valid_q <= peak_valid;
     peak_lag_q <= peak_lag;
-    occasion_at_q <= occasion_at;
-    integ_len_q <= integ_len;
     response_valid_q <= replica_read_valid;
   end
 
@@ -209,9 +210,7 @@ module tsu_tracker (
     ki_shift_q <= ki_shift;
     ki_enable_q <= ki_enable;
     disc_shift_q <= disc_shift;
-    occasion_period_q <= occasion_period;
     quant_shift_q <= quant_shift;
-    replica_base_q <= replica_base;
     sample_q <= track_sample;
     sample_valid_q <= track_sample_valid;
     sample_count_q <= track_sample_count;
@@ -219,24 +218,29 @@ module tsu_tracker (
     response_data_q <= replica_read_data;
   end
 
-  // run control
+  // Run control. A stop that comes after an occasion's last chip waits for that occasion's end, so that its D,
+  // RATE and tag are all updated or, for a stop before the last chip, none of them.
   assign start = track_enable_q & peak_valid_q & ~tracking_q & ~finished_q & ~pending_q;
   assign active = tracking_q & ~starting_q;
   assign load = reset_q | starting_q;
-  assign single_end = active & occasion_end & (occasion_period_q == 32'd0);
+  assign finishing = active & ~chips_active_q & ~occasion_end;
+  assign stop = (~track_enable_q | stopping_q) & ~finishing;
+  assign single_end = active & occasion_end & (occasion_period == 32'd0);
 
   always_ff @(posedge clk_half_root) begin
     if (reset_q) begin
       tracking_q <= 1'b0;
       starting_q <= 1'b0;
       finished_q <= 1'b0;
+      stopping_q <= 1'b0;
     end else begin
       starting_q <= start;
       if (start) begin
         tracking_q <= 1'b1;
-      end else if (~track_enable_q | single_end) begin
+      end else if (stop | single_end) begin
         tracking_q <= 1'b0;
       end
+      stopping_q <= tracking_q & finishing & (stopping_q | ~track_enable_q);
       if (~track_enable_q) begin
         finished_q <= 1'b0;
       end else if (single_end) begin
@@ -255,15 +259,18 @@ module tsu_tracker (
     .clk_gated   (clk_gated)
   );
 
-  // occasion length
-  assign chips = (integ_len_q < 12'd16) ? 12'd16 : ((integ_len_q > 12'd2048) ? 12'd2048 : integ_len_q);
+  // Registers of the next occasion, read at the start and at each occasion end. Every value that a point reads
+  // comes straight from the configuration on the same edge, so the point sees each write whole.
+  assign chips = (integ_len < 12'd16) ? 12'd16 : ((integ_len > 12'd2048) ? 12'd2048 : integ_len);
   assign last_chip_next = 11'(chips - 12'd1);
   assign words_next = 7'((chips + 12'd31) >> 5);
 
   always_ff @(posedge clk_gated) begin
-    if (load | (issue & last_chip)) begin
+    if (load | occasion_end) begin
       last_chip_q <= last_chip_next;
       words_q <= words_next;
+      replica_select_q <= replica_select;
+      replica_base_q <= replica_base;
     end
   end
 
@@ -282,7 +289,7 @@ module tsu_tracker (
   end
 
   // chip issue
-  assign origin_next = origin_q + occasion_period_q;
+  assign origin_next = origin_q + occasion_period;
   assign margin = newest_count - base_q - {22'd0, delay_int_q};
   assign chip_ready = chips_active_q & have_sample & (fifo_count_q != 2'd0) & ~margin[31];
   assign issue = active & chip_ready & ~issue_valid_q;
@@ -293,21 +300,22 @@ module tsu_tracker (
     if (load) begin
       chips_active_q <= ~reset_q;
       chip_index_q <= '0;
-      origin_q <= occasion_at_q + 32'd3;
-      base_q <= occasion_at_q + 32'd3;
+      origin_q <= occasion_at + 32'd3;
+      base_q <= occasion_at + 32'd3;
     end else if (issue) begin
       chips_active_q <= ~last_chip;
       chip_index_q <= chip_index_q + 11'd1;
       base_q <= base_q + 32'd1;
     end else if (occasion_end) begin
-      chips_active_q <= occasion_period_q != 32'd0;
+      chips_active_q <= occasion_period != 32'd0;
       chip_index_q <= '0;
       origin_q <= origin_next;
       base_q <= origin_next;
     end
   end
 
-  // replica words, fetched in order into a two-word queue
+  // Replica words, fetched in order into a two-word queue. The next occasion's words are fetched from its end on,
+  // after the point that reads REPLICA_SELECT and REPLICA_BASE.
   assign want_request = active & ~pending_q & (fetch_index_q != words_q) & (fifo_count_q != 2'd2);
   assign push = active & response_valid_q;
   assign pop = issue & ((chip_index_q[4:0] == 5'd31) | last_chip);
@@ -332,7 +340,7 @@ module tsu_tracker (
     if (load) begin
       fetch_index_q <= '0;
       replica_word_q <= '0;
-    end else if (issue & last_chip) begin
+    end else if (occasion_end) begin
       fetch_index_q <= '0;
     end else if (want_request) begin
       fetch_index_q <= fetch_index_q + 7'd1;
@@ -630,6 +638,7 @@ module tsu_tracker (
 
   assign replica_read_request = request_q;
   assign replica_read_word = replica_word_q;
+  assign replica_read_select = replica_select_q;
   assign delay_int = delay_int_q;
   assign delay_frac = delay_frac_q;
   assign rate = rate_q;

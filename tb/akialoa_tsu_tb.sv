@@ -219,6 +219,7 @@ module akialoa_tsu_tb;
   // tag monitor
   logic [63:0] last_tag = '0;
   bit tag_restart_allowed = 1'b0;
+  bit tag_change_in_qtr_reset = 1'b0;
   bit tag_clear_allowed = 1'b0;
   bit half_zero_pending = 1'b0;
   int half_zero_deadline = NEVER;
@@ -635,11 +636,15 @@ module akialoa_tsu_tb;
     if (half_in_reset && m >= half_reset_qtr + 10 && tag != 0) begin
       fail($sformatf("egress_tag %h during the clk_half reset", tag));
     end
+    // an occasion that the bench lets complete during the reset gives a new tag there, checked as a change
     if ((m >= qtr_reset_edge && m < zero_from) || (m > zero_until && m <= zero_until + 2)) begin
-      if (tag != 0 && tag != last_tag) begin
-        fail($sformatf("egress_tag %h around the clk_qtr reset, expected zero or %h", tag, last_tag));
+      if (tag == 0) begin
+        return;
       end
-      return;
+      if (tag != last_tag && !tag_change_in_qtr_reset) begin
+        fail($sformatf("egress_tag %h around the clk_qtr reset, expected zero or %h", tag, last_tag));
+        return;
+      end
     end
     if (tag == last_tag) begin
       return;
@@ -987,6 +992,11 @@ module akialoa_tsu_tb;
     if (integ_len > 2048) return 2048;
     if (integ_len < 16) return 16;
     return integ_len;
+  endfunction
+
+  function automatic logic [63:0] track_config_data();
+    return {32'h0, 2'(track_beam), 1'b0, 5'(disc_shift), 3'h0, 1'(ki_enable), 4'(ki_shift), 4'(kp_shift),
+            12'(integ_len)};
   endfunction
 
   // bench image of the configuration after a clk_qtr reset
@@ -2248,6 +2258,8 @@ module akialoa_tsu_tb;
       int best;
       int moves;
       int id_start;
+      int completed;
+      int dropped;
       longint disc;
       longint prompt_power;
       watchdog_edges = 700000;
@@ -2448,6 +2460,20 @@ module akialoa_tsu_tb;
         check_next_occasion(occasion + 80 * k, k + 1, track_beam, delay, "short occasions");
       end
       stop_tracking();
+
+      // stops from 0 to 12 samples after the last sample of an occasion
+      kp_shift = 2;
+      disc_shift = 8;
+      completed = 0;
+      dropped = 0;
+      for (int after = 0; after <= 12; after++) begin
+        integ_len = 16 + 4 * after;
+        baseline = lag * 256 + 50 + after;
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        start_tracking(occasion, 1024);
+        check_stop_window(occasion, lag, after, 1'b0, "stop after the last sample", completed, dropped);
+      end
+      note($sformatf("stops after the last sample: %0d occasions completed and %0d dropped", completed, dropped));
       integ_len = 512;
       disc_shift = 16;
       baseline = lag * 256;
@@ -2555,7 +2581,7 @@ module akialoa_tsu_tb;
       longint starts [7];
       int lengths [7];
       int beams [7];
-      watchdog_edges = 400000;
+      watchdog_edges = 900000;
       power_up();
       bench_config_reset();
       stream_on = 1'b1;
@@ -2772,7 +2798,361 @@ module akialoa_tsu_tb;
       end
       note($sformatf("beam switch: D nearer its own beam's value by at least %0d", least_margin));
       stop_tracking();
+
+      // registers read at the points, on held occasions as in the first part, with every path at lag + 0.4 so that D
+      // stays positive on short occasions and with a weaker replica
+      path_tenths = '{4, 4, 4, 4};
+      path_amplitude = '{40, 32, 24, 16};
+      synthesize_beams(lag);
+      kp_shift = 0;
+      disc_shift = 24;
+      check_point_writes(capture_at, lag);
+      check_replica_point(capture_at, lag, words);
       check_counters("at the end");
+    endtask
+
+    // a write driven in the next clk_qtr slot, ahead of the packet queue
+    static task automatic force_write(logic [15:0] address, logic [63:0] data, output int id);
+      if (image.exists(address)) begin
+        image[address] = data & writable(address);
+      end
+      id = queue_packet(WORD_WRITE, make_packet(TYPE_WRITE, address, data, 16'($urandom)), 1'b1);
+    endtask
+
+    // A held occasion against the register values that its point may have read. Candidate i is a beam, a length,
+    // a start and a replica (REPLICA_SELECT in bit 8, REPLICA_BASE below). The occasion must match one candidate
+    // in BEAM, TRACK_DISC and the time of its tag, and that candidate must be allowed. The others name the mixes
+    // of two moments.
+    static task automatic check_point_occasion(int number, int lag, int count, input int beams [8],
+                                               input int lengths [8], input longint starts [8],
+                                               input int replicas [8], input bit allowed [8], input string what,
+                                               output int taken);
+      logic [63:0] tag;
+      logic [63:0] expected_tag;
+      logic [63:0] data;
+      logic [63:0] delay;
+      longint disc;
+      longint prompt_power;
+      longint last_sample;
+      logic [63:0] values [8];
+      bit eligible [8];
+      int launch;
+      int select_before;
+      int base_before;
+      wait_tag(8000, launch, tag);
+      read_reg(REG_TRACK_DISC, data);
+      read_reg(REG_TRACK_DELAY, delay);
+      select_before = replica_select;
+      base_before = replica_base;
+      taken = -1;
+      for (int i = 0; i < count; i++) begin
+        last_sample = starts[i] + lag + lengths[i] + 1;
+        eligible[i] = beams[i] == int'(tag[27:26]) && sample_count > last_sample
+                      && launch >= history_edge[last_sample % HISTORY]
+                      && launch <= history_edge[last_sample % HISTORY] + 64;
+        if (!eligible[i]) begin
+          continue;
+        end
+        replica_select = replicas[i] >> 8;
+        replica_base = replicas[i] & 255;
+        occasion_at_delay(starts[i], lag, 0, lengths[i], beams[i], disc, prompt_power);
+        values[i] = {prompt_power[31:0], disc[31:0]};
+        if (allowed[i] && (disc < 0 || disc > 30000)) begin
+          fail($sformatf("bench: %s: D %0d of candidate %0d would move the held delay", what, disc, i));
+        end
+        if (taken < 0 && data == values[i]) begin
+          taken = i;
+        end
+        for (int j = 0; j < i; j++) begin
+          if (eligible[j] && allowed[j] != allowed[i] && values[j] == values[i]) begin
+            fail($sformatf("bench: %s: candidates %0d and %0d give the same TRACK_DISC", what, j, i));
+          end
+        end
+      end
+      replica_select = select_before;
+      replica_base = base_before;
+      if (taken < 0) begin
+        fail($sformatf("%s: occasion %0d with tag %h and TRACK_DISC %h matches no values that one point reads", what,
+                       number, tag, data));
+        taken = 0;
+      end else if (!allowed[taken]) begin
+        fail($sformatf("%s: occasion %0d took beam %0d, %0d chips, start %0d and replica %0d at word %0d, a mix",
+                       what, number, beams[taken], lengths[taken], starts[taken], replicas[taken] >> 8,
+                       replicas[taken] & 255));
+      end else begin
+        note($sformatf("%s: occasion %0d took beam %0d, %0d chips, start %0d and replica %0d at word %0d", what,
+                       number, beams[taken], lengths[taken], starts[taken], replicas[taken] >> 8,
+                       replicas[taken] & 255));
+      end
+      expected_tag = tag_fields(longint'(lag) * 256, baseline, range_scale, int'(tag[27:26]));
+      expected_tag[63:56] = 8'(number);
+      expected_tag[55] = 1'b1;
+      if (tag != expected_tag) begin
+        fail($sformatf("%s: occasion %0d tag %h, expected %h", what, number, tag, expected_tag));
+      end
+      if (delay[49:40] != 10'(lag) || delay[39:30] != 0) begin
+        fail($sformatf("bench: %s: TRACK_DELAY %h left lag %0d with mu 0, so the exact check does not hold", what,
+                       delay, lag));
+      end
+    endtask
+
+    // An occasion after a SEARCH_CONFIG write between the tag of the one before and its own first sample takes the
+    // old replica whole, and the occasion after it the new one. REPLICA_SELECT changes first, then REPLICA_BASE.
+    // Each replica written here inverts another of every four chips, so all correlate with the path and every mix
+    // of two gives another D.
+    static task automatic check_replica_point(longint capture_at, int lag, input logic [63:0] words [64]);
+      logic [63:0] other [64];
+      logic [63:0] third [64];
+      int beams [8];
+      int lengths [8];
+      longint starts [8];
+      int replicas [8];
+      bit allowed [8];
+      longint occasion;
+      int id;
+      int taken;
+      int used;
+      for (int w = 0; w < 64; w++) begin
+        other[w] = words[w] ^ 64'h0303_0303_0303_0303;
+        third[w] = words[w] ^ 64'h0C0C_0C0C_0C0C_0C0C;
+      end
+      write_replica(0, 100, other);
+      write_replica(0, 164, third);
+      track_beam = 0;
+      integ_len = 256;
+      replica_select = 1;
+      replica_base = 100;
+      baseline = lag * 256 - 7;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 1024);
+      flush_packets();
+      used = 9'h164;
+      for (int k = 1; k <= 5; k++) begin
+        if (k == 2 || k == 4) begin
+          replica_select = 0;
+          replica_base = k == 4 ? 164 : 100;
+          id = send_write(REG_SEARCH_CONFIG, {24'h0, 8'(replica_base), 7'h0, 1'(replica_select), 4'h0,
+                                              4'(power_shift), 7'h0, 9'(last_lag)});
+          wait_packet(id);
+          if (packet_count[id] >= occasion + 1024 * (k - 1) + lag - 2) begin
+            fail("bench: replica point: SEARCH_CONFIG written after the next occasion's first sample");
+          end
+        end
+        beams[0] = 0;
+        lengths[0] = 256;
+        starts[0] = occasion + 1024 * (k - 1);
+        replicas[0] = used;
+        allowed[0] = 1'b1;
+        check_point_occasion(k, lag, 1, beams, lengths, starts, replicas, allowed, "replica point", taken);
+        used = {replica_select[0], 8'(replica_base)};
+      end
+      stop_tracking();
+      replica_select = 1;
+      replica_base = 100;
+      write_reg(REG_SEARCH_CONFIG, {24'h0, 8'(replica_base), 7'h0, 1'(replica_select), 4'h0, 4'(power_shift), 7'h0,
+                                    9'(last_lag)});
+    endtask
+
+    // TRACK_CONFIG and OCCASION written next to the points, where each point must read the registers of one moment:
+    // a write whole, and every earlier write with it
+    static task automatic check_point_writes(longint capture_at, int lag);
+      int beams [8];
+      int lengths [8];
+      longint starts [8];
+      int replicas [8];
+      bit allowed [8];
+      longint occasion;
+      longint origin;
+      int old_beam;
+      int old_length;
+      int old_period;
+      int new_period;
+      int number;
+      int id;
+      int taken;
+      foreach (replicas[i]) replicas[i] = {replica_select[0], 8'(replica_base)};
+      // one TRACK_CONFIG write of INTEG_LEN and TRACK_BEAM, sampled 2 to 12 cycles after an occasion's last sample
+      baseline = lag * 256 - 1;
+      track_beam = 1;
+      integ_len = 132;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 1024);
+      flush_packets();
+      origin = occasion;
+      number = 1;
+      for (int t = 0; t < 6; t++) begin
+        old_beam = track_beam;
+        old_length = integ_len;
+        wait_samples(origin + lag + old_length + 2);
+        wait_qtr(1 + 2 * t);
+        track_beam = 3 - old_beam;
+        integ_len = old_length == 132 ? 171 : 132;
+        force_write(REG_TRACK_CONFIG, track_config_data(), id);
+        beams[0] = old_beam;
+        lengths[0] = old_length;
+        starts[0] = origin;
+        allowed[0] = 1'b1;
+        check_point_occasion(number, lag, 1, beams, lengths, starts, replicas, allowed, "one write of two fields",
+                             taken);
+        origin += 1024;
+        number++;
+        beams = '{old_beam, track_beam, track_beam, old_beam, 0, 0, 0, 0};
+        lengths = '{old_length, integ_len, old_length, integ_len, 0, 0, 0, 0};
+        starts = '{origin, origin, origin, origin, 0, 0, 0, 0};
+        allowed = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+        check_point_occasion(number, lag, 4, beams, lengths, starts, replicas, allowed, "one write of two fields",
+                             taken);
+        origin += 1024;
+        number++;
+      end
+      stop_tracking();
+
+      // TRACK_CONFIG and then OCCASION in the next packet, the first sampled 1 to 9 cycles after an occasion's last
+      // sample, changing INTEG_LEN and OCCASION_PERIOD both ways
+      baseline = lag * 256 - 2;
+      track_beam = 0;
+      integ_len = 48;
+      old_period = 1024;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, old_period);
+      flush_packets();
+      origin = occasion;
+      number = 1;
+      for (int t = 0; t < 5; t++) begin
+        old_length = integ_len;
+        new_period = old_period == 1024 ? 2048 : 1024;
+        wait_samples(origin + lag + old_length + 2);
+        wait_qtr(2 * t);
+        integ_len = old_length == 48 ? 21 : 48;
+        force_write(REG_TRACK_CONFIG, track_config_data(), id);
+        force_write(REG_OCCASION, {32'(new_period), occasion[31:0]}, id);
+        beams[0] = 0;
+        lengths[0] = old_length;
+        starts[0] = origin;
+        allowed[0] = 1'b1;
+        check_point_occasion(number, lag, 1, beams, lengths, starts, replicas, allowed, "two writes in a row", taken);
+        number++;
+        beams = '{0, 0, 0, 0, 0, 0, 0, 0};
+        lengths = '{old_length, integ_len, integ_len, old_length, 0, 0, 0, 0};
+        starts = '{origin + old_period, origin + old_period, origin + new_period, origin + new_period, 0, 0, 0, 0};
+        allowed = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+        check_point_occasion(number, lag, 4, beams, lengths, starts, replicas, allowed, "two writes in a row", taken);
+        origin = starts[taken] + new_period;
+        old_period = new_period;
+        number++;
+      end
+      stop_tracking();
+
+      // at the start: TRACK_CONFIG and then OCCASION, the first sampled 1 or 2 cycles after the packet that sets
+      // TRACK_ENABLE
+      for (int gap = 1; gap <= 2; gap++) begin
+        baseline = lag * 256 - 2 - gap;
+        track_beam = 0;
+        integ_len = 256;
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        set_track_config();
+        write_reg(REG_OCCASION, {32'd1024, occasion[31:0]});
+        flush_packets();
+        tag_change_edge.delete();
+        tag_change_value.delete();
+        tag_restart_allowed = 1'b1;
+        control_bits = control_bits | TRACK_ENABLE;
+        force_write(REG_CONTROL, control_bits, id);
+        repeat (gap - 1) force_queue.push_back('{word: idle_word(), valid: 1'b0, kind: WORD_IDLE, id: -1});
+        track_beam = 2;
+        integ_len = 132;
+        force_write(REG_TRACK_CONFIG, track_config_data(), id);
+        force_write(REG_OCCASION, {32'd1024, 32'(occasion + 1024)}, id);
+        beams = '{0, 2, 2, 2, 2, 0, 0, 0};
+        lengths = '{256, 132, 132, 256, 256, 132, 132, 256};
+        starts = '{occasion, occasion, occasion + 1024, occasion, occasion + 1024, occasion, occasion + 1024,
+                   occasion + 1024};
+        allowed = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+        check_point_occasion(1, lag, 8, beams, lengths, starts, replicas, allowed, "writes after TRACK_ENABLE", taken);
+        stop_tracking();
+      end
+    endtask
+
+    // A stop sampled the given number of samples after the last sample of the first occasion, by a CONTROL write
+    // or by rst_qtr_n. The occasion completes, with its tag, D and RATE, or leaves all three as they were.
+    static task automatic check_stop_window(longint occasion, int lag, int after, bit by_reset, string what,
+                                            inout int completed, inout int dropped);
+      logic [63:0] disc_before;
+      logic [63:0] rate_before;
+      logic [63:0] tag_before;
+      logic [63:0] disc_word;
+      logic [63:0] rate_word;
+      logic [63:0] tag_word;
+      logic [63:0] status;
+      logic [63:0] expected_tag;
+      logic [63:0] reset_tag;
+      longint disc;
+      longint prompt_power;
+      longint rate;
+      longint last_sample;
+      int changes;
+      int id;
+      read_reg(REG_TRACK_DISC, disc_before);
+      read_reg(REG_TRACK_RATE, rate_before);
+      read_reg(REG_TAG, tag_before);
+      last_sample = occasion + lag + effective_integ_len() + 1;
+      if (sample_count >= last_sample) begin
+        fail($sformatf("bench: %s: the occasion began before the values in force were read", what));
+      end
+      changes = tag_change_edge.size();
+      wait_samples(last_sample + 1 + after);
+      occasion_at_delay(occasion, lag, 0, effective_integ_len(), track_beam, disc, prompt_power);
+      rate = saturate(disc <<< kp_shift, 40);
+      expected_tag = tag_fields(longint'(lag) * 256, baseline, range_scale, track_beam);
+      expected_tag[63:56] = 8'd1;
+      expected_tag[55] = 1'b1;
+
+      // the tag reads BASELINE and RANGE_SCALE after the last chip, so a clk_qtr reset may have cleared them
+      reset_tag = by_reset ? tag_fields(longint'(lag) * 256, 0, RANGE_SCALE_RESET, track_beam) : expected_tag;
+      reset_tag[63:56] = 8'd1;
+      reset_tag[55] = 1'b1;
+      if (ki_enable || disc_before == {prompt_power[31:0], disc[31:0]} || rate_before == {24'h0, rate[39:0]}
+          || tag_before == expected_tag || tag_before == reset_tag) begin
+        fail($sformatf("bench: %s: the occasion's results cannot be told from those before it", what));
+      end
+      if (by_reset) begin
+        tag_change_in_qtr_reset = 1'b1;
+        reset_pulse("qtr", 8);
+        wait (!qtr_in_reset);
+        packet_queue.delete();
+        wait_until_edge(qtr_accept_from);
+        bench_config_reset();
+        wait_qtr(4);
+        tag_change_in_qtr_reset = 1'b0;
+      end else begin
+        control_bits = control_bits & ~TRACK_ENABLE;
+        force_write(REG_CONTROL, control_bits, id);
+      end
+      wait_qtr(100);
+      read_reg(REG_TRACK_DISC, disc_word);
+      read_reg(REG_TRACK_RATE, rate_word);
+      read_reg(REG_TAG, tag_word);
+      read_reg(REG_STATUS, status);
+      if (disc_word == {prompt_power[31:0], disc[31:0]} && rate_word == {24'h0, rate[39:0]}
+          && (tag_word == expected_tag || tag_word == reset_tag) && tag_change_edge.size() == changes + 1) begin
+        completed++;
+        note($sformatf("%s: stop %0d samples after the last sample, the occasion completed", what, after));
+      end else if (disc_word == disc_before && rate_word == rate_before && tag_word == tag_before
+                   && tag_change_edge.size() == changes) begin
+        dropped++;
+        note($sformatf("%s: stop %0d samples after the last sample, the occasion was dropped", what, after));
+      end else begin
+        fail($sformatf("%s: stop %0d samples after the last sample: TRACK_DISC %h, TRACK_RATE %h, TAG %h, %0d tags",
+                       what, after, disc_word, rate_word, tag_word, tag_change_edge.size() - changes));
+        note($sformatf("%s: the occasion completed gives %h, %h, %h, and the values before it were %h, %h, %h", what,
+                       {prompt_power[31:0], disc[31:0]}, rate[39:0], expected_tag, disc_before, rate_before,
+                       tag_before));
+      end
+      if (status[TRACKING]) begin
+        fail($sformatf("%s: STATUS %h still tracking after the stop", what, status));
+      end
+      tag_change_edge.delete();
+      tag_change_value.delete();
     endtask
 
     // the tracked beam must reach the quantizer's clamp both ways
@@ -2805,6 +3185,8 @@ module akialoa_tsu_tb;
       logic [63:0] peak_before;
       int accept_edge;
       int id;
+      int completed;
+      int dropped;
       watchdog_edges = 900000;
       power_up();
       bench_config_reset();
@@ -2975,6 +3357,33 @@ module akialoa_tsu_tb;
       occasion = aligned_occasion(capture_at, 100, 2048);
       start_tracking(occasion, 0);
       check_first_occasion(occasion, int'(case_params[5]), "occasion after all three resets");
+
+      // rst_qtr_n from 5 to 7 samples after the last sample of an occasion, each followed by a new search
+      completed = 0;
+      dropped = 0;
+      // an occasion with another length and BASELINE goes first, so that the values before the stop differ from
+      // every set that the stopped occasion may leave
+      for (int after = 5; after <= 7; after++) begin
+        stop_tracking();
+        integ_len = 20 + 8 * (after - 4);
+        baseline = 200 + after;
+        occasion = aligned_occasion(capture_at, 100, 2048);
+        start_tracking(occasion, 0);
+        check_first_occasion(occasion, int'(case_params[5]), "occasion before a clk_qtr reset");
+        stop_tracking();
+        integ_len = 16 + 8 * (after - 4);
+        baseline = 300 + after;
+        occasion = aligned_occasion(capture_at, 100, 2048);
+        start_tracking(occasion, 2048);
+        check_stop_window(occasion, int'(case_params[5]), after, 1'b1, "clk_qtr reset after the last sample",
+                          completed, dropped);
+        if (after < 7) begin
+          start_case("search_lag0", 1'b1, 64'h0, capture_at);
+          check_case_search("search after a clk_qtr reset at an occasion end");
+        end
+      end
+      note($sformatf("clk_qtr resets after the last sample: %0d occasions completed and %0d dropped", completed,
+                     dropped));
       if (reads_at_qtr_reset < 5) begin
         fail($sformatf("bench: only %0d of the clk_qtr resets met a read at the edge that first samples them low",
                        reads_at_qtr_reset));

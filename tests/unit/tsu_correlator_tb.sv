@@ -46,6 +46,7 @@ module tsu_correlator_tb #(
     logic        qtr_in_reset = 1'b0;
     logic        replica_read_request = 1'b0;
     logic [7:0]  replica_read_word = '0;
+    logic        replica_read_select = 1'b0;
 
     logic          capture_grant;
     logic          search_done;
@@ -124,6 +125,7 @@ module tsu_correlator_tb #(
         .core_in_reset         (core_in_reset),
         .replica_read_request  (replica_read_request),
         .replica_read_word     (replica_read_word),
+        .replica_read_select   (replica_read_select),
         .replica_read_data     (replica_read_data),
         .replica_read_valid    (replica_read_valid),
         .window_ren            (window_ren),
@@ -414,8 +416,9 @@ module tsu_correlator_tb #(
         end
     end
 
-    // tracker reads during a search
+    // tracker reads during a search, each on the replica that its request names
     bit tracker_run = 1'b0;
+    bit tracker_select = 1'b1;
     int tracker_reads [2] = '{0, 0};
     int tracker_latency_max = 0;
 
@@ -434,7 +437,8 @@ module tsu_correlator_tb #(
             half_edge();
             replica_read_request <= 1'b1;
             replica_read_word <= 8'(word);
-            select = int'(replica_select);
+            replica_read_select <= tracker_select;
+            select = int'(tracker_select);
             start = cycle;
             half_edge();
             replica_read_request <= 1'b0;
@@ -519,7 +523,11 @@ module tsu_correlator_tb #(
             check(refused, "replica write during a search not refused");
             read_profile(5, 1);
             check(answers[5] == {1'b1, 63'd0}, "profile read during a search not busy");
-            // tracker reads on the macro that the shifter reads, then on the other one
+            // tracker reads on the macro that the shifter reads, then on the other one, with REPLICA_SELECT
+            // naming the other macro each time
+            qtr_edge();
+            replica_select <= 1'b0;
+            tracker_select = 1'b1;
             tracker_run = 1'b1;
             repeat (7000)
                 @(posedge clk);
@@ -527,7 +535,8 @@ module tsu_correlator_tb #(
             repeat (100)
                 @(posedge clk);
             qtr_edge();
-            replica_select <= 1'b0;
+            replica_select <= 1'b1;
+            tracker_select = 1'b0;
             qtr_edge();
             tracker_run = 1'b1;
             repeat (1500)

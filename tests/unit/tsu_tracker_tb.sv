@@ -9,6 +9,7 @@ module tsu_tracker_tb;
   localparam int QSHIFT = 8;
   localparam int PEAK_LAG = 100;
   localparam int REPLICA_BASE = 16;
+  localparam int OTHER_BASE = 100;
   localparam int AMPLITUDE = 40 * 256;
   localparam int NOISE = 2000;
   localparam int OCCASIONS = 8;
@@ -37,6 +38,9 @@ module tsu_tracker_tb;
   logic        track_toggle = 1'b0;
   logic        replica_read_request;
   logic [7:0]  replica_read_word;
+  logic        replica_read_select;
+  logic        replica_select = 1'b0;
+  logic [7:0]  replica_base = 8'(REPLICA_BASE);
   logic [63:0] replica_read_data = '0;
   logic        replica_read_valid = 1'b0;
   logic [9:0]  delay_int;
@@ -68,7 +72,8 @@ module tsu_tracker_tb;
     .quant_shift          (4'(QSHIFT)),
     .peak_lag             (9'(PEAK_LAG)),
     .peak_valid           (1'b1),
-    .replica_base         (8'(REPLICA_BASE)),
+    .replica_select       (replica_select),
+    .replica_base         (replica_base),
     .track_beam           (track_beam),
     .track_sample         (track_sample),
     .track_sample_valid   (track_sample_valid),
@@ -76,6 +81,7 @@ module tsu_tracker_tb;
     .track_toggle         (track_toggle),
     .replica_read_request (replica_read_request),
     .replica_read_word    (replica_read_word),
+    .replica_read_select  (replica_read_select),
     .replica_read_data    (replica_read_data),
     .replica_read_valid   (replica_read_valid),
     .delay_int            (delay_int),
@@ -125,6 +131,7 @@ module tsu_tracker_tb;
     end
     for (int j = 0; j < 2048; j++) begin
       replica[REPLICA_BASE + j / 32][2 * (j % 32) +: 2] = chips[j];
+      replica[OTHER_BASE + j / 32][2 * (j % 32) +: 2] = chips[j];
     end
   end
 
@@ -179,6 +186,15 @@ module tsu_tracker_tb;
     end
   end
 
+  // REPLICA_SELECT and REPLICA_BASE from clk_qtr, written at random about every 40 cycles. Both bases hold the
+  // same chips, so only the words that the tracker asks for tell which values it read.
+  always @(posedge clk_qtr) begin
+    if ($urandom_range(40) == 0) begin
+      replica_select <= 1'($urandom());
+      replica_base <= $urandom_range(1) ? 8'(OTHER_BASE) : 8'(REPLICA_BASE);
+    end
+  end
+
   // occasion_beam takes track_beam when tracking starts and at each occasion end, and holds otherwise
   logic [1:0] beam_before = '0;
   logic [1:0] track_beam_before = '0;
@@ -221,9 +237,32 @@ module tsu_tracker_tb;
   end
 
   // replica read port of the correlator, answering after 2 to 8 clk_half cycles
+  // Every word of an occasion comes from the REPLICA_SELECT and REPLICA_BASE of the point before it.
   int pending_wait = -1;
   logic [7:0] pending_word;
   int requests = 0;
+  int point_requests = 0;
+  int point_changes = 0;
+  logic point_select = 1'b0;
+  logic [7:0] point_base = '0;
+
+  always @(posedge clk_half) begin
+    if (u_dut.load | (u_dut.occasion_end & u_dut.active)) begin
+      if (replica_select != point_select || replica_base != point_base) begin
+        point_changes++;
+      end
+      point_select <= replica_select;
+      point_base <= replica_base;
+      point_requests <= 0;
+    end else if (u_dut.want_request) begin
+      point_requests <= point_requests + 1;
+    end
+    if (replica_read_request && (replica_read_select != point_select
+                                 || replica_read_word != point_base + 8'(point_requests - 1))) begin
+      fail($sformatf("replica request of word %0d in replica %0d, the point read base %0d in replica %0d",
+                     replica_read_word, replica_read_select, point_base, point_select));
+    end
+  end
 
   always @(posedge clk_half) begin
     replica_read_valid <= 1'b0;
@@ -500,6 +539,9 @@ module tsu_tracker_tb;
     start_run();
     stop_run(2);
 
+    if (point_changes < 4) begin
+      fail($sformatf("only %0d points read a new replica select or base", point_changes));
+    end
     if (beam_changes < 4) begin
       fail($sformatf("only %0d of %0d beam loads changed the beam", beam_changes, beam_loads_seen));
     end
