@@ -223,7 +223,8 @@ Registers are 64 bits wide. Unused bits read as zero and ignore writes.
      - RW
      - see contents
      - [8:0] ``LAST_LAG``, reset 511; [19:16] ``POWER_SHIFT``, reset 8; [24] ``REPLICA_SELECT``, reset 0;
-       [39:32] ``REPLICA_BASE``, reset 0, at most 192
+       [39:32] ``REPLICA_BASE``, reset 0, at most 192. The tracker reads ``REPLICA_SELECT`` and ``REPLICA_BASE`` only
+       at the points that `Tracking`_ gives.
    * - ``0x0007``
      - ``PEAK``
      - RO
@@ -344,7 +345,8 @@ before the reset ends and set it again later.
 An occasion's samples are the ones that its interpolations read (Interpolation in the Akialoa-TSU specification), and
 its last sample is the last of them. Each occasion takes all its samples from one beam, and its tag names that beam in
 ``BEAM``. The tracker reads its registers at two kinds of point: when tracking starts, and at the end of each
-occasion, just before it updates that occasion's tag.
+occasion, just before it updates that occasion's tag. A point reads all the registers below at one moment, so it takes
+a write whole, together with every earlier write.
 
 .. list-table::
    :header-rows: 1
@@ -364,11 +366,14 @@ occasion, just before it updates that occasion's tag.
    * - ``OCCASION_PERIOD``
      - not read
      - samples from the start of occasion *k* to that of occasion *k* + 1
+   * - ``REPLICA_SELECT``, ``REPLICA_BASE``
+     - replica of occasion 1
+     - replica of occasion *k* + 1
 
 A write of ``TRACK_BEAM`` therefore never changes the beam of an occasion that is taking samples. It takes effect with
 the first occasion that starts after the next point, so a write between the end of one occasion and the start of the
-next is read at the end of that next occasion and takes effect one occasion later. A write of ``INTEG_LEN`` or
-``OCCASION_PERIOD`` likewise never changes the occasion that is taking samples.
+next is read at the end of that next occasion and takes effect one occasion later. A write of ``INTEG_LEN``,
+``OCCASION_PERIOD``, ``REPLICA_SELECT`` or ``REPLICA_BASE`` likewise never changes the occasion that is taking samples.
 
 The end of occasion *k* lies after its last sample has been sampled at the ingress pins and before the receiver first
 samples its tag. Close to a point, it is free which of two points reads a write, within the windows that the table
@@ -391,6 +396,11 @@ gives. The table lists the cases in time order, occasions are numbered from 1, a
 
 A write made while ``TRACK_ENABLE`` is set and ``PEAK_VALID`` is still clear comes before edge *s*, so the start reads
 it. So does a write made during a ``clk_half`` reset at whose end tracking starts again.
+
+An occasion completes whole or not at all. A packet that clears ``TRACK_ENABLE`` stops the tracker, and so does a
+``clk_qtr`` reset, which clears it too. A stop sampled from the last sample of occasion *k* up to the edge before the
+receiver first samples the tag of occasion *k* either completes occasion *k* or drops it, and which one is free. A
+completed occasion updates its tag, ``TRACK_DISC`` and ``TRACK_RATE``, and a dropped one leaves all three as they were.
 
 Occasion length and period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -234,6 +234,10 @@ After each occasion:
 The loop is of second order: the proportional term moves the delay for one occasion period, and the integral term follows a
 steady drift of the delay.
 
+An occasion updates ``D``, ``RATE`` and its tag together. A cleared ``TRACK_ENABLE`` stops the tracker at once up to
+the issue of an occasion's last chip, before any of them has changed, and from the issue on ``stopping_q`` holds the
+stop until the occasion's end, where all three have changed.
+
 With one sample for each chip, the discriminator's zero lies at the true delay only where its fractional part is 0 or
 0.5. Elsewhere the loop settles up to about 0.15 samples off, for example at 0.156 for a path at 0.3 samples with
 linearly interpolated chips. The reference model shows the same offset, so it belongs to the algorithm and not to the
@@ -242,8 +246,13 @@ RTL, and the bench checks such a path against the discriminator's zero.
 Beam
 ~~~~
 
-``beam_q`` loads ``TRACK_BEAM`` on the edge that loads the datapath when tracking starts (``starting_q``), on the edge
-at which an occasion ends (``occasion_end``, stage 21 after its last chip) and in reset. It holds at every other edge.
+The tracker reads its registers at points, the edge that loads the datapath when tracking starts (``starting_q``) and
+the edge at which an occasion ends (``occasion_end``, stage 21 after its last chip). On that one edge ``beam_q`` loads
+``TRACK_BEAM``, ``last_chip_q`` and ``words_q`` take the length from ``INTEG_LEN``, ``replica_select_q`` and
+``replica_base_q`` load ``REPLICA_SELECT`` and ``REPLICA_BASE``, and ``origin_q`` takes ``OCCASION_AT`` at the start
+or adds ``OCCASION_PERIOD`` at an end. Each comes straight from the configuration, whose registers change only at
+``clk_qtr`` edges, so a point sees every packet up to some edge and none after it. The replica words of the next
+occasion are fetched only from the point on. These registers also load in reset, and hold at every other edge.
 The ingress selects the tracker's copy of the samples with ``beam_q`` (``occasion_beam``), so the select changes only at
 the first ``clk_qtr`` edge after one of these edges. The tag of an occasion takes ``beam_q`` as it was before that
 occasion's end, which is the beam that the occasion's samples came from (see ``tsu_range_tagger`` under Pipelines).
@@ -261,11 +270,10 @@ occasion's first chip reads from *p'* - 2 on, and
    p' - 2 - (p + 25) = OCCASION_PERIOD - INTEG_LEN - 26 + (D' - D) >= 38 + (D' - D)
 
 since ``OCCASION_PERIOD`` >= ``INTEG_LEN`` + 64. Both values must belong to the occasion that ends. Its
-``INTEG_LEN`` is the one that ``last_chip_q`` and ``words_q`` took when tracking started or at the issue of the last
-chip of the occasion before it. Its ``OCCASION_PERIOD`` is the one in ``occasion_period_q`` at its own end, since that
-register follows the configuration at every ``clk_gated`` edge and ``origin_q`` adds it at ``occasion_end``. Register
-values that meet the rule at every moment can still pair an old ``INTEG_LEN`` with a new ``OCCASION_PERIOD``, so the
-software keeps the order of writes that the Akialoa-TSU interface gives (Tracking, Occasion length and period).
+``INTEG_LEN`` is the one read at the point before it, and its ``OCCASION_PERIOD`` the one read at its own end. Register
+values that meet the rule at every moment can still pair an old ``INTEG_LEN`` with a new ``OCCASION_PERIOD`` when the
+two writes fall on either side of a point, so the software keeps the order of writes that the Akialoa-TSU interface
+gives (Tracking, Occasion length and period).
 
 Every sample of the next occasion then comes from the new beam as long as ``DELAY_INT`` falls by fewer than 38 samples
 from one chip to the other. At the shortest period about 130 ``clk_half`` cycles lie between the two chips, so a fall
@@ -589,23 +597,24 @@ registers ``profile_request``: the macro port at 1, the macro at 2 and ``profile
      - Registered
    * - Intake
      - ``clk_half``
-     - ``reset_q``, ``track_enable_q``, ``peak_valid_q``, ``peak_lag_q``, ``occasion_at_q``, ``integ_len_q``,
-       ``response_valid_q``, the values that the load edge uses
+     - ``reset_q``, ``track_enable_q``, ``peak_valid_q``, ``peak_lag_q``, ``response_valid_q``, the values that the
+       load edge uses
    * - Intake
      - ``clk_half``, gated
-     - ``kp_shift_q``, ``ki_shift_q``, ``ki_enable_q``, ``disc_shift_q``, ``occasion_period_q``, ``quant_shift_q``,
-       ``replica_base_q``, ``sample_q``, ``sample_valid_q``, ``sample_count_q``, ``toggle_q``, ``response_data_q``
+     - ``kp_shift_q``, ``ki_shift_q``, ``ki_enable_q``, ``disc_shift_q``, ``quant_shift_q``, ``sample_q``,
+       ``sample_valid_q``, ``sample_count_q``, ``toggle_q``, ``response_data_q``
    * - Control
      - ``clk_half``
-     - ``tracking_q``, ``starting_q``, ``finished_q``, ``pending_q``, ``request_q`` (the replica request) and
-       ``done_q`` (``occasion_done``)
+     - ``tracking_q``, ``starting_q``, ``finished_q``, ``stopping_q``, ``pending_q``, ``request_q`` (the replica
+       request) and ``done_q`` (``occasion_done``)
    * - Buffer
      - ``clk_half``, gated
      - 16 entries of quantized I and Q, ``newest_count_q``, ``have_sample_q``, ``toggle_seen_q``. A sample is written
        on the first edge after ``toggle_q`` changes.
    * - Replica queue
      - ``clk_half``, gated
-     - ``fetch_index_q``, ``replica_word_q``, ``fifo_count_q``, ``slot0_q``, ``slot1_q``
+     - ``replica_select_q``, ``replica_base_q``, ``fetch_index_q``, ``replica_word_q``, ``fifo_count_q``, ``slot0_q``,
+       ``slot1_q``
    * - NCO
      - ``clk_half``, gated
      - ``delay_q``, ``DELAY_INT`` and ``DELAY_FRAC``, which takes ``RATE`` on every edge
@@ -622,7 +631,7 @@ stage ahead of its quadrature part.
      - Registered
    * - 0
      - ``clk_half``, gated
-     - Issue control: ``chips_active_q``, ``chip_index_q``, ``origin_q``, ``base_q``, ``last_chip_q``, ``words_q``
+     - Issue control: ``chips_active_q``, ``chip_index_q``, ``origin_q``, ``base_q``
    * - 1
      - ``clk_half``, gated
      - Issue stage: ``issue_valid_q``, ``window_q``, ``mu_issue_q``, ``chip_issue_q``, ``first_issue_q``,
@@ -669,8 +678,9 @@ After the last chip, stages continue from the same stage 0.
      - ``integ_q`` (``INTEG``), ``term_q`` = ``D <<< KP_SHIFT``
    * - 21
      - ``clk_half``, gated
-     - ``rate_q`` (``RATE``) and ``beam_q``, the beam of the next occasion. The next occasion's chip counters
-       restart on the same edge.
+     - ``rate_q`` (``RATE``), and the point that reads the next occasion's registers: ``beam_q``, ``last_chip_q``,
+       ``words_q``, ``replica_select_q``, ``replica_base_q``. The next occasion's ``origin_q``, chip counters and
+       replica fetches restart on the same edge.
 
 A chip passes the interpolators as its in-phase part and then its quadrature part, so the tracker issues a chip in
 at most every second ``clk_half`` cycle, one for each ``clk_qtr`` cycle, which keeps pace with the samples. A chip is
@@ -778,7 +788,8 @@ least one ``clk_half`` period later.
      - ``qtr_strobe``
    * - Configuration to tracker
      - ``track_enable``, ``integ_len``, ``kp_shift``, ``ki_shift``, ``ki_enable``, ``disc_shift``, ``occasion_at``,
-       ``occasion_period``, ``quant_shift``, ``peak_lag``, ``peak_valid``, ``replica_base``, ``track_beam``
+       ``occasion_period``, ``quant_shift``, ``peak_lag``, ``peak_valid``, ``replica_select``, ``replica_base``,
+       ``track_beam``
      - ``clk_qtr`` to ``clk_half``
      - common edge
    * - Tracker to configuration
@@ -802,8 +813,8 @@ least one ``clk_half`` period later.
      - ``clk_half``
      - same clock
    * - Tracker and correlator
-     - ``replica_read_request``, ``replica_read_word`` to the correlator. ``replica_read_data``,
-       ``replica_read_valid`` back.
+     - ``replica_read_request``, ``replica_read_word``, ``replica_read_select`` to the correlator.
+       ``replica_read_data``, ``replica_read_valid`` back.
      - ``clk_half`` and ``clk_core``
      - ``half_strobe``
    * - Correlator and peak search

@@ -112,7 +112,8 @@ Runs
        edge earlier, which must be dropped), each reset at its minimum length asserted at each ``clk_core`` offset of a
        ``clk_qtr`` period during a transfer, and all three together at minimum length with random offsets. Five of the
        ``clk_qtr`` resets meet back-to-back reads, and the run fails unless a read is sampled at the edge that first
-       samples ``rst_qtr_n`` low in each of them.
+       samples ``rst_qtr_n`` low in each of them. It ends with ``rst_qtr_n`` sampled low 5 to 7 samples after the
+       last sample of an occasion, each time checked as the stops in ``tracking`` are.
      - Finding 8, cases b and c, the reset rules of the requirements
    * - ``config``
      - Reset values, every register written and read back in successive packets, read-only registers and unmapped
@@ -134,7 +135,9 @@ Runs
        occasions on a stream that the quantizer clamps both ways (``QSHIFT`` 5), on the same stream at ``QSHIFT`` 11,
        which must act as 8, with ``DISC_SHIFT`` 0 on a weak path, ``DISC_SHIFT`` 0 on a strong path where ``D`` and
        the prompt power saturate, and ``DISC_SHIFT`` 3, then eight occasions of 16 chips at the shortest period of
-       80 samples.
+       80 samples. Last, 13 occasions of 16 to 64 chips are stopped by a ``CONTROL`` write sampled at the edge after
+       the sample that lies 0 to 12 samples past their last sample. Each must either complete, with its tag, ``TRACK_DISC`` and ``TRACK_RATE``, or leave
+       all three as they were, and ``TRACKING`` must be clear 100 cycles later.
      - Case d, Requests that meet (tracker rows), Tag
 
 Every first occasion after tracking starts is checked exactly, because the delay is ``PEAK_LAG`` and the rate zero
@@ -285,7 +288,12 @@ Where the documents leave a point open, the bench takes the reading below.
        cycles after it was sampled counts as dropped. Since the outputs are zero from the fourth edge on, a read
        sampled at the first low edge never gives a word.
    * - ``egress_tag`` after a ``clk_qtr`` reset alone
-     - The tag in force before the reset returns within two cycles of the block accepting again.
+     - The tag in force before the reset returns within two cycles of the block accepting again. Where the bench lets
+       an occasion complete during the reset, its new tag may appear there instead and is checked as a tag update.
+   * - Stop from an occasion's last sample up to its tag
+     - The occasion completes or is dropped whole. The bench accepts either and notes which one occurred. The tag of
+       an occasion completed during a ``clk_qtr`` reset may take ``BASELINE`` and ``RANGE_SCALE`` as the reset
+       left them.
    * - ``STATUS`` read right after ``CAPTURE_ARM`` or ``SEARCH_START``
      - It shows ``CAPTURE_ARMED`` or ``SEARCH_BUSY``, since a read returns the value left by all earlier packets.
    * - ``STATUS`` read that first shows ``SEARCH_BUSY`` low
@@ -385,7 +393,7 @@ Checks
      - The whole first tag, and ``CORRECTION``, ``RANGE`` and ``BEAM`` of later tags, with the beam that the run
        set.
 
-The ``beam_switch`` run has five parts. The first four use a stream with a path near lag 21 on every beam, at 21.1,
+The ``beam_switch`` run has seven parts. The first four use a stream with a path near lag 21 on every beam, at 21.1,
 21.4, 21.2 and 21.3 samples with amplitudes of 40, 24, 32 and 16 after the quantizer, and the search must find lag 21.
 With ``KP_SHIFT`` 0, and ``DISC_SHIFT`` 20 at ``INTEG_LEN`` 256 or 24 at 960 and 1,020 chips, ``D`` is positive and
 small on every beam, so the rate never moves ``DELAY_INT`` off 21 or *mu* off 0, which the bench checks in
@@ -418,6 +426,16 @@ from occasion 6) and one after the tag of occasion 10 (beam 0 from occasion 12).
 samples of the discriminator's zero on beam 0 at occasion 5 and on beam 1 at occasion 10. Every occasion's ``D`` must
 lie nearer the value computed on the beam that it should have taken than on the other beam, both computed at the
 delay of its middle chip, which the bench takes as the tag's delay less the rate in force over half the occasion.
+
+The last two parts hold the delay again, with every path at 21.4 samples and ``DISC_SHIFT`` 24. The sixth writes the
+registers next to the reading points: one ``TRACK_CONFIG`` write of ``INTEG_LEN`` and ``TRACK_BEAM`` 2 to 12 cycles
+after an occasion's last sample, six times, ``TRACK_CONFIG`` and then ``OCCASION`` (``INTEG_LEN`` 48 and 21,
+``OCCASION_PERIOD`` 1,024 and 2,048) 1 to 9 cycles after it, five times, and both 1 or 2 cycles after the packet that
+sets ``TRACK_ENABLE``. The seventh writes ``SEARCH_CONFIG`` after the tag of occasion 1 (``REPLICA_SELECT`` 1 to 0)
+and after that of occasion 3 (``REPLICA_BASE`` 100 to 164), with replicas that differ in every fourth chip. Each
+occasion is checked exactly against every set of values that its point may read and every mix of two moments, and
+must match an allowed set, which for the replica writes is the old replica on the next occasion and the new one on
+the occasion after it.
 
 The checks added for the first, third and fourth parts were each seen to fail once, on copies of the patched bench.
 With the monitor's earlier start rule (the ``TRACK_ENABLE`` write alone), ``beam_switch`` failed on the first tag of
