@@ -59,7 +59,6 @@ module akialoa_tsu #(
 
   // configuration to the core and back
   logic        search_request;
-  logic        capture_request;
   logic        replica_write;
   logic [8:0]  replica_write_address;
   logic [63:0] replica_write_data;
@@ -70,7 +69,6 @@ module akialoa_tsu #(
   logic        replica_select;
   logic [7:0]  replica_base;
   logic        qtr_in_reset;
-  logic        capture_grant;
   logic        search_done;
   logic [8:0]  search_lag;
   logic [31:0] search_power;
@@ -207,7 +205,6 @@ module akialoa_tsu #(
     .capture_at            (capture_at),
     .capture_go            (capture_go),
     .search_request        (search_request),
-    .capture_request       (capture_request),
     .replica_write         (replica_write),
     .replica_write_address (replica_write_address),
     .replica_write_data    (replica_write_data),
@@ -218,7 +215,6 @@ module akialoa_tsu #(
     .replica_select        (replica_select),
     .replica_base          (replica_base),
     .qtr_in_reset          (qtr_in_reset),
-    .capture_grant         (capture_grant),
     .search_done           (search_done),
     .search_lag            (search_lag),
     .search_power          (search_power),
@@ -297,7 +293,7 @@ module akialoa_tsu #(
     .half_strobe           (half_strobe),
     .scan_enable           (scan_enable),
     .search_request        (search_request),
-    .capture_request       (capture_request),
+    .capture_request       (1'b0),
     .replica_write         (replica_write),
     .replica_write_address (replica_write_address),
     .replica_write_data    (replica_write_data),
@@ -308,7 +304,7 @@ module akialoa_tsu #(
     .replica_select        (replica_select),
     .replica_base          (replica_base),
     .qtr_in_reset          (qtr_in_reset),
-    .capture_grant         (capture_grant),
+    .capture_grant         (),
     .search_done           (search_done),
     .peak_lag              (search_lag),
     .peak_power            (search_power),

@@ -15,7 +15,6 @@ module tsu_config #(
   output logic [31:0]  capture_at,
   output logic         capture_go,
   output logic         search_request,
-  output logic         capture_request,
   output logic         replica_write,
   output logic [8:0]   replica_write_address,
   output logic [63:0]  replica_write_data,
@@ -26,7 +25,6 @@ module tsu_config #(
   output logic         replica_select,
   output logic [7:0]   replica_base,
   output logic         qtr_in_reset,
-  input  logic         capture_grant,
   input  logic         search_done,
   input  logic [8:0]   search_lag,
   input  logic [31:0]  search_power,
@@ -87,14 +85,14 @@ module tsu_config #(
   logic        read;
   logic        header_error;
   logic        arm;
+  logic        arm_q;
+  logic        capture_refusal;
   logic        start;
   logic        auto_start;
   logic        search_blocked;
   logic [1:0]  search_refusals;
   logic        replica_refusal;
   logic        auto_search;
-  logic        capture_pending;
-  logic        grant_q;
   logic        conflict_q;
   logic        done_q;
   logic        busy_q;
@@ -128,13 +126,11 @@ module tsu_config #(
   // core status, sampled before use
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      grant_q <= 1'b0;
       conflict_q <= 1'b0;
       done_q <= 1'b0;
       busy_q <= 1'b0;
       core_reset_q <= 1'b0;
     end else begin
-      grant_q <= capture_grant;
       conflict_q <= conflict;
       done_q <= search_done;
       busy_q <= search_busy;
@@ -146,27 +142,22 @@ module tsu_config #(
   assign arm = write && address == ADDRESS_CONTROL && data[0];
   assign start = write && address == ADDRESS_CONTROL && data[1];
   assign auto_start = capture_done && auto_search;
-  // a capture granted in a core reset clears window_valid one cycle after capture_go, so capture_go blocks too
-  assign search_blocked = core_reset_q || !window_valid || capture_pending || capture_go || arm;
+  // arms are decided here, in the cycle after the packet. busy_q is the state that the core holds at its next
+  // qtr_strobe, so an arm is refused exactly while a search runs, with no wait for an answer from the core.
+  assign capture_go = arm_q && !busy_q;
+  assign capture_refusal = arm_q && busy_q;
+  assign search_blocked = core_reset_q || !window_valid || capture_go || arm;
   assign search_refusals = search_blocked ? 2'(start) + 2'(auto_start) : 2'(start && auto_start);
   assign replica_refusal = write && address[15:9] == 7'h10 && core_reset_q;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      capture_request <= 1'b0;
-      capture_go <= 1'b0;
-      capture_pending <= 1'b0;
+      arm_q <= 1'b0;
       search_request <= 1'b0;
       replica_write <= 1'b0;
       profile_read <= 1'b0;
     end else begin
-      capture_request <= arm && !core_reset_q;
-      capture_go <= grant_q || (core_reset_q && (arm || capture_pending));
-      // an arm stays pending until the writer has taken capture_go, so STATUS never shows a gap
-      if (arm && !core_reset_q)
-        capture_pending <= 1'b1;
-      else if (capture_go || conflict_q || core_reset_q)
-        capture_pending <= 1'b0;
+      arm_q <= arm;
       search_request <= (start || auto_start) && !search_blocked;
       replica_write <= write && address[15:9] == 7'h10 && !core_reset_q;
       profile_read <= read && address[15:9] == 7'h08;
@@ -256,7 +247,7 @@ module tsu_config #(
         peak_power <= search_power;
       end
       header_errors <= header_errors + 16'(header_error);
-      conflicts <= conflicts + 16'(search_refusals) + 16'(replica_refusal) + 16'(conflict_q);
+      conflicts <= conflicts + 16'(search_refusals) + 16'(replica_refusal) + 16'(capture_refusal) + 16'(conflict_q);
       searches <= searches + 16'(done_q);
     end
   end
@@ -285,9 +276,9 @@ module tsu_config #(
         read_data[3] = track_enable;
       end
       ADDRESS_STATUS: begin
-        read_data[0] = capture_armed | capture_pending;
-        read_data[1] = capturing & ~capture_pending;
-        read_data[2] = window_valid & ~capture_pending;
+        read_data[0] = capture_armed;
+        read_data[1] = capturing;
+        read_data[2] = window_valid;
         // busy holds through the cycle that loads PEAK, so a read that shows the search over also shows its result
         read_data[3] = busy_q | done_q;
         read_data[4] = peak_valid;

@@ -23,6 +23,7 @@ module tsu_window_writer (
   logic [3:0]       shift;
   logic             start;
   logic             take;
+  logic [10:0]      index;
   logic             write_in_flight;
   logic [10:0]      index_q;
   logic [3:0]       write_part_q;
@@ -47,8 +48,11 @@ module tsu_window_writer (
   end
 
   // capture control
-  assign start = capture_armed & valid_q & count_q == capture_at;
-  assign take = valid_q & (capturing | start);
+  // capture_go comes in the cycle of the first sample after the arm packet, which may already be the one at
+  // capture_at. It also ends a capture in progress before that sample, so the old capture never completes.
+  assign start = (capture_armed | capture_go) & valid_q & count_q == capture_at;
+  assign take = valid_q & (start | (capturing & ~capture_go));
+  assign index = capture_go ? 11'd0 : index_q;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -58,11 +62,11 @@ module tsu_window_writer (
       capture_done <= 1'b0;
       index_q <= 11'd0;
     end else if (capture_go) begin
-      capture_armed <= 1'b1;
-      capturing <= 1'b0;
+      capture_armed <= ~start;
+      capturing <= start;
       window_valid <= 1'b0;
       capture_done <= 1'b0;
-      index_q <= 11'd0;
+      index_q <= {10'd0, start};
     end else begin
       if (start)
         capture_armed <= 1'b0;
@@ -96,11 +100,11 @@ module tsu_window_writer (
       write_part_q <= 4'd0;
       write_last_q <= 1'b0;
     end else begin
-      write_part_q <= take ? 4'd1 << index_q[10:9] : 4'd0;
-      write_last_q <= take & index_q == 11'd2047;
+      write_part_q <= take ? 4'd1 << index[10:9] : 4'd0;
+      write_last_q <= take & index == 11'd2047;
     end
-    write_address_q <= index_q[8:2];
-    write_field_q <= 4'd1 << index_q[1:0];
+    write_address_q <= index[8:2];
+    write_field_q <= 4'd1 << index[1:0];
     for (int b = 0; b < 4; b++)
       write_sample_q[b] <= {quantize(word_q[32*b+16 +: 16], shift), quantize(word_q[32*b +: 16], shift)};
   end

@@ -2149,8 +2149,144 @@ module akialoa_tsu_tb;
       check_profile(0, lanes - 1, expected, "QSHIFT 15 acting as 8");
       check_counters("after the automatic search");
       expect_reg(REG_STATUS, 64'h14, 64'h3F, "STATUS after the automatic search");
+      set_search_config(int'(case_params[0]), lanes - 1, int'(case_params[2]), int'(case_params[3]),
+                        int'(case_params[4]));
+      check_capture_lead();
+      check_rearm_at_end();
       set_control(64'h0);
       expect_all_images("at the end");
+    endtask
+
+    // COUNTERS against the expected counts, which then follow the register, so each case is judged alone
+    static task automatic check_counters_each(string what);
+      logic [63:0] data;
+      read_reg(REG_COUNTERS, data);
+      if (data != {16'h0, 16'(expected_searches), 16'(expected_conflicts), 16'(expected_header_errors)}) begin
+        fail($sformatf("%s: COUNTERS %h, expected %0d header errors, %0d conflicts, %0d searches", what, data,
+                       expected_header_errors, expected_conflicts, expected_searches));
+        expected_header_errors = int'(data[15:0]);
+        expected_conflicts = int'(data[31:16]);
+        expected_searches = int'(data[47:32]);
+      end
+    endtask
+
+    // words that go out on consecutive edges, ahead of the stream
+    static task automatic force_sample(longint count);
+      force_queue.push_back('{word: stream_word(count), valid: 1'b1, kind: WORD_SAMPLE, id: -1});
+    endtask
+
+    static task automatic force_write(logic [15:0] address, logic [63:0] data);
+      image[address] = data & writable(address);
+      void'(queue_packet(WORD_WRITE, make_packet(TYPE_WRITE, address, data, 16'($urandom)), 1'b1));
+    endtask
+
+    // CAPTURE_AT and the arm on two consecutive edges, then a sample on every edge, the first counted CAPTURE_AT
+    // less lead. The last trial arms again in the middle of a capture, with the next sample at CAPTURE_AT.
+    static task automatic check_capture_lead();
+      logic [63:0] status;
+      longint first;
+      longint duration;
+      string what;
+      int lead;
+      set_control(64'h0);
+      for (int trial = 0; trial < 5; trial++) begin
+        lead = trial % 4;
+        what = $sformatf("capture whose first sample comes %0d samples after the arm", lead);
+        if (trial == 4) begin
+          what = {what, " in the middle of another"};
+          flush_packets();
+          write_reg(REG_CAPTURE_AT, sample_count + 24);
+          write_reg(REG_CONTROL, CAPTURE_ARM);
+          wait_samples(sample_count + 1000);
+        end
+        stream_on = 1'b0;
+        flush_packets();
+        first = sample_count + lead;
+        stream_samples = case_samples;
+        stream_base = first;
+        stream_periodic = 1'b0;
+        stream_from_array = 1'b1;
+        force_write(REG_CAPTURE_AT, first);
+        force_write(REG_CONTROL, CAPTURE_ARM);
+        for (int i = 0; i < 8; i++) force_sample(sample_count + i);
+        stream_on = 1'b1;
+        wait_samples(first + 2048);
+        wait_qtr(4);
+        read_reg(REG_STATUS, status);
+        if ((status & 64'hF) != 64'h4) begin
+          fail($sformatf("%s: STATUS %h after its last sample", what, status));
+          capture(1'b0, 64'h0, first);
+        end
+        run_search(duration, 1'b1);
+        check_case_peak_to(lanes - 1, what);
+      end
+      check_counters_each("after captures close behind their arm");
+    endtask
+
+    // an arm 1 to 4 edges before the last sample of a capture, with AUTO_SEARCH clear and set. Each restarted
+    // capture is the one that the next arm meets.
+    static task automatic check_rearm_at_end();
+      logic [63:0] status;
+      logic [127:0] last_word;
+      longint first;
+      longint again;
+      longint duration;
+      int ids [8];
+      string mode;
+      for (int automatic_search = 0; automatic_search < 2; automatic_search++) begin
+        mode = "";
+        if (automatic_search) mode = " with AUTO_SEARCH";
+        set_control(automatic_search ? AUTO_SEARCH : 64'h0);
+        flush_packets();
+        first = sample_count + 24;
+        stream_samples = case_samples;
+        stream_base = first;
+        stream_periodic = 1'b0;
+        stream_from_array = 1'b1;
+        write_reg(REG_CAPTURE_AT, first);
+        write_reg(REG_CONTROL, CAPTURE_ARM | control_bits);
+        for (int ahead = 1; ahead <= 4; ahead++) begin
+          wait_samples(first + 2000);
+          stream_on = 1'b0;
+          flush_packets();
+          for (longint count = sample_count; count < first + 2047; count++) force_sample(count);
+          last_word = stream_word(first + 2047);
+          again = first + 2047 + 30;
+          force_write(REG_CAPTURE_AT, again);
+          force_write(REG_CONTROL, CAPTURE_ARM | control_bits);
+          for (int i = 1; i < ahead; i++) begin
+            force_queue.push_back('{word: idle_word(), valid: 1'b0, kind: WORD_IDLE, id: -1});
+          end
+          force_queue.push_back('{word: last_word, valid: 1'b1, kind: WORD_SAMPLE, id: -1});
+          foreach (ids[i]) begin
+            ids[i] = queue_packet(WORD_READ, make_packet(TYPE_READ, REG_STATUS, {$urandom, $urandom}, 16'($urandom)),
+                                  1'b1);
+          end
+          stream_base = again;
+          stream_on = 1'b1;
+          foreach (ids[i]) begin
+            wait_read(ids[i], status);
+            if ((status & 64'hF) != 64'h1) begin
+              fail($sformatf("arm %0d edges before the last sample of a capture%s: STATUS %h at edge %0d after the arm",
+                             ahead, mode, status, ahead + 1 + i));
+            end
+          end
+          check_counters_each($sformatf("arm %0d edges before the last sample of a capture%s", ahead, mode));
+          first = again;
+        end
+        wait_samples(first + 2048);
+        wait_status(WINDOW_VALID, 1'b1, 64, status);
+        if (automatic_search) begin
+          wait_status(SEARCH_BUSY, 1'b1, 16, status);
+          wait_status(SEARCH_BUSY, 1'b0, search_reads(last_lag), status);
+          expected_searches++;
+        end else begin
+          run_search(duration, 1'b1);
+        end
+        check_case_peak_to(lanes - 1, {"capture restarted at the end of another", mode});
+        check_counters_each({"captures restarted at the end of another", mode});
+      end
+      set_control(64'h0);
     endtask
 
     // search cases from the reference model, in an order that leaves entries above LAST_LAG to check

@@ -31,7 +31,6 @@ module tsu_config_tb;
   logic         capture_go;
 
   logic         search_request;
-  logic         capture_request;
   logic         replica_write;
   logic [8:0]   replica_write_address;
   logic [63:0]  replica_write_data;
@@ -42,7 +41,6 @@ module tsu_config_tb;
   logic         replica_select;
   logic [7:0]   replica_base;
   logic         qtr_in_reset;
-  logic         capture_grant = 1'b0;
   logic         search_done = 1'b0;
   logic [8:0]   search_lag = '0;
   logic [31:0]  search_power = '0;
@@ -118,7 +116,6 @@ module tsu_config_tb;
     .capture_at            (capture_at),
     .capture_go            (capture_go),
     .search_request        (search_request),
-    .capture_request       (capture_request),
     .replica_write         (replica_write),
     .replica_write_address (replica_write_address),
     .replica_write_data    (replica_write_data),
@@ -129,7 +126,6 @@ module tsu_config_tb;
     .replica_select        (replica_select),
     .replica_base          (replica_base),
     .qtr_in_reset          (qtr_in_reset),
-    .capture_grant         (capture_grant),
     .search_done           (search_done),
     .search_lag            (search_lag),
     .search_power          (search_power),
@@ -197,21 +193,18 @@ module tsu_config_tb;
   bit          core_busy = 1'b0;
   int          busy_left = 0;
   bit          answer_profiles = 1'b1;
-  bit          answer_requests = 1'b1;
   bit          model_writer = 1'b0;
-  int          capture_requests = 0;
   int          search_requests = 0;
   int          replica_writes = 0;
   int          capture_gos = 0;
+  int          go_edge = 0;
   logic [8:0]  last_replica_address;
   logic [63:0] last_replica_data;
 
   always @(posedge clk) begin
-    capture_grant <= capture_request && !core_busy && answer_requests;
-    conflict <= (capture_request || search_request || replica_write) && core_busy;
+    conflict <= (search_request || replica_write) && core_busy;
     profile_data_valid <= profile_read && answer_profiles;
     profile_data <= core_busy ? {1'b1, 63'd0} : {32'd0, 23'd0, profile_read_lag ^ 9'h155};
-    capture_requests <= capture_requests + int'(capture_request);
     search_requests <= search_requests + int'(search_request);
     capture_gos <= capture_gos + int'(capture_go);
     if (replica_write && !core_busy) begin
@@ -236,6 +229,12 @@ module tsu_config_tb;
     end
     if (model_writer && capture_go)
       window_valid <= 1'b0;
+  end
+
+  // the edge at which the writer takes capture_go
+  always @(negedge clk) begin
+    if (capture_go)
+      go_edge = edges + 1;
   end
 
   // readback monitor: the edge at which the receiver samples each word
@@ -452,15 +451,12 @@ module tsu_config_tb;
       check_register(16'h1000 + 16'(lag), {55'd0, 9'(lag) ^ 9'h155}, $sformatf("PROFILE %0d", lag));
     end
 
-    // commands: arm, grant, capture_go, with the arm in STATUS at once over a capture in progress
-    capturing = 1'b1;
-    write_register(16'h0001, 64'h1);
-    drive(packet(8'h52, 16'h0002, 64'd0), 1'b0, sent);
+    // an arm reaches the writer with the first sample after its packet, without an answer from the core
+    drive(packet(8'h57, 16'h0001, 64'h1), 1'b0, sent);
     idle(6);
-    expect_response(sent, 64'h1, "STATUS right after an arm");
-    capturing = 1'b0;
-    if (capture_requests != 1 || capture_gos != 1)
-      fail($sformatf("arm gave %0d requests and %0d capture_go", capture_requests, capture_gos));
+    if (capture_gos != 1 || go_edge != sent + 2)
+      fail($sformatf("arm sampled at edge %0d gave %0d capture_go, the last taken at edge %0d", sent, capture_gos,
+                     go_edge));
     check_register(16'h0001, 64'h0, "CONTROL after arm");
 
     // search without a valid window is refused here
@@ -480,13 +476,17 @@ module tsu_config_tb;
     check_register(16'h1033, {1'b1, 63'd0}, "PROFILE while busy");
     check_register(16'h0002, 64'h0000_0000_0000_000c, "STATUS while busy");
 
-    // arm and replica write while busy are refused by the core, and the arm shows until it is refused
+    // an arm while busy is refused here and counted at once, and it never shows; a replica write is refused by
+    // the core
     write_register(16'h0001, 64'h1);
-    drive(packet(8'h52, 16'h0002, 64'd0), 1'b0, sent);
+    conflicts++;
+    drive(packet(8'h52, 16'h0002, 64'd0), 1'b0, sent_list[0]);
+    drive(packet(8'h52, 16'h0008, 64'd0), 1'b0, sent_list[1]);
     write_register(16'h2107, 64'h1111);
-    conflicts += 2;
+    conflicts++;
     idle(6);
-    expect_response(sent, 64'h9, "STATUS right after an arm during a search");
+    expect_response(sent_list[0], 64'hc, "STATUS right after an arm during a search");
+    expect_response(sent_list[1], counters(header_errors, conflicts - 1, searches), "COUNTERS right after an arm during a search");
     if (capture_gos != 1 || replica_writes != 0)
       fail("a refused request went through");
     check_register(16'h0002, 64'hc, "STATUS after a refused arm");
@@ -549,17 +549,13 @@ module tsu_config_tb;
     if (replica_writes != 1 || last_replica_address != 9'h107 || last_replica_data != 64'hdead_beef_0bad_f00d)
       fail("replica write");
 
-    // a capture request lost to a core reset is granted here
-    answer_requests = 1'b0;
+    // an arm needs no answer from the core
     write_register(16'h0001, 64'h1);
     idle(6);
-    if (capture_requests != 5 || capture_gos != 3)
-      fail("unanswered capture request");
+    if (capture_gos != 4)
+      fail("arm with the core idle");
     core_in_reset = 1'b1;
     idle(4);
-    if (capture_gos != 4)
-      fail("capture request lost to a core reset not granted");
-    answer_requests = 1'b1;
 
     // with the core in reset: local refusals and a local grant
     idle(2);
@@ -568,7 +564,7 @@ module tsu_config_tb;
     conflicts += 2;
     write_register(16'h0001, 64'h1);
     idle(6);
-    if (replica_writes != 1 || search_requests != 1 || capture_requests != 5 || capture_gos != 5)
+    if (replica_writes != 1 || search_requests != 1 || capture_gos != 5)
       fail("requests while the core is in reset");
     check_register(16'h0002, 64'h0000_0000_0000_0114, "STATUS with the core in reset");
     check_register(16'h0008, counters(header_errors, conflicts, searches), "COUNTERS with the core in reset");

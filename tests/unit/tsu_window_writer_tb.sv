@@ -101,6 +101,20 @@ module tsu_window_writer_tb;
     end
   endtask
 
+  // every word a sample, with capture_go in the cycle of the sample counted go_count
+  task automatic stream_go(input int cycles, input int go_count);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      #1;
+      if (valid_q)
+        count_q = count_q + 1;
+      valid_q = 1'b1;
+      word_q = sample(int'(count_q));
+      capture_go = count_q == go_count;
+    end
+    capture_go = 1'b0;
+  endtask
+
   task automatic check_window(input int first, input int shift);
     logic [63:0] stored;
     logic [15:0] expected;
@@ -183,6 +197,44 @@ module tsu_window_writer_tb;
     if (!window_valid || done_pulses != 2)
       fail("end of restarted capture");
     check_window(int'(capture_at), 8);
+
+    // capture_go in the cycle of the sample at capture_at, and 1 to 3 samples before it
+    quant_shift = 4'd5;
+    for (int d = 0; d < 4; d++) begin
+      int first;
+      int pulses;
+      first = int'(count_q) + 10 + d;
+      capture_at = first;
+      pulses = done_pulses;
+      stream_go(2070, first - d);
+      if (!window_valid || capturing || capture_armed || done_pulses != pulses + 1)
+        fail($sformatf("capture_go %0d samples ahead: valid %b capturing %b armed %b done pulses %0d", d,
+                       window_valid, capturing, capture_armed, done_pulses - pulses));
+      check_window(first, 5);
+    end
+
+    // capture_go in the cycle of the old capture's last sample or 1 to 4 samples before it, the new capture at 30
+    // samples ahead, and once at the sample of capture_go itself
+    for (int k = 0; k < 6; k++) begin
+      int first;
+      int again;
+      int pulses;
+      first = int'(count_q) + 6;
+      capture_at = first;
+      stream_go(k < 5 ? 2000 : 1000, first - 1);
+      pulses = done_pulses;
+      again = k < 5 ? first + 2047 - k + 30 : first + 1000;
+      capture_at = again;
+      stream_go(62, k < 5 ? first + 2047 - k : again);
+      if (window_valid || done_pulses != pulses || capturing != (k == 5) || capture_armed != (k < 5))
+        fail($sformatf("capture_go %0d samples before the end: valid %b capturing %b armed %b done pulses %0d", k,
+                       window_valid, capturing, capture_armed, done_pulses - pulses));
+      stream(2100, 100000);
+      if (!window_valid || capturing || capture_armed || done_pulses != pulses + 1)
+        fail($sformatf("capture restarted %0d samples before the end: valid %b done pulses %0d", k, window_valid,
+                       done_pulses - pulses));
+      check_window(again, 5);
+    end
 
     // reset in mid-capture
     capture_at = count_q + 5;
