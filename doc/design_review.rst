@@ -576,8 +576,9 @@ Four more cases were found by reading the plan, and the specification settles th
    * - b
      - A reset of one domain during a search left the window locked (``rst_core_n``) or unprotected (``rst_qtr_n``).
      - The ``clk_core`` domain owns the search and the window lock. ``rst_core_n`` aborts the search, which releases the
-       window. ``rst_qtr_n`` also aborts it, because the core sees the ``clk_qtr`` domain in reset, and the core grants
-       a capture only while no search runs (Akialoa-TSU interface, Resets and Requests that meet).
+       window. ``rst_qtr_n`` also aborts it, because the core sees the ``clk_qtr`` domain in reset, and the
+       configuration arms a capture only while the core runs no search (Akialoa-TSU interface, Resets and Requests
+       that meet).
      - ``resets``.
      - passed in ``resets``
    * - c

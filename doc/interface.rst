@@ -167,9 +167,9 @@ words are ignored. A packet whose check field or type is wrong is dropped and co
      - Write data; ignored in a read
 
 Packets take effect in arrival order, one per ``clk_qtr`` cycle. A read returns the value left by all earlier packets.
-The exception is status that the ``clk_core`` domain decides. A request that the core refuses is counted in ``CONFLICTS``,
-and an arm that it refuses is cleared from ``CAPTURE_ARMED``, within 4 ``clk_qtr`` cycles of the packet. ``SEARCH_BUSY``
-falls in the same cycle that ``PEAK``, ``PEAK_VALID`` and ``SEARCHES`` change.
+The exception is status that the ``clk_core`` domain decides. A request that the core refuses is counted in
+``CONFLICTS`` within 4 ``clk_qtr`` cycles of the packet. ``SEARCH_BUSY`` falls in the same cycle that ``PEAK``,
+``PEAK_VALID`` and ``SEARCHES`` change.
 Every read packet gives exactly one readback word on ``egress_rdata`` with ``egress_rvalid`` high, in order, so reads may
 be sent back to back. A write or read to an address that is not in the map is ignored, and such a read returns zero.
 
@@ -307,8 +307,10 @@ Capture and search
 
 Writing ``CAPTURE_ARM`` arms a capture and clears ``WINDOW_VALID``. The capture starts with the sample whose count equals
 ``CAPTURE_AT`` and takes that sample and the next 2,047 samples of all four beams, quantized to 8 bits as the
-specification states. ``WINDOW_VALID`` is then set. Arming again before the capture has ended restarts it, and it waits
-for ``CAPTURE_AT`` again.
+specification states. ``WINDOW_VALID`` is then set. No lead between the arm and ``CAPTURE_AT`` is needed, and the first
+sample after the arm packet can be the first one captured. Arming again before the last sample of the capture has
+arrived restarts it, and it waits for ``CAPTURE_AT`` again. ``WINDOW_VALID`` then stays clear until the new capture
+ends, the old capture starts no automatic search, and nothing is counted.
 
 Writing ``SEARCH_START`` while ``WINDOW_VALID`` is set starts a search over lags 0 to ``LAST_LAG``. With ``AUTO_SEARCH``
 set, a search also starts by itself when a capture ends. The window is frozen while the search runs. When it ends,

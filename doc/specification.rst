@@ -107,12 +107,18 @@ Status decided in the core
 
 The Akialoa-TSU interface bounds under Configuration packets how soon status that the ``clk_core`` domain decides
 settles. The configuration registers a request at the edge after the packet is sampled. The core decides at the next
-``qtr_strobe`` and launches ``conflict`` or ``capture_grant`` there, the configuration samples it at the next
-``clk_qtr`` edge, and counts the refusal or clears ``CAPTURE_ARMED`` at the edge after, three ``clk_qtr`` edges after
-the packet. While ``rst_core_n`` holds the core in reset, the configuration refuses search starts and replica writes
-itself from the sampled ``core_in_reset`` and sends a capture straight to the writer. ``SEARCH_BUSY`` reads as the
-sampled ``search_busy`` or ``search_done``, so it stays high through the edge that loads ``PEAK`` and ``PEAK_VALID``
-and counts ``SEARCHES``, and falls together with them.
+``qtr_strobe`` and launches ``conflict`` there, the configuration samples it at the next ``clk_qtr`` edge, and counts
+the refusal at the edge after, three ``clk_qtr`` edges after the packet. While ``rst_core_n`` holds the core in reset,
+the configuration refuses search starts and replica writes itself from the sampled ``core_in_reset``. ``SEARCH_BUSY``
+reads as the sampled ``search_busy`` or ``search_done``, so it stays high through the edge that loads ``PEAK`` and
+``PEAK_VALID`` and counts ``SEARCHES``, and falls together with them.
+
+An arm is decided in the configuration, in the cycle after the packet, from ``busy_q``. The core launches
+``search_busy`` at the ``qtr_strobe`` before that cycle, and its search state changes only at a ``qtr_strobe`` or in a
+core reset, so ``busy_q`` is the state in which the core would judge the arm at its next ``qtr_strobe``. A granted arm
+reaches the writer as ``capture_go`` in that cycle, together with the first sample after the packet, and a refused arm
+is counted at the next edge. An arm refused by ``busy_q`` stays refused when a core reset begins before that
+``qtr_strobe``.
 
 Gate-level simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -376,12 +382,12 @@ pins at edge *n* is in the middle stage at *n* + 1 and in the egress register at
      - Registered
    * - Decode
      - ``clk_qtr``
-     - Writable registers, counters, ``PEAK``, ``capture_go``, ``capture_pending`` and the requests to the core
-       (``capture_request``, ``search_request``, ``replica_write``, ``profile_read``), all from the packet in
-       ``word_q``
+     - Writable registers, counters, ``PEAK``, the arm ``arm_q`` and the requests to the core (``search_request``,
+       ``replica_write``, ``profile_read``), all from the packet in ``word_q``. ``capture_go`` is ``arm_q`` while
+       ``busy_q`` is clear.
    * - Core status
      - ``clk_qtr``
-     - ``grant_q``, ``conflict_q``, ``done_q``, ``busy_q``, ``core_reset_q``
+     - ``conflict_q``, ``done_q``, ``busy_q``, ``core_reset_q``
    * - Readback a
      - ``clk_qtr``
      - ``read_a_q``, ``address_a_q``, ``data_a_q``. The last two also give the core the replica write address and
@@ -422,7 +428,9 @@ read in the next packet sees it. A ``PROFILE`` read gives the core two ``clk_qtr
 
 A sample in the ingress stage at edge *n* is quantized into the write stage at *n* + 1 and written into the macros at
 *n* + 2, the edge at which the last sample also sets ``window_valid`` and ``capture_done``. The writer takes one sample
-of each beam in every ``clk_qtr`` cycle.
+of each beam in every ``clk_qtr`` cycle. ``capture_go`` comes in the cycle of the first sample after the arm packet,
+which is compared with ``capture_at`` in that cycle and written as sample 0 when it matches. A capture in progress takes
+no sample from that cycle on, so it neither sets ``window_valid`` nor raises ``capture_done``.
 
 ``tsu_correlator``
 ~~~~~~~~~~~~~~~~~~
@@ -524,7 +532,7 @@ The replica macro ports serve the shifter first, then a replica write, then a tr
      - ``replica_read_valid``, ``replica_read_data`` to the tracker
 
 With the macro free, a tracker request launched at a ``clk_half`` edge is taken one ``clk_core`` cycle later, and the
-reply is captured at the third ``clk_half`` edge after the request. The status for the configuration, ``capture_grant``,
+reply is captured at the third ``clk_half`` edge after the request. The status for the configuration,
 ``conflict``, ``search_done``, ``search_busy``, ``core_in_reset``, ``profile_data_valid`` and ``profile_data``, is
 registered on ``qtr_strobe``, and ``peak_lag`` and ``peak_power`` load on the same edge as ``search_done``.
 
@@ -766,13 +774,13 @@ least one ``clk_half`` period later.
      - ``clk_qtr``
      - same clock
    * - Configuration to correlator
-     - ``search_request``, ``capture_request``, ``replica_write``, ``replica_write_address``, ``replica_write_data``,
+     - ``search_request``, ``replica_write``, ``replica_write_address``, ``replica_write_data``,
        ``profile_read``, ``profile_read_lag``, ``last_lag``, ``power_shift``, ``replica_select``, ``replica_base``,
        ``qtr_in_reset``
      - ``clk_qtr`` to ``clk_core``
      - ``qtr_strobe``
    * - Correlator to configuration
-     - ``capture_grant``, ``conflict``, ``search_done``, ``search_lag``, ``search_power``, ``search_busy``,
+     - ``conflict``, ``search_done``, ``search_lag``, ``search_power``, ``search_busy``,
        ``core_in_reset``, ``profile_data``, ``profile_data_valid``
      - ``clk_core`` to ``clk_qtr``
      - ``qtr_strobe``
@@ -824,9 +832,9 @@ least one ``clk_half`` period later.
      - own domain
      - same clock
 
-The window macros carry no timed crossing. The core grants a capture only while no search runs, and a search starts
-only once ``WINDOW_VALID`` is set, which the writer sets with its last write, so a window word is never read while it
-is written. The replica and profile macros are on ``clk_core`` alone.
+The window macros carry no timed crossing. The configuration arms a capture only while no search runs, and a search
+starts only once ``WINDOW_VALID`` is set, which the writer sets with its last write, so a window word is never read
+while it is written. The replica and profile macros are on ``clk_core`` alone.
 
 Floorplan
 ---------

@@ -118,7 +118,9 @@ Runs
      - Reset values, every register written and read back in successive packets, read-only registers and unmapped
        addresses, 64 reads back to back, 200 idle words of random data and near-miss signatures, sample words that
        look like packets, 24 corrupted headers counted in ``HEADER_ERRORS``, every search row of Requests that meet,
-       ``BUSY`` during a search, arming again during a capture, ``QSHIFT`` 15 acting as 8, and an automatic search.
+       ``BUSY`` during a search, arming again during a capture, ``QSHIFT`` 15 acting as 8, an automatic search,
+       captures whose ``CAPTURE_AT`` comes 0 to 3 samples after the arm packet, and arms 1 to 4 edges before the last
+       sample of a capture with ``AUTO_SEARCH`` clear and set.
      - Finding 7, case d, Requests that meet
    * - ``search_edges``
      - ``search_lag511``, ``search_partial``, ``search_lag0``, ``search_wrap``, ``search_full`` and ``search_weak`` in
