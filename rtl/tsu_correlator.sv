@@ -10,7 +10,6 @@ module tsu_correlator #(
     input  logic          scan_enable,
 
     input  logic          search_request,
-    input  logic          capture_request,
     input  logic          replica_write,
     input  logic [8:0]    replica_write_address,
     input  logic [63:0]   replica_write_data,
@@ -23,7 +22,6 @@ module tsu_correlator #(
     input  logic          qtr_in_reset,
     input  logic          half_in_reset,
 
-    output logic          capture_grant,
     output logic          search_done,
     output logic [8:0]    peak_lag,
     output logic [31:0]   peak_power,
@@ -80,7 +78,6 @@ module tsu_correlator #(
 
     // commands from the configuration
     logic search_accept;
-    logic capture_accept;
     logic write_accept;
     logic refused;
     logic active_q;
@@ -90,11 +87,9 @@ module tsu_correlator #(
 
     assign stop = reset_q | (qtr_strobe & qtr_in_reset);
     assign search_accept = qtr_strobe & search_request & ~active_q & ~reset_q & ~qtr_in_reset;
-    assign capture_accept = qtr_strobe & capture_request & ~active_q & ~search_accept;
     // a write taken at the edge where the reset begins would be cleared before it reaches the macro
     assign write_accept = qtr_strobe & replica_write & ~active_q & ~reset_q & ~rst_core & ~search_accept;
     assign refused = (search_request & ~search_accept)
-                   | (capture_request & ~capture_accept)
                    | (replica_write & ~write_accept);
     assign done_launch = qtr_strobe & done_pending_q;
     assign active_next = ~stop & (search_accept | (active_q & ~done_launch));
@@ -157,7 +152,6 @@ module tsu_correlator #(
     // outputs to the configuration, launched on qtr_strobe
     always_ff @(posedge clk) begin
         if (qtr_strobe) begin
-            capture_grant <= capture_accept;
             conflict <= refused;
             search_done <= done_pending_q;
             search_busy <= active_next;

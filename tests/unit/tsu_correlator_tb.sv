@@ -33,7 +33,6 @@ module tsu_correlator_tb #(
     // configuration side, driven on clk_qtr edges
     logic        rst_core = 1'b1;
     logic        search_request = 1'b0;
-    logic        capture_request = 1'b0;
     logic        replica_write = 1'b0;
     logic [8:0]  replica_write_address = '0;
     logic [63:0] replica_write_data = '0;
@@ -49,7 +48,6 @@ module tsu_correlator_tb #(
     logic [7:0]  replica_read_word = '0;
     logic        replica_read_select = 1'b0;
 
-    logic          capture_grant;
     logic          search_done;
     logic [8:0]    peak_lag;
     logic [31:0]   peak_power;
@@ -104,7 +102,6 @@ module tsu_correlator_tb #(
         .half_strobe           (half_strobe),
         .scan_enable           (1'b0),
         .search_request        (search_request),
-        .capture_request       (capture_request),
         .replica_write         (replica_write),
         .replica_write_address (replica_write_address),
         .replica_write_data    (replica_write_data),
@@ -116,7 +113,6 @@ module tsu_correlator_tb #(
         .replica_base          (replica_base),
         .qtr_in_reset          (qtr_in_reset),
         .half_in_reset         (half_in_reset),
-        .capture_grant         (capture_grant),
         .search_done           (search_done),
         .peak_lag              (peak_lag),
         .peak_power            (peak_power),
@@ -342,27 +338,23 @@ module tsu_correlator_tb #(
     // a command is answered at the next clk_qtr edge
     int command_cycle;
 
-    task automatic command(string name, output bit refused, output bit granted);
+    task automatic command(string name, output bit refused);
         qtr_edge();
         command_cycle = cycle;
         case (name)
             "search": search_request <= 1'b1;
-            "capture": capture_request <= 1'b1;
             default: replica_write <= 1'b1;
         endcase
         qtr_edge();
         search_request <= 1'b0;
-        capture_request <= 1'b0;
         replica_write <= 1'b0;
         refused = conflict;
-        granted = capture_grant;
     endtask
 
     task automatic write_replica(int select, int word, logic [63:0] data, output bit refused);
-        bit granted;
         replica_write_address = {select[0], word[7:0]};
         replica_write_data = data;
-        command("write", refused, granted);
+        command("write", refused);
     endtask
 
     // reads go back to back, and each answer is sampled at the second clk_qtr edge after its request
@@ -492,7 +484,6 @@ module tsu_correlator_tb #(
 
     task automatic run_search(int last, int shift, bit with_conflicts);
         bit refused;
-        bit granted;
         int passes;
         int start;
         int done_before;
@@ -505,7 +496,7 @@ module tsu_correlator_tb #(
         replica_base <= 8'(REPLICA_BASE);
         pass_count = 0;
         done_before = done_count;
-        command("search", refused, granted);
+        command("search", refused);
         start = command_cycle;
         check(!refused, "search refused");
         qtr_edge();
@@ -517,10 +508,8 @@ module tsu_correlator_tb #(
         replica_base <= 8'd0;
 
         if (with_conflicts) begin
-            command("search", refused, granted);
+            command("search", refused);
             check(refused, "second search not refused");
-            command("capture", refused, granted);
-            check(refused && !granted, "capture during a search not refused");
             write_replica(1, REPLICA_BASE + 3, 64'h0123_4567_89ab_cdef, refused);
             check(refused, "replica write during a search not refused");
             read_profile(5, 1);
@@ -568,7 +557,6 @@ module tsu_correlator_tb #(
     // a search stopped part way
     task automatic abort_search(bit by_core_reset);
         bit refused;
-        bit granted;
         int done_before;
         logic [8:0] kept_lag;
         logic [31:0] kept_power;
@@ -580,7 +568,7 @@ module tsu_correlator_tb #(
         power_shift <= 4'd0;
         replica_base <= 8'(REPLICA_BASE);
         pass_count = 0;
-        command("search", refused, granted);
+        command("search", refused);
         check(!refused, "search refused before abort");
         repeat (3000)
             @(posedge clk);
@@ -591,12 +579,10 @@ module tsu_correlator_tb #(
                 qtr_edge();
             check(core_in_reset, "core_in_reset low during reset");
             check(!search_busy, "search_busy high during reset");
-            command("search", refused, granted);
+            command("search", refused);
             check(refused, "search during reset not refused");
             write_replica(0, 0, 64'd0, refused);
             check(refused, "replica write during reset not refused");
-            command("capture", refused, granted);
-            check(granted && !refused, "capture during reset not granted");
             read_profile(PATH_LAG, 1);
             check(answers[PATH_LAG] == {32'd0, 32'(expected[PATH_LAG])}, "profile read during reset");
             rst_core <= 1'b0;
@@ -712,7 +698,6 @@ module tsu_correlator_tb #(
     // sequence
     initial begin
         bit refused;
-        bit granted;
         logic [63:0] first_answers [512];
 
         for (int i = 0; i < 16; i++)
@@ -738,9 +723,6 @@ module tsu_correlator_tb #(
                 check(!refused, "replica write refused");
             end
         end
-
-        command("capture", refused, granted);
-        check(granted && !refused, "capture not granted");
 
         // first search
         compute_reference(FIRST_LAST_LAG, 12);
