@@ -2188,7 +2188,7 @@ module akialoa_tsu_tb;
       force_queue.push_back('{word: stream_word(count), valid: 1'b1, kind: WORD_SAMPLE, id: -1});
     endtask
 
-    static task automatic force_write(logic [15:0] address, logic [63:0] data);
+    static task automatic force_register(logic [15:0] address, logic [63:0] data);
       image[address] = data & writable(address);
       void'(queue_packet(WORD_WRITE, make_packet(TYPE_WRITE, address, data, 16'($urandom)), 1'b1));
     endtask
@@ -2219,8 +2219,8 @@ module akialoa_tsu_tb;
         stream_base = first;
         stream_periodic = 1'b0;
         stream_from_array = 1'b1;
-        force_write(REG_CAPTURE_AT, first);
-        force_write(REG_CONTROL, CAPTURE_ARM);
+        force_register(REG_CAPTURE_AT, first);
+        force_register(REG_CONTROL, CAPTURE_ARM);
         for (int i = 0; i < 8; i++) force_sample(sample_count + i);
         stream_on = 1'b1;
         wait_samples(first + 2048);
@@ -2265,8 +2265,8 @@ module akialoa_tsu_tb;
           for (longint count = sample_count; count < first + 2047; count++) force_sample(count);
           last_word = stream_word(first + 2047);
           again = first + 2047 + 30;
-          force_write(REG_CAPTURE_AT, again);
-          force_write(REG_CONTROL, CAPTURE_ARM | control_bits);
+          force_register(REG_CAPTURE_AT, again);
+          force_register(REG_CONTROL, CAPTURE_ARM | control_bits);
           for (int i = 1; i < ahead; i++) begin
             force_queue.push_back('{word: idle_word(), valid: 1'b0, kind: WORD_IDLE, id: -1});
           end
