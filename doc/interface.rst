@@ -168,9 +168,9 @@ words are ignored. A packet whose check field or type is wrong is dropped and co
 
 Packets take effect in arrival order, one per ``clk_qtr`` cycle. A read returns the value left by all earlier packets.
 Status that packets do not set is returned by a read sampled at edge *n* as it stands after edge *n* + 1. The exception
-is status that the ``clk_core`` domain decides. A request that the core refuses is counted in ``CONFLICTS``,
-and an arm that it refuses is cleared from ``CAPTURE_ARMED``, within 4 ``clk_qtr`` cycles of the packet. ``SEARCH_BUSY``
-falls in the same cycle that ``PEAK``, ``PEAK_VALID`` and ``SEARCHES`` change.
+is status that the ``clk_core`` domain decides. A request that the core refuses is counted in ``CONFLICTS`` within 4
+``clk_qtr`` cycles of the packet. ``SEARCH_BUSY`` falls in the same cycle that ``PEAK``, ``PEAK_VALID`` and ``SEARCHES``
+change.
 Every read packet gives exactly one readback word on ``egress_rdata`` with ``egress_rvalid`` high, in order, so reads may
 be sent back to back. A write or read to an address that is not in the map is ignored, and such a read returns zero.
 
@@ -224,7 +224,8 @@ Registers are 64 bits wide. Unused bits read as zero and ignore writes.
      - RW
      - see contents
      - [8:0] ``LAST_LAG``, reset 511; [19:16] ``POWER_SHIFT``, reset 8; [24] ``REPLICA_SELECT``, reset 0;
-       [39:32] ``REPLICA_BASE``, reset 0, at most 192
+       [39:32] ``REPLICA_BASE``, reset 0, at most 192. The tracker reads ``REPLICA_SELECT`` and ``REPLICA_BASE`` only
+       at the points that `Tracking`_ gives.
    * - ``0x0007``
      - ``PEAK``
      - RO
@@ -313,8 +314,10 @@ Capture and search
 
 Writing ``CAPTURE_ARM`` arms a capture and clears ``WINDOW_VALID``. The capture starts with the sample whose count equals
 ``CAPTURE_AT`` and takes that sample and the next 2,047 samples of all four beams, quantized to 8 bits as the
-specification states. ``WINDOW_VALID`` is then set. Arming again before the capture has ended restarts it, and it waits
-for ``CAPTURE_AT`` again.
+specification states. ``WINDOW_VALID`` is then set. No lead between the arm and ``CAPTURE_AT`` is needed, and the first
+sample after the arm packet can be the first one captured. Arming again before the last sample of the capture has
+arrived restarts it, and it waits for ``CAPTURE_AT`` again. ``WINDOW_VALID`` then stays clear until the new capture
+ends, the old capture starts no automatic search, and nothing is counted.
 
 Writing ``SEARCH_START`` while ``WINDOW_VALID`` is set starts a search over lags 0 to ``LAST_LAG``. With ``AUTO_SEARCH``
 set, a search also starts by itself when a capture ends. The window is frozen while the search runs. When it ends,
@@ -350,7 +353,8 @@ before the reset ends and set it again later.
 An occasion's samples are the ones that its interpolations read (Interpolation in the Akialoa-TSU specification), and
 its last sample is the last of them. Each occasion takes all its samples from one beam, and its tag names that beam in
 ``BEAM``. The tracker reads its registers at two kinds of point: when tracking starts, and at the end of each
-occasion, just before it updates that occasion's tag.
+occasion, just before it updates that occasion's tag. A point reads all the registers below at one moment, so it takes
+a write whole, together with every earlier write.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +374,14 @@ occasion, just before it updates that occasion's tag.
    * - ``OCCASION_PERIOD``
      - not read
      - samples from the start of occasion *k* to that of occasion *k* + 1
+   * - ``REPLICA_SELECT``, ``REPLICA_BASE``
+     - replica of occasion 1
+     - replica of occasion *k* + 1
 
 A write of ``TRACK_BEAM`` therefore never changes the beam of an occasion that is taking samples. It takes effect with
 the first occasion that starts after the next point, so a write between the end of one occasion and the start of the
-next is read at the end of that next occasion and takes effect one occasion later. A write of ``INTEG_LEN`` or
-``OCCASION_PERIOD`` likewise never changes the occasion that is taking samples.
+next is read at the end of that next occasion and takes effect one occasion later. A write of ``INTEG_LEN``,
+``OCCASION_PERIOD``, ``REPLICA_SELECT`` or ``REPLICA_BASE`` likewise never changes the occasion that is taking samples.
 
 The end of occasion *k* lies after its last sample has been sampled at the ingress pins and before the receiver first
 samples its tag. Close to a point, it is free which of two points reads a write, within the windows that the table
@@ -397,6 +404,11 @@ gives. The table lists the cases in time order, occasions are numbered from 1, a
 
 A write made while ``TRACK_ENABLE`` is set and ``PEAK_VALID`` is still clear comes before edge *s*, so the start reads
 it. So does a write made during a ``clk_half`` reset at whose end tracking starts again.
+
+An occasion completes whole or not at all. A packet that clears ``TRACK_ENABLE`` stops the tracker, and so does a
+``clk_qtr`` reset, which clears it too. A stop sampled from the last sample of occasion *k* up to the edge before the
+receiver first samples the tag of occasion *k* either completes occasion *k* or drops it, and which one is free. A
+completed occasion updates its tag, ``TRACK_DISC`` and ``TRACK_RATE``, and a dropped one leaves all three as they were.
 
 Occasion length and period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,7 +514,8 @@ Requests that meet
        ``TRACK_ENABLE`` and ``PEAK_VALID`` set, tracking starts again at the end of the reset and reads them there.
    * - ``SEARCH_START``, ``CAPTURE_ARM`` with ``AUTO_SEARCH``, or a replica write while ``rst_core_n`` is asserted
      - A search start and a replica write are refused and counted in ``CONFLICTS``. A capture proceeds, and its automatic
-       search is refused and counted when the capture ends.
+       search is refused and counted when the capture ends. A replica write whose packet comes just before the reset
+       begins is either performed or refused and counted.
    * - Any packet or sample while ``rst_qtr_n`` is asserted
      - Dropped. Nothing is counted, and ``egress_valid`` and ``egress_rvalid`` stay low.
 
@@ -523,18 +536,25 @@ reset. The reset of one domain leaves the other two running.
      - Effect
    * - ``rst_core_n``
      - 8 ``clk_core`` rising edges
-     - Aborts a search (``PEAK`` keeps the last completed result), stops serving tracker replica reads, releases the window:
-       ``WINDOW_VALID`` stays set and the window can be searched again.
+     - Aborts a search (``PEAK`` keeps the last completed result), holds tracker replica reads until it ends, releases
+       the window: ``WINDOW_VALID`` stays set and the window can be searched again.
    * - ``rst_half_n``
      - 8 ``clk_half`` rising edges
      - Stops tracking and clears the tracker and the tag. ``egress_tag`` becomes zero. With ``TRACK_ENABLE`` and
        ``PEAK_VALID`` still set, tracking starts again when the reset ends (`Tracking`_).
    * - ``rst_qtr_n``
      - 8 ``clk_qtr`` rising edges
-     - Clears configuration, counters, the sample count, capture, ``PEAK``, ``PEAK_VALID`` and readback. Aborts a search, and refuses a new capture
-       until the aborted search has stopped. Samples and packets are dropped and egress outputs are zero.
+     - Clears configuration, counters, the sample count, capture, ``PEAK``, ``PEAK_VALID`` and readback. Aborts a
+       search, and refuses a new capture until the aborted search has stopped. Samples and packets are dropped and egress outputs are zero.
 
 A reset pin is sampled on its own clock's rising edges. The first edge that samples it low starts the reset. The block
 accepts samples and packets again from the fourth ``clk_qtr`` edge after the edge that first samples ``rst_qtr_n`` high,
 and the other domains act on transfers from the fourth edge of their own clock after their reset is sampled high. The
 minimum lengths cover the synchronizer, the reset fan-out, the clock gates' latch and every handshake that must clear.
+
+A tracker replica read that meets a ``rst_core_n`` reset waits and is served when the reset ends. The tracker fetches
+each replica word at least 32 chips before it uses it, so a reset of at most 64 ``clk_core`` edges delays no occasion
+and every tag keeps the timing that `Tag`_ gives. A longer reset can hold a read past the chip that needs it. That
+occasion then waits for the read, and its results and tag are undefined, as are the tracked delay and rate from then
+on. After such a reset, software clears ``TRACK_ENABLE`` and sets it again once the reset has ended, which starts
+tracking from ``PEAK_LAG`` as `Tracking`_ describes.

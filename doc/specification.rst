@@ -107,12 +107,20 @@ Status decided in the core
 
 The Akialoa-TSU interface bounds under Configuration packets how soon status that the ``clk_core`` domain decides
 settles. The configuration registers a request at the edge after the packet is sampled. The core decides at the next
-``qtr_strobe`` and launches ``conflict`` or ``capture_grant`` there, the configuration samples it at the next
-``clk_qtr`` edge, and counts the refusal or clears ``CAPTURE_ARMED`` at the edge after, three ``clk_qtr`` edges after
-the packet. While ``rst_core_n`` holds the core in reset, the configuration refuses search starts and replica writes
-itself from the sampled ``core_in_reset`` and sends a capture straight to the writer. ``SEARCH_BUSY`` reads as the
-sampled ``search_busy`` or ``search_done``, so it stays high through the edge that loads ``PEAK`` and ``PEAK_VALID``
-and counts ``SEARCHES``, and falls together with them.
+``qtr_strobe`` and launches ``conflict`` there, the configuration samples it at the next ``clk_qtr`` edge, and counts
+the refusal at the edge after, three ``clk_qtr`` edges after the packet. While ``rst_core_n`` holds the core in reset,
+the configuration refuses search starts and replica writes itself from the sampled ``core_in_reset``. The core also
+refuses a replica write at the ``qtr_strobe`` edge at which its reset begins (``rst_core`` high, ``reset_q`` still low),
+because the reset would clear the write before it reaches the macro. ``SEARCH_BUSY`` reads as the sampled
+``search_busy`` or ``search_done``, so it stays high through the edge that loads ``PEAK`` and ``PEAK_VALID`` and counts
+``SEARCHES``, and falls together with them.
+
+An arm is decided in the configuration, in the cycle after the packet, from ``busy_q``. The core launches
+``search_busy`` at the ``qtr_strobe`` before that cycle, and its search state changes only at a ``qtr_strobe`` or in a
+core reset, so ``busy_q`` is the state in which the core would judge the arm at its next ``qtr_strobe``. A granted arm
+reaches the writer as ``capture_go`` in that cycle, together with the first sample after the packet, and a refused arm
+is counted at the next edge. An arm refused by ``busy_q`` stays refused when a core reset begins before that
+``qtr_strobe``.
 
 Gate-level simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -238,6 +246,10 @@ After each occasion:
 The loop is of second order: the proportional term moves the delay for one occasion period, and the integral term follows a
 steady drift of the delay.
 
+An occasion updates ``D``, ``RATE`` and its tag together. A cleared ``TRACK_ENABLE`` stops the tracker at once up to
+the issue of an occasion's last chip, before any of them has changed, and from the issue on ``stopping_q`` holds the
+stop until the occasion's end, where all three have changed.
+
 With one sample for each chip, the discriminator's zero lies at the true delay only where its fractional part is 0 or
 0.5. Elsewhere the loop settles up to about 0.15 samples off, for example at 0.156 for a path at 0.3 samples with
 linearly interpolated chips. The reference model shows the same offset, so it belongs to the algorithm and not to the
@@ -246,8 +258,13 @@ RTL, and the bench checks such a path against the discriminator's zero.
 Beam
 ~~~~
 
-``beam_q`` loads ``TRACK_BEAM`` on the edge that loads the datapath when tracking starts (``starting_q``), on the edge
-at which an occasion ends (``occasion_end``, stage 21 after its last chip) and in reset. It holds at every other edge.
+The tracker reads its registers at points, the edge that loads the datapath when tracking starts (``starting_q``) and
+the edge at which an occasion ends (``occasion_end``, stage 21 after its last chip). On that one edge ``beam_q`` loads
+``TRACK_BEAM``, ``last_chip_q`` and ``words_q`` take the length from ``INTEG_LEN``, ``replica_select_q`` and
+``replica_base_q`` load ``REPLICA_SELECT`` and ``REPLICA_BASE``, and ``origin_q`` takes ``OCCASION_AT`` at the start
+or adds ``OCCASION_PERIOD`` at an end. Each comes straight from the configuration, whose registers change only at
+``clk_qtr`` edges, so a point sees every packet up to some edge and none after it. The replica words of the next
+occasion are fetched only from the point on. These registers also load in reset, and hold at every other edge.
 The ingress selects the tracker's copy of the samples with ``beam_q`` (``occasion_beam``), so the select changes only at
 the first ``clk_qtr`` edge after one of these edges. The tag of an occasion takes ``beam_q`` as it was before that
 occasion's end, which is the beam that the occasion's samples came from (see ``tsu_range_tagger`` under Pipelines).
@@ -265,11 +282,10 @@ occasion's first chip reads from *p'* - 2 on, and
    p' - 2 - (p + 25) = OCCASION_PERIOD - INTEG_LEN - 26 + (D' - D) >= 38 + (D' - D)
 
 since ``OCCASION_PERIOD`` >= ``INTEG_LEN`` + 64. Both values must belong to the occasion that ends. Its
-``INTEG_LEN`` is the one that ``last_chip_q`` and ``words_q`` took when tracking started or at the issue of the last
-chip of the occasion before it. Its ``OCCASION_PERIOD`` is the one in ``occasion_period_q`` at its own end, since that
-register follows the configuration at every ``clk_gated`` edge and ``origin_q`` adds it at ``occasion_end``. Register
-values that meet the rule at every moment can still pair an old ``INTEG_LEN`` with a new ``OCCASION_PERIOD``, so the
-software keeps the order of writes that the Akialoa-TSU interface gives (Tracking, Occasion length and period).
+``INTEG_LEN`` is the one read at the point before it, and its ``OCCASION_PERIOD`` the one read at its own end. Register
+values that meet the rule at every moment can still pair an old ``INTEG_LEN`` with a new ``OCCASION_PERIOD`` when the
+two writes fall on either side of a point, so the software keeps the order of writes that the Akialoa-TSU interface
+gives (Tracking, Occasion length and period).
 
 Every sample of the next occasion then comes from the new beam as long as ``DELAY_INT`` falls by fewer than 38 samples
 from one chip to the other. At the shortest period about 130 ``clk_half`` cycles lie between the two chips, so a fall
@@ -380,12 +396,12 @@ pins at edge *n* is in the middle stage at *n* + 1 and in the egress register at
      - Registered
    * - Decode
      - ``clk_qtr``
-     - Writable registers, counters, ``PEAK``, ``capture_go``, ``capture_pending`` and the requests to the core
-       (``capture_request``, ``search_request``, ``replica_write``, ``profile_read``), all from the packet in
-       ``word_q``
+     - Writable registers, counters, ``PEAK``, the arm ``arm_q`` and the requests to the core (``search_request``,
+       ``replica_write``, ``profile_read``), all from the packet in ``word_q``. ``capture_go`` is ``arm_q`` while
+       ``busy_q`` is clear.
    * - Core status
      - ``clk_qtr``
-     - ``grant_q``, ``conflict_q``, ``done_q``, ``busy_q``, ``core_reset_q``
+     - ``conflict_q``, ``done_q``, ``busy_q``, ``core_reset_q``
    * - Readback a
      - ``clk_qtr``
      - ``read_a_q``, ``address_a_q``, ``data_a_q``. The last two also give the core the replica write address and
@@ -426,7 +442,9 @@ read in the next packet sees it. A ``PROFILE`` read gives the core two ``clk_qtr
 
 A sample in the ingress stage at edge *n* is quantized into the write stage at *n* + 1 and written into the macros at
 *n* + 2, the edge at which the last sample also sets ``window_valid`` and ``capture_done``. The writer takes one sample
-of each beam in every ``clk_qtr`` cycle.
+of each beam in every ``clk_qtr`` cycle. ``capture_go`` comes in the cycle of the first sample after the arm packet,
+which is compared with ``capture_at`` in that cycle and written as sample 0 when it matches. A capture in progress takes
+no sample from that cycle on, so it neither sets ``window_valid`` nor raises ``capture_done``.
 
 ``tsu_correlator``
 ~~~~~~~~~~~~~~~~~~
@@ -528,9 +546,12 @@ The replica macro ports serve the shifter first, then a replica write, then a tr
      - ``replica_read_valid``, ``replica_read_data`` to the tracker
 
 With the macro free, a tracker request launched at a ``clk_half`` edge is taken one ``clk_core`` cycle later, and the
-reply is captured at the third ``clk_half`` edge after the request. The status for the configuration, ``capture_grant``,
-``conflict``, ``search_done``, ``search_busy``, ``core_in_reset``, ``profile_data_valid`` and ``profile_data``, is
-registered on ``qtr_strobe``, and ``peak_lag`` and ``peak_power`` load on the same edge as ``search_done``.
+reply is captured at the third ``clk_half`` edge after the request. The tracker waits for every reply, so a core reset
+only keeps a request from the port. ``track_pending_q`` and the reply stages have no core reset, and a request taken
+before or during the reset is served when it ends. The tracker's own reset, sampled on ``half_strobe`` as
+``half_in_reset``, clears ``track_pending_q``. The status for the configuration, ``conflict``, ``search_done``,
+``search_busy``, ``core_in_reset``, ``profile_data_valid`` and ``profile_data``, is registered on ``qtr_strobe``, and
+``peak_lag`` and ``peak_power`` load on the same edge as ``search_done``.
 
 ``tsu_peak_search``
 ~~~~~~~~~~~~~~~~~~~
@@ -593,23 +614,24 @@ registers ``profile_request``: the macro port at 1, the macro at 2 and ``profile
      - Registered
    * - Intake
      - ``clk_half``
-     - ``reset_q``, ``track_enable_q``, ``peak_valid_q``, ``peak_lag_q``, ``occasion_at_q``, ``integ_len_q``,
-       ``response_valid_q``, the values that the load edge uses
+     - ``reset_q``, ``track_enable_q``, ``peak_valid_q``, ``peak_lag_q``, ``response_valid_q``, the values that the
+       load edge uses
    * - Intake
      - ``clk_half``, gated
-     - ``kp_shift_q``, ``ki_shift_q``, ``ki_enable_q``, ``disc_shift_q``, ``occasion_period_q``, ``quant_shift_q``,
-       ``replica_base_q``, ``sample_q``, ``sample_valid_q``, ``sample_count_q``, ``toggle_q``, ``response_data_q``
+     - ``kp_shift_q``, ``ki_shift_q``, ``ki_enable_q``, ``disc_shift_q``, ``quant_shift_q``, ``sample_q``,
+       ``sample_valid_q``, ``sample_count_q``, ``toggle_q``, ``response_data_q``
    * - Control
      - ``clk_half``
-     - ``tracking_q``, ``starting_q``, ``finished_q``, ``pending_q``, ``request_q`` (the replica request) and
-       ``done_q`` (``occasion_done``)
+     - ``tracking_q``, ``starting_q``, ``finished_q``, ``stopping_q``, ``pending_q``, ``request_q`` (the replica
+       request) and ``done_q`` (``occasion_done``)
    * - Buffer
      - ``clk_half``, gated
      - 16 entries of quantized I and Q, ``newest_count_q``, ``have_sample_q``, ``toggle_seen_q``. A sample is written
        on the first edge after ``toggle_q`` changes.
    * - Replica queue
      - ``clk_half``, gated
-     - ``fetch_index_q``, ``replica_word_q``, ``fifo_count_q``, ``slot0_q``, ``slot1_q``
+     - ``replica_select_q``, ``replica_base_q``, ``fetch_index_q``, ``replica_word_q``, ``fifo_count_q``, ``slot0_q``,
+       ``slot1_q``
    * - NCO
      - ``clk_half``, gated
      - ``delay_q``, ``DELAY_INT`` and ``DELAY_FRAC``, which takes ``RATE`` on every edge
@@ -626,7 +648,7 @@ stage ahead of its quadrature part.
      - Registered
    * - 0
      - ``clk_half``, gated
-     - Issue control: ``chips_active_q``, ``chip_index_q``, ``origin_q``, ``base_q``, ``last_chip_q``, ``words_q``
+     - Issue control: ``chips_active_q``, ``chip_index_q``, ``origin_q``, ``base_q``
    * - 1
      - ``clk_half``, gated
      - Issue stage: ``issue_valid_q``, ``window_q``, ``mu_issue_q``, ``chip_issue_q``, ``first_issue_q``,
@@ -673,8 +695,9 @@ After the last chip, stages continue from the same stage 0.
      - ``integ_q`` (``INTEG``), ``term_q`` = ``D <<< KP_SHIFT``
    * - 21
      - ``clk_half``, gated
-     - ``rate_q`` (``RATE``) and ``beam_q``, the beam of the next occasion. The next occasion's chip counters
-       restart on the same edge.
+     - ``rate_q`` (``RATE``), and the point that reads the next occasion's registers: ``beam_q``, ``last_chip_q``,
+       ``words_q``, ``replica_select_q``, ``replica_base_q``. The next occasion's ``origin_q``, chip counters and
+       replica fetches restart on the same edge.
 
 A chip passes the interpolators as its in-phase part and then its quadrature part, so the tracker issues a chip in
 at most every second ``clk_half`` cycle, one for each ``clk_qtr`` cycle, which keeps pace with the samples. A chip is
@@ -770,19 +793,20 @@ least one ``clk_half`` period later.
      - ``clk_qtr``
      - same clock
    * - Configuration to correlator
-     - ``search_request``, ``capture_request``, ``replica_write``, ``replica_write_address``, ``replica_write_data``,
+     - ``search_request``, ``replica_write``, ``replica_write_address``, ``replica_write_data``,
        ``profile_read``, ``profile_read_lag``, ``last_lag``, ``power_shift``, ``replica_select``, ``replica_base``,
        ``qtr_in_reset``
      - ``clk_qtr`` to ``clk_core``
      - ``qtr_strobe``
    * - Correlator to configuration
-     - ``capture_grant``, ``conflict``, ``search_done``, ``search_lag``, ``search_power``, ``search_busy``,
+     - ``conflict``, ``search_done``, ``search_lag``, ``search_power``, ``search_busy``,
        ``core_in_reset``, ``profile_data``, ``profile_data_valid``
      - ``clk_core`` to ``clk_qtr``
      - ``qtr_strobe``
    * - Configuration to tracker
      - ``track_enable``, ``integ_len``, ``kp_shift``, ``ki_shift``, ``ki_enable``, ``disc_shift``, ``occasion_at``,
-       ``occasion_period``, ``quant_shift``, ``peak_lag``, ``peak_valid``, ``replica_base``, ``track_beam``
+       ``occasion_period``, ``quant_shift``, ``peak_lag``, ``peak_valid``, ``replica_select``, ``replica_base``,
+       ``track_beam``
      - ``clk_qtr`` to ``clk_half``
      - common edge
    * - Tracker to configuration
@@ -806,8 +830,8 @@ least one ``clk_half`` period later.
      - ``clk_half``
      - same clock
    * - Tracker and correlator
-     - ``replica_read_request``, ``replica_read_word`` to the correlator. ``replica_read_data``,
-       ``replica_read_valid`` back.
+     - ``replica_read_request``, ``replica_read_word``, ``replica_read_select``, ``half_in_reset`` to the correlator.
+       ``replica_read_data``, ``replica_read_valid`` back.
      - ``clk_half`` and ``clk_core``
      - ``half_strobe``
    * - Correlator and peak search
@@ -828,9 +852,9 @@ least one ``clk_half`` period later.
      - own domain
      - same clock
 
-The window macros carry no timed crossing. The core grants a capture only while no search runs, and a search starts
-only once ``WINDOW_VALID`` is set, which the writer sets with its last write, so a window word is never read while it
-is written. The replica and profile macros are on ``clk_core`` alone.
+The window macros carry no timed crossing. The configuration arms a capture only while no search runs, and a search
+starts only once ``WINDOW_VALID`` is set, which the writer sets with its last write, so a window word is never read
+while it is written. The replica and profile macros are on ``clk_core`` alone.
 
 Floorplan
 ---------

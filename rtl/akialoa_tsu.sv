@@ -59,7 +59,6 @@ module akialoa_tsu #(
 
   // configuration to the core and back
   logic        search_request;
-  logic        capture_request;
   logic        replica_write;
   logic [8:0]  replica_write_address;
   logic [63:0] replica_write_data;
@@ -70,7 +69,6 @@ module akialoa_tsu #(
   logic        replica_select;
   logic [7:0]  replica_base;
   logic        qtr_in_reset;
-  logic        capture_grant;
   logic        search_done;
   logic [8:0]  search_lag;
   logic [31:0] search_power;
@@ -134,6 +132,7 @@ module akialoa_tsu #(
   logic        track_toggle;
   logic        replica_read_request;
   logic [7:0]  replica_read_word;
+  logic        replica_read_select;
   logic [63:0] replica_read_data;
   logic        replica_read_valid;
   logic [9:0]  delay_int;
@@ -207,7 +206,6 @@ module akialoa_tsu #(
     .capture_at            (capture_at),
     .capture_go            (capture_go),
     .search_request        (search_request),
-    .capture_request       (capture_request),
     .replica_write         (replica_write),
     .replica_write_address (replica_write_address),
     .replica_write_data    (replica_write_data),
@@ -218,7 +216,6 @@ module akialoa_tsu #(
     .replica_select        (replica_select),
     .replica_base          (replica_base),
     .qtr_in_reset          (qtr_in_reset),
-    .capture_grant         (capture_grant),
     .search_done           (search_done),
     .search_lag            (search_lag),
     .search_power          (search_power),
@@ -297,7 +294,6 @@ module akialoa_tsu #(
     .half_strobe           (half_strobe),
     .scan_enable           (scan_enable),
     .search_request        (search_request),
-    .capture_request       (capture_request),
     .replica_write         (replica_write),
     .replica_write_address (replica_write_address),
     .replica_write_data    (replica_write_data),
@@ -308,7 +304,7 @@ module akialoa_tsu #(
     .replica_select        (replica_select),
     .replica_base          (replica_base),
     .qtr_in_reset          (qtr_in_reset),
-    .capture_grant         (capture_grant),
+    .half_in_reset         (half_in_reset),
     .search_done           (search_done),
     .peak_lag              (search_lag),
     .peak_power            (search_power),
@@ -319,6 +315,7 @@ module akialoa_tsu #(
     .core_in_reset         (core_in_reset),
     .replica_read_request  (replica_read_request),
     .replica_read_word     (replica_read_word),
+    .replica_read_select   (replica_read_select),
     .replica_read_data     (replica_read_data),
     .replica_read_valid    (replica_read_valid),
     .window_ren            (window_read_enable),
@@ -417,6 +414,7 @@ module akialoa_tsu #(
     .quant_shift          (quant_shift),
     .peak_lag             (peak_lag),
     .peak_valid           (peak_valid),
+    .replica_select       (replica_select),
     .replica_base         (replica_base),
     .track_beam           (track_beam),
     .track_sample         (track_sample),
@@ -425,6 +423,7 @@ module akialoa_tsu #(
     .track_toggle         (track_toggle),
     .replica_read_request (replica_read_request),
     .replica_read_word    (replica_read_word),
+    .replica_read_select  (replica_read_select),
     .replica_read_data    (replica_read_data),
     .replica_read_valid   (replica_read_valid),
     .delay_int            (delay_int),

@@ -10,7 +10,6 @@ module tsu_correlator #(
     input  logic          scan_enable,
 
     input  logic          search_request,
-    input  logic          capture_request,
     input  logic          replica_write,
     input  logic [8:0]    replica_write_address,
     input  logic [63:0]   replica_write_data,
@@ -21,8 +20,8 @@ module tsu_correlator #(
     input  logic          replica_select,
     input  logic [7:0]    replica_base,
     input  logic          qtr_in_reset,
+    input  logic          half_in_reset,
 
-    output logic          capture_grant,
     output logic          search_done,
     output logic [8:0]    peak_lag,
     output logic [31:0]   peak_power,
@@ -34,6 +33,7 @@ module tsu_correlator #(
 
     input  logic          replica_read_request,
     input  logic [7:0]    replica_read_word,
+    input  logic          replica_read_select,
     output logic [63:0]   replica_read_data,
     output logic          replica_read_valid,
 
@@ -78,7 +78,6 @@ module tsu_correlator #(
 
     // commands from the configuration
     logic search_accept;
-    logic capture_accept;
     logic write_accept;
     logic refused;
     logic active_q;
@@ -88,10 +87,9 @@ module tsu_correlator #(
 
     assign stop = reset_q | (qtr_strobe & qtr_in_reset);
     assign search_accept = qtr_strobe & search_request & ~active_q & ~reset_q & ~qtr_in_reset;
-    assign capture_accept = qtr_strobe & capture_request & ~active_q & ~search_accept;
-    assign write_accept = qtr_strobe & replica_write & ~active_q & ~reset_q & ~search_accept;
+    // a write taken at the edge where the reset begins would be cleared before it reaches the macro
+    assign write_accept = qtr_strobe & replica_write & ~active_q & ~reset_q & ~rst_core & ~search_accept;
     assign refused = (search_request & ~search_accept)
-                   | (capture_request & ~capture_accept)
                    | (replica_write & ~write_accept);
     assign done_launch = qtr_strobe & done_pending_q;
     assign active_next = ~stop & (search_accept | (active_q & ~done_launch));
@@ -154,7 +152,6 @@ module tsu_correlator #(
     // outputs to the configuration, launched on qtr_strobe
     always_ff @(posedge clk) begin
         if (qtr_strobe) begin
-            capture_grant <= capture_accept;
             conflict <= refused;
             search_done <= done_pending_q;
             search_busy <= active_next;
@@ -343,7 +340,6 @@ module tsu_correlator #(
     logic       track_pending_q;
     logic       track_select_q;
     logic [7:0] track_word_q;
-    logic       live_select_q;
     logic [1:0] shift_hit;
     logic [1:0] write_hit;
     logic [1:0] track_hit;
@@ -354,7 +350,7 @@ module tsu_correlator #(
     for (genvar r = 0; r < 2; r++) begin : g_replica
         assign shift_hit[r] = shift_read & (select_q == 1'(r));
         assign write_hit[r] = write_pending_q & (write_select_q == 1'(r)) & ~shift_hit[r];
-        assign track_hit[r] = track_pending_q & (track_select_q == 1'(r)) & ~shift_hit[r] & ~write_hit[r];
+        assign track_hit[r] = track_pending_q & (track_select_q == 1'(r)) & ~shift_hit[r] & ~write_hit[r] & ~reset_q;
 
         always_ff @(posedge clk) begin
             if (reset_q) begin
@@ -403,13 +399,10 @@ module tsu_correlator #(
     logic        track_ready_q;
     logic [63:0] track_data_q;
 
+    // The tracker waits for every reply, so a request and its reply stay through a core reset and the request
+    // is served after it. Only the tracker's own reset drops a waiting request.
     always_ff @(posedge clk) begin
-        if (qtr_strobe)
-            live_select_q <= replica_select;
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset_q)
+        if (half_strobe & half_in_reset)
             track_pending_q <= 1'b0;
         else if (half_strobe & replica_read_request)
             track_pending_q <= 1'b1;
@@ -420,24 +413,17 @@ module tsu_correlator #(
     always_ff @(posedge clk) begin
         if (half_strobe & replica_read_request) begin
             track_word_q <= replica_read_word;
-            track_select_q <= live_select_q;
+            track_select_q <= replica_read_select;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (reset_q) begin
-            track_d[1] <= 1'b0;
-            track_d[2] <= 1'b0;
-        end else begin
-            track_d[1] <= |track_hit;
-            track_d[2] <= track_d[1];
-        end
+        track_d[1] <= |track_hit;
+        track_d[2] <= track_d[1];
     end
 
     always_ff @(posedge clk) begin
-        if (reset_q)
-            track_ready_q <= 1'b0;
-        else if (track_d[2])
+        if (track_d[2])
             track_ready_q <= 1'b1;
         else if (half_strobe)
             track_ready_q <= 1'b0;

@@ -18,6 +18,7 @@ module akialoa_tsu_tb;
   localparam int PASS_LATENCY = 3;
   localparam int SEARCH_TAIL = 64;
   localparam int RATE_STAGE = 21;
+  localparam int HELD_CORE_RESET = 64;
   localparam longint RAIL_DIFFERENCES [6] = '{64'sh3F_FFFF, 64'sh40_0000, 64'sh3F_FFFE, -64'sh40_0000, -64'sh40_0001,
                                               -64'sh3F_FFFF};
 
@@ -183,6 +184,7 @@ module akialoa_tsu_tb;
   ingress_t force_queue [$];
   ingress_t pins = '{word: '0, valid: 1'b0, kind: WORD_IDLE, id: -1};
   bit stream_on = 1'b0;
+  bit stream_gapless = 1'b0;
   int slot = 0;
   int next_id = 0;
   packet_state_t packet_state [int];
@@ -219,6 +221,7 @@ module akialoa_tsu_tb;
   // tag monitor
   logic [63:0] last_tag = '0;
   bit tag_restart_allowed = 1'b0;
+  bit tag_change_in_qtr_reset = 1'b0;
   bit tag_clear_allowed = 1'b0;
   bit half_zero_pending = 1'b0;
   int half_zero_deadline = NEVER;
@@ -299,7 +302,7 @@ module akialoa_tsu_tb;
       slot++;
       if (packet_queue.size() > 0) begin
         next = packet_queue.pop_front();
-      end else if (stream_on && slot % 59 != 0) begin
+      end else if (stream_on && (stream_gapless || slot % 59 != 0)) begin
         // the sample count stands still through a clk_qtr reset, so a stream word there would repeat the first
         // accepted one and could be matched to it. Slots that cannot be accepted carry random data instead.
         next.word = qtr_edge + 1 < qtr_accept_from ? random_word() : stream_word(sample_count);
@@ -635,11 +638,15 @@ module akialoa_tsu_tb;
     if (half_in_reset && m >= half_reset_qtr + 10 && tag != 0) begin
       fail($sformatf("egress_tag %h during the clk_half reset", tag));
     end
+    // an occasion that the bench lets complete during the reset gives a new tag there, checked as a change
     if ((m >= qtr_reset_edge && m < zero_from) || (m > zero_until && m <= zero_until + 2)) begin
-      if (tag != 0 && tag != last_tag) begin
-        fail($sformatf("egress_tag %h around the clk_qtr reset, expected zero or %h", tag, last_tag));
+      if (tag == 0) begin
+        return;
       end
-      return;
+      if (tag != last_tag && !tag_change_in_qtr_reset) begin
+        fail($sformatf("egress_tag %h around the clk_qtr reset, expected zero or %h", tag, last_tag));
+        return;
+      end
     end
     if (tag == last_tag) begin
       return;
@@ -927,6 +934,7 @@ module akialoa_tsu_tb;
   longint baseline = 0;
   longint range_scale = 64'h1384;
   longint previous_rate = 0;
+  int lag_estimate = 0;
 
   function automatic void sample_parts(longint count, int beam, output longint part_i, output longint part_q);
     logic [127:0] word;
@@ -987,6 +995,11 @@ module akialoa_tsu_tb;
     if (integ_len > 2048) return 2048;
     if (integ_len < 16) return 16;
     return integ_len;
+  endfunction
+
+  function automatic logic [63:0] track_config_data();
+    return {32'h0, 2'(track_beam), 1'b0, 5'(disc_shift), 3'h0, 1'(ki_enable), 4'(ki_shift), 4'(kp_shift),
+            12'(integ_len)};
   endfunction
 
   // bench image of the configuration after a clk_qtr reset
@@ -2149,8 +2162,144 @@ module akialoa_tsu_tb;
       check_profile(0, lanes - 1, expected, "QSHIFT 15 acting as 8");
       check_counters("after the automatic search");
       expect_reg(REG_STATUS, 64'h14, 64'h3F, "STATUS after the automatic search");
+      set_search_config(int'(case_params[0]), lanes - 1, int'(case_params[2]), int'(case_params[3]),
+                        int'(case_params[4]));
+      check_capture_lead();
+      check_rearm_at_end();
       set_control(64'h0);
       expect_all_images("at the end");
+    endtask
+
+    // COUNTERS against the expected counts, which then follow the register, so each case is judged alone
+    static task automatic check_counters_each(string what);
+      logic [63:0] data;
+      read_reg(REG_COUNTERS, data);
+      if (data != {16'h0, 16'(expected_searches), 16'(expected_conflicts), 16'(expected_header_errors)}) begin
+        fail($sformatf("%s: COUNTERS %h, expected %0d header errors, %0d conflicts, %0d searches", what, data,
+                       expected_header_errors, expected_conflicts, expected_searches));
+        expected_header_errors = int'(data[15:0]);
+        expected_conflicts = int'(data[31:16]);
+        expected_searches = int'(data[47:32]);
+      end
+    endtask
+
+    // words that go out on consecutive edges, ahead of the stream
+    static task automatic force_sample(longint count);
+      force_queue.push_back('{word: stream_word(count), valid: 1'b1, kind: WORD_SAMPLE, id: -1});
+    endtask
+
+    static task automatic force_register(logic [15:0] address, logic [63:0] data);
+      image[address] = data & writable(address);
+      void'(queue_packet(WORD_WRITE, make_packet(TYPE_WRITE, address, data, 16'($urandom)), 1'b1));
+    endtask
+
+    // CAPTURE_AT and the arm on two consecutive edges, then a sample on every edge, the first counted CAPTURE_AT
+    // less lead. The last trial arms again in the middle of a capture, with the next sample at CAPTURE_AT.
+    static task automatic check_capture_lead();
+      logic [63:0] status;
+      longint first;
+      longint duration;
+      string what;
+      int lead;
+      set_control(64'h0);
+      for (int trial = 0; trial < 5; trial++) begin
+        lead = trial % 4;
+        what = $sformatf("capture whose first sample comes %0d samples after the arm", lead);
+        if (trial == 4) begin
+          what = {what, " in the middle of another"};
+          flush_packets();
+          write_reg(REG_CAPTURE_AT, sample_count + 24);
+          write_reg(REG_CONTROL, CAPTURE_ARM);
+          wait_samples(sample_count + 1000);
+        end
+        stream_on = 1'b0;
+        flush_packets();
+        first = sample_count + lead;
+        stream_samples = case_samples;
+        stream_base = first;
+        stream_periodic = 1'b0;
+        stream_from_array = 1'b1;
+        force_register(REG_CAPTURE_AT, first);
+        force_register(REG_CONTROL, CAPTURE_ARM);
+        for (int i = 0; i < 8; i++) force_sample(sample_count + i);
+        stream_on = 1'b1;
+        wait_samples(first + 2048);
+        wait_qtr(4);
+        read_reg(REG_STATUS, status);
+        if ((status & 64'hF) != 64'h4) begin
+          fail($sformatf("%s: STATUS %h after its last sample", what, status));
+          capture(1'b0, 64'h0, first);
+        end
+        run_search(duration, 1'b1);
+        check_case_peak_to(lanes - 1, what);
+      end
+      check_counters_each("after captures close behind their arm");
+    endtask
+
+    // an arm 1 to 4 edges before the last sample of a capture, with AUTO_SEARCH clear and set. Each restarted
+    // capture is the one that the next arm meets.
+    static task automatic check_rearm_at_end();
+      logic [63:0] status;
+      logic [127:0] last_word;
+      longint first;
+      longint again;
+      longint duration;
+      int ids [8];
+      string mode;
+      for (int automatic_search = 0; automatic_search < 2; automatic_search++) begin
+        mode = "";
+        if (automatic_search) mode = " with AUTO_SEARCH";
+        set_control(automatic_search ? AUTO_SEARCH : 64'h0);
+        flush_packets();
+        first = sample_count + 24;
+        stream_samples = case_samples;
+        stream_base = first;
+        stream_periodic = 1'b0;
+        stream_from_array = 1'b1;
+        write_reg(REG_CAPTURE_AT, first);
+        write_reg(REG_CONTROL, CAPTURE_ARM | control_bits);
+        for (int ahead = 1; ahead <= 4; ahead++) begin
+          wait_samples(first + 2000);
+          stream_on = 1'b0;
+          flush_packets();
+          for (longint count = sample_count; count < first + 2047; count++) force_sample(count);
+          last_word = stream_word(first + 2047);
+          again = first + 2047 + 30;
+          force_register(REG_CAPTURE_AT, again);
+          force_register(REG_CONTROL, CAPTURE_ARM | control_bits);
+          for (int i = 1; i < ahead; i++) begin
+            force_queue.push_back('{word: idle_word(), valid: 1'b0, kind: WORD_IDLE, id: -1});
+          end
+          force_queue.push_back('{word: last_word, valid: 1'b1, kind: WORD_SAMPLE, id: -1});
+          foreach (ids[i]) begin
+            ids[i] = queue_packet(WORD_READ, make_packet(TYPE_READ, REG_STATUS, {$urandom, $urandom}, 16'($urandom)),
+                                  1'b1);
+          end
+          stream_base = again;
+          stream_on = 1'b1;
+          foreach (ids[i]) begin
+            wait_read(ids[i], status);
+            if ((status & 64'hF) != 64'h1) begin
+              fail($sformatf("arm %0d edges before the last sample of a capture%s: STATUS %h at edge %0d after the arm",
+                             ahead, mode, status, ahead + 1 + i));
+            end
+          end
+          check_counters_each($sformatf("arm %0d edges before the last sample of a capture%s", ahead, mode));
+          first = again;
+        end
+        wait_samples(first + 2048);
+        wait_status(WINDOW_VALID, 1'b1, 64, status);
+        if (automatic_search) begin
+          wait_status(SEARCH_BUSY, 1'b1, 16, status);
+          wait_status(SEARCH_BUSY, 1'b0, search_reads(last_lag), status);
+          expected_searches++;
+        end else begin
+          run_search(duration, 1'b1);
+        end
+        check_case_peak_to(lanes - 1, {"capture restarted at the end of another", mode});
+        check_counters_each({"captures restarted at the end of another", mode});
+      end
+      set_control(64'h0);
     endtask
 
     // search cases from the reference model, in an order that leaves entries above LAST_LAG to check
@@ -2235,6 +2384,126 @@ module akialoa_tsu_tb;
       if (rows < 100) fail($sformatf("only %0d unit vector rows read", rows));
     endtask
 
+    // clk_core reset pin low for the given number of edges, falling the given clk_core cycles after the edge
+    // that samples the given sample
+    static task automatic core_reset_after(longint sample, int cycles, int edges);
+      wait_samples(sample + 1);
+      wait_core(cycles);
+      #(period_ns * 0.3);
+      set_reset("core", 1'b0);
+      release_reset("core", edges);
+      while (core_in_reset || core_edge < core_accept_from) @(core_tick);
+    endtask
+
+    // tags of the occasions up to the given one, each in force at most 64 clk_qtr cycles after its last sample.
+    // With blocking clear, only the tags already launched and the deadlines already passed are judged.
+    static task automatic check_tags_until(longint first, int period, int number, bit blocking, inout int checked,
+                                           input string what);
+      int launch;
+      logic [63:0] tag;
+      longint start;
+      longint fine;
+      longint last_sample;
+      longint due;
+      while (checked < number) begin
+        start = first + longint'(period) * checked;
+        due = start + lag_estimate + effective_integ_len() + 2;
+        if (!blocking && tag_change_edge.size() == 0
+            && (sample_count <= due || qtr_edge <= history_edge[due % HISTORY] + 64)) begin
+          break;
+        end
+        wait_tag(effective_integ_len() * 2 + 400, launch, tag);
+        checked++;
+        if (tag[63:56] != 8'(checked)) begin
+          fail($sformatf("%s: tag %h, expected SEQUENCE %0d", what, tag, checked));
+        end
+        fine = longint'($signed(tag[54:32])) + baseline;
+        last_sample = start + (fine >> 8) + effective_integ_len() + 1 + fine[7];
+        lag_estimate = int'(fine >> 8);
+        if (sample_count <= last_sample || launch <= history_edge[last_sample % HISTORY]) begin
+          fail($sformatf("%s: tag %h came before sample %0d arrived", what, tag, last_sample));
+        end else if (launch > history_edge[last_sample % HISTORY] + 64) begin
+          fail($sformatf("%s: tag of occasion %0d in force %0d clk_qtr cycles after its last sample", what, checked,
+                         launch - history_edge[last_sample % HISTORY]));
+        end
+      end
+    endtask
+
+    // clk_core resets that meet the tracker's replica reads, with a sample in every cycle. The pin falls 1 to 5
+    // samples after the last sample of an occasion, where the tracker fetches the next occasion's first words, or
+    // after the sample that issues chip 32 j + 31, where it fetches word j + 2. The resets last the minimum and
+    // HELD_CORE_RESET edges, and every occasion must still give its tag in time. Then a reset far longer, in which
+    // software stops tracking, and tracking started again after it.
+    static task automatic check_core_reset_reads(longint capture_at, int lag);
+      int lengths [3] = '{32, 100, 200};
+      int periods [3] = '{136, 264, 330};
+      longint occasion;
+      longint point;
+      int number;
+      int checked;
+      int fetches;
+      int offset;
+      int edges;
+      string what;
+      kp_shift = 0;
+      disc_shift = 24;
+      for (int c = 0; c < 3; c++) begin
+        stop_tracking();
+        integ_len = lengths[c];
+        baseline = lag * 256 + 30 + c;
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        start_tracking(occasion, periods[c]);
+        what = $sformatf("clk_core resets at replica reads, INTEG_LEN %0d", integ_len);
+        check_first_occasion(occasion, lag, what);
+        flush_packets();
+        stream_gapless = 1'b1;
+        lag_estimate = lag;
+        checked = 1;
+        number = 3;
+        fetches = (integ_len - 33) / 32;
+        for (int round = 0; round < 20; round++) begin
+          edges = round < 10 ? 8 : HELD_CORE_RESET;
+          offset = 4 * (round % 5) + 4;
+          if (fetches > 0 && round % 10 >= 5) begin
+            offset = 2 * (round % 5) + 2;
+            point = occasion + longint'(periods[c]) * (number - 1) + lag_estimate + 32 * (round % fetches) + 34;
+          end else begin
+            point = occasion + longint'(periods[c]) * (number - 2) + lag_estimate + integ_len + 1;
+          end
+          core_reset_after(point, offset, edges);
+          check_tags_until(occasion, periods[c], number - 1, 1'b0, checked, what);
+          number++;
+        end
+        check_tags_until(occasion, periods[c], number, 1'b1, checked, what);
+        stream_gapless = 1'b0;
+      end
+
+      // a reset that holds a read past the time the occasion needs it
+      stop_tracking();
+      baseline = lag * 256 + 33;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, periods[2]);
+      check_first_occasion(occasion, lag, "clk_core reset of 400 edges");
+      point = occasion + periods[2] + lag + 32 + 34;
+      wait_samples(point + 1);
+      wait_core(8);
+      #(period_ns * 0.3);
+      set_reset("core", 1'b0);
+      wait_core(200);
+      stop_tracking();
+      release_reset("core", 400);
+      while (core_in_reset || core_edge < core_accept_from) @(core_tick);
+      baseline = lag * 256 + 34;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 0);
+      check_first_occasion(occasion, lag, "tracking started after a clk_core reset of 400 edges");
+      stop_tracking();
+      baseline = lag * 256;
+      kp_shift = 4;
+      disc_shift = 16;
+      integ_len = 512;
+    endtask
+
     static task automatic test_tracking();
       logic [63:0] words [64];
       logic [31:0] expected [512];
@@ -2248,6 +2517,8 @@ module akialoa_tsu_tb;
       int best;
       int moves;
       int id_start;
+      int completed;
+      int dropped;
       longint disc;
       longint prompt_power;
       watchdog_edges = 700000;
@@ -2448,9 +2719,24 @@ module akialoa_tsu_tb;
         check_next_occasion(occasion + 80 * k, k + 1, track_beam, delay, "short occasions");
       end
       stop_tracking();
+
+      // stops from 0 to 12 samples after the last sample of an occasion
+      kp_shift = 2;
+      disc_shift = 8;
+      completed = 0;
+      dropped = 0;
+      for (int after = 0; after <= 12; after++) begin
+        integ_len = 16 + 4 * after;
+        baseline = lag * 256 + 50 + after;
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        start_tracking(occasion, 1024);
+        check_stop_window(occasion, lag, after, 1'b0, "stop after the last sample", completed, dropped);
+      end
+      note($sformatf("stops after the last sample: %0d occasions completed and %0d dropped", completed, dropped));
       integ_len = 512;
       disc_shift = 16;
       baseline = lag * 256;
+      check_core_reset_reads(capture_at, lag);
       check_counters("at the end");
     endtask
 
@@ -2555,7 +2841,7 @@ module akialoa_tsu_tb;
       longint starts [7];
       int lengths [7];
       int beams [7];
-      watchdog_edges = 400000;
+      watchdog_edges = 900000;
       power_up();
       bench_config_reset();
       stream_on = 1'b1;
@@ -2772,7 +3058,361 @@ module akialoa_tsu_tb;
       end
       note($sformatf("beam switch: D nearer its own beam's value by at least %0d", least_margin));
       stop_tracking();
+
+      // registers read at the points, on held occasions as in the first part, with every path at lag + 0.4 so that D
+      // stays positive on short occasions and with a weaker replica
+      path_tenths = '{4, 4, 4, 4};
+      path_amplitude = '{40, 32, 24, 16};
+      synthesize_beams(lag);
+      kp_shift = 0;
+      disc_shift = 24;
+      check_point_writes(capture_at, lag);
+      check_replica_point(capture_at, lag, words);
       check_counters("at the end");
+    endtask
+
+    // a write driven in the next clk_qtr slot, ahead of the packet queue
+    static task automatic force_write(logic [15:0] address, logic [63:0] data, output int id);
+      if (image.exists(address)) begin
+        image[address] = data & writable(address);
+      end
+      id = queue_packet(WORD_WRITE, make_packet(TYPE_WRITE, address, data, 16'($urandom)), 1'b1);
+    endtask
+
+    // A held occasion against the register values that its point may have read. Candidate i is a beam, a length,
+    // a start and a replica (REPLICA_SELECT in bit 8, REPLICA_BASE below). The occasion must match one candidate
+    // in BEAM, TRACK_DISC and the time of its tag, and that candidate must be allowed. The others name the mixes
+    // of two moments.
+    static task automatic check_point_occasion(int number, int lag, int count, input int beams [8],
+                                               input int lengths [8], input longint starts [8],
+                                               input int replicas [8], input bit allowed [8], input string what,
+                                               output int taken);
+      logic [63:0] tag;
+      logic [63:0] expected_tag;
+      logic [63:0] data;
+      logic [63:0] delay;
+      longint disc;
+      longint prompt_power;
+      longint last_sample;
+      logic [63:0] values [8];
+      bit eligible [8];
+      int launch;
+      int select_before;
+      int base_before;
+      wait_tag(8000, launch, tag);
+      read_reg(REG_TRACK_DISC, data);
+      read_reg(REG_TRACK_DELAY, delay);
+      select_before = replica_select;
+      base_before = replica_base;
+      taken = -1;
+      for (int i = 0; i < count; i++) begin
+        last_sample = starts[i] + lag + lengths[i] + 1;
+        eligible[i] = beams[i] == int'(tag[27:26]) && sample_count > last_sample
+                      && launch >= history_edge[last_sample % HISTORY]
+                      && launch <= history_edge[last_sample % HISTORY] + 64;
+        if (!eligible[i]) begin
+          continue;
+        end
+        replica_select = replicas[i] >> 8;
+        replica_base = replicas[i] & 255;
+        occasion_at_delay(starts[i], lag, 0, lengths[i], beams[i], disc, prompt_power);
+        values[i] = {prompt_power[31:0], disc[31:0]};
+        if (allowed[i] && (disc < 0 || disc > 30000)) begin
+          fail($sformatf("bench: %s: D %0d of candidate %0d would move the held delay", what, disc, i));
+        end
+        if (taken < 0 && data == values[i]) begin
+          taken = i;
+        end
+        for (int j = 0; j < i; j++) begin
+          if (eligible[j] && allowed[j] != allowed[i] && values[j] == values[i]) begin
+            fail($sformatf("bench: %s: candidates %0d and %0d give the same TRACK_DISC", what, j, i));
+          end
+        end
+      end
+      replica_select = select_before;
+      replica_base = base_before;
+      if (taken < 0) begin
+        fail($sformatf("%s: occasion %0d with tag %h and TRACK_DISC %h matches no values that one point reads", what,
+                       number, tag, data));
+        taken = 0;
+      end else if (!allowed[taken]) begin
+        fail($sformatf("%s: occasion %0d took beam %0d, %0d chips, start %0d and replica %0d at word %0d, a mix",
+                       what, number, beams[taken], lengths[taken], starts[taken], replicas[taken] >> 8,
+                       replicas[taken] & 255));
+      end else begin
+        note($sformatf("%s: occasion %0d took beam %0d, %0d chips, start %0d and replica %0d at word %0d", what,
+                       number, beams[taken], lengths[taken], starts[taken], replicas[taken] >> 8,
+                       replicas[taken] & 255));
+      end
+      expected_tag = tag_fields(longint'(lag) * 256, baseline, range_scale, int'(tag[27:26]));
+      expected_tag[63:56] = 8'(number);
+      expected_tag[55] = 1'b1;
+      if (tag != expected_tag) begin
+        fail($sformatf("%s: occasion %0d tag %h, expected %h", what, number, tag, expected_tag));
+      end
+      if (delay[49:40] != 10'(lag) || delay[39:30] != 0) begin
+        fail($sformatf("bench: %s: TRACK_DELAY %h left lag %0d with mu 0, so the exact check does not hold", what,
+                       delay, lag));
+      end
+    endtask
+
+    // An occasion after a SEARCH_CONFIG write between the tag of the one before and its own first sample takes the
+    // old replica whole, and the occasion after it the new one. REPLICA_SELECT changes first, then REPLICA_BASE.
+    // Each replica written here inverts another of every four chips, so all correlate with the path and every mix
+    // of two gives another D.
+    static task automatic check_replica_point(longint capture_at, int lag, input logic [63:0] words [64]);
+      logic [63:0] other [64];
+      logic [63:0] third [64];
+      int beams [8];
+      int lengths [8];
+      longint starts [8];
+      int replicas [8];
+      bit allowed [8];
+      longint occasion;
+      int id;
+      int taken;
+      int used;
+      for (int w = 0; w < 64; w++) begin
+        other[w] = words[w] ^ 64'h0303_0303_0303_0303;
+        third[w] = words[w] ^ 64'h0C0C_0C0C_0C0C_0C0C;
+      end
+      write_replica(0, 100, other);
+      write_replica(0, 164, third);
+      track_beam = 0;
+      integ_len = 256;
+      replica_select = 1;
+      replica_base = 100;
+      baseline = lag * 256 - 7;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 1024);
+      flush_packets();
+      used = 9'h164;
+      for (int k = 1; k <= 5; k++) begin
+        if (k == 2 || k == 4) begin
+          replica_select = 0;
+          replica_base = k == 4 ? 164 : 100;
+          id = send_write(REG_SEARCH_CONFIG, {24'h0, 8'(replica_base), 7'h0, 1'(replica_select), 4'h0,
+                                              4'(power_shift), 7'h0, 9'(last_lag)});
+          wait_packet(id);
+          if (packet_count[id] >= occasion + 1024 * (k - 1) + lag - 2) begin
+            fail("bench: replica point: SEARCH_CONFIG written after the next occasion's first sample");
+          end
+        end
+        beams[0] = 0;
+        lengths[0] = 256;
+        starts[0] = occasion + 1024 * (k - 1);
+        replicas[0] = used;
+        allowed[0] = 1'b1;
+        check_point_occasion(k, lag, 1, beams, lengths, starts, replicas, allowed, "replica point", taken);
+        used = {replica_select[0], 8'(replica_base)};
+      end
+      stop_tracking();
+      replica_select = 1;
+      replica_base = 100;
+      write_reg(REG_SEARCH_CONFIG, {24'h0, 8'(replica_base), 7'h0, 1'(replica_select), 4'h0, 4'(power_shift), 7'h0,
+                                    9'(last_lag)});
+    endtask
+
+    // TRACK_CONFIG and OCCASION written next to the points, where each point must read the registers of one moment:
+    // a write whole, and every earlier write with it
+    static task automatic check_point_writes(longint capture_at, int lag);
+      int beams [8];
+      int lengths [8];
+      longint starts [8];
+      int replicas [8];
+      bit allowed [8];
+      longint occasion;
+      longint origin;
+      int old_beam;
+      int old_length;
+      int old_period;
+      int new_period;
+      int number;
+      int id;
+      int taken;
+      foreach (replicas[i]) replicas[i] = {replica_select[0], 8'(replica_base)};
+      // one TRACK_CONFIG write of INTEG_LEN and TRACK_BEAM, sampled 2 to 12 cycles after an occasion's last sample
+      baseline = lag * 256 - 1;
+      track_beam = 1;
+      integ_len = 132;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 1024);
+      flush_packets();
+      origin = occasion;
+      number = 1;
+      for (int t = 0; t < 6; t++) begin
+        old_beam = track_beam;
+        old_length = integ_len;
+        wait_samples(origin + lag + old_length + 2);
+        wait_qtr(1 + 2 * t);
+        track_beam = 3 - old_beam;
+        integ_len = old_length == 132 ? 171 : 132;
+        force_write(REG_TRACK_CONFIG, track_config_data(), id);
+        beams[0] = old_beam;
+        lengths[0] = old_length;
+        starts[0] = origin;
+        allowed[0] = 1'b1;
+        check_point_occasion(number, lag, 1, beams, lengths, starts, replicas, allowed, "one write of two fields",
+                             taken);
+        origin += 1024;
+        number++;
+        beams = '{old_beam, track_beam, track_beam, old_beam, 0, 0, 0, 0};
+        lengths = '{old_length, integ_len, old_length, integ_len, 0, 0, 0, 0};
+        starts = '{origin, origin, origin, origin, 0, 0, 0, 0};
+        allowed = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+        check_point_occasion(number, lag, 4, beams, lengths, starts, replicas, allowed, "one write of two fields",
+                             taken);
+        origin += 1024;
+        number++;
+      end
+      stop_tracking();
+
+      // TRACK_CONFIG and then OCCASION in the next packet, the first sampled 1 to 9 cycles after an occasion's last
+      // sample, changing INTEG_LEN and OCCASION_PERIOD both ways
+      baseline = lag * 256 - 2;
+      track_beam = 0;
+      integ_len = 48;
+      old_period = 1024;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, old_period);
+      flush_packets();
+      origin = occasion;
+      number = 1;
+      for (int t = 0; t < 5; t++) begin
+        old_length = integ_len;
+        new_period = old_period == 1024 ? 2048 : 1024;
+        wait_samples(origin + lag + old_length + 2);
+        wait_qtr(2 * t);
+        integ_len = old_length == 48 ? 21 : 48;
+        force_write(REG_TRACK_CONFIG, track_config_data(), id);
+        force_write(REG_OCCASION, {32'(new_period), occasion[31:0]}, id);
+        beams[0] = 0;
+        lengths[0] = old_length;
+        starts[0] = origin;
+        allowed[0] = 1'b1;
+        check_point_occasion(number, lag, 1, beams, lengths, starts, replicas, allowed, "two writes in a row", taken);
+        number++;
+        beams = '{0, 0, 0, 0, 0, 0, 0, 0};
+        lengths = '{old_length, integ_len, integ_len, old_length, 0, 0, 0, 0};
+        starts = '{origin + old_period, origin + old_period, origin + new_period, origin + new_period, 0, 0, 0, 0};
+        allowed = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+        check_point_occasion(number, lag, 4, beams, lengths, starts, replicas, allowed, "two writes in a row", taken);
+        origin = starts[taken] + new_period;
+        old_period = new_period;
+        number++;
+      end
+      stop_tracking();
+
+      // at the start: TRACK_CONFIG and then OCCASION, the first sampled 1 or 2 cycles after the packet that sets
+      // TRACK_ENABLE
+      for (int gap = 1; gap <= 2; gap++) begin
+        baseline = lag * 256 - 2 - gap;
+        track_beam = 0;
+        integ_len = 256;
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        set_track_config();
+        write_reg(REG_OCCASION, {32'd1024, occasion[31:0]});
+        flush_packets();
+        tag_change_edge.delete();
+        tag_change_value.delete();
+        tag_restart_allowed = 1'b1;
+        control_bits = control_bits | TRACK_ENABLE;
+        force_write(REG_CONTROL, control_bits, id);
+        repeat (gap - 1) force_queue.push_back('{word: idle_word(), valid: 1'b0, kind: WORD_IDLE, id: -1});
+        track_beam = 2;
+        integ_len = 132;
+        force_write(REG_TRACK_CONFIG, track_config_data(), id);
+        force_write(REG_OCCASION, {32'd1024, 32'(occasion + 1024)}, id);
+        beams = '{0, 2, 2, 2, 2, 0, 0, 0};
+        lengths = '{256, 132, 132, 256, 256, 132, 132, 256};
+        starts = '{occasion, occasion, occasion + 1024, occasion, occasion + 1024, occasion, occasion + 1024,
+                   occasion + 1024};
+        allowed = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+        check_point_occasion(1, lag, 8, beams, lengths, starts, replicas, allowed, "writes after TRACK_ENABLE", taken);
+        stop_tracking();
+      end
+    endtask
+
+    // A stop sampled the given number of samples after the last sample of the first occasion, by a CONTROL write
+    // or by rst_qtr_n. The occasion completes, with its tag, D and RATE, or leaves all three as they were.
+    static task automatic check_stop_window(longint occasion, int lag, int after, bit by_reset, string what,
+                                            inout int completed, inout int dropped);
+      logic [63:0] disc_before;
+      logic [63:0] rate_before;
+      logic [63:0] tag_before;
+      logic [63:0] disc_word;
+      logic [63:0] rate_word;
+      logic [63:0] tag_word;
+      logic [63:0] status;
+      logic [63:0] expected_tag;
+      logic [63:0] reset_tag;
+      longint disc;
+      longint prompt_power;
+      longint rate;
+      longint last_sample;
+      int changes;
+      int id;
+      read_reg(REG_TRACK_DISC, disc_before);
+      read_reg(REG_TRACK_RATE, rate_before);
+      read_reg(REG_TAG, tag_before);
+      last_sample = occasion + lag + effective_integ_len() + 1;
+      if (sample_count >= last_sample) begin
+        fail($sformatf("bench: %s: the occasion began before the values in force were read", what));
+      end
+      changes = tag_change_edge.size();
+      wait_samples(last_sample + 1 + after);
+      occasion_at_delay(occasion, lag, 0, effective_integ_len(), track_beam, disc, prompt_power);
+      rate = saturate(disc <<< kp_shift, 40);
+      expected_tag = tag_fields(longint'(lag) * 256, baseline, range_scale, track_beam);
+      expected_tag[63:56] = 8'd1;
+      expected_tag[55] = 1'b1;
+
+      // the tag reads BASELINE and RANGE_SCALE after the last chip, so a clk_qtr reset may have cleared them
+      reset_tag = by_reset ? tag_fields(longint'(lag) * 256, 0, RANGE_SCALE_RESET, track_beam) : expected_tag;
+      reset_tag[63:56] = 8'd1;
+      reset_tag[55] = 1'b1;
+      if (ki_enable || disc_before == {prompt_power[31:0], disc[31:0]} || rate_before == {24'h0, rate[39:0]}
+          || tag_before == expected_tag || tag_before == reset_tag) begin
+        fail($sformatf("bench: %s: the occasion's results cannot be told from those before it", what));
+      end
+      if (by_reset) begin
+        tag_change_in_qtr_reset = 1'b1;
+        reset_pulse("qtr", 8);
+        wait (!qtr_in_reset);
+        packet_queue.delete();
+        wait_until_edge(qtr_accept_from);
+        bench_config_reset();
+        wait_qtr(4);
+        tag_change_in_qtr_reset = 1'b0;
+      end else begin
+        control_bits = control_bits & ~TRACK_ENABLE;
+        force_write(REG_CONTROL, control_bits, id);
+      end
+      wait_qtr(100);
+      read_reg(REG_TRACK_DISC, disc_word);
+      read_reg(REG_TRACK_RATE, rate_word);
+      read_reg(REG_TAG, tag_word);
+      read_reg(REG_STATUS, status);
+      if (disc_word == {prompt_power[31:0], disc[31:0]} && rate_word == {24'h0, rate[39:0]}
+          && (tag_word == expected_tag || tag_word == reset_tag) && tag_change_edge.size() == changes + 1) begin
+        completed++;
+        note($sformatf("%s: stop %0d samples after the last sample, the occasion completed", what, after));
+      end else if (disc_word == disc_before && rate_word == rate_before && tag_word == tag_before
+                   && tag_change_edge.size() == changes) begin
+        dropped++;
+        note($sformatf("%s: stop %0d samples after the last sample, the occasion was dropped", what, after));
+      end else begin
+        fail($sformatf("%s: stop %0d samples after the last sample: TRACK_DISC %h, TRACK_RATE %h, TAG %h, %0d tags",
+                       what, after, disc_word, rate_word, tag_word, tag_change_edge.size() - changes));
+        note($sformatf("%s: the occasion completed gives %h, %h, %h, and the values before it were %h, %h, %h", what,
+                       {prompt_power[31:0], disc[31:0]}, rate[39:0], expected_tag, disc_before, rate_before,
+                       tag_before));
+      end
+      if (status[TRACKING]) begin
+        fail($sformatf("%s: STATUS %h still tracking after the stop", what, status));
+      end
+      tag_change_edge.delete();
+      tag_change_value.delete();
     endtask
 
     // the tracked beam must reach the quantizer's clamp both ways
@@ -2797,6 +3437,69 @@ module akialoa_tsu_tb;
     endtask
 
     // minimum-length resets, alone and together, at every clk_core offset of a clk_qtr period
+    // replica writes whose packet meets the start of a clk_core reset, the pin falling 0 to 4 clk_core cycles after
+    // the edge that samples the packet. Each write is either performed or refused and counted, and a search after
+    // the reset shows which.
+    static task automatic check_write_at_core_reset();
+      logic [31:0] written [512];
+      logic [31:0] kept [512];
+      logic [63:0] counters;
+      logic [63:0] word;
+      logic [63:0] kept_word;
+      longint capture_at;
+      longint duration;
+      int address;
+      int id;
+      int cycles;
+      int refusals;
+      bit refused;
+      string outcomes;
+      refusals = 0;
+      outcomes = "";
+      start_case("search_lag0", 1'b1, 64'h0, capture_at);
+      set_search_config(qshift, lanes - 1, power_shift, replica_select, replica_base);
+      quantize_window(case_samples, qshift);
+      for (int round = 0; round < 8; round++) begin
+        cycles = round < 6 ? round / 2 + 1 : (round == 6 ? 0 : 4);
+        address = replica_base + round % 2;
+        word = {$urandom, $urandom};
+        kept_word = replica_image[replica_select][address];
+        for (int lag = 0; lag < lanes; lag++) kept[lag] = profile_entry(lag, power_shift);
+        replica_image[replica_select][address] = word;
+        for (int lag = 0; lag < lanes; lag++) written[lag] = profile_entry(lag, power_shift);
+        replica_image[replica_select][address] = kept_word;
+        if (written[0] == kept[0]) fail("bench: the replica word written leaves PROFILE 0 as it was");
+        flush_packets();
+        @(qtr_tick);
+        id = queue_packet(WORD_WRITE, make_packet(TYPE_WRITE, (replica_select ? REPLICA1_BASE : REPLICA0_BASE)
+                                                  + 16'(address), word, 16'($urandom)), 1'b1);
+        while (packet_state[id] == PACKET_PENDING) @(core_tick);
+        wait_core(cycles);
+        #(period_ns * 0.3);
+        set_reset("core", 1'b0);
+        release_reset("core", 12);
+        while (core_in_reset || core_edge < core_accept_from) @(core_tick);
+        read_reg(REG_COUNTERS, counters);
+        refused = counters[31:16] == 16'(expected_conflicts + 1);
+        if (refused) begin
+          expected_conflicts++;
+          refusals++;
+        end else begin
+          replica_image[replica_select][address] = word;
+        end
+        check_counters($sformatf("replica write with rst_core_n low %0d cycles after its packet", cycles));
+        outcomes = {outcomes, $sformatf(" %0d ", cycles), refused ? "refused," : "performed,"};
+        run_search(duration, 1'b1);
+        check_profile(0, lanes - 1, refused ? kept : written,
+                      $sformatf("search after a replica write %s, rst_core_n low %0d cycles later",
+                                refused ? "refused" : "performed", cycles));
+      end
+      note({"replica writes by cycles from the packet to rst_core_n low:", outcomes});
+      if (refusals == 0 || refusals == 8) begin
+        fail($sformatf("bench: %0d of 8 replica writes at the start of a clk_core reset were refused", refusals));
+      end
+    endtask
+
     static task automatic test_resets();
       longint capture_at;
       longint occasion;
@@ -2805,6 +3508,8 @@ module akialoa_tsu_tb;
       logic [63:0] peak_before;
       int accept_edge;
       int id;
+      int completed;
+      int dropped;
       watchdog_edges = 900000;
       power_up();
       bench_config_reset();
@@ -2952,6 +3657,8 @@ module akialoa_tsu_tb;
         check_counters("after a minimum clk_qtr reset");
       end
 
+      check_write_at_core_reset();
+
       // all three together at their minimum lengths, with random offsets
       start_case("search_lag0", 1'b1, 64'h0, capture_at);
       start_tracking(aligned_occasion(capture_at, 100, 2048), 256);
@@ -2975,6 +3682,33 @@ module akialoa_tsu_tb;
       occasion = aligned_occasion(capture_at, 100, 2048);
       start_tracking(occasion, 0);
       check_first_occasion(occasion, int'(case_params[5]), "occasion after all three resets");
+
+      // rst_qtr_n from 5 to 7 samples after the last sample of an occasion, each followed by a new search
+      completed = 0;
+      dropped = 0;
+      // an occasion with another length and BASELINE goes first, so that the values before the stop differ from
+      // every set that the stopped occasion may leave
+      for (int after = 5; after <= 7; after++) begin
+        stop_tracking();
+        integ_len = 20 + 8 * (after - 4);
+        baseline = 200 + after;
+        occasion = aligned_occasion(capture_at, 100, 2048);
+        start_tracking(occasion, 0);
+        check_first_occasion(occasion, int'(case_params[5]), "occasion before a clk_qtr reset");
+        stop_tracking();
+        integ_len = 16 + 8 * (after - 4);
+        baseline = 300 + after;
+        occasion = aligned_occasion(capture_at, 100, 2048);
+        start_tracking(occasion, 2048);
+        check_stop_window(occasion, int'(case_params[5]), after, 1'b1, "clk_qtr reset after the last sample",
+                          completed, dropped);
+        if (after < 7) begin
+          start_case("search_lag0", 1'b1, 64'h0, capture_at);
+          check_case_search("search after a clk_qtr reset at an occasion end");
+        end
+      end
+      note($sformatf("clk_qtr resets after the last sample: %0d occasions completed and %0d dropped", completed,
+                     dropped));
       if (reads_at_qtr_reset < 5) begin
         fail($sformatf("bench: only %0d of the clk_qtr resets met a read at the edge that first samples them low",
                        reads_at_qtr_reset));

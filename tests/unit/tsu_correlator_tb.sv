@@ -33,7 +33,6 @@ module tsu_correlator_tb #(
     // configuration side, driven on clk_qtr edges
     logic        rst_core = 1'b1;
     logic        search_request = 1'b0;
-    logic        capture_request = 1'b0;
     logic        replica_write = 1'b0;
     logic [8:0]  replica_write_address = '0;
     logic [63:0] replica_write_data = '0;
@@ -44,10 +43,11 @@ module tsu_correlator_tb #(
     logic        replica_select = 1'b0;
     logic [7:0]  replica_base = '0;
     logic        qtr_in_reset = 1'b0;
+    logic        half_in_reset = 1'b0;
     logic        replica_read_request = 1'b0;
     logic [7:0]  replica_read_word = '0;
+    logic        replica_read_select = 1'b0;
 
-    logic          capture_grant;
     logic          search_done;
     logic [8:0]    peak_lag;
     logic [31:0]   peak_power;
@@ -102,7 +102,6 @@ module tsu_correlator_tb #(
         .half_strobe           (half_strobe),
         .scan_enable           (1'b0),
         .search_request        (search_request),
-        .capture_request       (capture_request),
         .replica_write         (replica_write),
         .replica_write_address (replica_write_address),
         .replica_write_data    (replica_write_data),
@@ -113,7 +112,7 @@ module tsu_correlator_tb #(
         .replica_select        (replica_select),
         .replica_base          (replica_base),
         .qtr_in_reset          (qtr_in_reset),
-        .capture_grant         (capture_grant),
+        .half_in_reset         (half_in_reset),
         .search_done           (search_done),
         .peak_lag              (peak_lag),
         .peak_power            (peak_power),
@@ -124,6 +123,7 @@ module tsu_correlator_tb #(
         .core_in_reset         (core_in_reset),
         .replica_read_request  (replica_read_request),
         .replica_read_word     (replica_read_word),
+        .replica_read_select   (replica_read_select),
         .replica_read_data     (replica_read_data),
         .replica_read_valid    (replica_read_valid),
         .window_ren            (window_ren),
@@ -338,27 +338,23 @@ module tsu_correlator_tb #(
     // a command is answered at the next clk_qtr edge
     int command_cycle;
 
-    task automatic command(string name, output bit refused, output bit granted);
+    task automatic command(string name, output bit refused);
         qtr_edge();
         command_cycle = cycle;
         case (name)
             "search": search_request <= 1'b1;
-            "capture": capture_request <= 1'b1;
             default: replica_write <= 1'b1;
         endcase
         qtr_edge();
         search_request <= 1'b0;
-        capture_request <= 1'b0;
         replica_write <= 1'b0;
         refused = conflict;
-        granted = capture_grant;
     endtask
 
     task automatic write_replica(int select, int word, logic [63:0] data, output bit refused);
-        bit granted;
         replica_write_address = {select[0], word[7:0]};
         replica_write_data = data;
-        command("write", refused, granted);
+        command("write", refused);
     endtask
 
     // reads go back to back, and each answer is sampled at the second clk_qtr edge after its request
@@ -414,8 +410,9 @@ module tsu_correlator_tb #(
         end
     end
 
-    // tracker reads during a search
+    // tracker reads during a search, each on the replica that its request names
     bit tracker_run = 1'b0;
+    bit tracker_select = 1'b1;
     int tracker_reads [2] = '{0, 0};
     int tracker_latency_max = 0;
 
@@ -434,7 +431,8 @@ module tsu_correlator_tb #(
             half_edge();
             replica_read_request <= 1'b1;
             replica_read_word <= 8'(word);
-            select = int'(replica_select);
+            replica_read_select <= tracker_select;
+            select = int'(tracker_select);
             start = cycle;
             half_edge();
             replica_read_request <= 1'b0;
@@ -486,7 +484,6 @@ module tsu_correlator_tb #(
 
     task automatic run_search(int last, int shift, bit with_conflicts);
         bit refused;
-        bit granted;
         int passes;
         int start;
         int done_before;
@@ -499,7 +496,7 @@ module tsu_correlator_tb #(
         replica_base <= 8'(REPLICA_BASE);
         pass_count = 0;
         done_before = done_count;
-        command("search", refused, granted);
+        command("search", refused);
         start = command_cycle;
         check(!refused, "search refused");
         qtr_edge();
@@ -511,15 +508,17 @@ module tsu_correlator_tb #(
         replica_base <= 8'd0;
 
         if (with_conflicts) begin
-            command("search", refused, granted);
+            command("search", refused);
             check(refused, "second search not refused");
-            command("capture", refused, granted);
-            check(refused && !granted, "capture during a search not refused");
             write_replica(1, REPLICA_BASE + 3, 64'h0123_4567_89ab_cdef, refused);
             check(refused, "replica write during a search not refused");
             read_profile(5, 1);
             check(answers[5] == {1'b1, 63'd0}, "profile read during a search not busy");
-            // tracker reads on the macro that the shifter reads, then on the other one
+            // tracker reads on the macro that the shifter reads, then on the other one, with REPLICA_SELECT
+            // naming the other macro each time
+            qtr_edge();
+            replica_select <= 1'b0;
+            tracker_select = 1'b1;
             tracker_run = 1'b1;
             repeat (7000)
                 @(posedge clk);
@@ -527,7 +526,8 @@ module tsu_correlator_tb #(
             repeat (100)
                 @(posedge clk);
             qtr_edge();
-            replica_select <= 1'b0;
+            replica_select <= 1'b1;
+            tracker_select = 1'b0;
             qtr_edge();
             tracker_run = 1'b1;
             repeat (1500)
@@ -557,7 +557,6 @@ module tsu_correlator_tb #(
     // a search stopped part way
     task automatic abort_search(bit by_core_reset);
         bit refused;
-        bit granted;
         int done_before;
         logic [8:0] kept_lag;
         logic [31:0] kept_power;
@@ -569,7 +568,7 @@ module tsu_correlator_tb #(
         power_shift <= 4'd0;
         replica_base <= 8'(REPLICA_BASE);
         pass_count = 0;
-        command("search", refused, granted);
+        command("search", refused);
         check(!refused, "search refused before abort");
         repeat (3000)
             @(posedge clk);
@@ -580,12 +579,10 @@ module tsu_correlator_tb #(
                 qtr_edge();
             check(core_in_reset, "core_in_reset low during reset");
             check(!search_busy, "search_busy high during reset");
-            command("search", refused, granted);
+            command("search", refused);
             check(refused, "search during reset not refused");
             write_replica(0, 0, 64'd0, refused);
             check(refused, "replica write during reset not refused");
-            command("capture", refused, granted);
-            check(granted && !refused, "capture during reset not granted");
             read_profile(PATH_LAG, 1);
             check(answers[PATH_LAG] == {32'd0, 32'(expected[PATH_LAG])}, "profile read during reset");
             rst_core <= 1'b0;
@@ -607,10 +604,100 @@ module tsu_correlator_tb #(
         check(peak_lag == kept_lag && peak_power == kept_power, "peak changed by abort");
     endtask
 
+    // one tracker read, the request held over one half_strobe, and the answers seen in the next 40 cycles
+    task automatic tracker_read(int select, int word, int reset_cycles, bit tracker_reset, output int answers,
+                                output logic [63:0] data);
+        repeat (8)
+            @(negedge clk);
+        while (!half_strobe)
+            @(negedge clk);
+        if (reset_cycles > 0)
+            rst_core <= 1'b1;
+        @(negedge clk);
+        replica_read_request <= 1'b1;
+        replica_read_word <= 8'(word);
+        replica_read_select <= select[0];
+        repeat (2)
+            @(negedge clk);
+        replica_read_request <= 1'b0;
+        answers = 0;
+        for (int k = 0; k < reset_cycles + 40; k++) begin
+            if (tracker_reset && k == 4)
+                half_in_reset <= 1'b1;
+            if (tracker_reset && k == 8)
+                half_in_reset <= 1'b0;
+            if (k == reset_cycles)
+                rst_core <= 1'b0;
+            if (half_strobe && replica_read_valid) begin
+                answers++;
+                data = replica_read_data;
+                check(k > reset_cycles, "tracker read answered during a core reset");
+            end
+            @(negedge clk);
+        end
+    endtask
+
+    // replica write whose decision falls one cycle before, at or after the edge where a core reset begins
+    task automatic write_at_reset(int select, int word, logic [63:0] data, int lead, output bit refused);
+        replica_write_address = {select[0], word[7:0]};
+        replica_write_data = data;
+        @(negedge clk);
+        while (!qtr_strobe)
+            @(negedge clk);
+        @(negedge clk);
+        replica_write <= 1'b1;
+        while (!qtr_strobe)
+            @(negedge clk);
+        if (lead == 1)
+            rst_core <= 1'b1;
+        @(negedge clk);
+        replica_write <= 1'b0;
+        refused = conflict;
+        if (lead == 0)
+            rst_core <= 1'b1;
+        repeat (16)
+            @(negedge clk);
+        rst_core <= 1'b0;
+        repeat (8)
+            @(negedge clk);
+    endtask
+
+    // requests that meet a core reset
+    task automatic core_reset_requests();
+        int answers;
+        logic [63:0] data;
+        logic [63:0] word;
+        bit refused;
+
+        repeat (40)
+            @(negedge clk);
+        tracker_read(1, 17, 0, 1'b0, answers, data);
+        check(answers == 1 && data == replica_words[1][17], "tracker read without a reset");
+        for (int length = 8; length <= 64; length *= 2) begin
+            tracker_read(0, length, length, 1'b0, answers, data);
+            check(answers == 1 && data == replica_words[0][length],
+                  $sformatf("tracker read in a core reset of %0d cycles answered %0d times", length, answers));
+        end
+        tracker_read(1, 40, 20, 1'b1, answers, data);
+        check(answers == 0, "tracker read kept through a tracker reset");
+        tracker_read(1, 41, 0, 1'b0, answers, data);
+        check(answers == 1 && data == replica_words[1][41], "tracker read after a tracker reset");
+
+        word = {$urandom, $urandom};
+        write_at_reset(0, 5, word, 1, refused);
+        check(refused, "replica write at the edge where a core reset begins not refused");
+        tracker_read(0, 5, 0, 1'b0, answers, data);
+        check(answers == 1 && data == replica_words[0][5], "replica write refused at a core reset written");
+        write_at_reset(0, 6, word, 0, refused);
+        check(!refused, "replica write before a core reset refused");
+        replica_words[0][6] = word;
+        tracker_read(0, 6, 0, 1'b0, answers, data);
+        check(answers == 1 && data == word, "replica write before a core reset lost");
+    endtask
+
     // sequence
     initial begin
         bit refused;
-        bit granted;
         logic [63:0] first_answers [512];
 
         for (int i = 0; i < 16; i++)
@@ -636,9 +723,6 @@ module tsu_correlator_tb #(
                 check(!refused, "replica write refused");
             end
         end
-
-        command("capture", refused, granted);
-        check(granted && !refused, "capture not granted");
 
         // first search
         compute_reference(FIRST_LAST_LAG, 12);
@@ -694,6 +778,7 @@ module tsu_correlator_tb #(
         abort_search(1'b1);
         run_search(SECOND_LAST_LAG, 0, 1'b0);
         check(pass_gap_min == 512 && pass_gap_max == 512, "pass start spacing other than 512 cycles");
+        core_reset_requests();
 
         if (errors == 0)
             $display("PASS");
