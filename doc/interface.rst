@@ -197,7 +197,8 @@ Registers are 64 bits wide. Unused bits read as zero and ignore writes.
      - RW
      - 0
      - [0] ``CAPTURE_ARM`` and [1] ``SEARCH_START``, commands that act when written with 1 and read as 0;
-       [2] ``AUTO_SEARCH``; [3] ``TRACK_ENABLE``
+       [2] ``AUTO_SEARCH``; [3] ``TRACK_ENABLE``. When one write sets both commands, ``CAPTURE_ARM`` acts first, so
+       ``SEARCH_START`` is refused and counted.
    * - ``0x0002``
      - ``STATUS``
      - RO
@@ -243,7 +244,9 @@ Registers are 64 bits wide. Unused bits read as zero and ignore writes.
      - [11:0] ``INTEG_LEN`` in chips, reset 1024, from 16 to 2048 (larger values act as 2048, smaller as 16);
        [15:12] ``KP_SHIFT``, reset 4; [19:16] ``KI_SHIFT``, reset 0; [20] ``KI_ENABLE``, reset 0;
        [28:24] ``DISC_SHIFT``, reset 16; [31:30] ``TRACK_BEAM``, reset 0. The tracker reads ``INTEG_LEN`` and
-       ``TRACK_BEAM`` only at the points that `Tracking`_ gives.
+       ``TRACK_BEAM`` only at the points that `Tracking`_ gives. It reads ``KP_SHIFT``, ``KI_SHIFT``, ``KI_ENABLE``
+       and ``DISC_SHIFT`` when it computes an occasion's ``D`` and ``RATE``, after the occasion's last sample and
+       before its tag, and a write in that window can apply to that occasion or not, each field on its own.
    * - ``0x000A``
      - ``OCCASION``
      - RW
@@ -306,8 +309,10 @@ undefined until a search has written them. After a search that ``rst_qtr_n`` abo
 are undefined until a search writes them. After one that ``rst_core_n`` aborts, each of them holds its old value or the
 aborted search's.
 
-``CORE_IN_RESET`` and ``HALF_IN_RESET`` in ``STATUS`` follow the application and the release of their domain's reset
-within 4 ``clk_qtr`` cycles.
+In ``STATUS``, ``CAPTURE_ARMED`` is set from the arm to the first captured sample, and ``CAPTURING`` from there to the
+last. An arm refused because a search runs never shows in ``CAPTURE_ARMED`` and leaves ``WINDOW_VALID`` as it was.
+``CORE_IN_RESET`` and ``HALF_IN_RESET`` follow the application and the release of their domain's reset within 4
+``clk_qtr`` cycles.
 
 Capture and search
 ------------------
@@ -317,7 +322,10 @@ Writing ``CAPTURE_ARM`` arms a capture and clears ``WINDOW_VALID``. The capture 
 specification states. ``WINDOW_VALID`` is then set. No lead between the arm and ``CAPTURE_AT`` is needed, and the first
 sample after the arm packet can be the first one captured. Arming again before the last sample of the capture has
 arrived restarts it, and it waits for ``CAPTURE_AT`` again. ``WINDOW_VALID`` then stays clear until the new capture
-ends, the old capture starts no automatic search, and nothing is counted.
+ends, the old capture starts no automatic search, and nothing is counted. ``CAPTURE_AT`` is compared as it stands, so a
+write of it after the arm moves the start. ``WINDOW_VALID`` is set, and a ``SEARCH_START`` is taken, from the second
+edge after the one at which the ingress pins sample the capture's last sample. A ``SEARCH_START`` sampled at the first
+edge after it is refused and counted.
 
 Writing ``SEARCH_START`` while ``WINDOW_VALID`` is set starts a search over lags 0 to ``LAST_LAG``. With ``AUTO_SEARCH``
 set, a search also starts by itself when a capture ends. The window is frozen while the search runs. When it ends,
@@ -334,7 +342,11 @@ the first occasion at sample count ``OCCASION_AT``. It then tracks the direct pa
 ``OCCASION_PERIOD`` samples apart, and updates the tag after each one. ``OCCASION_AT`` must lie at least 64 samples
 after ``SAMPLE_COUNT`` when tracking starts, and each occasion must leave at least 64 samples before the next one
 starts (`Occasion length and period`_). Later searches do not move a running tracker. Clearing ``TRACK_ENABLE`` stops
-it, and setting it again starts from ``PEAK_LAG`` again.
+it, and setting it again starts from ``PEAK_LAG`` again. A start clears ``RATE`` and ``INTEG``, while ``TRACK_DISC`` and
+the tag keep their values until the first occasion. After a single occasion (``OCCASION_PERIOD`` 0), ``TRACKING``
+clears and ``TRACK_DELAY`` holds, and tracking starts again only after ``TRACK_ENABLE`` has been cleared and set.
+``TRACK_ENABLE`` set and cleared again within 4 cycles can leave tracking started and stopped (``TRACK_DELAY`` at
+``PEAK_LAG``, ``RATE`` 0) or not started.
 
 Tracking starts at most 4 ``clk_qtr`` cycles after edge *s*, the latest of these edges:
 
@@ -513,8 +525,17 @@ Requests that meet
      - Written. The registers sit in the ``clk_qtr`` domain, and the tracker uses them when it leaves reset. With
        ``TRACK_ENABLE`` and ``PEAK_VALID`` set, tracking starts again at the end of the reset and reads them there.
    * - ``SEARCH_START``, ``CAPTURE_ARM`` with ``AUTO_SEARCH``, or a replica write while ``rst_core_n`` is asserted
-     - A search start and a replica write are refused and counted in ``CONFLICTS``. A capture proceeds, and its automatic
-       search is refused and counted when the capture ends. A replica write whose packet comes just before the reset
+     - A search start and a replica write are refused and counted in ``CONFLICTS``. A capture proceeds. Its automatic
+       search is refused and counted only if the core is still in reset when the capture ends, and starts otherwise.
+   * - ``CAPTURE_ARM`` within 4 cycles after a capture's last sample, with ``AUTO_SEARCH`` set
+     - Either the arm is taken and the automatic search refused and counted, or the arm is refused and counted. Which
+       one is free.
+   * - ``SEARCH_CONFIG`` write within 4 cycles after a capture's last sample, with ``AUTO_SEARCH`` set
+     - Written. It may or may not apply to the automatic search.
+   * - Replica write within 4 cycles after a capture's last sample, with ``AUTO_SEARCH`` set
+     - Performed before the automatic search starts, or refused and counted. Which one is free.
+   * - ``AUTO_SEARCH`` write within 2 cycles after a capture's last sample
+     - It may or may not apply to that capture. A replica write whose packet comes just before the reset
        begins is either performed or refused and counted.
    * - Any packet or sample while ``rst_qtr_n`` is asserted
      - Dropped. Nothing is counted, and ``egress_valid`` and ``egress_rvalid`` stay low.
