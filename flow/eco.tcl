@@ -160,8 +160,24 @@ foreach step $::env(ECO_REPAIR) {
                 }
             }
         }
+        crossing {
+            lassign [eco_skew::crossing_pairs] pairs credit
+            dict for {pair clocks} $pairs {
+                lassign $pair first second
+                lassign $clocks first_clock second_clock
+                set first_pin [get_pins $first]
+                set second_pin [get_pins $second]
+                set spread [expr {max([eco_skew::arrival $first_pin $first_clock max] \
+                    - [eco_skew::arrival $second_pin $second_clock min], [eco_skew::arrival $second_pin $second_clock max] \
+                    - [eco_skew::arrival $first_pin $first_clock min]) - $credit}]
+                if {$spread > $::env(ECO_CROSSING_TARGET)} {
+                    lappend wanted crossing
+                    break
+                }
+            }
+        }
         setup {
-            if {$setup < 0 || "skew" in $wanted || "late" in $wanted} {
+            if {$setup < 0 || "skew" in $wanted || "late" in $wanted || "crossing" in $wanted} {
                 lappend wanted setup
             }
         }
@@ -499,6 +515,9 @@ foreach step $wanted {
         skew {
             eco_skew::fix $skew_target
         }
+        crossing {
+            eco_skew::crossing $::env(ECO_CROSSING_TARGET)
+        }
         setup {
             # On a database that an earlier round has routed, rebuffering stopped on a net whose global route reached
             # one of its three pins (RSZ-0074, the check round at SS of the first run at 833.3 ps), so the rounds
@@ -512,15 +531,19 @@ foreach step $wanted {
             repair_timing -hold -hold_margin $hold_margin -verbose
 
             # Repair can leave a pin that it will not touch (RSZ-0064): a scan input in func at SS, -13.3 ps in the
-            # first run at 833.3 ps. Each such pin gets one delay cell of its own, up to three times.
+            # first run at 833.3 ps. Each such pin gets one delay cell of its own, up to three times. The HB4xp67 took
+            # that pin's setup window of 72 ps at 833.3 ps to -20.3 ps, so a pin with less than 150 ps of setup slack
+            # gets a BUFx2 instead.
             for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
                 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
                     set pin [get_full_name [get_property $path endpoint]]
+                    set room [get_property [get_pins $pin] slack_max]
+                    set master [expr {$room ne "" && $room < 150 ? "BUFx2_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"}]
                     incr ::hold_serial
                     set cell_name hold_${::name}_$::hold_serial
-                    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins $pin] \
+                    insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
                         -buffer_name $cell_name -net_name ${cell_name}_net
-                    utl::info FLW 1029 "eco $::name: delay cell at $pin"
+                    utl::info FLW 1029 [format "eco %s: %s at %s (setup slack %s ps)" $::name $master $pin $room]
                 }
                 repair_timing -hold -hold_margin $hold_margin
             }

@@ -335,4 +335,134 @@ namespace eval eco_skew {
         }
         return $added
     }
+    # Crossing pairs as the clock report reads them: {launch capture} clock pins, with the credit of the path that
+    # every pair shares, from the clk_core pin to the clk_core mux, whose output clocks the dividers too.
+    proc crossing_pairs {} {
+        variable roots
+        sta::worst_slack_cmd max
+        set skip [dividers]
+        set domain_of [dict create]
+        set register_of [dict create]
+        foreach clock {clk_core clk_half clk_qtr} {
+            foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+                set name [get_full_name $pin]
+                if {$name in $skip} {
+                    continue
+                }
+                dict set domain_of $name $clock
+                dict set register_of "[get_full_name [$pin instance]] $clock" $name
+            }
+        }
+        set limit [expr {max(1, [llength [all_registers -data_pins]])}]
+        set pairs [dict create]
+        foreach launch_clock {clk_core clk_half clk_qtr} {
+            foreach capture_clock {clk_core clk_half clk_qtr} {
+                if {$launch_clock eq $capture_clock} {
+                    continue
+                }
+                foreach end [find_timing_paths -from [get_clocks $launch_clock] -to [get_clocks $capture_clock] \
+                        -path_delay max -group_path_count $limit -endpoint_path_count 1] {
+                    set endpoint [get_property $end endpoint]
+                    set key "[get_full_name [$endpoint instance]] $capture_clock"
+                    if {![dict exists $register_of $key]} {
+                        continue
+                    }
+                    set capture [dict get $register_of $key]
+                    foreach start [sta::get_fanin -to $endpoint -startpoints_only -flat] {
+                        set launch [get_full_name $start]
+                        if {[dict exists $domain_of $launch] && [dict get $domain_of $launch] eq $launch_clock} {
+                            dict set pairs [list $launch $capture] [list $launch_clock $capture_clock]
+                        }
+                    }
+                }
+            }
+        }
+        set root [get_pins [dict get $roots clk_core]]
+        set credit [expr {[arrival $root clk_core max] - [arrival $root clk_core min]}]
+        return [list $pairs $credit]
+    }
+
+    # Crossing step. A pair spreads by the later clock's late arrival less the earlier clock's early arrival, less
+    # the shared credit, in whichever direction the two are apart. For each sink that lies too early for one of its
+    # partners, the floor is the earliest arrival that brings every such pair within the target, and the ceiling the
+    # latest late arrival that keeps every pair in the other direction within it. The early sinks of one driver are
+    # lifted together, as in the leaf skew step, to the highest floor among them, never past their lowest ceiling nor
+    # past their domain's latest sink, so the insertion delay and the skew do not grow. Returns the buffers added.
+    proc crossing {target} {
+        set added 0
+        set refused {}
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            lassign [crossing_pairs] pairs credit
+            set late [dict create]
+            set early [dict create]
+            set clock_of [dict create]
+            dict for {pair clocks} $pairs {
+                foreach pin $pair clock $clocks {
+                    if {![dict exists $late $pin]} {
+                        dict set late $pin [arrival [get_pins $pin] $clock max]
+                        dict set early $pin [arrival [get_pins $pin] $clock min]
+                        dict set clock_of $pin $clock
+                    }
+                }
+            }
+            set floor [dict create]
+            set ceiling [dict create]
+            set worst 0.0
+            set over 0
+            dict for {pair clocks} $pairs {
+                lassign $pair first second
+                set spread [expr {max([dict get $late $first] - [dict get $early $second], \
+                    [dict get $late $second] - [dict get $early $first]) - $credit}]
+                set worst [expr {max($worst, $spread)}]
+                if {$spread > $target} {
+                    incr over
+                }
+                foreach {pin partner} [list $first $second $second $first] {
+                    set need [expr {[dict get $late $partner] - $credit - $target}]
+                    set room [expr {[dict get $early $partner] + $credit + $target}]
+                    if {![dict exists $floor $pin] || $need > [dict get $floor $pin]} {
+                        dict set floor $pin $need
+                    }
+                    if {![dict exists $ceiling $pin] || $room < [dict get $ceiling $pin]} {
+                        dict set ceiling $pin $room
+                    }
+                }
+            }
+            utl::info FLW 1030 [format "eco crossing: pass %d: %d pairs, %d over %.1f ps, worst %.1f ps (credit %.1f)" \
+                $pass [dict size $pairs] $over $target $worst $credit]
+            if {!$over} {
+                break
+            }
+            set groups [dict create]
+            dict for {pin pin_floor} $floor {
+                if {[dict get $early $pin] < $pin_floor - 0.5} {
+                    set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+                    dict lappend groups $driver [list [get_pins $pin] [dict get $late $pin] [dict get $early $pin]]
+                }
+            }
+            set lifted 0
+            dict for {driver members} $groups {
+                if {$driver in $refused} {
+                    continue
+                }
+                set names [lmap member $members {get_full_name [lindex $member 0]}]
+                set clock [dict get $clock_of [lindex $names 0]]
+                set group_floor [tcl::mathfunc::max {*}[lmap name $names {dict get $floor $name}]]
+                set cap [lindex [latest $clock] 1]
+                foreach name $names {
+                    set cap [expr {min($cap, [dict get $ceiling $name])}]
+                }
+                if {[lift $clock $members $group_floor $cap]} {
+                    incr lifted
+                } else {
+                    lappend refused $driver
+                }
+            }
+            incr added $lifted
+            if {!$lifted} {
+                break
+            }
+        }
+        return $added
+    }
 }
