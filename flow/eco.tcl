@@ -519,10 +519,11 @@ foreach step $wanted {
             eco_skew::crossing $::env(ECO_CROSSING_TARGET)
         }
         setup {
-            # On a database that an earlier round has routed, rebuffering stopped on a net whose global route reached
-            # one of its three pins (RSZ-0074, the check round at SS of the first run at 833.3 ps), so the rounds
-            # that route their change repair setup by sizing and Vt alone.
-            set moves [expr {$::env(ECO_ROUTE) eq "all" ? {-skip_buffering -skip_gate_cloning} : {}}]
+            # Setup is repaired by sizing and Vt alone. On a database that an earlier round had routed, rebuffering
+            # stopped on a net whose global route reached one of its three pins (RSZ-0074, the check round at SS of
+            # the first run at 833.3 ps), and in the balance round after the late step had taken wires away it
+            # stopped with GRT-0703 (no routing segment at a pin, run of commit f792675).
+            set moves {-skip_buffering -skip_gate_cloning}
             if {[sta::worst_slack_cmd max] < 0} {
                 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$moves -verbose
             }
