@@ -521,8 +521,9 @@ foreach step $wanted {
         setup {
             # Setup is repaired by sizing and Vt alone. On a database that an earlier round had routed, rebuffering
             # stopped on a net whose global route reached one of its three pins (RSZ-0074, the check round at SS of
-            # the first run at 833.3 ps), and in the balance round after the late step had taken wires away it
-            # stopped with GRT-0703 (no routing segment at a pin, run of commit f792675).
+            # the first run at 833.3 ps). In the balance round, after the late step had taken the wires of two trim
+            # buffers' nets, repair stopped with GRT-0703 (no routing segment at a pin) both with rebuffering and with
+            # pin swaps alone (runs of commits f792675 and d1b1830), so that round repairs no setup.
             set moves {-skip_buffering -skip_gate_cloning}
             if {[sta::worst_slack_cmd max] < 0} {
                 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$moves -verbose
