@@ -1144,6 +1144,9 @@ and took 53.2 ps against 18.7 ps, which put the delay-buffered sinks below it at
 begins its clock work with a late step on the routed block's extraction at SS: while a domain's latest sink is later
 than its insertion limit less 8 ps, the trim stage's delay buffer nearest that sink comes out and the net that fed it
 is routed again. The leaf skew step then raises the early sinks to within 78 ps of the latest, without passing it.
+A crossing step follows. Where a crossing pair spreads more than 76 ps, measured in both directions as the clock
+script measures it, the early register gets a buffer that lifts it to the floor that its partners set, but never past
+the ceiling that its other pairs allow nor past its domain's latest sink, so insertion and skew do not grow.
 In the final run of commit 7c95a30 the step took seven delay buffers out, and the signed-off database has latest
 sinks at 334.7, 335.2 and 336.1 ps and skew of 73.5, 51.9 and 50.6 ps (run record Final run with the project's clock
 trees).

@@ -448,3 +448,12 @@ stage did not produce the figure.
      - 0
      - 7,829.3 um2 of cells, 58.2%
      - ``speed-grade-development.rst``
+   * - Repaired RTL of commit 8ec5157 at 833.3 ps, ``make finish``, then the ECO stage (not completed)
+     - GDS before the ECO stage; the ECO stage reached its func hold round
+     - -43.4 at 833.3 ps (final report)
+     - -184.5 at 833.3 ps
+     - -
+     - 0
+     - 0
+     - 57,136 cells
+     - ``function-repairs.rst``
