@@ -86,17 +86,56 @@ round repairs no setup. Its clock steps gave, at SS on the routed extraction::
    [INFO FLW-1030] eco crossing: pass 2: 3575 pairs, 3 over 76.0 ps, worst 76.3 ps (credit 5.1)
 
 The crossing step put one buffer on ``u_correlator.replica_wdata[28]``'s clock and brought the worst pair to 76.3 ps in
-that session. The 364.9 ps at ``spare_43_core_reg_0`` is read on a placement estimate of the net that the late step
-took the wires of, which the next round routes. It is not known yet whether the routed net brings ``clk_core`` back
-under 350 ps; if it does not, the late step has no delay buffer left on that path and the insertion is a miss.
+that session. The 364.9 ps at ``spare_43_core_reg_0`` was read on a placement estimate of the net that the late step
+had taken the wires of. The late step stops at a latest sink with no delay buffer on its path, so it took no third
+buffer out.
 
-@@ECOSTATE@@
+The shift hold round at FF and the func hold round, which routed the 424 nets without wires with no violation, came
+next (func at FF: setup +109.4 ps, hold +10.3 ps after the route). The clock report of commit a60cd27 on that routed
+database with the slow check round's extraction::
+
+   clock       sinks  earliest    latest      mean  credit    skew  limit  insertion  limit  result
+   clk_core     2997     274.6     351.9     337.6     5.1    72.2     80      351.9    350  FAIL
+   clk_half     2069     285.4     375.4     352.2    16.8    73.3     80      375.4    420  PASS
+   clk_qtr      1222     276.7     367.2     345.9    22.3    68.2     80      367.2    420  PASS
+
+       1     76.2 launch      366.0    284.7    5.1     76.2     330.4    312.9    5.1     12.4  clk_qtr  clk_core
+             u_config.search_request$_SDFF_PP0_/CLK / u_correlator.replica_base_q[2]$_DFFE_PP_/D
+
+   FAIL  clk_core: insertion 351.9 ps over 350 ps at u_peak.u_square_i.low_square[11]$_DFF_P_/CLK
+
+Every one of the 3,575 crossing pairs is within 80 ps there (worst 76.2 ps), and ``clk_core``'s latest sink, routed,
+is 1.9 ps over its limit. The spare register's net, once routed, was not the latest, and the late step's estimate had
+kept it from taking out the delay buffer above ``u_peak.u_square_i.low_square[11]``. The check and final rounds that
+follow move no clock arrival. The ECO stage was still in its slow check round when this record was written, and its
+last rounds, the sign-off of its database and the scripts did not run.
+
+The routed database before the ECO stage was judged at 1.0 GHz as a development reading (``signoff run
+signoff/akialoa_tsu.toml -D final=base -j 5``, no ``--record``): 26 checks passed, ``record`` was open (release 2.1's
+figures), and two failed::
+
+   FAIL  slack  hold/func/SS: -0.001733 ns (at least 0), scan_in[7] to u_writer.window_write_data[194]$_SDFF_PN1_/SI
+                hold/shift/SS: -0.004799 ns, the same path
+   FAIL  rtl    registers: 3287 of 6061 registers' next states differ from the RTL: u_correlator.group_q[1][2],
+                u_correlator.group_q[2][2], u_tracker.disc_sum_q[0], ... ; macros: 20 of 2572 macro inputs differ
+                (the window macros' ren_in, the replica macros' ce_in and we_in)
+
+The hold miss is the kind that the ECO stage's hold rounds at SS mend. The ``rtl`` failure is new: on the first run of
+the new base (RTL of commit aae40d6) the check passed. Its proof left 3,049 points unproved, and the random cycles then
+found the differences. The same run passed ``gatesim`` (the bench on the synthesised and the final netlist, 22 of 22
+items) and ``equiv`` (final against synthesised netlist), so the netlist runs the bench as the RTL does, but the cause
+of the mismatch has not been traced and it stands as an open failure. Other figures of that reading: setup at SS
++123.3 ps, power 118.83 mW at SS with the workload, IR drop 2.07%, DRC 0, LVS and crossings passed, port register skew
+30.7 ps, clock pin slew 54.6 ps at TT.
 
 Open
 ----
 
 - The ECO stage's end, the sign-off at both grades, the project's scripts, the hand-off of each grade and the
   integration trial on the repaired RTL's database.
-- ``clk_core``'s insertion after the late step (364.9 ps on an estimate) and the crossing pairs after the later rounds.
+- ``clk_core``'s insertion, 351.9 ps routed after the balance round against 350 ps. The late step should judge the
+  latest sink on routed nets only, or pass over a sink with no delay buffer and take the next one.
 - The setup repair of the balance round stops with GRT-0703 after the late step; the cause inside the router was not
   traced.
+- The sign-off's ``rtl`` check fails on the repaired RTL's netlist (3,287 of 6,061 registers differ over random cycles)
+  although ``gatesim`` and ``equiv`` pass; the cause is not known.
