@@ -204,13 +204,17 @@ namespace eval eco_skew {
         return 1
     }
 
-    # the latest late arrival among the domain's sinks, as {pin ps}
-    proc latest {clock} {
+    # the latest late arrival among the domain's sinks, as {pin ps}; with routed set, only sinks whose clock path up
+    # to the hub or a clock gate has wires on every net, so that their arrival comes from the extraction
+    proc latest {clock {routed 0}} {
         sta::worst_slack_cmd max
         set skip [dividers]
         set found [list "" ""]
         foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
             if {[get_full_name $pin] in $skip} {
+                continue
+            }
+            if {$routed && [path_estimated $pin]} {
                 continue
             }
             set value [arrival $pin $clock max]
@@ -219,6 +223,30 @@ namespace eval eco_skew {
             }
         }
         return $found
+    }
+
+    # 1 if a net on the sink's clock path has no wire, so that its delay is an estimate; the walk is that of path_pad
+    proc path_estimated {pin} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set hop 0} {$hop < 24 && $net ne "NULL"} {incr hop} {
+            if {[$net getWire] eq "NULL"} {
+                return 1
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {![regexp {^(clock_(pad|leaf|region|trunk)_|macro_clock_buffer_|skew_delay_)} [$inst getName]]} {
+                break
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+        return 0
     }
 
     # the delay buffer of the trim stage nearest the sink on its clock path, or NULL; the walk goes up through the
@@ -254,13 +282,16 @@ namespace eval eco_skew {
     # delay buffer, arrived up to 351.1 ps against the limit of 350 ps. While a domain's latest sink is later than its
     # insertion limit less the margin, the delay buffer nearest that sink on its path comes out: its loads go back to
     # the net that fed it, whose wires go, so that the route pass routes it again from its guides, and whose
-    # parasitics are estimated until then (load_parasitics in eco.tcl). Returns the number of buffers taken out.
+    # parasitics are estimated until then (load_parasitics in eco.tcl). The step judges only sinks whose clock path is
+    # routed: in the balance round of the repaired RTL's run (commit 80a2f22), after two buffers came out, it read a
+    # spare register below such a net at 364.9 ps on the estimate and stopped, and the routed database then had
+    # clk_core's latest sink at 351.9 ps, under a path that still held a delay buffer. Returns the number taken out.
     proc late {limits margin} {
         set removed 0
         foreach clock {clk_core clk_half clk_qtr} {
             set aim [expr {[dict get $limits $clock] - $margin}]
             for {set round 0} {$round < 48} {incr round} {
-                lassign [latest $clock] pin value
+                lassign [latest $clock 1] pin value
                 if {$value eq "" || $value <= $aim} {
                     break
                 }
@@ -289,8 +320,12 @@ namespace eval eco_skew {
                 utl::info FLW 989 [format "eco late: %s latest sink %s at %.1f ps (aim %.1f), %s taken out" \
                     $clock [get_full_name $pin] $value $aim $pad_name]
             }
+            lassign [latest $clock 1] pin value
+            utl::info FLW 990 [format "eco late: %s after: latest %.1f ps at %s on routed paths" $clock $value \
+                [get_full_name $pin]]
             lassign [latest $clock] pin value
-            utl::info FLW 990 [format "eco late: %s after: latest %.1f ps at %s" $clock $value [get_full_name $pin]]
+            utl::info FLW 990 [format "eco late: %s after: latest %.1f ps at %s on all paths" $clock $value \
+                [get_full_name $pin]]
         }
         return $removed
     }
