@@ -523,8 +523,11 @@ foreach step $wanted {
             # stopped on a net whose global route reached one of its three pins (RSZ-0074, the check round at SS of
             # the first run at 833.3 ps). In the balance round, after the late step had taken the wires of two trim
             # buffers' nets, repair stopped with GRT-0703 (no routing segment at a pin) both with rebuffering and with
-            # pin swaps alone (runs of commits f792675 and d1b1830), so that round repairs no setup.
-            set moves {-skip_buffering -skip_gate_cloning}
+            # pin swaps alone (runs of commits f792675 and d1b1830), so that round repairs no setup. In the check round
+            # at SS of the run of commit e8fe630, on a routed database, repair with pin swaps and buffer removal stopped
+            # with RSZ-0074 on a rebuffer net whose global route reached 1 of its 2 pins, so that no round swaps pins or
+            # removes buffers either: connectivity stays as routed.
+            set moves {-skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
             if {[sta::worst_slack_cmd max] < 0} {
                 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$moves -verbose
             }
