@@ -120,8 +120,9 @@ Runs
        addresses, 64 reads back to back, 200 idle words of random data and near-miss signatures, sample words that
        look like packets, 24 corrupted headers counted in ``HEADER_ERRORS``, every search row of Requests that meet,
        ``BUSY`` during a search, arming again during a capture, ``QSHIFT`` 15 acting as 8, an automatic search,
-       captures whose ``CAPTURE_AT`` comes 0 to 3 samples after the arm packet, and arms 1 to 4 edges before the last
-       sample of a capture with ``AUTO_SEARCH`` clear and set.
+       captures whose ``CAPTURE_AT`` comes 0 to 3 samples after the arm packet, arms 1 to 4 edges before the last
+       sample of a capture with ``AUTO_SEARCH`` clear and set, and arms 1 to 5 edges after it with ``AUTO_SEARCH``
+       set.
      - Finding 7, case d, Requests that meet
    * - ``search_edges``
      - ``search_lag511``, ``search_partial``, ``search_lag0``, ``search_wrap``, ``search_full`` and ``search_weak`` in
@@ -723,6 +724,47 @@ reset again, ``tracking`` failed with ``no tag update within 464 clk_qtr cycles`
 
 On the repaired RTL, ``signoff run signoff/akialoa_tsu.toml --only bench,coverage`` (signoff 1.6d) passed the bench (14
 of 14 items) and coverage with 100% of lines (866 of 866) and of branches (336 of 336), and ``--only mutants`` caught
-28 of 30 and 18 of 20 with the same four survivors. The seven unit benches and ``make unit-faults`` passed. The tracker's
-unit bench has no stop window check, and the boundary of an arm 1 or 2 edges after a capture's last sample with
-``AUTO_SEARCH`` set, where the arm wins, is stated in the interface but not checked.
+28 of 30 and 18 of 20 with the same four survivors. The seven unit benches and ``make unit-faults`` passed. Two
+cases that the interface states were checked afterwards, an arm just after a capture's last sample with
+``AUTO_SEARCH`` set and the stop window of the tracker at the unit level.
+
+``check_arm_after_end`` (``config``) sends ``CAPTURE_ARM`` 1, 2, 3, 4 and 5 edges after the last sample of a capture
+with ``AUTO_SEARCH`` set, with a ``STATUS`` read on each of the 8 edges after the arm. The first read tells which of the
+two outcomes of Requests that meet the block took, and every read must agree with it. Of ``CAPTURE_ARMED``,
+``CAPTURING``, ``WINDOW_VALID`` and ``SEARCH_BUSY``, a taken arm shows ``CAPTURE_ARMED`` alone, and a refused one
+``WINDOW_VALID`` and ``SEARCH_BUSY``. ``CONFLICTS`` must grow by exactly one and ``SEARCHES`` not at all, and after the
+search ``SEARCHES`` must grow by one. A taken arm must then capture at its ``CAPTURE_AT``, and the automatic search of
+the new window must give its ``PEAK`` and ``PROFILE``. After a refused arm nothing may be armed or captured once
+its ``CAPTURE_AT`` has passed, and the search must give the old window's ``PEAK`` and ``PROFILE``. The new window is
+the old one three samples later, so their peaks lie at lags 0 and 3. At 5 edges the arm falls outside the interface's
+window of 4 cycles and meets the running search, so it must be refused. The repaired RTL takes the arm at 1 and 2
+edges and refuses it at 3, 4 and 5. On the RTL of commit aae40d6 the check failed at 3, 4 and 5 edges, each with
+``STATUS 0000000000000019 at edge 1 after the arm, expected 000000000000000c under mask f``, since the refused arm
+showed in ``CAPTURE_ARMED`` beside ``SEARCH_BUSY``. On a copy of the repaired RTL whose automatic search was not
+blocked by ``capture_go``, it failed at 1 edge with ``STATUS`` 0x19 on edges 2 to 8 and with ``COUNTERS
+0000000a00050018, expected 24 header errors, 6 conflicts, 10 searches``.
+
+The unit bench of ``tsu_tracker`` has a ``check_stop_window`` of its own. It clears ``track_enable`` in the second
+occasion of 32 runs, 0 to 31 ``clk_half`` cycles after the issue of the fourth chip from the end, and judges each stop
+by the cycle in which the tracker first samples it low. A stop seen in the cycle of the last chip or earlier must leave
+``disc``, ``prompt_power``, ``rate`` and the tag as the first occasion left them. A stop seen later must complete the
+occasion with all four equal to the bench's values, and ``tracking`` must be low 48 cycles after every stop. The
+trials must include stops before the last chip, in its cycle, in the cycle after it, in the cycle of the occasion end
+and after the end. On the repaired RTL they reached from before the last chip to 4 cycles after the occasion end,
+which came 20 cycles after the last chip. Two more runs clear ``track_enable`` for one cycle, 4 and 16 cycles after the
+last chip, with a new ``occasion_at`` ahead of the stream. The occasion must complete, and tracking must then start
+again with ``rate`` 0 and the delay at the peak lag, which needs ``stopping_q``.
+
+On a copy whose stop acts at once (``assign stop = ~track_enable_q;``) the bench failed with 23 errors, on each of the
+19 stops seen 1 to 19 cycles after the last chip, on both one-cycle stops and twice on a tag in force before its
+occasion's results. The first was ``FAIL tracker: stop seen 1 cycle after the last chip: occasion not completed whole,
+1 completed, disc -9775 (expected -10218)``. From 17 cycles on, the copy completed the occasion in part, with a new
+``disc`` and ``prompt_power`` beside the old ``rate`` and, at 17 cycles, the old tag. On a copy that holds the stop
+without ``stopping_q`` (``assign stop = ~track_enable_q & ~finishing;``) it failed on both one-cycle stops alone, the
+first with ``FAIL tracker: stop seen for one cycle, 4 cycles after the last chip: tracking 1, rate -302304 and delay
+99 + 1096945958592 after it, where a start from lag 100 was due``.
+
+With both checks, ``signoff run signoff/akialoa_tsu.toml -j 2 --only bench,coverage`` (signoff 1.6d, ``--out
+build/signoff/bench``) passed the bench (14 of 14 items) and coverage with 100% of lines (866 of 866) and of branches
+(336 of 336). The eleven runs took 7.2 s of simulation (``rtl_simulation_s``), and ``config`` grew from 198,880 to
+269,672 ``clk_core`` cycles. ``make test-unit`` and ``make unit-faults`` passed. Mutants were not run.

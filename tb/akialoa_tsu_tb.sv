@@ -1978,7 +1978,7 @@ module akialoa_tsu_tb;
       logic [31:0] expected [512];
       int id;
       int position;
-      watchdog_edges = 300000;
+      watchdog_edges = 400000;
       power_up();
       bench_config_reset();
       stream_on = 1'b1;
@@ -2166,6 +2166,7 @@ module akialoa_tsu_tb;
                         int'(case_params[4]));
       check_capture_lead();
       check_rearm_at_end();
+      check_arm_after_end();
       set_control(64'h0);
       expect_all_images("at the end");
     endtask
@@ -2298,6 +2299,122 @@ module akialoa_tsu_tb;
         end
         check_case_peak_to(lanes - 1, {"capture restarted at the end of another", mode});
         check_counters_each({"captures restarted at the end of another", mode});
+      end
+      set_control(64'h0);
+    endtask
+
+    // An arm 1 to 4 edges after the last sample of a capture with AUTO_SEARCH set is either taken, with the
+    // automatic search refused, or refused while the old window is searched. At 5 edges the search runs, so the arm
+    // must be refused. The new capture's window is the vectors' window three samples later, so the two windows give
+    // different profiles.
+    static task automatic check_arm_after_end();
+      logic [63:0] status;
+      logic [63:0] expected_status;
+      logic [127:0] last_word;
+      logic [127:0] old_window [2048];
+      logic [127:0] new_window [2048];
+      logic [31:0] old_profile [512];
+      logic [31:0] new_profile [512];
+      logic [31:0] expected [512];
+      longint first;
+      longint again;
+      int ids [8];
+      int old_peak;
+      int new_peak;
+      int best;
+      bit taken;
+      string what;
+
+      // profiles of both windows over the lags of the search
+      old_window = case_samples;
+      foreach (new_window[k]) new_window[k] = case_samples[(k + 2045) % 2048];
+      foreach (old_profile[lag]) old_profile[lag] = '0;
+      foreach (new_profile[lag]) new_profile[lag] = '0;
+      quantize_window(old_window, qshift > 8 ? 8 : qshift);
+      for (int lag = 0; lag <= last_lag; lag++) old_profile[lag] = profile_entry(lag, power_shift);
+      quantize_window(new_window, qshift > 8 ? 8 : qshift);
+      for (int lag = 0; lag <= last_lag; lag++) new_profile[lag] = profile_entry(lag, power_shift);
+      old_peak = 0;
+      new_peak = 0;
+      for (int lag = 1; lag <= last_lag; lag++) begin
+        if (old_profile[lag] > old_profile[old_peak]) old_peak = lag;
+        if (new_profile[lag] > new_profile[new_peak]) new_peak = lag;
+      end
+      if (old_peak == new_peak) begin
+        fail($sformatf("bench: both windows peak at lag %0d, so the search cannot tell them apart", old_peak));
+      end
+
+      for (int after = 1; after <= 5; after++) begin
+        what = $sformatf("arm %0d edges after the last sample of a capture with AUTO_SEARCH", after);
+        set_control(AUTO_SEARCH);
+        flush_packets();
+        first = sample_count + 24;
+        stream_samples = old_window;
+        stream_base = first;
+        stream_periodic = 1'b0;
+        stream_from_array = 1'b1;
+        write_reg(REG_CAPTURE_AT, first);
+        write_reg(REG_CONTROL, CAPTURE_ARM | control_bits);
+        wait_samples(first + 2000);
+
+        // last sample, idle words, the arm and a STATUS read on each of the 8 edges after it, on consecutive edges
+        stream_on = 1'b0;
+        flush_packets();
+        for (longint count = sample_count; count < first + 2047; count++) force_sample(count);
+        last_word = stream_word(first + 2047);
+        again = first + 2047 + 30;
+        force_register(REG_CAPTURE_AT, again);
+        force_queue.push_back('{word: last_word, valid: 1'b1, kind: WORD_SAMPLE, id: -1});
+        for (int i = 1; i < after; i++) begin
+          force_queue.push_back('{word: idle_word(), valid: 1'b0, kind: WORD_IDLE, id: -1});
+        end
+        force_register(REG_CONTROL, CAPTURE_ARM | control_bits);
+        foreach (ids[i]) begin
+          ids[i] = queue_packet(WORD_READ, make_packet(TYPE_READ, REG_STATUS, {$urandom, $urandom}, 16'($urandom)),
+                                1'b1);
+        end
+        stream_samples = new_window;
+        stream_base = again;
+        stream_on = 1'b1;
+
+        // the first read decides which outcome the block took, and every read must agree with it
+        wait_read(ids[0], status);
+        taken = status[CAPTURE_ARMED] && !status[SEARCH_BUSY] && after < 5;
+        expected_status = taken ? 64'h1 : 64'hC;
+        foreach (ids[i]) begin
+          wait_read(ids[i], status);
+          if ((status & 64'hF) != expected_status) begin
+            fail($sformatf("%s: STATUS %h at edge %0d after the arm, expected %h under mask f", what, status, i + 1,
+                           expected_status));
+          end
+        end
+        expected_conflicts++;
+        check_counters_each({what, ", one conflict"});
+
+        // either the new capture runs and is searched, or the old window's search runs on and nothing is captured
+        if (taken) begin
+          note($sformatf("%s: arm taken, automatic search refused", what));
+          wait_samples(again + 1024);
+          expect_reg(REG_STATUS, 64'h2, 64'hF, {what, ": STATUS during the new capture"});
+          wait_samples(again + 2048);
+          wait_status(WINDOW_VALID, 1'b1, 64, status);
+          wait_status(SEARCH_BUSY, 1'b1, 16, status);
+          wait_status(SEARCH_BUSY, 1'b0, search_reads(last_lag), status);
+          expected = new_profile;
+          best = new_peak;
+        end else begin
+          note($sformatf("%s: arm refused, old window searched", what));
+          wait_samples(again + 64);
+          expect_reg(REG_STATUS, 64'hC, 64'hF, {what, ": STATUS after the CAPTURE_AT of the refused arm"});
+          wait_status(SEARCH_BUSY, 1'b0, search_reads(last_lag), status);
+          expected = old_profile;
+          best = old_peak;
+        end
+        expected_searches++;
+        check_peak(best, expected[best], what);
+        check_profile(0, last_lag, expected, what);
+        expect_reg(REG_STATUS, 64'h14, 64'h1F, {what, ": STATUS after the search"});
+        check_counters_each({what, ", after the search"});
       end
       set_control(64'h0);
     endtask

@@ -477,6 +477,170 @@ module tsu_tracker_tb;
              errors_in_samples[OCCASIONS - 1]);
   endtask
 
+  // clk_half cycles, numbered as the edge that ends them samples the counter, and the cycles of the last chip's
+  // issue and of the occasion end. Between edges the counter holds the number of the cycle in progress.
+  int half_cycle = 0;
+  int last_chip_cycle = -1;
+  int end_cycle = -1;
+
+  always @(posedge clk_half) begin
+    half_cycle <= half_cycle + 1;
+    if (u_dut.active && u_dut.issue && u_dut.last_chip) begin
+      last_chip_cycle <= half_cycle;
+    end
+    if (u_dut.active && u_dut.occasion_end) begin
+      end_cycle <= half_cycle;
+    end
+  end
+
+  // A stop that the tracker first sees in the cycle of an occasion's last chip or earlier drops the occasion, and
+  // one seen later completes it with its D, prompt power, RATE and tag. Each trial stops the second occasion of a
+  // run, so that the rate from the first one is not zero, 0 to 31 cycles after the issue of its fourth chip from
+  // the end.
+  task automatic check_stop_window();
+    logic [31:0] disc_before;
+    logic [31:0] power_before;
+    logic [39:0] rate_before;
+    logic [63:0] tag_before_stop;
+    int anchor;
+    int seen;
+    int offset;
+    int dropped_early;
+    int dropped_last;
+    int completed_next;
+    int completed_end;
+    int completed_after;
+    bit drop;
+    string what;
+    string values;
+    dropped_early = 0;
+    dropped_last = 0;
+    completed_next = 0;
+    completed_end = 0;
+    completed_after = 0;
+    integ_len = 128;
+    for (int delay = 0; delay < 32; delay++) begin
+      start_run();
+      wait (run_occasions == 1);
+      disc_before = disc;
+      power_before = prompt_power;
+      rate_before = rate;
+      tag_before_stop = tag;
+      if (rate_before == '0) begin
+        fail("stop window: the first occasion left the rate at zero");
+      end
+
+      // driven and looked at on falling edges, clear of the edges that the tracker samples on
+      do @(negedge clk_half);
+      while (!(u_dut.active && u_dut.issue && u_dut.chip_index_q == u_dut.last_chip_q - 11'd3));
+      anchor = half_cycle;
+      repeat (delay) @(negedge clk_half);
+      track_enable = 1'b0;
+      seen = half_cycle + 1;
+      repeat (48) @(posedge clk_half);
+
+      // judged by the cycle in which the tracker first sees the stop
+      offset = seen - last_chip_cycle;
+      drop = last_chip_cycle < anchor || offset <= 0;
+      if (last_chip_cycle < anchor) begin
+        what = "stop seen before the last chip";
+      end else if (offset == 0) begin
+        what = "stop seen in the cycle of the last chip";
+      end else if (offset == 1) begin
+        what = "stop seen 1 cycle after the last chip";
+      end else begin
+        what = $sformatf("stop seen %0d cycles after the last chip", offset);
+      end
+      if (last_chip_cycle >= anchor && end_cycle > last_chip_cycle) begin
+        if (seen < end_cycle) begin
+          what = $sformatf("%s and %0d before the occasion end", what, end_cycle - seen);
+        end else if (seen == end_cycle) begin
+          what = {what, " and in the cycle of the occasion end"};
+        end else begin
+          what = $sformatf("%s and %0d after the occasion end", what, seen - end_cycle);
+        end
+      end
+
+      if (drop) begin
+        if (run_occasions != 1 || disc != disc_before || prompt_power != power_before || rate != rate_before
+            || tag != tag_before_stop) begin
+          values = $sformatf("%0d completed, disc %0d (was %0d), prompt power %0d (was %0d)", run_occasions,
+                             signed'(disc), signed'(disc_before), prompt_power, power_before);
+          values = $sformatf("%s, rate %0d (was %0d), tag %h (was %h)", values, signed'(rate), signed'(rate_before),
+                             tag, tag_before_stop);
+          fail($sformatf("%s: occasion not dropped whole, %s", what, values));
+        end
+        if (offset == 0) dropped_last++;
+        else dropped_early++;
+      end else begin
+        if (run_occasions != 2 || longint'(signed'(disc)) != expect_disc || longint'(prompt_power) != expect_power
+            || longint'(signed'(rate)) != expect_rate || tag !== expect_tag) begin
+          values = $sformatf("%0d completed, disc %0d (expected %0d), prompt power %0d (expected %0d)",
+                             run_occasions, signed'(disc), expect_disc, prompt_power, expect_power);
+          values = $sformatf("%s, rate %0d (expected %0d), tag %h (expected %h)", values, signed'(rate), expect_rate,
+                             tag, expect_tag);
+          fail($sformatf("%s: occasion not completed whole, %s", what, values));
+        end
+        if (offset == 1) completed_next++;
+        if (end_cycle > last_chip_cycle && seen == end_cycle) completed_end++;
+        if (end_cycle > last_chip_cycle && seen > end_cycle) completed_after++;
+      end
+      if (tracking) begin
+        fail($sformatf("%s: tracking did not stop", what));
+      end
+      if (run_occasions == 1) begin
+        $display("stop window: %s, dropped", what);
+      end else begin
+        $display("stop window: %s, completed", what);
+      end
+    end
+
+    // the trials must reach both sides of the last chip and of the occasion end
+    if (dropped_early == 0 || dropped_last == 0 || completed_next == 0 || completed_end == 0 || completed_after == 0)
+    begin
+      values = $sformatf("%0d stops before the last chip, %0d in its cycle, %0d in the next", dropped_early,
+                         dropped_last, completed_next);
+      fail($sformatf("stop window: %s, %0d in the cycle of the occasion end and %0d after it", values, completed_end,
+                     completed_after));
+    end
+
+    // A stop that is seen for one cycle after the last chip and then withdrawn still ends the occasion whole, and
+    // tracking then starts again from the peak lag with a zero rate. The new start reads an OCCASION_AT ahead of the
+    // stream, since the old one has passed.
+    for (int delay = 3; delay <= 15; delay += 12) begin
+      start_run();
+      wait (run_occasions == 1);
+      do @(negedge clk_half);
+      while (!(u_dut.active && u_dut.issue && u_dut.last_chip));
+      repeat (delay) @(negedge clk_half);
+      track_enable = 1'b0;
+      seen = half_cycle + 1;
+      stream_at = next_count + 700;
+      occasion_at = 32'(stream_at);
+      @(negedge clk_half);
+      track_enable = 1'b1;
+      repeat (48) @(posedge clk_half);
+      what = $sformatf("stop seen for one cycle, %0d cycles after the last chip", seen - last_chip_cycle);
+      if (run_occasions != 2 || longint'(signed'(disc)) != expect_disc || longint'(prompt_power) != expect_power
+          || tag !== expect_tag) begin
+        fail($sformatf("%s: occasion not completed, %0d completed, disc %0d (expected %0d), tag %h (expected %h)",
+                       what, run_occasions, signed'(disc), expect_disc, tag, expect_tag));
+      end
+      if (!tracking || rate != '0 || {delay_int, delay_frac} != {10'(PEAK_LAG), 40'd0}) begin
+        fail($sformatf("%s: tracking %0d, rate %0d and delay %0d + %0d after it, where a start from lag %0d was due",
+                       what, tracking, signed'(rate), delay_int, delay_frac, PEAK_LAG));
+      end
+      if (run_occasions == 2 && tracking && rate == '0) begin
+        $display("stop window: %s, completed and started again", what);
+      end else begin
+        $display("stop window: %s, not completed and started again", what);
+      end
+      track_enable = 1'b0;
+      repeat (20) @(posedge clk_half);
+    end
+    integ_len = 1024;
+  endtask
+
   // count chips that are ready in the cycle after an issue, which only a falling delay brings about
   int close_issues = 0;
   logic issued_before = 1'b0;
@@ -538,6 +702,8 @@ module tsu_tracker_tb;
     rst_half <= 1'b0;
     start_run();
     stop_run(2);
+
+    check_stop_window();
 
     if (point_changes < 4) begin
       fail($sformatf("only %0d points read a new replica select or base", point_changes));
