@@ -666,6 +666,14 @@ it, and fails unless the bench fails with the message that belongs to the fault.
    * - ``RANGE`` loaded in every cycle except at an occasion end (the surviving mutant of ``u_tagger.range_q``)
      - Every tag checked whole against the expected one
      - 315 failing checks, the first ``FAIL tagger occasion: tag 0283ffff0c3b81ed, expected 0283ffff0c4e0fec``
+   * - The tracker's stop acts at once (``assign stop = ~track_enable_q;``)
+     - ``check_stop_window`` of the unit bench of ``tsu_tracker``
+     - ``FAIL tracker: stop seen 1 cycle after the last chip: occasion not completed whole, 1 completed, disc -9775
+       (expected -10218)``
+   * - The tracker holds a stop without ``stopping_q`` (``assign stop = ~track_enable_q & ~finishing;``)
+     - ``check_stop_window`` of the unit bench of ``tsu_tracker``, one-cycle stops
+     - ``FAIL tracker: stop seen for one cycle, 4 cycles after the last chip: tracking 1, rate -302304 and delay 99 +
+       1096945958592 after it, where a start from lag 100 was due``
 
 The script was seen to fail once, on a fault file that only declares an unused register: ``FAIL
 tsu_range_tagger_saturated_early: the unit bench of tsu_range_tagger passed the faulty copy``, exit status 1.

@@ -10,6 +10,8 @@ cd "$root"
 faults="
 tsu_range_tagger_saturated_early|tsu_range_tagger|FAIL tagger: SATURATED changed alone
 tsu_range_tagger_range_each_cycle|tsu_range_tagger|FAIL tagger occasion
+tsu_tracker_stop_at_once|tsu_tracker|FAIL tracker: stop seen 1 cycle after the last chip
+tsu_tracker_stop_unlatched|tsu_tracker|FAIL tracker: stop seen for one cycle
 "
 
 status=0
