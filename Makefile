@@ -6,7 +6,7 @@ UNITS = tsu_clock_gen tsu_config tsu_window_writer tsu_correlator tsu_farrow tsu
 include flow/Makefile.inc
 include flow/handoff.mk
 
-.PHONY: ci test vectors test-model test-unit unit-faults lane-equiv bench mutants clock-pairs early signoff \
+.PHONY: ci test vectors test-model test-unit unit-faults lane-equiv rtl-proof bench mutants clock-pairs early signoff \
 	integration-trial
 
 # continuous integration: model, unit benches and their planted faults, sign-off front end, clock report on small
@@ -33,6 +33,12 @@ unit-faults:
 # the correlator lane proved equal, register for register, to the lane of release 2.1
 lane-equiv:
 	tests/unit/lane_equiv.sh
+
+# the synthesized netlist proved equal to the RTL, register by register (stands in for the sign-off's rtl check)
+NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+RTL_DIR ?= rtl
+rtl-proof:
+	PROCESSES=$(THREADS) tests/equiv/rtl_netlist.sh $(NETLIST) $(RTL_DIR)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/bench

@@ -687,6 +687,72 @@ changed RTL ``make bench THREADS=3`` passed lock, design, bench (14 of 14 items)
 of 884) and of branches (342 of 342), and ``make mutants THREADS=3`` caught 28 of 30 and 18 of 20 with the same four
 survivors. The draw put one mutant in the lane, bit 0 of the last carry vector inverted, which ``phase3`` caught.
 
+Synthesized netlist against the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off tool's ``rtl`` check failed on the layout of the RTL of commit 8ec5157 with 3287 of 6061 registers'
+next states reported different, the first ``u_correlator.group_q[1][2]`` and ``group_q[2][2]``. The check can start
+the RTL's duplicate registers apart. ``chip_q`` has no reset, its bits 1 and 0 stay 0 in every reachable state, and
+synthesis keeps one flip-flop for both, so that start gives differences that no reachable state has. ``make rtl-proof``
+(``tests/equiv/rtl_netlist.sh``) stands in for that check. It takes the netlist as ``NETLIST`` (the flow's
+``1_2_yosys.v`` by default) and the RTL folder as ``RTL_DIR`` (``rtl`` by default), and it exits 0 only when every
+compared point is proved.
+
+Both designs are flattened to Yosys gate cells, the netlist through the functions of the ASAP7 Liberty files. Every
+register and every blackbox cuts the logic. The blackboxes are the 20 SRAM macros, the ``ICGx1_ASAP7_75t_L`` clock gates
+and the clock mux's ``AO22x2_ASAP7_75t_SL`` and ``INVx1_ASAP7_75t_SL`` cells, matched by instance name and cell type.
+Registers are matched by name, with synthesis' four widened shift arrays renamed back. One combinational miter
+compares the next state of every matched register, its clock net and edge, every blackbox input and every output
+port, and ABC proves each of its outputs constant. A point that differs or stays undecided fails the run, and so
+does a step that crashes or times out. By induction, the netlist then behaves as the RTL for every input sequence
+from any start state in which the RTL's registers agree with it, as listed below.
+
+The proof rests on these assumptions, which the script prints with its result:
+
+- An RTL register that the netlist does not have starts at the constant or at the value of the netlist register that
+  simulation found for it. That it stays there is proved (points K), but not that reset brings it there.
+- RTL registers that are neither matched nor tied are free, as are an X and an undriven net of the RTL, with one free
+  input per use. A net that nothing drives in the netlist reads 0.
+- The RTL's arithmetic is lowered by Yosys ``alumacc`` and ``techmap`` with the Kogge-Stone carry map, as synthesis
+  lowers it, and these passes are taken as correct. In the plain form ABC leaves the Farrow, squarer and range tagger
+  multipliers undecided.
+- A blackbox's function is not looked at. Initial values, delays and glitches are not compared.
+
+``make rtl-proof NETLIST=<1_2_yosys.v of the flow's synthesis of the RTL of commit 8ec5157> THREADS=3`` passed in
+420 s with three processes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Proved
+   * - Register next states
+     - 6034 of 6034
+   * - Register clocks
+     - 6034 of 6034
+   * - Macro, clock gate and clock mux inputs
+     - 2602 of 2602
+   * - Output port bits
+     - 266 of 266
+   * - RTL registers the netlist lacks (K)
+     - 255 of 255: 65 constants and 190 copies
+   * - Undecided, differing
+     - 0, 0
+
+The RTL has 6295 registers and the netlist 6034. The 190 copies are the 155 duplicates, ``u_peak.total`` equal to
+``u_peak.sums[271:238]`` and ``u_correlator.chip_q[1]`` equal to ``chip_q[0]``. Six registers stay free
+(``u_correlator.head_prev_q[5:0]``), and 17,697 X bits and 108 undriven nets of the RTL were free inputs. Of the
+15,191 points, 14,576 were proved in a first SAT pass with a budget of 300 conflicts, and the other 615 in 74 sweeps
+of one register vector each. The run takes about 7 minutes, so CI could run it after ``make place``, whose synthesis
+writes that netlist. It is not part of ``make ci``.
+
+The script failed, as it must, on two planted changes, each made in a copy. In a copy of the netlist
+whose ``XNOR2x2_ASAP7_75t_L`` instance ``_50547_`` (driving ``u_tracker.u_late.sum1[20]``) was made an
+``XOR2x2_ASAP7_75t_L``, one point differed, ``D:u_tracker.u_late.h1_q[10]`` with a counterexample that has every
+input at 0 (``FAIL rtl_netlist: ... registers 6033/6034 ... undecided 0, differing 1``). In a copy of the RTL whose
+tracker steps ``base_q`` by 2 instead of 1 between chips, the 32 bits of ``D:u_tracker.base_q`` differed (``FAIL
+rtl_netlist: ... registers 6002/6034 ... undecided 0, differing 32``). The two runs took 438 s and 428 s.
+
 Function repairs
 ~~~~~~~~~~~~~~~~
 
