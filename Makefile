@@ -10,9 +10,9 @@ include flow/handoff.mk
 	integration-trial
 
 # continuous integration: model, unit benches and their planted faults, sign-off front end, clock report on small
-# netlists, flow through placement, early sign-off, floorplan
-ci: test-model test-unit unit-faults bench mutants clock-pairs place check-floorplan flow-checks early
-	@echo "ci: 10 passed, 0 failed"
+# netlists, flow through placement, the synthesized netlist proved against the RTL, early sign-off, floorplan
+ci: test-model test-unit unit-faults bench mutants clock-pairs place rtl-proof check-floorplan flow-checks early
+	@echo "ci: 11 passed, 0 failed"
 
 test: ci
 

@@ -743,8 +743,17 @@ The RTL has 6295 registers and the netlist 6034. The 190 copies are the 155 dupl
 ``u_peak.sums[271:238]`` and ``u_correlator.chip_q[1]`` equal to ``chip_q[0]``. Six registers stay free
 (``u_correlator.head_prev_q[5:0]``), and 17,697 X bits and 108 undriven nets of the RTL were free inputs. Of the
 15,191 points, 14,576 were proved in a first SAT pass with a budget of 300 conflicts, and the other 615 in 74 sweeps
-of one register vector each. The run takes about 7 minutes, so CI could run it after ``make place``, whose synthesis
-writes that netlist. It is not part of ``make ci``.
+of one register vector each. The run takes about 7 minutes, and ``make ci`` runs it after ``make place``, whose
+synthesis writes that netlist.
+
+It stands in for the sign-off's ``rtl`` check, which failed on the layout of that RTL with 3,287 of 6,061 registers
+and 20 macro inputs reported to differ over random cycles while its proof was incomplete, first
+``u_correlator.group_q[1][2]`` and ``group_q[2][2]``. Those two follow from ``u_correlator.chip_q[1:0]``: both bits
+have no reset, are cleared by every search start and move together after it, and synthesis keeps one flop for both.
+A comparison that starts the two RTL bits at different values finds a next state of ``group_q`` that no state after a
+search start has; before the first search the netlist's value is one that the RTL allows for its unset registers.
+Whether the rest of the check's list follows from such starts was not traced, since the check is the sign-off tool's
+and not the project's. The row stays open in ``signoff/pending``.
 
 The script failed, as it must, on two planted changes, each made in a copy. In a copy of the netlist
 whose ``XNOR2x2_ASAP7_75t_L`` instance ``_50547_`` (driving ``u_tracker.u_late.sum1[20]``) was made an
