@@ -778,7 +778,8 @@ takes delay buffers off the path of a domain's latest sink while that sink is la
 and a leaf skew step at SS on the routed block's extraction, then hold at FF in ``shift`` and in ``func``. The ``func``
 round routes only the nets of new or changed cells and their neighbours' signal nets from their guides, keeps every
 other wire (the neighbours' clock nets among them), and routes the nets that the router reports in violation again until
-none is left. Check rounds at SS and FF repair what the route left, and the stage writes the final report and GDS for
+none is left. Check rounds at SS and FF repair what the route left, and setup repair in every round sizes cells and
+swaps Vt only, so that every net keeps the connections it was routed with. The stage writes the final report and GDS for
 the variant. ``make signoff`` runs the stage after the flow, judges its database and writes the hand-off views from it;
 in release 1.5's final run its late step took seven delay buffers out and brought the latest ``clk_core`` sink from
 351.1 to 339.2 ps in its session, and that database has insertion 334.7 / 335.2 / 336.1 ps and skew 73.5 / 51.9 / 50.6

@@ -1143,7 +1143,11 @@ run of commit 4b2bb2c one ``clk_core`` trunk net over a 101 um span was routed o
 and took 53.2 ps against 18.7 ps, which put the delay-buffered sinks below it at 351.1 ps. The ECO stage therefore
 begins its clock work with a late step on the routed block's extraction at SS: while a domain's latest sink is later
 than its insertion limit less 8 ps, the trim stage's delay buffer nearest that sink comes out and the net that fed it
-is routed again. The leaf skew step then raises the early sinks to within 78 ps of the latest, without passing it.
+is routed again. The step judges only sinks whose clock path keeps its wires, since a sink below a net whose wires it
+took reads the placement estimate until that net is routed again: 364.9 ps at one spare register in the balance round
+of the run of commit e8fe630, and 348.6 ps once routed (run record ECO stage of the repaired RTL). A branch whose delay
+buffer came out can therefore end above the limit once routed, since the step does not judge it again. The leaf skew
+step then raises the early sinks to within 78 ps of the latest, without passing it.
 A crossing step follows. Where a crossing pair spreads more than 76 ps, measured in both directions as the clock
 script measures it, the early register gets a buffer that lifts it to the floor that its partners set, but never past
 the ceiling that its other pairs allow nor past its domain's latest sink, so insertion and skew do not grow.

@@ -6,7 +6,8 @@ built from synthesis to GDS with ``CORE_PERIOD=833.3`` and eight threads into a 
 (``make finish``, 11:40 to 14:29 UTC). It shared the machine with a run of the earlier RTL that was stopped in its
 detailed route at 12:50, and with ``make ci`` on four threads from 13:00 to 13:54. The ECO stage then ran on the
 routed database with the flow scripts of the later commits named below. The ECO stage had not ended when this record
-was written, and the sign-off of its database did not run.
+was written, and the sign-off of its database did not run here; both are in the run record ECO stage of the repaired
+RTL.
 
 .. image:: function-repairs.png
    :width: 600

@@ -457,3 +457,12 @@ stage did not produce the figure.
      - 0
      - 57,136 cells
      - ``function-repairs.rst``
+   * - ECO stage of the repaired RTL (flow of commit 7e5bb0b, ``make eco`` at aed5abf), sign-off at both grades
+     - ECO database, sign-off at 1.0 GHz (all but ``rtl``, a ``tool:`` row) and 1.2 GHz, project scripts
+     - +133.5 at 1.0 GHz, -33.2 at 833.3 ps (ECO stage's report)
+     - -
+     - +8.5 (+13.2 at SS)
+     - 0
+     - 0
+     - 7,783.1 um2 of cells, 58.0%
+     - ``eco-repaired.rst``
