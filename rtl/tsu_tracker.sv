@@ -74,6 +74,7 @@ module tsu_tracker (
   logic stop;
   logic load;
   logic occasion_end;
+  logic next_occasion;
   logic single_end;
 
   logic [11:0] chips;
@@ -100,6 +101,10 @@ module tsu_tracker (
   logic [31:0] margin;
   logic        chip_ready;
   logic        issue;
+  logic        chip_late;
+  logic        drop_q;
+  logic        skip;
+  logic        fresh_q;
   logic        last_chip;
   logic [1:0]  chip;
 
@@ -223,9 +228,9 @@ module tsu_tracker (
   assign start = track_enable_q & peak_valid_q & ~tracking_q & ~finished_q & ~pending_q;
   assign active = tracking_q & ~starting_q;
   assign load = reset_q | starting_q;
-  assign finishing = active & ~chips_active_q & ~occasion_end;
+  assign finishing = active & ~chips_active_q & ~drop_q & ~occasion_end;
   assign stop = (~track_enable_q | stopping_q) & ~finishing;
-  assign single_end = active & occasion_end & (occasion_period == 32'd0);
+  assign single_end = active & next_occasion & (occasion_period == 32'd0);
 
   always_ff @(posedge clk_half_root) begin
     if (reset_q) begin
@@ -266,7 +271,7 @@ module tsu_tracker (
   assign words_next = 7'((chips + 12'd31) >> 5);
 
   always_ff @(posedge clk_gated) begin
-    if (load | occasion_end) begin
+    if (load | next_occasion) begin
       last_chip_q <= last_chip_next;
       words_q <= words_next;
       replica_select_q <= replica_select;
@@ -288,11 +293,22 @@ module tsu_tracker (
     end
   end
 
-  // chip issue
+  // Chip issue. A chip is issued while margin is 0 to 9, so that its window, which starts 5 samples below base +
+  // delay, is still in the buffer. A chip that passes margin 9 unissued, because its replica word has not come (a
+  // read that a clk_core reset holds), is late (chip_late), and its occasion is dropped whole: it issues no more chips and, once
+  // no read is outstanding, skips to the next occasion without the squares, the filter or the tag, so that the tag,
+  // TRACK_DISC, TRACK_RATE and INTEG keep the last completed occasion's values. The skip reads the next occasion's
+  // registers as an occasion end does. On the edge after it (fresh_q), the next occasion is late as well unless its
+  // first window lies more than 4 samples above the newest sample, since the samples up to there were taken before
+  // the skip set its beam.
   assign origin_next = origin_q + occasion_period;
   assign margin = newest_count - base_q - {22'd0, delay_int_q};
-  assign chip_ready = chips_active_q & have_sample & (fifo_count_q != 2'd0) & ~margin[31];
+  assign chip_ready = chips_active_q & have_sample & (fifo_count_q != 2'd0) & (margin <= 32'd9);
   assign issue = active & chip_ready & ~issue_valid_q;
+  assign chip_late = active & chips_active_q & have_sample
+                & ((~margin[31] & (margin > 32'd9)) | (fresh_q & (~margin[31] | (margin >= 32'hFFFF_FFF7))));
+  assign skip = active & drop_q & ~pending_q;
+  assign next_occasion = occasion_end | skip;
   assign last_chip = chip_index_q == last_chip_q;
   assign chip = slot0_q[{chip_index_q[4:0], 1'b0} +: 2];
 
@@ -306,7 +322,9 @@ module tsu_tracker (
       chips_active_q <= ~last_chip;
       chip_index_q <= chip_index_q + 11'd1;
       base_q <= base_q + 32'd1;
-    end else if (occasion_end) begin
+    end else if (chip_late) begin
+      chips_active_q <= 1'b0;
+    end else if (next_occasion) begin
       chips_active_q <= occasion_period != 32'd0;
       chip_index_q <= '0;
       origin_q <= origin_next;
@@ -316,7 +334,7 @@ module tsu_tracker (
 
   // Replica words, fetched in order into a two-word queue. The next occasion's words are fetched from its end on,
   // after the point that reads REPLICA_SELECT and REPLICA_BASE.
-  assign want_request = active & ~pending_q & (fetch_index_q != words_q) & (fifo_count_q != 2'd2);
+  assign want_request = active & ~pending_q & ~drop_q & (fetch_index_q != words_q) & (fifo_count_q != 2'd2);
   assign push = active & response_valid_q;
   assign pop = issue & ((chip_index_q[4:0] == 5'd31) | last_chip);
 
@@ -340,7 +358,7 @@ module tsu_tracker (
     if (load) begin
       fetch_index_q <= '0;
       replica_word_q <= '0;
-    end else if (occasion_end) begin
+    end else if (next_occasion) begin
       fetch_index_q <= '0;
     end else if (want_request) begin
       fetch_index_q <= fetch_index_q + 7'd1;
@@ -348,11 +366,28 @@ module tsu_tracker (
     end
   end
 
+  // A dropped occasion's words are discarded when it skips, after its last read has come.
   always_ff @(posedge clk_gated) begin
-    if (load) begin
+    if (load | skip) begin
       fifo_count_q <= '0;
     end else begin
       fifo_count_q <= fifo_count_q + {1'b0, push} - {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (load | skip) begin
+      drop_q <= 1'b0;
+    end else if (chip_late) begin
+      drop_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (load) begin
+      fresh_q <= 1'b0;
+    end else begin
+      fresh_q <= skip;
     end
   end
 
@@ -626,7 +661,7 @@ module tsu_tracker (
   // Beam of the next occasion, taken at the start and at each occasion end. The ingress select follows it, so an
   // occasion never changes beam partway through its samples.
   always_ff @(posedge clk_gated) begin
-    if (load | occasion_end) begin
+    if (load | next_occasion) begin
       beam_q <= track_beam;
     end
   end

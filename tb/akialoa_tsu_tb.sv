@@ -228,6 +228,7 @@ module akialoa_tsu_tb;
   int tag_change_edge [$];
   logic [63:0] tag_change_value [$];
   int last_tag_edge = -1;
+  int core_release_edge = -1;
   logic [257:0] outputs_last = '0;
 
   // SATURATED (tag bit 28) at the egress pins, and how often it moved with a new tag
@@ -583,7 +584,9 @@ module akialoa_tsu_tb;
   endfunction
 
   // BEAM names a TRACK_BEAM value in force at the point before the occasion: the start, or the previous occasion's
-  // end, after its last sample and no more than 64 cycles before its tag
+  // end, after its last sample and no more than 64 cycles before its tag. After a clk_core reset that ended since the
+  // last tag, occasions may have been dropped, and the last one's skip is the point: it comes once the reads that
+  // the reset held have been served, within 64 cycles of the reset's end.
   function automatic void check_beam(int m, logic [63:0] tag, bit restart);
     logic [3:0] choices;
     if (tag[31:29] != 0) begin
@@ -595,6 +598,8 @@ module akialoa_tsu_tb;
         return;
       end
       choices = start_choices(m);
+    end else if (core_release_edge > last_tag_edge) begin
+      choices = beam_choices(last_tag_edge - 64, core_release_edge + 64);
     end else begin
       choices = beam_choices(last_tag_edge - 64, last_tag_edge);
     end
@@ -742,6 +747,7 @@ module akialoa_tsu_tb;
         if (core_in_reset) begin
           core_in_reset = 1'b0;
           core_accept_from = core_edge + 4;
+          core_release_edge = qtr_edge;
         end
       end
 
@@ -2933,6 +2939,171 @@ module akialoa_tsu_tb;
       end
     endtask
 
+    // One occasion of a round of check_long_core_resets, judged once the receiver has had its tag for 64 cycles. A tag
+    // launched in that window must be exact for the occasion's own samples at lag with mu 0 on the beam that it
+    // names, with SEQUENCE one above the last; TRACK_DISC and TRACK_RATE, where they can still be read before the
+    // next occasion's last sample, must be that occasion's D and prompt power and D itself (KP_SHIFT 0, KI_ENABLE
+    // clear). An occasion without a tag must be one that the reset met, from the last sample of the occasion before
+    // it up to its own last sample, and leaves both registers as they were.
+    static task automatic judge_reset_occasion(longint occasion, int number, int lag, int beam, longint fall,
+                                               longint rise, inout int completed, inout longint disc_word,
+                                               inout longint rate_word, output bit dropped, input string what);
+      int launch;
+      int window;
+      bit found;
+      logic [63:0] tag;
+      logic [63:0] expected_tag;
+      logic [63:0] data;
+      longint start;
+      longint last_sample;
+      longint disc;
+      longint prompt_power;
+      start = occasion + 1024 * (number - 1);
+      last_sample = start + lag + effective_integ_len() + 1;
+      wait_samples(last_sample + 1);
+      window = history_edge[last_sample % HISTORY];
+      wait_until_edge(window + 65);
+      found = 1'b0;
+      while (tag_change_edge.size() > 0 && tag_change_edge[0] <= window + 64) begin
+        launch = tag_change_edge.pop_front();
+        tag = tag_change_value.pop_front();
+        if (launch <= window) begin
+          fail($sformatf("%s: tag %h in force at clk_qtr edge %0d, before the last sample of occasion %0d", what, tag,
+                         launch, number));
+        end else if (found) begin
+          fail($sformatf("%s: a second tag %h for occasion %0d", what, tag, number));
+        end else begin
+          found = 1'b1;
+          completed++;
+          occasion_at_delay(start, lag, 0, effective_integ_len(), beam, disc, prompt_power);
+          expected_tag = tag_fields(longint'(lag) * 256, baseline, range_scale, beam);
+          expected_tag[63:56] = 8'(completed);
+          expected_tag[55] = 1'b1;
+          if (tag != expected_tag) begin
+            fail($sformatf("%s: occasion %0d tag %h, expected %h on beam %0d", what, number, tag, expected_tag, beam));
+          end
+          disc_word = {prompt_power[31:0], disc[31:0]};
+          rate_word = {24'h0, disc[39:0]};
+        end
+      end
+      dropped = !found;
+      if (dropped && !(fall <= last_sample && rise + 16 >= start + lag + effective_integ_len() + 1 - 1024)) begin
+        fail($sformatf("%s: occasion %0d gave no tag, and the reset (samples %0d to %0d) did not meet it", what,
+                       number, fall, rise));
+      end
+      if (sample_count + 200 < last_sample + 1024) begin
+        read_reg(REG_TRACK_DISC, data);
+        if (data != disc_word) begin
+          fail($sformatf("%s: TRACK_DISC %h after occasion %0d (%s), expected %h", what, data, number,
+                         dropped ? "dropped" : "completed", disc_word));
+        end
+        read_reg(REG_TRACK_RATE, data);
+        if (data != rate_word) begin
+          fail($sformatf("%s: TRACK_RATE %h after occasion %0d (%s), expected %h", what, data, number,
+                         dropped ? "dropped" : "completed", rate_word));
+        end
+        read_reg(REG_TRACK_DELAY, data);
+        if (data[49:40] != 10'(lag) || data[39:30] != 0) begin
+          fail($sformatf("bench: %s: TRACK_DELAY %h left lag %0d with mu 0, so the exact check does not hold", what,
+                         data, lag));
+        end
+      end
+    endtask
+
+    // clk_core resets longer than a replica read's slack while tracking (Akialoa-TSU interface, Resets), on paths
+    // that hold the delay at lag with mu 0, so that every occasion is exact. Each round starts tracking with
+    // occasions 1,024 samples apart and drops rst_core_n during occasion 2. The first rounds drop it 0 to 2 samples
+    // after the issue of chip 32 j + 31, at which the tracker requests replica word j + 2, and hold it for the
+    // lengths given, from 175 to 6,000 edges; the last ones drop it after chip 100 and hold it until sample
+    // lag - 24 to lag + 12 of occasion 3, with a TRACK_BEAM write during the reset. Every tag must be its occasion's
+    // result (judge_reset_occasion), only occasions that the reset meets may give none, and tracking must go on by
+    // itself: the round ends once two occasions after the reset have completed.
+    static task automatic check_long_core_resets(longint capture_at, int lag);
+      int lengths [8] = '{175, 178, 190, 196, 786, 806, 3000, 6000};
+      int offsets [8] = '{34, 67, 99, 131, 162, 196, 100, 100};
+      longint occasion;
+      longint fall;
+      longint rise;
+      longint disc;
+      longint prompt_power;
+      longint disc_word;
+      longint rate_word;
+      int completed;
+      int after;
+      int drops;
+      int number;
+      int beam;
+      int new_beam;
+      int id;
+      bit dropped;
+      string what;
+      kp_shift = 0;
+      ki_enable = 1'b0;
+      disc_shift = 24;
+      integ_len = 314;
+      baseline = lag * 256 - 5;
+      for (int b = 0; b < 4; b++) begin
+        occasion_at_delay(capture_at, lag, 0, 314, b, disc, prompt_power);
+        if (disc < 0 || disc > 30000) fail($sformatf("bench: D %0d on beam %0d over 314 chips", disc, b));
+      end
+      drops = 0;
+      for (int round = 0; round < 18; round++) begin
+        stop_tracking();
+        beam = round % 4;
+        new_beam = (round + 1) % 4;
+        track_beam = beam;
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        start_tracking(occasion, 1024);
+        completed = 0;
+        disc_word = 0;
+        rate_word = 0;
+        if (round < 8) begin
+          what = $sformatf("clk_core reset of %0d edges while tracking", lengths[round]);
+        end else begin
+          what = $sformatf("clk_core reset up to sample lag %0d of the next occasion", 4 * (round - 8) - 24);
+        end
+        // occasion 1, before the reset
+        judge_reset_occasion(occasion, 1, lag, beam, 64'h7FFF_FFFF_FFFF, 0, completed, disc_word, rate_word,
+                             dropped, what);
+        wait_samples(occasion + 1024 + lag + offsets[round % 8] + 1);
+        wait_core($urandom_range(3));
+        #(period_ns * 0.3);
+        fall = sample_count;
+        set_reset("core", 1'b0);
+        if (round < 8) begin
+          release_reset("core", lengths[round]);
+        end else begin
+          wait_qtr(20);
+          write_track_beam(new_beam, id);
+          wait_samples(occasion + 2048 + lag + 4 * (round - 8) - 24);
+          #(period_ns * 0.3);
+          set_reset("core", 1'b1);
+        end
+        rise = sample_count;
+        while (core_in_reset || core_edge < core_accept_from) @(core_tick);
+        after = 0;
+        number = 2;
+        while (after < 2) begin
+          judge_reset_occasion(occasion, number, lag, (round >= 8 && number >= 3) ? new_beam : beam, fall, rise,
+                               completed, disc_word, rate_word, dropped, what);
+          if (dropped) drops++;
+          if (occasion + 1024 * (number - 1) + lag + effective_integ_len() + 1 - 1024 > rise + 16) after++;
+          number++;
+        end
+        note($sformatf("%s: samples %0d to %0d, %0d of %0d occasions completed", what, fall, rise, completed,
+                       number - 1));
+      end
+      stop_tracking();
+      if (drops < 8) begin
+        fail($sformatf("bench: long clk_core resets dropped only %0d occasions", drops));
+      end
+      note($sformatf("long clk_core resets while tracking: %0d occasions dropped", drops));
+      kp_shift = 4;
+      disc_shift = 16;
+      integ_len = 512;
+      baseline = lag * 256;
+    endtask
+
     // TRACK_BEAM written during occasions, between them and next to their ends
     static task automatic test_beam_switch();
       logic [63:0] words [64];
@@ -2958,7 +3129,7 @@ module akialoa_tsu_tb;
       longint starts [7];
       int lengths [7];
       int beams [7];
-      watchdog_edges = 900000;
+      watchdog_edges = 1500000;
       power_up();
       bench_config_reset();
       stream_on = 1'b1;
@@ -3135,6 +3306,9 @@ module akialoa_tsu_tb;
       if (occasion < sample_count + 64) fail("bench: beam switch: OCCASION_AT too close to the end of the reset");
       check_first_occasion(occasion, lag, "beam switch after a clk_half reset");
       stop_tracking();
+
+      // clk_core resets longer than a replica read's slack, on the same four paths
+      check_long_core_resets(capture_at, lag);
 
       // The tracked delay follows the path of the beam taken, 21.3 on beam 0 and 21.8 on beam 1. The write during
       // occasion 5 serves occasion 6, and the one after the tag of occasion 10 serves occasion 12.
