@@ -246,7 +246,8 @@ Registers are 64 bits wide. Unused bits read as zero and ignore writes.
        [28:24] ``DISC_SHIFT``, reset 16; [31:30] ``TRACK_BEAM``, reset 0. The tracker reads ``INTEG_LEN`` and
        ``TRACK_BEAM`` only at the points that `Tracking`_ gives. It reads ``KP_SHIFT``, ``KI_SHIFT``, ``KI_ENABLE``
        and ``DISC_SHIFT`` when it computes an occasion's ``D`` and ``RATE``, after the occasion's last sample and
-       before its tag, and a write in that window can apply to that occasion or not, each field on its own.
+       before its tag, and a write in that window can apply to that occasion or not, each field on its own. A
+       ``clk_qtr`` reset in that window acts as a write of the reset values.
    * - ``0x000A``
      - ``OCCASION``
      - RW
@@ -342,7 +343,9 @@ the first occasion at sample count ``OCCASION_AT``. It then tracks the direct pa
 ``OCCASION_PERIOD`` samples apart, and updates the tag after each one. ``OCCASION_AT`` must lie at least 64 samples
 after ``SAMPLE_COUNT`` when tracking starts, and each occasion must leave at least 64 samples before the next one
 starts (`Occasion length and period`_). Later searches do not move a running tracker. Clearing ``TRACK_ENABLE`` stops
-it, and setting it again starts from ``PEAK_LAG`` again. A start clears ``RATE`` and ``INTEG``, while ``TRACK_DISC`` and
+it. ``TRACKING`` clears within 4 cycles of the stop, or, when the stop completes an occasion, within 4 cycles of the
+edge at which ``egress_tag`` first shows that occasion's tag. Setting ``TRACK_ENABLE`` again starts from ``PEAK_LAG``
+again. A start clears ``RATE`` and ``INTEG``, while ``TRACK_DISC`` and
 the tag keep their values until the first occasion. After a single occasion (``OCCASION_PERIOD`` 0), ``TRACKING``
 clears and ``TRACK_DELAY`` holds, and tracking starts again only after ``TRACK_ENABLE`` has been cleared and set.
 ``TRACK_ENABLE`` set and cleared again within 4 cycles can leave tracking started and stopped (``TRACK_DELAY`` at
@@ -353,7 +356,8 @@ Tracking starts at most 4 ``clk_qtr`` cycles after edge *s*, the latest of these
 * the edge at which the ingress pins sample the packet that sets ``TRACK_ENABLE``,
 * the first edge at which a ``STATUS`` read sampled there returns ``PEAK_VALID`` set,
 * after a ``clk_half`` reset, the last ``clk_qtr`` edge not after the ``clk_half`` edge that first samples
-  ``rst_half_n`` high.
+  ``rst_half_n`` high,
+* after a stop that completes an occasion, the edge at which ``egress_tag`` first shows that occasion's tag.
 
 A ``clk_half`` reset stops tracking and clears the tag, but the registers keep their values. If ``TRACK_ENABLE`` and
 ``PEAK_VALID`` are still set when it ends, tracking starts again by itself from ``PEAK_LAG``, and that start reads the
@@ -527,6 +531,7 @@ Requests that meet
    * - ``SEARCH_START``, ``CAPTURE_ARM`` with ``AUTO_SEARCH``, or a replica write while ``rst_core_n`` is asserted
      - A search start and a replica write are refused and counted in ``CONFLICTS``. A capture proceeds. Its automatic
        search is refused and counted only if the core is still in reset when the capture ends, and starts otherwise.
+       A replica write whose packet comes just before the reset begins is either performed or refused and counted.
    * - ``CAPTURE_ARM`` within 4 cycles after a capture's last sample, with ``AUTO_SEARCH`` set
      - Either the arm is taken and the automatic search refused and counted, or the arm is refused and counted. Which
        one is free.
@@ -535,8 +540,7 @@ Requests that meet
    * - Replica write within 4 cycles after a capture's last sample, with ``AUTO_SEARCH`` set
      - Performed before the automatic search starts, or refused and counted. Which one is free.
    * - ``AUTO_SEARCH`` write within 2 cycles after a capture's last sample
-     - It may or may not apply to that capture. A replica write whose packet comes just before the reset
-       begins is either performed or refused and counted.
+     - It may or may not apply to that capture.
    * - Any packet or sample while ``rst_qtr_n`` is asserted
      - Dropped. Nothing is counted, and ``egress_valid`` and ``egress_rvalid`` stay low.
 

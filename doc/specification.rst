@@ -320,7 +320,8 @@ where ``DELAY_INT`` and ``DELAY_FRAC`` are taken in the cycle that the occasion'
 clips to the signed 23-bit range of -0x400000 to 0x3FFFFF. The difference is formed in 33 bits, so it never wraps.
 ``SATURATED`` is set exactly when sat23 changed the difference, so a difference of 0x3FFFFF or -0x400000 leaves it
 clear. ``BASELINE`` and ``RANGE_SCALE`` are read when the tag is computed, up to 16 ``clk_half`` cycles after that, so a
-write in that window may or may not apply to the occasion's tag. The tag, ``SATURATED`` included, crosses to ``clk_qtr``
+write in that window may or may not apply to the occasion's tag. A ``clk_qtr`` reset in that window acts as a write of
+the reset values. The tag, ``SATURATED`` included, crosses to ``clk_qtr``
 in one transfer and is attached to every egress word from the next word on.
 
 Pipelines
