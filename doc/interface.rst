@@ -369,7 +369,8 @@ before the reset ends and set it again later.
 An occasion's samples are the ones that its interpolations read (Interpolation in the Akialoa-TSU specification), and
 its last sample is the last of them. Each occasion takes all its samples from one beam, and its tag names that beam in
 ``BEAM``. The tracker reads its registers at two kinds of point: when tracking starts, and at the end of each
-occasion, just before it updates that occasion's tag. A point reads all the registers below at one moment, so it takes
+occasion, just before it updates that occasion's tag or, for an occasion that a ``rst_core_n`` reset drops, where it
+drops it (`Resets`_). A point reads all the registers below at one moment, so it takes
 a write whole, together with every earlier write.
 
 .. list-table::
@@ -424,6 +425,7 @@ it. So does a write made during a ``clk_half`` reset at whose end tracking start
 An occasion completes whole or not at all. A packet that clears ``TRACK_ENABLE`` stops the tracker, and so does a
 ``clk_qtr`` reset, which clears it too. A stop sampled from the last sample of occasion *k* up to the edge before the
 receiver first samples the tag of occasion *k* either completes occasion *k* or drops it, and which one is free. A
+``rst_core_n`` reset that holds a replica read past the chip that needs it drops the occasion too (`Resets`_). A
 completed occasion updates its tag, ``TRACK_DISC`` and ``TRACK_RATE``, and a dropped one leaves all three as they were.
 
 Occasion length and period
@@ -561,8 +563,9 @@ reset. The reset of one domain leaves the other two running.
      - Effect
    * - ``rst_core_n``
      - 8 ``clk_core`` rising edges
-     - Aborts a search (``PEAK`` keeps the last completed result), holds tracker replica reads until it ends, releases
-       the window: ``WINDOW_VALID`` stays set and the window can be searched again.
+     - Aborts a search (``PEAK`` keeps the last completed result), holds tracker replica reads until it ends (an
+       occasion that a held read makes late is dropped, see below), releases the window: ``WINDOW_VALID`` stays set
+       and the window can be searched again.
    * - ``rst_half_n``
      - 8 ``clk_half`` rising edges
      - Stops tracking and clears the tracker and the tag. ``egress_tag`` becomes zero. With ``TRACK_ENABLE`` and
@@ -579,7 +582,10 @@ minimum lengths cover the synchronizer, the reset fan-out, the clock gates' latc
 
 A tracker replica read that meets a ``rst_core_n`` reset waits and is served when the reset ends. The tracker fetches
 each replica word at least 32 chips before it uses it, so a reset of at most 64 ``clk_core`` edges delays no occasion
-and every tag keeps the timing that `Tag`_ gives. A longer reset can hold a read past the chip that needs it. That
-occasion then waits for the read, and its results and tag are undefined, as are the tracked delay and rate from then
-on. After such a reset, software clears ``TRACK_ENABLE`` and sets it again once the reset has ended, which starts
-tracking from ``PEAK_LAG`` as `Tracking`_ describes.
+and every tag keeps the timing that `Tag`_ gives. A longer reset can hold a read past the chip that needs it, while
+that chip's samples leave the tracker. The tracker then drops the occasion whole: it gives no tag, ``SEQUENCE`` does
+not count it, and the tag, ``TRACK_DISC`` and ``TRACK_RATE`` keep the values of the last completed occasion. Tracking
+goes on by itself. Once the held reads have been served after the reset, the tracker moves to the next occasion, and
+that edge is the dropped occasion's end, the point that reads the next occasion's registers (`Tracking`_). A next
+occasion that has already begun taking samples by then is dropped in the same way, after one more replica read. The
+tracked delay keeps moving at the ``RATE`` in force throughout.

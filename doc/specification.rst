@@ -208,7 +208,8 @@ takes ``DELAY_INT`` and ``mu = DELAY_FRAC[39:30]`` at the time it processes the 
 512 and ``y(p - 1, mu + 512)`` otherwise. Late is ``y(p, mu + 512)`` when mu is below 512 and ``y(p + 1, mu - 512)``
 otherwise. Early and late are therefore half a sample before and after prompt. The cycle in which chip *n* takes ``DELAY_INT``
 and mu is free between the ingress pins' sampling of sample *p* + 3 and that of sample *p* + 16, the window that the
-tracker's buffer holds (assertion ``a_window_in_buffer``).
+tracker's buffer holds (assertion ``a_window_in_buffer``). A chip that has not been issued by then is late, and its
+occasion is dropped (`Dropped occasions`_).
 
 ``y(p, mu)`` is a cubic Lagrange interpolation by the Farrow structure over ``a = x[p-1]``, ``b = x[p]``, ``c = x[p+1]``,
 ``d = x[p+2]``, done for the in-phase and quadrature parts alike and scaled by 6 to stay in integers:
@@ -250,6 +251,31 @@ An occasion updates ``D``, ``RATE`` and its tag together. A cleared ``TRACK_ENAB
 the issue of an occasion's last chip, before any of them has changed, and from the issue on ``stopping_q`` holds the
 stop until the occasion's end, where all three have changed.
 
+Dropped occasions
+~~~~~~~~~~~~~~~~~
+
+In the tracker's terms, ``margin`` is the newest sample in the buffer less ``base_q`` + ``DELAY_INT``, where
+``base_q`` is *p* + 3 - ``DELAY_INT`` for the next chip. A chip is issued with ``margin`` from 0 to 9: its five taps
+start 5 samples below ``base_q`` + ``DELAY_INT``, and the buffer keeps 16 entries, one of which the read stage sees
+overwritten. A chip that reaches ``margin`` 10 unissued is late (``chip_late``). That happens only when its replica
+word has not come: the tracker requests each word as the one before it is used up, 32 chips ahead, and a
+``rst_core_n`` reset holds the request until it ends (`Resets`_ in the Akialoa-TSU interface).
+
+A late chip drops its occasion. ``drop_q`` is set, no further chip is issued and no further word is requested. Once no
+read is outstanding (``pending_q`` clear), the tracker skips (``skip``). On that edge it empties the replica queue and
+does what an occasion end does: the point reads the next occasion's registers (`Beam`_), ``origin_q`` adds
+``OCCASION_PERIOD``, and the chip counters and the fetches restart. The squarer, the filter and ``done_q`` do not run,
+so ``D``, the prompt power, ``INTEG``, ``RATE`` and the tag keep the values of the last completed occasion, and
+``SEQUENCE`` does not count the dropped one. Chips of the dropped occasion still in the chip path reach the sums,
+which the next occasion's first chip restarts, and never the squarer, which only a last chip starts. With
+``OCCASION_PERIOD`` 0 the skip ends tracking as a single occasion's end does.
+
+On the edge after a skip (``fresh_q``), the next occasion is late as well unless ``margin`` for its first chip is
+below -9, so that its window starts more than 4 samples above the newest sample in the buffer. The samples up to 4
+above it may have passed the ingress select before the skip set the new ``beam_q`` (two are on their way to the
+buffer, `Beam`_). A next occasion whose chips are late for either reason is dropped in the same way, after the read
+of its first word, which the tracker requests on that edge.
+
 With one sample for each chip, the discriminator's zero lies at the true delay only where its fractional part is 0 or
 0.5. Elsewhere the loop settles up to about 0.15 samples off, for example at 0.156 for a path at 0.3 samples with
 linearly interpolated chips. The reference model shows the same offset, so it belongs to the algorithm and not to the
@@ -258,8 +284,9 @@ RTL, and the bench checks such a path against the discriminator's zero.
 Beam
 ~~~~
 
-The tracker reads its registers at points, the edge that loads the datapath when tracking starts (``starting_q``) and
-the edge at which an occasion ends (``occasion_end``, stage 21 after its last chip). On that one edge ``beam_q`` loads
+The tracker reads its registers at points, the edge that loads the datapath when tracking starts (``starting_q``), the
+edge at which an occasion ends (``occasion_end``, stage 21 after its last chip) and the edge at which a dropped
+occasion skips (``skip``, `Dropped occasions`_). On that one edge ``beam_q`` loads
 ``TRACK_BEAM``, ``last_chip_q`` and ``words_q`` take the length from ``INTEG_LEN``, ``replica_select_q`` and
 ``replica_base_q`` load ``REPLICA_SELECT`` and ``REPLICA_BASE``, and ``origin_q`` takes ``OCCASION_AT`` at the start
 or adds ``OCCASION_PERIOD`` at an end. Each comes straight from the configuration, whose registers change only at
@@ -649,7 +676,8 @@ stage ahead of its quadrature part.
      - Registered
    * - 0
      - ``clk_half``, gated
-     - Issue control: ``chips_active_q``, ``chip_index_q``, ``origin_q``, ``base_q``
+     - Issue control: ``chips_active_q``, ``chip_index_q``, ``origin_q``, ``base_q``, and ``drop_q`` and ``fresh_q``
+       of a dropped occasion
    * - 1
      - ``clk_half``, gated
      - Issue stage: ``issue_valid_q``, ``window_q``, ``mu_issue_q``, ``chip_issue_q``, ``first_issue_q``,
@@ -698,7 +726,8 @@ After the last chip, stages continue from the same stage 0.
      - ``clk_half``, gated
      - ``rate_q`` (``RATE``), and the point that reads the next occasion's registers: ``beam_q``, ``last_chip_q``,
        ``words_q``, ``replica_select_q``, ``replica_base_q``. The next occasion's ``origin_q``, chip counters and
-       replica fetches restart on the same edge.
+       replica fetches restart on the same edge. A dropped occasion reaches this point at its skip instead, with no
+       stage after its last issued chip.
 
 A chip passes the interpolators as its in-phase part and then its quadrature part, so the tracker issues a chip in
 at most every second ``clk_half`` cycle, one for each ``clk_qtr`` cycle, which keeps pace with the samples. A chip is

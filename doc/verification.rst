@@ -851,3 +851,33 @@ With both checks, ``signoff run signoff/akialoa_tsu.toml -j 2 --only bench,cover
 build/signoff/bench``) passed the bench (14 of 14 items) and coverage with 100% of lines (866 of 866) and of branches
 (336 of 336). The eleven runs took 7.2 s of simulation (``rtl_simulation_s``), and ``config`` grew from 198,880 to
 269,672 ``clk_core`` cycles. ``make test-unit`` and ``make unit-faults`` passed. Mutants were not run.
+
+Long core resets while tracking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``rst_core_n`` reset longer than a replica read's slack made the tracker issue chips whose samples had left its
+buffer, so that the occasion's ``D``, ``TRACK_RATE`` and tag came from other samples. The tracker now drops such an
+occasion (Akialoa-TSU specification, Dropped occasions). ``check_long_core_resets`` (``beam_switch``) runs on the
+four-beam stream of that run, whose paths hold the delay at lag 21 with mu 0 (``KP_SHIFT`` 0, ``DISC_SHIFT`` 24,
+``INTEG_LEN`` 314, occasions 1,024 samples apart), so that every occasion is exact. Each of 18 rounds starts tracking
+and drops ``rst_core_n`` during occasion 2. Eight rounds drop it 0 to 2 samples after the issue of chip 32 *j* + 31,
+where the tracker requests word *j* + 2, and hold it for 175, 178, 190, 196, 786, 806, 3,000 and 6,000 edges. Ten
+rounds drop it after chip 100, write ``TRACK_BEAM`` during the reset and hold it until sample lag - 24 to lag + 12 of
+occasion 3 in steps of 4. Each occasion is judged once its tag has had 64 cycles: a tag in that window must be exact
+for the occasion's own samples on the beam that it names, with ``SEQUENCE`` one above the last, and ``TRACK_DISC`` and
+``TRACK_RATE`` must then hold its ``D`` and prompt power and ``D``. An occasion may give no tag only where the reset met
+it, from the previous occasion's last sample to its own, and it must leave both registers as they were. A round ends
+once two occasions after the reset have completed. The bench's beam rule for tags accepts, after a ``clk_core`` reset
+since the last tag, a ``TRACK_BEAM`` written up to 64 cycles after the reset's end, where the last skip lies.
+
+On the RTL before the repair (commit 76e89fd) the run stopped at the first round on the tracker's assertion
+``a_window_in_buffer``; built with ``--no-assert``, every one of the first four rounds (175 to 196 edges) failed on
+``TRACK_DISC`` and ``TRACK_RATE``, the first with ``TRACK_DISC 0000044600000046 after occasion 2 (completed), expected
+0000044600000058``, and the rounds of 786 edges and more on occasion 2's tag, which came after its 64 cycles. On a copy of the repaired RTL without the
+rule on the edge after a skip, the rounds that release the reset at lag 0, 4 and 8 failed on ``TRACK_DISC``, the
+occasion after the skip having taken its first samples from the old beam. On the repaired RTL (commit 196638d) the run
+passed with 24 occasions dropped, and ``beam_switch`` took 680,064 ``clk_core`` cycles. ``signoff run
+signoff/akialoa_tsu.toml -j 3 --only lock,design,bench,coverage`` (signoff 1.6d, ``--out build/signoff/bench``) passed
+the bench (14 of 14 items) and coverage with 100% of lines (878 of 878) and of branches (342 of 342), with 7.7 s of
+simulation (``rtl_simulation_s``). ``make test-unit`` and ``make unit-faults`` passed, the two tracker fault patches
+rebased onto the changed lines.

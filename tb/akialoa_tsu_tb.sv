@@ -586,7 +586,8 @@ module akialoa_tsu_tb;
   // BEAM names a TRACK_BEAM value in force at the point before the occasion: the start, or the previous occasion's
   // end, after its last sample and no more than 64 cycles before its tag. After a clk_core reset that ended since the
   // last tag, occasions may have been dropped, and the last one's skip is the point: it comes once the reads that
-  // the reset held have been served, within 64 cycles of the reset's end.
+  // the reset held have been served, taken here as within 64 cycles of the reset's end, which holds for resets of
+  // up to two occasion periods, the longest that the bench applies while tracking.
   function automatic void check_beam(int m, logic [63:0] tag, bit restart);
     logic [3:0] choices;
     if (tag[31:29] != 0) begin
