@@ -8,8 +8,8 @@
 # their driver, placed at their centroid. The driver's input net and every other net keep their extracted parasitics;
 # only the driver's output net is estimated again. The buffer's master is the first of a list, ordered from the
 # shortest delay, that lifts the group's earliest sink to the floor without making any of its sinks later than the
-# domain's latest; a buffer that cannot do so without lifting the group is taken out again. The latest arrival, and so
-# the insertion delay, is not changed.
+# domain's latest or the late step's aim (insertion limit less ECO_LATE_MARGIN); a buffer that cannot do so without
+# lifting the group is taken out again. The latest arrival, and so the insertion delay, is not raised.
 namespace eval eco_skew {
     # buffers first; the delay cells only where no buffer lifts a group far enough
     variable masters {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
@@ -285,7 +285,8 @@ namespace eval eco_skew {
     # parasitics are estimated until then (load_parasitics in eco.tcl). The step judges only sinks whose clock path is
     # routed: in the balance round of the repaired RTL's run (commit 80a2f22), after two buffers came out, it read a
     # spare register below such a net at 364.9 ps on the estimate and stopped, and the routed database then had
-    # clk_core's latest sink at 351.9 ps, under a path that still held a delay buffer. Returns the number taken out.
+    # clk_core's latest sink at 351.9 ps, under a path that still held a delay buffer. A domain still above the aim
+    # then goes to the speed step. Returns the number of buffers taken out or resized.
     proc late {limits margin} {
         set removed 0
         foreach clock {clk_core clk_half clk_qtr} {
@@ -321,6 +322,10 @@ namespace eval eco_skew {
                     $clock [get_full_name $pin] $value $aim $pad_name]
             }
             lassign [latest $clock 1] pin value
+            if {$value ne "" && $value > $aim} {
+                incr removed [speed $clock $aim]
+                lassign [latest $clock 1] pin value
+            }
             utl::info FLW 990 [format "eco late: %s after: latest %.1f ps at %s on routed paths" $clock $value \
                 [get_full_name $pin]]
             lassign [latest $clock] pin value
@@ -328,6 +333,133 @@ namespace eval eco_skew {
                 [get_full_name $pin]]
         }
         return $removed
+    }
+
+    # the insertion limit of the domain less the late margin, in ps
+    proc aim {clock} {
+        return [expr {[dict get $::env(ECO_INSERTION_LIMITS) $clock] - $::env(ECO_LATE_MARGIN)}]
+    }
+
+    # the tree's buffers on the sink's clock path, nearest first, up to a clock gate, a head buffer or the hub: trim
+    # buffers, leaf and region buffers, trunk and macro clock buffers
+    proc path_buffers {pin} {
+        set found {}
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set hop 0} {$hop < 24 && $net ne "NULL"} {incr hop} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {![regexp {^(clock_(pad|leaf|region|trunk)_|macro_clock_buffer_)} [$inst getName]]} {
+                break
+            }
+            lappend found $inst
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+        return $found
+    }
+
+    # worst crossing spread in ps, as the crossing step reads it
+    proc crossing_worst {} {
+        lassign [crossing_pairs] pairs credit
+        set worst 0.0
+        dict for {pair clocks} $pairs {
+            lassign $pair first second
+            lassign $clocks first_clock second_clock
+            set first_pin [get_pins $first]
+            set second_pin [get_pins $second]
+            set spread [expr {max([arrival $first_pin $first_clock max] - [arrival $second_pin $second_clock min], \
+                [arrival $second_pin $second_clock max] - [arrival $first_pin $first_clock min]) - $credit}]
+            set worst [expr {max($worst, $spread)}]
+        }
+        return $worst
+    }
+
+    # Speed step of the late step, for a domain whose latest sink stays above the aim once no delay buffer on its path
+    # is left to take out. In the database of record of the repaired RTL (ECO flow of commit 7e5bb0b), clk_core's
+    # latest sink arrived at 351.6 ps below two trim buffers, and taking more trim buffers out moves their loads onto
+    # the net above them, which does not make the sink earlier. Here each buffer of the tree on the latest sink's path,
+    # nearest first, is tried at the next three larger drive strengths of its own Vt, and the size that makes the
+    # latest sink earliest is kept if it gains at least 0.5 ps and leaves the domain's skew (as the leaf skew step
+    # measures it) and the worst crossing spread each within its target or no worse than before. The resized cell is
+    # legalized and its nets routed again with the round's other changes (place_changes and route_changes in
+    # eco.tcl). Up to eight buffers are resized. Returns the number resized.
+    variable sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    proc speed {clock aim} {
+        variable sizes
+        set resized 0
+        set tried {}
+        lassign [measure $clock] late early credit groups
+        set skew_before [expr {$late - $early - $credit}]
+        set crossing_before [crossing_worst]
+        set skew_limit [expr {max($::env(ECO_SKEW_TARGET), $skew_before)}]
+        set crossing_limit [expr {max($::env(ECO_CROSSING_TARGET), $crossing_before)}]
+        while {$resized < 8} {
+            lassign [latest $clock 1] pin value
+            if {$value eq "" || $value <= $aim} {
+                break
+            }
+            set kept 0
+            foreach inst [path_buffers $pin] {
+                set name [$inst getName]
+                if {$name in $tried} {
+                    continue
+                }
+                lappend tried $name
+                set original [[$inst getMaster] getName]
+                if {![regexp {^(BUFx\d+f?)_(ASAP7_75t_\w+)$} $original -> size vt]} {
+                    continue
+                }
+                set index [lsearch -exact $sizes $size]
+                if {$index < 0} {
+                    continue
+                }
+                set best ""
+                foreach bigger [lrange $sizes [expr {$index + 1}] [expr {$index + 3}]] {
+                    set master ${bigger}_$vt
+                    if {[[ord::get_db] findMaster $master] eq "NULL"} {
+                        continue
+                    }
+                    replace_cell $name $master
+                    set after [lindex [latest $clock 1] 1]
+                    if {$after < $value - 0.5 && ($best eq "" || $after < [lindex $best 1])} {
+                        set best [list $master $after]
+                    }
+                }
+                replace_cell $name $original
+                if {$best eq ""} {
+                    continue
+                }
+                replace_cell $name [lindex $best 0]
+                lassign [measure $clock] late early credit groups
+                set skew [expr {$late - $early - $credit}]
+                set crossing [crossing_worst]
+                if {$skew > $skew_limit || $crossing > $crossing_limit} {
+                    replace_cell $name $original
+                    utl::info FLW 1031 [format "eco late: %s %s %s left: %s took the latest sink from %.1f to %.1f ps but\
+                        skew to %.1f ps or the worst crossing to %.1f ps" $clock $name $original [lindex $best 0] \
+                        $value [lindex $best 1] $skew $crossing]
+                    continue
+                }
+                utl::info FLW 1032 [format "eco late: %s latest sink %s at %.1f ps (aim %.1f), %s %s to %s: %.1f ps,\
+                    skew %.1f ps, worst crossing %.1f ps" $clock [get_full_name $pin] $value $aim $name $original \
+                    [lindex $best 0] [lindex $best 1] $skew $crossing]
+                incr resized
+                set kept 1
+                break
+            }
+            if {!$kept} {
+                utl::info FLW 1033 [format "eco late: %s latest sink %s at %.1f ps, no buffer on its path resized" \
+                    $clock [get_full_name $pin] $value]
+                break
+            }
+        }
+        return $resized
     }
 
     # Moving part of a group behind a buffer takes load off its driver, so the sinks left on that driver arrive earlier,
@@ -352,7 +484,7 @@ namespace eval eco_skew {
                 dict for {driver members} $groups {
                     set group_early [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
                     if {$group_early < $floor && $driver ni $refused} {
-                        if {[lift $clock $members $floor $late]} {
+                        if {[lift $clock $members $floor [expr {min($late, [aim $clock])}]]} {
                             incr lifted
                         } else {
                             lappend refused $driver
@@ -422,7 +554,9 @@ namespace eval eco_skew {
     # partners, the floor is the earliest arrival that brings every such pair within the target, and the ceiling the
     # latest late arrival that keeps every pair in the other direction within it. The early sinks of one driver are
     # lifted together, as in the leaf skew step, to the highest floor among them, never past their lowest ceiling nor
-    # past their domain's latest sink, so the insertion delay and the skew do not grow. Returns the buffers added.
+    # past their domain's latest sink, so the insertion delay and the skew do not grow, nor past the late step's aim.
+    # In the database of record of the repaired RTL (ECO flow of commit 7e5bb0b), whose clk_core latest sink was at
+    # 351.6 ps, a lift had taken u_correlator.replica_wdata[42] to 350.7 ps. Returns the buffers added.
     proc crossing {target} {
         set added 0
         set refused {}
@@ -483,7 +617,7 @@ namespace eval eco_skew {
                 set names [lmap member $members {get_full_name [lindex $member 0]}]
                 set clock [dict get $clock_of [lindex $names 0]]
                 set group_floor [tcl::mathfunc::max {*}[lmap name $names {dict get $floor $name}]]
-                set cap [lindex [latest $clock] 1]
+                set cap [expr {min([lindex [latest $clock] 1], [aim $clock])}]
                 foreach name $names {
                     set cap [expr {min($cap, [dict get $ceiling $name])}]
                 }
