@@ -774,8 +774,8 @@ ECO
 An ECO is made on the routed database and never by editing the frozen RTL or the flow's scripts, so that ``make``
 rebuilds the same database. ``make eco`` copies the routed variant into one of its own and repairs in rounds, each in a
 session of one mode and one corner: slew and capacitance with ``scan_enable`` free, the root balance, a late step that
-takes delay buffers off the path of a domain's latest sink while that sink is later than its insertion limit less 8 ps,
-and a leaf skew step at SS on the routed block's extraction, then hold at FF in ``shift`` and in ``func``. The ``func``
+takes delay buffers off the path of a domain's latest sink while that sink is later than its insertion limit less 8 ps
+and then resizes the tree's buffers on that path, and a leaf skew step at SS on the routed block's extraction, then hold at FF in ``shift`` and in ``func``. The ``func``
 round routes only the nets of new or changed cells and their neighbours' signal nets from their guides, keeps every
 other wire (the neighbours' clock nets among them), and routes the nets that the router reports in violation again until
 none is left. Check rounds at SS and FF repair what the route left, and setup repair in every round sizes cells and

@@ -1176,11 +1176,16 @@ than its insertion limit less 8 ps, the trim stage's delay buffer nearest that s
 is routed again. The step judges only sinks whose clock path keeps its wires, since a sink below a net whose wires it
 took reads the placement estimate until that net is routed again: 364.9 ps at one spare register in the balance round
 of the run of commit e8fe630, and 348.6 ps once routed (run record ECO stage of the repaired RTL). A branch whose delay
-buffer came out can therefore end above the limit once routed, since the step does not judge it again. The leaf skew
-step then raises the early sinks to within 78 ps of the latest, without passing it.
-A crossing step follows. Where a crossing pair spreads more than 76 ps, measured in both directions as the clock
-script measures it, the early register gets a buffer that lifts it to the floor that its partners set, but never past
-the ceiling that its other pairs allow nor past its domain's latest sink, so insertion and skew do not grow.
+buffer came out can therefore end above the limit once routed, since the step does not judge it again. Where the
+latest sink is still above that aim with no delay buffer left on its path, a speed step resizes the tree's buffers on
+its path, nearest first, each to the one of its next three drive strengths in its own Vt that makes the domain's
+latest sink earliest, if that gains at least 0.5 ps and leaves the domain's skew and the worst crossing pair within
+their targets (78 and 76 ps) or no worse than before; taking a delay buffer out moves its loads onto the net above it,
+which need not make the sink earlier. The leaf skew step then raises the early sinks to within 78 ps of the latest,
+without passing it or the late step's aim. A crossing step follows. Where a crossing pair spreads more than 76 ps,
+measured in both directions as the clock script measures it, the early register gets a buffer that lifts it to the
+floor that its partners set, but never past the ceiling that its other pairs allow, its domain's latest sink or the
+late step's aim, so insertion and skew do not grow.
 In the final run of commit 7c95a30 the step took seven delay buffers out, and the signed-off database has latest
 sinks at 334.7, 335.2 and 336.1 ps and skew of 73.5, 51.9 and 50.6 ps (run record Final run with the project's clock
 trees).
