@@ -588,4 +588,5 @@ not count it, and the tag, ``TRACK_DISC`` and ``TRACK_RATE`` keep the values of 
 goes on by itself. Once the held reads have been served after the reset, the tracker moves to the next occasion, and
 that edge is the dropped occasion's end, the point that reads the next occasion's registers (`Tracking`_). A next
 occasion that has already begun taking samples by then is dropped in the same way, after one more replica read. The
-tracked delay keeps moving at the ``RATE`` in force throughout.
+tracked delay keeps moving at the ``RATE`` in force throughout. A single occasion (``OCCASION_PERIOD`` 0) that is
+dropped ends tracking as a completed one does, without a tag.
