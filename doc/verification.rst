@@ -867,7 +867,8 @@ occasion 3 in steps of 4. Each occasion is judged once its tag has had 64 cycles
 for the occasion's own samples on the beam that it names, with ``SEQUENCE`` one above the last, and ``TRACK_DISC`` and
 ``TRACK_RATE`` must then hold its ``D`` and prompt power and ``D``. An occasion may give no tag only where the reset met
 it, from the previous occasion's last sample to its own, and it must leave both registers as they were. A round ends
-once two occasions after the reset have completed. The bench's beam rule for tags accepts, after a ``clk_core`` reset
+once two occasions after the reset have completed. A last round holds the reset for 786 edges in a single occasion
+(``OCCASION_PERIOD`` 0), which must give no tag and leave ``TRACKING`` clear. The bench's beam rule for tags accepts, after a ``clk_core`` reset
 since the last tag, a ``TRACK_BEAM`` written up to 64 cycles after the reset's end, where the last skip lies.
 
 On the RTL before the repair (commit 76e89fd) the run stopped at the first round on the tracker's assertion
@@ -875,8 +876,10 @@ On the RTL before the repair (commit 76e89fd) the run stopped at the first round
 ``TRACK_DISC`` and ``TRACK_RATE``, the first with ``TRACK_DISC 0000044600000046 after occasion 2 (completed), expected
 0000044600000058``, and the rounds of 786 edges and more on occasion 2's tag, which came after its 64 cycles. On a copy of the repaired RTL without the
 rule on the edge after a skip, the rounds that release the reset at lag 0, 4 and 8 failed on ``TRACK_DISC``, the
-occasion after the skip having taken its first samples from the old beam. On the repaired RTL (commit 196638d) the run
-passed with 24 occasions dropped, and ``beam_switch`` took 680,064 ``clk_core`` cycles. ``signoff run
+occasion after the skip having taken its first samples from the old beam. On a copy whose skip does not end a single
+occasion, the last round failed with ``TRACKING still set`` and the run then with no tag update. On the repaired RTL (commit 196638d) the run
+passed with 24 occasions dropped, and ``beam_switch`` took 680,064 ``clk_core`` cycles (684,269 with the single
+occasion's round, which was added afterwards and passed there too). ``signoff run
 signoff/akialoa_tsu.toml -j 3 --only lock,design,bench,coverage`` (signoff 1.6d, ``--out build/signoff/bench``) passed
 the bench (14 of 14 items) and coverage with 100% of lines (878 of 878) and of branches (342 of 342), with 7.7 s of
 simulation (``rtl_simulation_s``). ``make test-unit`` and ``make unit-faults`` passed, the two tracker fault patches

@@ -3018,7 +3018,8 @@ module akialoa_tsu_tb;
     // lengths given, from 175 to 6,000 edges; the last ones drop it after chip 100 and hold it until sample
     // lag - 24 to lag + 12 of occasion 3, with a TRACK_BEAM write during the reset. Every tag must be its occasion's
     // result (judge_reset_occasion), only occasions that the reset meets may give none, and tracking must go on by
-    // itself: the round ends once two occasions after the reset have completed.
+    // itself: the round ends once two occasions after the reset have completed. A last round drops a single occasion,
+    // which must give no tag and leave TRACKING clear.
     static task automatic check_long_core_resets(longint capture_at, int lag);
       int lengths [8] = '{175, 178, 190, 196, 786, 806, 3000, 6000};
       int offsets [8] = '{34, 67, 99, 131, 162, 196, 100, 100};
@@ -3037,6 +3038,7 @@ module akialoa_tsu_tb;
       int new_beam;
       int id;
       bit dropped;
+      logic [63:0] data;
       string what;
       kp_shift = 0;
       ki_enable = 1'b0;
@@ -3093,6 +3095,26 @@ module akialoa_tsu_tb;
         end
         note($sformatf("%s: samples %0d to %0d, %0d of %0d occasions completed", what, fall, rise, completed,
                        number - 1));
+      end
+      // a single occasion (OCCASION_PERIOD 0) that a reset of 786 edges drops: no tag, and TRACKING clears
+      stop_tracking();
+      track_beam = 0;
+      occasion = aligned_occasion(capture_at, 150, 1024);
+      start_tracking(occasion, 0);
+      wait_samples(occasion + lag + offsets[2] + 1);
+      #(period_ns * 0.3);
+      fall = sample_count;
+      set_reset("core", 1'b0);
+      release_reset("core", 786);
+      while (core_in_reset || core_edge < core_accept_from) @(core_tick);
+      wait_samples(occasion + lag + effective_integ_len() + 200);
+      if (tag_change_edge.size() != 0) begin
+        fail($sformatf("clk_core reset of 786 edges in a single occasion: tag %h, where the reset drops it",
+                       tag_change_value[0]));
+      end
+      read_reg(REG_STATUS, data);
+      if (data[TRACKING]) begin
+        fail($sformatf("clk_core reset of 786 edges in a single occasion: STATUS %h, TRACKING still set", data));
       end
       stop_tracking();
       if (drops < 8) begin
