@@ -234,7 +234,12 @@ proc add_root_buffer {clock master} {
 }
 
 # Buffers are added at a root while it is early by more than the tolerance. When the last one overshoots, the master
-# of the four at hand that lands closest to the target is kept.
+# of the four at hand that lands closest to the target is kept, and only if it lands closer than the root was before.
+# A buffer that would put the domain's latest routed sink past the late step's aim (insertion limit less
+# ECO_LATE_MARGIN) is taken out again. On the routed database of commit 196638d's RTL, clk_core's mean was 297.6 ps
+# and its latest sink 343.2 ps, and the smallest root buffer took the mean to 321.0 ps and the latest sink to about
+# 366 ps against a limit of 350 ps; clk_qtr's mean went from 314.8 ps, 9.7 ps under its aim, to 335.7 ps, 11.2 ps
+# over it.
 # A clock given an offset in BALANCE_OFFSETS aims that many ps below the others, as in the flow's balance stages.
 proc offset_of {clock} {
     set offsets [expr {[info exists ::env(BALANCE_OFFSETS)] ? $::env(BALANCE_OFFSETS) : {}}]
@@ -252,20 +257,33 @@ proc balance_roots {} {
             if {$gap <= $::tolerance} break
             set master [lindex $::balance_cells 0]
             set buffer [add_root_buffer $clock $master]
-            incr added
             set means [root_means]
             set after [expr {$aim - [dict get $means $clock]}]
-            if {$after >= -$::tolerance} continue
-            set best [list [expr {abs($after)}] $master]
-            foreach other [lrange $::balance_cells 1 end] {
-                replace_cell $buffer $other
-                set trial [expr {$aim - [dict get [root_means] $clock]}]
-                if {abs($trial) < [lindex $best 0]} {
-                    set best [list [expr {abs($trial)}] $other]
+            if {$after < -$::tolerance} {
+                set best [list [expr {abs($after)}] $master]
+                foreach other [lrange $::balance_cells 1 end] {
+                    replace_cell $buffer $other
+                    set trial [expr {$aim - [dict get [root_means] $clock]}]
+                    if {abs($trial) < [lindex $best 0]} {
+                        set best [list [expr {abs($trial)}] $other]
+                    }
                 }
+                replace_cell $buffer [lindex $best 1]
+                set means [root_means]
+                set after [expr {$aim - [dict get $means $clock]}]
             }
-            replace_cell $buffer [lindex $best 1]
-            set means [root_means]
+            lassign [eco_skew::latest $clock 1] pin latest
+            set limit [eco_skew::aim $clock]
+            if {abs($after) >= $gap || ($latest ne "" && $latest > $limit)} {
+                set master [[[[ord::get_db_block] findInst $buffer] getMaster] getName]
+                eco_skew::undo [[ord::get_db_block] findInst $buffer]
+                load_parasitics $::spef
+                set means [root_means]
+                utl::info FLW 1034 [format "eco: %s root buffer %s taken out again: mean %.1f ps from its aim, latest\
+                    sink %.1f ps against %.1f ps" $clock $master $after $latest $limit]
+                break
+            }
+            incr added
         }
     }
     utl::info FLW 965 "eco: $added root buffers, means [dict map {clock time} $means {format %.1f $time}] ps"

@@ -384,11 +384,14 @@ namespace eval eco_skew {
     # is left to take out. In the database of record of the repaired RTL (ECO flow of commit 7e5bb0b), clk_core's
     # latest sink arrived at 351.6 ps below two trim buffers, and taking more trim buffers out moves their loads onto
     # the net above them, which does not make the sink earlier. Here each buffer of the tree on the latest sink's path,
-    # nearest first, is tried at the next three larger drive strengths of its own Vt, and the size that makes the
-    # latest sink earliest is kept if it gains at least 0.5 ps and leaves the domain's skew (as the leaf skew step
-    # measures it) and the worst crossing spread each within its target or no worse than before. The resized cell is
-    # legalized and its nets routed again with the round's other changes (place_changes and route_changes in
-    # eco.tcl). Up to eight buffers are resized. Returns the number resized.
+    # nearest first, is tried at the next three larger drive strengths of its own Vt, and the size that makes that
+    # sink earliest is kept if it gains at least 0.5 ps there, makes no sink of the domain later than that sink was,
+    # and leaves the domain's skew (as the leaf skew step measures it) and the worst crossing spread each within its
+    # target or no worse than before; the step then goes on with the domain's new latest sink. Judged by the domain's
+    # latest sink alone, the step resized nothing on the routed database of commit 196638d's RTL, whose clk_core
+    # sinks stood within 0.5 ps of each other in several branches. The resized cell is legalized and its nets routed
+    # again with the round's other changes (place_changes and route_changes in eco.tcl). Up to twelve buffers are
+    # resized. Returns the number resized.
     variable sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     proc speed {clock aim} {
         variable sizes
@@ -399,7 +402,7 @@ namespace eval eco_skew {
         set crossing_before [crossing_worst]
         set skew_limit [expr {max($::env(ECO_SKEW_TARGET), $skew_before)}]
         set crossing_limit [expr {max($::env(ECO_CROSSING_TARGET), $crossing_before)}]
-        while {$resized < 8} {
+        while {$resized < 12} {
             lassign [latest $clock 1] pin value
             if {$value eq "" || $value <= $aim} {
                 break
@@ -426,9 +429,10 @@ namespace eval eco_skew {
                         continue
                     }
                     replace_cell $name $master
-                    set after [lindex [latest $clock 1] 1]
-                    if {$after < $value - 0.5 && ($best eq "" || $after < [lindex $best 1])} {
-                        set best [list $master $after]
+                    set domain [lindex [latest $clock 1] 1]
+                    set own [arrival $pin $clock max]
+                    if {$own < $value - 0.5 && $domain <= $value && ($best eq "" || $own < [lindex $best 1])} {
+                        set best [list $master $own]
                     }
                 }
                 replace_cell $name $original
