@@ -2051,6 +2051,14 @@ With no offset, ``clk_core`` would take a root buffer up to the divided clocks' 
 ``clk_core`` 10 ps below the divided clocks, so that neither clock chases the other within the balance tolerance of 7
 ps, and ``clk_core``'s latest sink stays near 330 ps.
 
+The smallest root buffer moves a domain's mean by about 20 ps, more than the tolerance. The ECO stage's root balance
+therefore keeps a root buffer only where it brings the mean closer to its aim, and only while the domain's latest
+routed sink stays under the late step's aim, its insertion limit less 8 ps. On the routed database of commit
+196638d's RTL the means were 297.6, 324.5 and 314.8 ps and ``clk_core``'s latest sink was 343.2 ps. A BUFx4 at the
+``clk_core`` root would have taken its latest sink to 368.1 ps, and the best buffer at the ``clk_qtr`` root took its
+mean from 9.7 ps under its aim to 11.1 ps over it, so both came out again. The crossing step then lifts the early
+registers of the pairs that the gap between the means leaves over 76 ps.
+
 Synthesis
 ~~~~~~~~~
 
