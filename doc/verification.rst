@@ -884,3 +884,11 @@ signoff/akialoa_tsu.toml -j 3 --only lock,design,bench,coverage`` (signoff 1.6d,
 the bench (14 of 14 items) and coverage with 100% of lines (878 of 878) and of branches (342 of 342), with 7.7 s of
 simulation (``rtl_simulation_s``). ``make test-unit`` and ``make unit-faults`` passed, the two tracker fault patches
 rebased onto the changed lines.
+
+On the synthesized netlist of commit 196638d, ``make rtl-proof`` passed (outputs 266/266, registers 6,036/6,036, clocks
+6,036/6,036, macro inputs 2,602/2,602, constants and copies 255/255; undecided 0, differing 0; 218 s on 3 processes).
+The sign-off's ``rtl`` check on the layout of that RTL reported 3,265 of 6,056 registers and 20 of 2,572 macro inputs
+differing, first ``u_correlator.group_q[1][2]`` and ``[2][2]`` as before, and stays a ``tool:`` row.
+``signoff run signoff/akialoa_tsu.toml -D final=eco -j 7 --record`` on that layout's ECO stage (working tree of commit
+4d6613d) passed the bench (14 of 14 items), coverage (878 of 878 lines, 342 of 342 branches), the mutants (28 of 30 and
+18 of 20, the known four survivors) and gatesim (22 of 22 items) with the single occasion's round in the bench.

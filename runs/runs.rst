@@ -466,3 +466,14 @@ stage did not produce the figure.
      - 0
      - 7,783.1 um2 of cells, 58.0%
      - ``eco-repaired.rst``
+   * - RTL of commit 196638d (dropped occasions) at 833.3 ps, ``make finish``, then ``make eco`` with the scripts of
+       4d6613d, sign-off at both grades
+     - ECO database, sign-off at 1.0 GHz (all but ``rtl``, a ``tool:`` row) and 1.2 GHz, project scripts, clock
+       report passed
+     - +134.5 at 1.0 GHz, -32.2 at 1.2 GHz
+     - -111.1 at 1.2 GHz
+     - +9.6 (+7.1 at SS)
+     - 0
+     - 0
+     - 7,789.0 um2 of cells, 58.1%
+     - ``tracker-drop.rst``
