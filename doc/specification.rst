@@ -257,8 +257,8 @@ Dropped occasions
 In the tracker's terms, ``margin`` is the newest sample in the buffer less ``base_q`` + ``DELAY_INT``, where
 ``base_q`` is *p* + 3 - ``DELAY_INT`` for the next chip. A chip is issued with ``margin`` from 0 to 9: its five taps
 start 5 samples below ``base_q`` + ``DELAY_INT``, and the buffer keeps 16 entries, one of which the read stage sees
-overwritten. A chip that reaches ``margin`` 10 unissued is late (``chip_late``). That happens only when its replica
-word has not come: the tracker requests each word as the one before it is used up, 32 chips ahead, and a
+overwritten. A chip that reaches ``margin`` 10 unissued is late (``chip_late``). Within the interface's rules for
+``OCCASION_AT`` and ``OCCASION_PERIOD`` that happens only when its replica word has not come: the tracker requests each word as the one before it is used up, 32 chips ahead, and a
 ``rst_core_n`` reset holds the request until it ends (`Resets`_ in the Akialoa-TSU interface).
 
 A late chip drops its occasion. ``drop_q`` is set, no further chip is issued and no further word is requested. Once no
