@@ -189,3 +189,7 @@ The project's scripts on the same database (``post`` steps of ``make signoff``, 
 0 wrong), and its broken link case failed chain 7 alone, as it must; the four-state bench passed with the netlist's
 results equal to the RTL's; the floorplan check (6,261 scan flops on 8 chains), both spare reports (as built, and with
 release 2.1's 13 cells taken) and the clock level breakdown passed.
+
+The hand-offs of both grades (``make handoff`` with ``HANDOFF_PERIOD`` 833.3 into ``build/handoff`` and 1000 into
+``build/handoff_1g0``, two threads each, from 02:48 UTC) had written the views and the abstracts at SS and TT and were
+at FF when this record was written; the integration trial, which runs on the 1.2 GHz views, had not started.
