@@ -54,8 +54,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 # the whole sign-off: every stage from a clean checkout, the ECO stage on the routed database (make eco), signoff on the
-# ECO stage's database at both grades side by side, then the project's own scripts on that database, the hand-off of
-# each grade and the integration trial at 1.2 GHz. The clock report, scan shift, four-state, floorplan, spare and
+# ECO stage's database at both grades side by side, then the project's own scripts on that database, the hand-offs of
+# both grades side by side on half the threads each, and the integration trial at 1.2 GHz. The clock report, scan shift, four-state, floorplan, spare and
 # clock level scripts do not depend on the period and run once.
 CLOCK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_* $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*) \
 	$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
@@ -90,9 +90,13 @@ signoff-base:
 	LEVELS_DB=$(ECO_RESULTS)/6_final.odb LEVELS_SPEF=$(ECO_RESULTS)/6_final.spef LEVELS_LIBS="$(CLOCK_LIBS)" \
 		LEVELS_REPORT=build/clock_levels.txt openroad -exit -no_init -threads $(THREADS) tools/clock_levels.tcl || status=1; \
 	$(MAKE) handoff HANDOFF_PERIOD=833.3 HANDOFF_DIR=$(FLOW_ROOT)/build/handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
-		HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds HANDOFF_FLOW_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+		HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds HANDOFF_FLOW_NETLIST=$(ECO_RESULTS)/6_final.v \
+		HANDOFF_THREADS=$(GRADE_THREADS) > build/handoff_1g2.log 2>&1 & handoff_1g2=$$!; \
 	$(MAKE) handoff HANDOFF_PERIOD=1000 HANDOFF_DIR=$(FLOW_ROOT)/build/handoff_1g0 HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
-		HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds HANDOFF_FLOW_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+		HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds HANDOFF_FLOW_NETLIST=$(ECO_RESULTS)/6_final.v \
+		HANDOFF_THREADS=$(GRADE_THREADS) > build/handoff_1g0.log 2>&1 & handoff_1g0=$$!; \
+	wait $$handoff_1g2 || status=1; wait $$handoff_1g0 || status=1; \
+	cat build/handoff_1g2.log build/handoff_1g0.log; \
 	tests/integration/run.sh build/handoff || status=1; \
 	exit $$status
 
