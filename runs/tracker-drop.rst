@@ -171,8 +171,9 @@ the project's scripts)::
 
 ``rtl`` reported 3,265 of 6,056 registers' next states and 20 of 2,572 macro inputs differing from the RTL over random
 cycles, first ``u_correlator.group_q[1][2]`` and ``[2][2]``, as on the earlier layouts. Its row in ``signoff/pending``
-begins with ``tool:``. ``make rtl-proof``, which stands in for it, passed on this RTL's synthesized netlist. The record
-check wrote the run's 16 figures to ``runs/signoff.csv``.
+begins with ``tool:``. Run again alone on the same database (``--only rtl``, signoff 1.6d, 05:17 to 05:23 UTC), it
+reported the same 3,265 registers and 20 macro inputs. ``make rtl-proof``, which stands in for it, passed on this
+RTL's synthesized netlist. The record check wrote the run's 16 figures to ``runs/signoff.csv``.
 
 Sign-off at 1.2 GHz of the same database (``signoff run signoff/akialoa_tsu_1g2.toml -D final=eco -j 4 --record``,
 02:48 to 03:31 UTC)::
@@ -190,6 +191,41 @@ The project's scripts on the same database (``post`` steps of ``make signoff``, 
 results equal to the RTL's; the floorplan check (6,261 scan flops on 8 chains), both spare reports (as built, and with
 release 2.1's 13 cells taken) and the clock level breakdown passed.
 
-The hand-offs of both grades (``make handoff`` with ``HANDOFF_PERIOD`` 833.3 into ``build/handoff`` and 1000 into
-``build/handoff_1g0``, two threads each, from 02:48 UTC) had written the views and the abstracts at SS and TT and were
-at FF when this record was written; the integration trial, which runs on the 1.2 GHz views, had not started.
+Hand-off and integration trial
+------------------------------
+
+The hand-offs of both grades first ran from 02:48 UTC on two threads each and ended with the machine at their FF
+corner. They ran again side by side on four threads each (``make handoff`` with ``HANDOFF_PERIOD`` 833.3 into
+``build/handoff`` and 1000 into ``build/handoff_1g0``, 05:17 to 07:06 UTC, from the working tree of commit 4d6613d,
+beside the release run of commit 84481f2 on eight threads). Both passed and wrote 23 views each. The GDS and the
+netlist equal the ECO stage's own files. Power in ``func`` with the workload's activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - SS
+     - TT
+     - FF
+     - Spare cells at SS / TT / FF
+   * - 1.0 GHz
+     - 118.81 mW
+     - 120.04 mW
+     - 124.14 mW
+     - 0.14 / 0.15 / 0.19 mW
+   * - 1.2 GHz
+     - 133.79 mW
+     - 135.43 mW
+     - 140.36 mW
+     - 0.16 / 0.17 / 0.22 mW
+
+Each total holds the macros' stated 40.00 mW. In the block's own timing at 1.2 GHz, ingress hold at the ``clk_core``
+pin edge is +13.7 ps at FF (``ingress_data``), and the least setup slack of a port group is +20.2 ps (``div_sync`` at
+SS in ``func``).
+
+The integration trial (``tests/integration/run.sh build/handoff``, 06:45 to 07:06 UTC) ended with ``integration:
+PASS, clk_core at 833.3 ps``. It timed the four-instance top level in ``func`` and ``shift`` at SS, TT and FF and at
+the four corners of the range (``BUFx2`` and ``BUFx8`` drivers, 5 and 30 fF loads), 30 tables with no row out of
+tolerance, and its seven negative cases failed as they must. The largest difference between the top level and the
+block is 4.4 ps of the 5 ps tolerance (``shift`` at SS behind ``BUFx2`` with 5 fF, ``ingress_valid`` setup), 3.7 ps at
+TT and 3.1 ps at FF (``scan_out`` hold). Ingress hold at FF is +13.5 ps at the top level in each instance.
