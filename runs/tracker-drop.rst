@@ -229,3 +229,31 @@ the four corners of the range (``BUFx2`` and ``BUFx8`` drivers, 5 and 30 fF load
 tolerance, and its seven negative cases failed as they must. The largest difference between the top level and the
 block is 4.4 ps of the 5 ps tolerance (``shift`` at SS behind ``BUFx2`` with 5 fF, ``ingress_valid`` setup), 3.7 ps at
 TT and 3.1 ps at FF (``scan_out`` hold). Ingress hold at FF is +13.5 ps at the top level in each instance.
+
+Clean-checkout run
+------------------
+
+``make signoff THREADS=8 FLOW_THREADS=8`` ran from a clean clone of commit 84481f2 with an empty ``HOME`` (05:29 UTC
+onwards), beside the hand-offs above until 07:06 and ``make ci`` on four threads from 07:20 to 07:54. Its flow ended
+at 07:19 and its ECO stage at 08:45. Both databases equal those of this record: ``6_final.v`` and ``6_final.def`` of
+the routed base and of the ECO stage are identical byte for byte, the SPEF files differ only in their ``*DATE`` line,
+and the GDS files hold the same 8,432,062 records, which differ only in the dates of their library and structure
+headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the run
+     - Result
+   * - Sign-off at 1.0 GHz (``--record``)
+     - SIGNOFF OPEN, 26 passed, ``rtl`` open under its ``tool:`` row; ``lock`` not applicable, since a clean clone has
+       no locked copy beside it. Setup +134.5 ps, hold +7.1 ps, 118.8 mW, and the 16 recorded figures equal this
+       record's
+   * - Sign-off at 1.2 GHz (``--record``)
+     - SIGNOFF OPEN, 25 passed, ``rtl`` and ``slack`` open (setup -32.2 ps at SS), 133.79 mW
+   * - Clock report, clock levels
+     - passed, reports equal to this record's apart from the paths in their headers
+   * - Scan shift, four-state, floorplan check
+     - passed; ``phase_netlist_fourstate`` failed with ``PEAK x`` as its listed miss states
+   * - Spare reports, as built and with release 2.1's 13 cells taken
+     - passed, reports equal to this record's
