@@ -257,3 +257,5 @@ headers.
      - passed; ``phase_netlist_fourstate`` failed with ``PEAK x`` as its listed miss states
    * - Spare reports, as built and with release 2.1's 13 cells taken
      - passed, reports equal to this record's
+   * - Hand-offs of both grades side by side, integration trial
+     - started at 09:44 UTC; not ended when this record was written
