@@ -258,4 +258,6 @@ headers.
    * - Spare reports, as built and with release 2.1's 13 cells taken
      - passed, reports equal to this record's
    * - Hand-offs of both grades side by side, integration trial
-     - started at 09:44 UTC; not ended when this record was written
+     - both passed with 23 views each, equal to the views above apart from dates in the SPEF and GDS headers; the
+       integration trial ended with ``integration: PASS, clk_core at 833.3 ps``, and ``make signoff`` exited 0 at
+       11:25 UTC (356 minutes)
