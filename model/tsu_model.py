@@ -215,8 +215,8 @@ def prompt_power(prompt, disc_shift):
 
 def loop_filter(integ, disc, kp_shift, ki_shift, ki_enable):
     if ki_enable:
-        integ = saturate(integ + (disc << ki_shift), 40)
-    rate = saturate(integ + (disc << kp_shift), 40)
+        integ = saturate(integ + (disc << ki_shift), 31)
+    rate = saturate(integ + (disc << kp_shift), 31)
     return integ, rate
 
 

@@ -186,12 +186,14 @@ module tsu_tracker (
     return value[31:0];
   endfunction
 
-  function automatic logic [39:0] saturate40(input logic signed [47:0] value);
-    if (value > 48'sh00_7F_FFFF_FFFF) begin
-      return 40'h7F_FFFF_FFFF;
+  // RATE and INTEG are held to 31 bits, 1/512 sample a clk_qtr cycle, so that the delay falls by at most 4 samples
+  // over 2,048 chips taken one a cycle and no chip is late for lack of pace
+  function automatic logic [39:0] saturate31(input logic signed [47:0] value);
+    if (value > 48'sh0000_3FFF_FFFF) begin
+      return 40'h00_3FFF_FFFF;
     end
-    if (value < -48'sh00_80_0000_0000) begin
-      return 40'h80_0000_0000;
+    if (value < -48'sh0000_4000_0000) begin
+      return 40'hFF_C000_0000;
     end
     return value[39:0];
   endfunction
@@ -626,7 +628,7 @@ module tsu_tracker (
   // One shift and add serves both updates, with the integral term first.
   assign term_shift = filter_valid_q[1] ? ki_shift_q : kp_shift_q;
   assign filter_sum = 48'(signed'(integ_q)) + 48'(term_q);
-  assign filter_result = saturate40(filter_sum);
+  assign filter_result = saturate31(filter_sum);
 
   always_ff @(posedge clk_gated) begin
     if (filter_valid_q[1] | filter_valid_q[2]) begin

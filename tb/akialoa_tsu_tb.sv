@@ -1593,8 +1593,8 @@ module akialoa_tsu_tb;
         fail($sformatf("%s: first tag %h, expected %h", what, tag, expected_tag));
       end
       occasion_at_delay(occasion, peak_lag, 0, length, track_beam, disc, prompt_power);
-      integ = ki_enable ? saturate(disc <<< ki_shift, 40) : 0;
-      rate = saturate(integ + (disc <<< kp_shift), 40);
+      integ = ki_enable ? saturate(disc <<< ki_shift, 31) : 0;
+      rate = saturate(integ + (disc <<< kp_shift), 31);
       read_reg(REG_TRACK_DISC, data);
       if (data != {prompt_power[31:0], disc[31:0]}) begin
         fail($sformatf("%s: TRACK_DISC %h once the tag is in force, expected D %h and prompt power %h", what, data,
@@ -2491,8 +2491,8 @@ module akialoa_tsu_tb;
       integ = 0;
       for (int r = 0; r < 300 && loop_rows[6 * r][40] == 1'b0; r++) begin
         disc = longint'($signed(loop_rows[6 * r][39:0]));
-        if (loop_rows[6 * r + 3][0]) integ = saturate(integ + (disc <<< loop_rows[6 * r + 2][3:0]), 40);
-        rate = saturate(integ + (disc <<< loop_rows[6 * r + 1][3:0]), 40);
+        if (loop_rows[6 * r + 3][0]) integ = saturate(integ + (disc <<< loop_rows[6 * r + 2][3:0]), 31);
+        rate = saturate(integ + (disc <<< loop_rows[6 * r + 1][3:0]), 31);
         if (integ[39:0] != loop_rows[6 * r + 4][39:0] || rate[39:0] != loop_rows[6 * r + 5][39:0]) begin
           fail($sformatf("bench loop filter differs from the model in row %0d", r));
           integ = longint'($signed(loop_rows[6 * r + 4][39:0]));
@@ -3676,7 +3676,7 @@ module akialoa_tsu_tb;
       changes = tag_change_edge.size();
       wait_samples(last_sample + 1 + after);
       occasion_at_delay(occasion, lag, 0, effective_integ_len(), track_beam, disc, prompt_power);
-      rate = saturate(disc <<< kp_shift, 40);
+      rate = saturate(disc <<< kp_shift, 31);
       expected_tag = tag_fields(longint'(lag) * 256, baseline, range_scale, track_beam);
       expected_tag[63:56] = 8'd1;
       expected_tag[55] = 1'b1;

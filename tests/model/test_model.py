@@ -181,11 +181,14 @@ def test_loop_filter_by_hand():
     assert model.loop_filter(0, 5, 4, 2, True) == (20, 100)
     assert model.loop_filter(0, 5, 4, 2, False) == (0, 80)
     assert model.loop_filter(100, -3, 1, 0, True) == (97, 91)
-    top = 2**39 - 1
+    top = 2**30 - 1
     assert model.loop_filter(top - 10, 2**31 - 1, 15, 15, True) == (top, top)
-    assert model.loop_filter(-(2**39), -1, 0, 0, True) == (-(2**39), -(2**39))
-    assert model.loop_filter(top, -(2**31), 9, 0, False) == (top, -(2**39))
-    assert model.loop_filter(top, -(2**31), 8, 0, False) == (top, -1)
+    assert model.loop_filter(-(2**30), -1, 0, 0, True) == (-(2**30), -(2**30))
+    assert model.loop_filter(top, -(2**30), 0, 0, False) == (top, -1)
+    assert model.loop_filter(top, -(2**31), 0, 0, False) == (top, -(2**30))
+    assert model.loop_filter(0, 2**29, 1, 0, False) == (0, top)
+    assert model.loop_filter(0, -(2**29), 1, 0, False) == (0, -(2**30))
+    assert model.loop_filter(-(2**30), -(2**31), 15, 0, True) == (-(2**30), -(2**30))
 
 
 def test_nco_by_hand():

@@ -383,9 +383,9 @@ module tsu_tracker_tb;
         expect_power = prompt_total >> DISC_SHIFT;
         expect_power = expect_power > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : expect_power;
         if (ki_enable) begin
-          expect_integ = saturate(expect_integ + (expect_disc <<< KI_SHIFT), 40);
+          expect_integ = saturate(expect_integ + (expect_disc <<< KI_SHIFT), 31);
         end
-        expect_rate = saturate(expect_integ + (expect_disc <<< KP_SHIFT), 40);
+        expect_rate = saturate(expect_integ + (expect_disc <<< KP_SHIFT), 31);
         t = {delay_int, delay_frac[39:32]};
         expect_tag = {8'(occasion_number + 1), 1'b1, 23'(saturate(t - 25600, 23)), 4'd0, occasion_beam,
                       26'((t * 64'h1384) >> 8)};
@@ -672,15 +672,16 @@ module tsu_tracker_tb;
     ki_enable <= 1'b1;
     track_run("integral", 0.16);
 
-    // A held rate of -2^31 makes DELAY_INT fall about four times while the chips of an occasion are taken, and
-    // each time a chip becomes ready in the cycle after an issue. The length is not a multiple of 32, so the last replica word is used in part.
-    integ_len = 1000;
+    // A held rate of -2^30, the lowest the loop filter gives, makes DELAY_INT fall about four times while the chips
+    // of an occasion are taken, and each time a chip becomes ready in the cycle after an issue. The length is not a
+    // multiple of 32, so the last replica word is used in part.
+    integ_len = 2000;
     ki_enable <= 1'b0;
     rate_forced = 1'b1;
     start_run();
     wait (u_dut.starting_q);
     @(posedge clk_half);
-    force u_dut.rate_q = 40'hFF_8000_0000;
+    force u_dut.rate_q = 40'hFF_C000_0000;
     stop_run(3);
     release u_dut.rate_q;
     rate_forced = 1'b0;
