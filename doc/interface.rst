@@ -419,6 +419,8 @@ gives. The table lists the cases in time order, occasions are numbered from 1, a
    * - from the last sample of occasion *k* up to the edge before the receiver first samples the tag of occasion *k*
      - the end of occasion *k* or of occasion *k* + 1, which one is free
 
+For an occasion that a ``rst_core_n`` reset drops, the windows are those given in `Resets`_.
+
 A write made while ``TRACK_ENABLE`` is set and ``PEAK_VALID`` is still clear comes before edge *s*, so the start reads
 it. So does a write made during a ``clk_half`` reset at whose end tracking starts again.
 
@@ -586,7 +588,12 @@ and every tag keeps the timing that `Tag`_ gives. A longer reset can hold a read
 that chip's samples leave the tracker. The tracker then drops the occasion whole: it gives no tag, ``SEQUENCE`` does
 not count it, and the tag, ``TRACK_DISC`` and ``TRACK_RATE`` keep the values of the last completed occasion. Tracking
 goes on by itself. Once the held reads have been served after the reset, the tracker moves to the next occasion, and
-that edge is the dropped occasion's end, the point that reads the next occasion's registers (`Tracking`_). A next
-occasion that has already begun taking samples by then is dropped in the same way, after one more replica read. The
-tracked delay keeps moving at the ``RATE`` in force throughout. A single occasion (``OCCASION_PERIOD`` 0) that is
+that edge is the dropped occasion's end, the point that reads the next occasion's registers (`Tracking`_). The
+tracker leaves a dropped occasion at most 8 cycles after the first ``clk_core`` edge that samples ``rst_core_n`` high,
+and leaves each further dropped occasion at most 4 cycles after the one before. A write sampled during the reset is
+read at the dropped occasion's end. One sampled from the end of the reset up to that edge is read there or at the next
+point, and which one is free. A later write is read at the next point. A next occasion whose first sample comes before
+that edge is dropped in the same way, after one more replica read. One whose first sample is among the 4 samples that
+follow the edge may or may not be dropped, and which one is free. A later one completes. The tracked delay keeps
+moving at the ``RATE`` in force throughout. A single occasion (``OCCASION_PERIOD`` 0) that is
 dropped ends tracking as a completed one does, without a tag.
