@@ -263,7 +263,9 @@ Registers are 64 bits wide. Unused bits read as zero and ignore writes.
      - ``TRACK_RATE``
      - RO
      - 0
-     - [39:0] ``RATE``, signed, in 2\ :sup:`-40` samples per ``clk_half`` cycle
+     - [39:0] ``RATE``, signed, in 2\ :sup:`-40` samples per ``clk_half`` cycle, from -2\ :sup:`30` to
+       2\ :sup:`30` - 1, where the loop saturates, so the tracked delay moves by at most 1/1024 sample a ``clk_half``
+       cycle
    * - ``0x000D``
      - ``TRACK_DISC``
      - RO

@@ -241,11 +241,16 @@ After each occasion:
 
 .. code-block:: text
 
-   INTEG = sat40(INTEG + (D <<< KI_SHIFT))      only when KI_ENABLE is set
-   RATE  = sat40(INTEG + (D <<< KP_SHIFT))
+   INTEG = sat31(INTEG + (D <<< KI_SHIFT))      only when KI_ENABLE is set
+   RATE  = sat31(INTEG + (D <<< KP_SHIFT))
 
 The loop is of second order: the proportional term moves the delay for one occasion period, and the integral term follows a
 steady drift of the delay.
+
+Both are held between -2^30 and 2^30 - 1, sign-extended to 40 bits, so the tracked delay moves by at most 1/1024
+sample a ``clk_half`` cycle (1/512 sample a ``clk_qtr`` cycle, about 1/500 sample a sample at 1.0 GHz). That is a
+pace that the chips can follow over the longest occasion (`Dropped occasions`_). A loop gain that asks for more
+saturates there, and the loop then follows the path at that pace.
 
 An occasion updates ``D``, ``RATE`` and its tag together. A cleared ``TRACK_ENABLE`` stops the tracker at once up to
 the issue of an occasion's last chip, before any of them has changed, and from the issue on ``stopping_q`` holds the
@@ -260,6 +265,13 @@ start 5 samples below ``base_q`` + ``DELAY_INT``, and the buffer keeps 16 entrie
 overwritten. A chip that reaches ``margin`` 10 unissued is late (``chip_late``). Within the interface's rules for
 ``OCCASION_AT`` and ``OCCASION_PERIOD`` that happens only when its replica word has not come: the tracker requests each word as the one before it is used up, 32 chips ahead, and a
 ``rst_core_n`` reset holds the request until it ends (`Resets`_ in the Akialoa-TSU interface).
+
+The chips keep pace with the delay because of the bound on ``RATE`` (`Loop filter`_). The first chip of an occasion is
+issued at ``margin`` 0, and in each cycle ``margin`` gains a sample, if one arrives, and the delay's fall, and loses the
+chip issued. With a sample in every cycle it therefore grows by the fall alone, which is at most 2048 / 512 = 4
+samples over an occasion, so ``margin`` stays at 5 or below, one more for the rounding of ``DELAY_INT``. A cycle
+without a sample takes one off it, down to 0, and a rising delay only makes the chips wait for their samples. Between
+occasions the same bound keeps the fall far below the 38 samples that the beam switch allows (`Beam`_).
 
 A late chip drops its occasion. ``drop_q`` is set, no further chip is issued and no further word is requested. Once no
 read is outstanding (``pending_q`` clear), the tracker skips (``skip``). On that edge it empties the replica queue and
@@ -316,7 +328,7 @@ gives (Tracking, Occasion length and period).
 
 Every sample of the next occasion then comes from the new beam as long as ``DELAY_INT`` falls by fewer than 38 samples
 from one chip to the other. At the shortest period about 130 ``clk_half`` cycles lie between the two chips, so a fall
-of 38 samples needs a ``RATE`` below about -0.29 samples a cycle, far beyond any direct path. Entries written to the
+of 38 samples needs a ``RATE`` below about -0.29 samples a cycle, far beyond the loop filter's bound. Entries written to the
 buffer before the switch are not read by the next occasion, since its first chip waits for sample *p'* + 3 and reads
 the five entries below it. The first occasion after the start is covered in the same way, since ``OCCASION_AT`` lies
 at least 64 samples after the sample count at the start. That includes the start at the end of a ``clk_half`` reset

@@ -140,7 +140,12 @@ Runs
        the prompt power saturate, and ``DISC_SHIFT`` 3, then eight occasions of 16 chips at the shortest period of
        80 samples. Last, 13 occasions of 16 to 64 chips are stopped by a ``CONTROL`` write sampled at the edge after
        the sample that lies 0 to 12 samples past their last sample. Each must either complete, with its tag, ``TRACK_DISC`` and ``TRACK_RATE``, or leave
-       all three as they were, and ``TRACKING`` must be clear 100 cycles later.
+       all three as they were, and ``TRACKING`` must be clear 100 cycles later. After the ``clk_core`` reset cases,
+       three runs with a sample in every cycle and ``DISC_SHIFT`` 0 drive ``RATE`` to its bound: 2,048 chips at a
+       period of 3,072 samples with the path at lag 20.6 and ``KP_SHIFT`` 3, 512 chips with the path at 21.4 and
+       ``KP_SHIFT`` 8, and 512 chips at 20.6 with the integrator alone (``KP_SHIFT`` 0, ``KI_SHIFT`` 15).
+       ``TRACK_RATE`` must read the bound after the first occasion, the next three or five occasions must complete in
+       sequence with ``TRACKING`` set, and the tracked delay must end within 8 samples of lag 21.
      - Case d, Requests that meet (tracker rows), Tag
 
 Every first occasion after tracking starts is checked exactly, because the delay is ``PEAK_LAG`` and the rate zero

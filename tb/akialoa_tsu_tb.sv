@@ -2628,6 +2628,59 @@ module akialoa_tsu_tb;
       integ_len = 512;
     endtask
 
+    // Loop gains that drive RATE to its bound, with a sample in every cycle and the path on either side of
+    // PEAK_LAG. The chips must keep pace with the delay, so every occasion completes with its tag.
+    static task automatic check_rate_bound(longint capture_at, int lag);
+      int lengths [3] = '{2048, 512, 512};
+      int periods [3] = '{3072, 1024, 1024};
+      longint occasion;
+      logic [63:0] data;
+      real delay;
+      string what;
+      stream_gapless = 1'b1;
+      disc_shift = 0;
+      ki_shift = 15;
+      for (int c = 0; c < 3; c++) begin
+        stop_tracking();
+        integ_len = lengths[c];
+        kp_shift = c == 0 ? 3 : c == 1 ? 8 : 0;
+        ki_enable = c == 2;
+        if (c == 1) begin
+          synthesize_stream(lag, 4, 40);
+        end else begin
+          synthesize_stream(lag - 1, 6, 40);
+        end
+        wait_samples(sample_count + 1100);
+        baseline = lag * 256 + 60 + c;
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        what = $sformatf("RATE at its bound, INTEG_LEN %0d, KP_SHIFT %0d, KI_ENABLE %0d", integ_len, kp_shift,
+                         ki_enable);
+        start_tracking(occasion, periods[c]);
+        check_first_occasion(occasion, lag, what);
+        read_reg(REG_TRACK_RATE, data);
+        if (data[39:0] != (c == 1 ? 40'h00_3FFF_FFFF : 40'hFF_C000_0000)) begin
+          fail($sformatf("%s: TRACK_RATE %h after the first occasion, not at the bound", what, data));
+        end
+        for (int k = 1; k < (c == 0 ? 4 : 6); k++) begin
+          check_next_occasion(occasion + longint'(periods[c]) * k, k + 1, track_beam, delay, what);
+        end
+        expect_reg(REG_STATUS, 64'h1 << TRACKING, 64'h1 << TRACKING, $sformatf("%s: STATUS", what));
+        if (delay < lag - 8 || delay > lag + 8) begin
+          fail($sformatf("%s: tracked delay %0.4f left the path at %0d", what, delay, lag));
+        end
+      end
+      stop_tracking();
+      stream_gapless = 1'b0;
+      synthesize_stream(lag, 3, 40);
+      wait_samples(sample_count + 1100);
+      ki_enable = 1'b0;
+      ki_shift = 0;
+      kp_shift = 4;
+      disc_shift = 16;
+      integ_len = 512;
+      baseline = lag * 256;
+    endtask
+
     static task automatic test_tracking();
       logic [63:0] words [64];
       logic [31:0] expected [512];
@@ -2861,6 +2914,7 @@ module akialoa_tsu_tb;
       disc_shift = 16;
       baseline = lag * 256;
       check_core_reset_reads(capture_at, lag);
+      check_rate_bound(capture_at, lag);
       check_counters("at the end");
     endtask
 
