@@ -2681,6 +2681,89 @@ module akialoa_tsu_tb;
       baseline = lag * 256;
     endtask
 
+    // a loop filter sum just inside the upper rail or just past the lower one
+    static function automatic bit near_rail(longint sum);
+      return (sum >= 64'sd1073741820 && sum <= 64'sd1073741822) || (sum >= -64'sd1073741828 && sum <= -64'sd1073741825);
+    endfunction
+
+    // RATE and INTEG within four steps of either rail. The first occasion saturates INTEG through KI_SHIFT 15,
+    // and from the second on DISC_SHIFT 31 gives D of -1 or 0, with the path placed so that D is -1 at the second
+    // occasion. Each occasion's TRACK_RATE must follow the loop filter on the TRACK_DISC that it reads.
+    static task automatic check_rate_rails(longint capture_at, int lag);
+      longint occasion;
+      longint integ;
+      longint rate;
+      longint sum;
+      longint disc;
+      logic [63:0] data;
+      real delay;
+      int id;
+      int near;
+      string what;
+      integ_len = 16;
+      kp_shift = 0;
+      ki_enable = 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        stop_tracking();
+        disc_shift = 0;
+        ki_shift = 15;
+        if (c == 0) begin
+          synthesize_stream(lag, 2, 40);
+        end else begin
+          synthesize_stream(lag - 1, 3, 40);
+        end
+        wait_samples(sample_count + 1100);
+        baseline = lag * 256 + 70 + c;
+        occasion = aligned_occasion(capture_at, 150, 1024);
+        what = c == 0 ? "RATE past the upper rail" : "RATE past the lower rail";
+        start_tracking(occasion, 256);
+        check_first_occasion(occasion, lag, what);
+        read_reg(REG_TRACK_DISC, data);
+        disc = longint'($signed(data[31:0]));
+        integ = saturate(disc <<< ki_shift, 31);
+        if (integ != (c == 0 ? 64'sd1073741823 : -64'sd1073741824)) begin
+          fail($sformatf("bench: %s: the first occasion's D %0d leaves INTEG off the rail", what, disc));
+        end
+        disc_shift = 31;
+        ki_shift = 0;
+        id = send_write(REG_TRACK_CONFIG, track_config_data());
+        wait_packet(id);
+        if (packet_count[id] >= occasion + 256 + lag - 2) begin
+          fail($sformatf("bench: %s: the write of DISC_SHIFT 31 came after the second occasion began", what));
+        end
+        near = 0;
+        for (int k = 1; k < 5; k++) begin
+          check_next_occasion(occasion + 256 * k, k + 1, track_beam, delay, what);
+          read_reg(REG_TRACK_DISC, data);
+          disc = longint'($signed(data[31:0]));
+          sum = integ + disc;
+          if (near_rail(sum)) near++;
+          integ = saturate(sum, 31);
+          sum = integ + disc;
+          if (near_rail(sum)) near++;
+          rate = saturate(sum, 31);
+          read_reg(REG_TRACK_RATE, data);
+          if (data[39:0] != rate[39:0]) begin
+            fail($sformatf("%s: occasion %0d with D %0d gives TRACK_RATE %h, expected %h", what, k + 1, disc,
+                           data[39:0], rate[39:0]));
+          end
+        end
+        if (near == 0) begin
+          fail($sformatf("bench: %s: no sum came within 4 of the rail", what));
+        end
+        note($sformatf("%s: %0d sums within 4 of the rail, INTEG %0d at the end", what, near, integ));
+      end
+      stop_tracking();
+      synthesize_stream(lag, 3, 40);
+      wait_samples(sample_count + 1100);
+      ki_enable = 1'b0;
+      ki_shift = 0;
+      kp_shift = 4;
+      disc_shift = 16;
+      integ_len = 512;
+      baseline = lag * 256;
+    endtask
+
     static task automatic test_tracking();
       logic [63:0] words [64];
       logic [31:0] expected [512];
@@ -2915,6 +2998,7 @@ module akialoa_tsu_tb;
       baseline = lag * 256;
       check_core_reset_reads(capture_at, lag);
       check_rate_bound(capture_at, lag);
+      check_rate_rails(capture_at, lag);
       check_counters("at the end");
     endtask
 
