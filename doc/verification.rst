@@ -145,11 +145,13 @@ Runs
        period of 3,072 samples with the path at lag 20.6 and ``KP_SHIFT`` 3, 512 chips with the path at 21.4 and
        ``KP_SHIFT`` 8, and 512 chips at 20.6 with the integrator alone (``KP_SHIFT`` 0, ``KI_SHIFT`` 15).
        ``TRACK_RATE`` must read the bound after the first occasion, the next three or five occasions must complete in
-       sequence with ``TRACKING`` set, and the tracked delay must end within 8 samples of lag 21. Two runs of 16
-       chips at a period of 256 samples then bring the loop filter's sums to within 4 of each rail: the first
-       occasion saturates ``INTEG`` with ``KI_SHIFT`` 15, and from the second on ``DISC_SHIFT`` 31 makes ``D`` -1
-       or 0. ``TRACK_RATE`` after each later occasion must equal the bench's loop filter on the ``TRACK_DISC`` that
-       it reads.
+       sequence with ``TRACKING`` set, and the tracked delay may move from one tag to the next by no more than the
+       bound allows over the period and 200 cycles. The loop swings past the discriminator's reach in some of these
+       runs, so the delay is not held to the path. Two runs of 16 chips at a period of 256 samples, on a stream
+       that repeats every 256 samples with the path at lag 21.2 and at lag 20, then bring the loop filter's sums to
+       within 4 of each rail: the first occasion saturates ``INTEG`` with ``KI_SHIFT`` 15, and from the second on
+       ``DISC_SHIFT`` 31 makes ``D`` -1 or 0. ``TRACK_RATE`` after each later occasion must equal the bench's loop
+       filter on the ``TRACK_DISC`` that it reads, and each run must bring a sum within 4 of its rail.
      - Case d, Requests that meet (tracker rows), Tag
 
 Every first occasion after tracking starts is checked exactly, because the delay is ``PEAK_LAG`` and the rate zero

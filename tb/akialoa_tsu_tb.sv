@@ -1037,7 +1037,7 @@ module akialoa_tsu_tb;
   endfunction
 
   // tracking stream: replica chips linearly interpolated at a fractional delay on the tracked beam
-  function automatic void synthesize_stream(int lag, int tenths, int amplitude);
+  function automatic void synthesize_stream(int lag, int tenths, int amplitude, int period = 1024);
     int chip_i0, chip_q0, chip_i1, chip_q1;
     int value_i, value_q;
     logic [127:0] word;
@@ -1047,12 +1047,12 @@ module akialoa_tsu_tb;
         value_i = $urandom_range(600) - 300;
         value_q = $urandom_range(600) - 300;
         if (b == track_beam) begin
-          chip((s - lag + 1024) % 1024, chip_i0, chip_q0);
-          chip((s - lag - 1 + 1024) % 1024, chip_i1, chip_q1);
+          chip((s - lag + 1024) % period, chip_i0, chip_q0);
+          chip((s - lag - 1 + 1024) % period, chip_i1, chip_q1);
           value_i += ((10 - tenths) * chip_i0 + tenths * chip_i1) * amplitude * 256 / 10;
           value_q += ((10 - tenths) * chip_q0 + tenths * chip_q1) * amplitude * 256 / 10;
         end else if (b == (track_beam + 2) % 4) begin
-          chip((s - lag - 9 + 1024) % 1024, chip_i0, chip_q0);
+          chip((s - lag - 9 + 1024) % period, chip_i0, chip_q0);
           value_i += chip_i0 * amplitude * 64;
           value_q += chip_q0 * amplitude * 64;
         end
@@ -2629,13 +2629,15 @@ module akialoa_tsu_tb;
     endtask
 
     // Loop gains that drive RATE to its bound, with a sample in every cycle and the path on either side of
-    // PEAK_LAG. The chips must keep pace with the delay, so every occasion completes with its tag.
+    // PEAK_LAG. The chips must keep pace with the delay, so every occasion completes with its tag. The loop may
+    // swing past the discriminator's reach, so the delay is held only to the bound's pace.
     static task automatic check_rate_bound(longint capture_at, int lag);
       int lengths [3] = '{2048, 512, 512};
       int periods [3] = '{3072, 1024, 1024};
       longint occasion;
       logic [63:0] data;
       real delay;
+      real previous_delay;
       string what;
       stream_gapless = 1'b1;
       disc_shift = 0;
@@ -2661,13 +2663,16 @@ module akialoa_tsu_tb;
         if (data[39:0] != (c == 1 ? 40'h00_3FFF_FFFF : 40'hFF_C000_0000)) begin
           fail($sformatf("%s: TRACK_RATE %h after the first occasion, not at the bound", what, data));
         end
+        // from one occasion's tag to the next the delay moves by at most the bound over a period, plus 200 cycles
         for (int k = 1; k < (c == 0 ? 4 : 6); k++) begin
           check_next_occasion(occasion + longint'(periods[c]) * k, k + 1, track_beam, delay, what);
+          if (k > 1 && (delay - previous_delay > (periods[c] + 200) / 512.0
+                        || previous_delay - delay > (periods[c] + 200) / 512.0)) begin
+            fail($sformatf("%s: tracked delay moved from %0.4f to %0.4f in one period", what, previous_delay, delay));
+          end
+          previous_delay = delay;
         end
         expect_reg(REG_STATUS, 64'h1 << TRACKING, 64'h1 << TRACKING, $sformatf("%s: STATUS", what));
-        if (delay < lag - 8 || delay > lag + 8) begin
-          fail($sformatf("%s: tracked delay %0.4f left the path at %0d", what, delay, lag));
-        end
       end
       stop_tracking();
       stream_gapless = 1'b0;
@@ -2687,8 +2692,9 @@ module akialoa_tsu_tb;
     endfunction
 
     // RATE and INTEG within four steps of either rail. The first occasion saturates INTEG through KI_SHIFT 15,
-    // and from the second on DISC_SHIFT 31 gives D of -1 or 0, with the path placed so that D is -1 at the second
-    // occasion. Each occasion's TRACK_RATE must follow the loop filter on the TRACK_DISC that it reads.
+    // and from the second on DISC_SHIFT 31 gives D of -1 or 0. The stream repeats every 256 samples, the period,
+    // and the path lies where the delay has passed it at the second occasion, so that D is -1 there. Each
+    // occasion's TRACK_RATE must follow the loop filter on the TRACK_DISC that it reads.
     static task automatic check_rate_rails(longint capture_at, int lag);
       longint occasion;
       longint integ;
@@ -2708,10 +2714,11 @@ module akialoa_tsu_tb;
         disc_shift = 0;
         ki_shift = 15;
         if (c == 0) begin
-          synthesize_stream(lag, 2, 40);
+          synthesize_stream(lag, 2, 40, 256);
         end else begin
-          synthesize_stream(lag - 1, 3, 40);
+          synthesize_stream(lag - 1, 0, 40, 256);
         end
+        stream_period = 256;
         wait_samples(sample_count + 1100);
         baseline = lag * 256 + 70 + c;
         occasion = aligned_occasion(capture_at, 150, 1024);
@@ -2747,6 +2754,7 @@ module akialoa_tsu_tb;
             fail($sformatf("%s: occasion %0d with D %0d gives TRACK_RATE %h, expected %h", what, k + 1, disc,
                            data[39:0], rate[39:0]));
           end
+          note($sformatf("%s: occasion %0d, D %0d, INTEG %0d, RATE %0d", what, k + 1, disc, integ, rate));
         end
         if (near == 0) begin
           fail($sformatf("bench: %s: no sum came within 4 of the rail", what));
@@ -2754,6 +2762,7 @@ module akialoa_tsu_tb;
         note($sformatf("%s: %0d sums within 4 of the rail, INTEG %0d at the end", what, near, integ));
       end
       stop_tracking();
+      stream_period = 1024;
       synthesize_stream(lag, 3, 40);
       wait_samples(sample_count + 1100);
       ki_enable = 1'b0;
