@@ -477,3 +477,14 @@ stage did not produce the figure.
      - 0
      - 7,789.0 um2 of cells, 58.1%
      - ``tracker-drop.rst``
+   * - RTL of commit a839417 (rate bound) at 833.3 ps, ``make eco`` from an empty build folder with the scripts of
+       4d6613d, sign-off at both grades
+     - ECO database, sign-off at 1.0 GHz (all but ``rtl``, a ``tool:`` row) and 1.2 GHz, project scripts, clock
+       report passed
+     - +125.0 at 1.0 GHz, -41.7 at 1.2 GHz
+     - -229.7 at 1.2 GHz
+     - +11.6 (+32.9 at SS)
+     - 0
+     - 0
+     - 7,750.0 um2 of cells, 57.9%
+     - ``rate-bound.rst``

@@ -1,36 +1,36 @@
 name,figure,value
 akialoa_tsu,bench_latency_qtr_cycles,3
 akialoa_tsu,bench_pass_cycles,512
-akialoa_tsu,cell_area_um2,7789
+akialoa_tsu,cell_area_um2,7749.98
 akialoa_tsu,core_area_um2,25031.8
 akialoa_tsu,die_area_um2,26051.3
 akialoa_tsu,excepted_endpoints,20
 akialoa_tsu,exceptions,9
-akialoa_tsu,hold_slack_ns,0.00711
+akialoa_tsu,hold_slack_ns,0.011604
 akialoa_tsu,latency_spread_qtr_cycles,0
 akialoa_tsu,max_delays_ns,1
 akialoa_tsu,period_ns,1
-akialoa_tsu,power_mw,118.804
-akialoa_tsu,setup_slack_ns,0.134489
-akialoa_tsu,synth_cells,50545
-akialoa_tsu,timed_endpoints,36468
-akialoa_tsu,wire_length_um,364224
+akialoa_tsu,power_mw,118.824
+akialoa_tsu,setup_slack_ns,0.124954
+akialoa_tsu,synth_cells,50318
+akialoa_tsu,timed_endpoints,36480
+akialoa_tsu,wire_length_um,369610
 akialoa_tsu-1g2,bench_latency_qtr_cycles,3
 akialoa_tsu-1g2,bench_pass_cycles,512
-akialoa_tsu-1g2,cell_area_um2,7789
+akialoa_tsu-1g2,cell_area_um2,7749.98
 akialoa_tsu-1g2,core_area_um2,25031.8
 akialoa_tsu-1g2,die_area_um2,26051.3
 akialoa_tsu-1g2,excepted_endpoints,20
 akialoa_tsu-1g2,exceptions,9
-akialoa_tsu-1g2,hold_slack_ns,0.00711
+akialoa_tsu-1g2,hold_slack_ns,0.011604
 akialoa_tsu-1g2,latency_spread_qtr_cycles,0
 akialoa_tsu-1g2,max_delays_ns,1.8333
 akialoa_tsu-1g2,period_ns,0.8333
-akialoa_tsu-1g2,power_mw,133.787
-akialoa_tsu-1g2,setup_slack_ns,-0.032211
-akialoa_tsu-1g2,synth_cells,50545
-akialoa_tsu-1g2,timed_endpoints,36468
-akialoa_tsu-1g2,wire_length_um,364224
+akialoa_tsu-1g2,power_mw,133.813
+akialoa_tsu-1g2,setup_slack_ns,-0.041746
+akialoa_tsu-1g2,synth_cells,50318
+akialoa_tsu-1g2,timed_endpoints,36480
+akialoa_tsu-1g2,wire_length_um,369610
 akialoa_tsu_beam_tag,bench_latency_qtr_cycles,3
 akialoa_tsu_beam_tag,bench_pass_cycles,512
 akialoa_tsu_beam_tag,cell_area_um2,7606.46

@@ -1,0 +1,178 @@
+Layout and ECO stage of the RTL with the loop filter's rate bound, commit a839417
+=================================================================================
+
+The RTL of commit a839417, in which the loop filter holds ``RATE`` and ``INTEG`` from -2^30 to 2^30 - 1 (Akialoa-TSU
+specification, Loop filter), was built from synthesis to GDS and through the ECO stage with ``make eco THREADS=8
+FLOW_THREADS=8`` into a build folder that started empty (16:18 to 19:39 UTC), from a worktree of that commit. The flow
+and ECO scripts are those of commit 4d6613d, unchanged since. The flow shared the machine with the bench, the mutants,
+``make rtl-proof`` and ``make ci`` on three or four threads. The sign-off and the project's scripts ran on the ECO
+stage's database from worktrees of commits 09bedff and f296fd5, which change only the bench and the documents.
+
+.. image:: rate-bound.png
+   :width: 600
+
+The picture shows the ECO stage's database.
+
+Flow stages
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS, ``func``, 833.3 ps
+     - Hold
+     - Note
+   * - Synthesis
+     - -
+     - -
+     - 50,338 cells (50,565 for the RTL of commit 196638d); ``make rtl-proof`` on this netlist passed (outputs
+       266/266, registers 6,036/6,036, clocks 6,036/6,036, macro inputs 2,602/2,602, 255/255 constants and copies)
+   * - Tree stage balance (placement estimates)
+     - -
+     - -
+     - means 224 / 312 / 309 ps before, 309 / 312 / 309 ps after 4 root buffers; 204 trim buffers
+   * - Hold stage at FF
+     - -
+     - no delay cell needed
+     -
+   * - Global route, last setup stage
+     - -59.5 ps
+     - -
+     - no overflow
+   * - Detailed route and final report
+     - -41.7 ps (TNS -238.2 ps)
+     - -
+     - 0 violations after the detailed route (37.8 minutes), 577,103 vias
+
+ECO stage
+---------
+
+The balance round added no root buffer (means 306.0 / 311.3 / 314.5 ps). The late step took one of the trim stage's
+delay buffers off ``clk_core``'s latest sink, and the speed step then resized one trunk buffer, which is the first time
+the speed step has acted inside the ECO stage::
+
+   [INFO FLW-0989] eco late: clk_core latest sink u_correlator.profile_data[31]$_SDFFCE_PP0P_/CLK at 346.8 ps
+                   (aim 342.0), clock_pad_127 taken out
+   [INFO FLW-1032] eco late: clk_core latest sink g_window[5].u_window.u_macro/rclk at 343.5 ps (aim 342.0),
+                   clock_trunk_clk_core_free_5 BUFx12_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL: 335.9 ps, skew 76.9 ps,
+                   worst crossing 68.3 ps
+
+No pair needed the crossing step, and every domain was within the leaf skew step's 78 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - After
+   * - Shift hold, FF
+     - hold -3.3 ps
+     - hold +10.3 ps
+   * - Func hold, FF (routes the changes)
+     - setup +98.6 ps, hold -11.2 ps
+     - setup +97.6 ps, hold +11.6 ps; 1,961 nets routed from their guides, 0 violations
+   * - Check, SS, func
+     - setup -41.9 ps (833.3 ps), hold -7.3 ps
+     - setup -41.7 ps, hold +29.6 ps; 54 nets routed, 0 violations
+   * - Check, FF, shift and func
+     - hold +11.6 ps in each
+     - unchanged
+   * - Final, SS, func (setup margin 10 ps)
+     - setup -41.7 ps, hold +29.6 ps
+     - unchanged; 4 nets routed, 0 violations
+   * - Final, FF, func
+     - setup +76.1 ps, hold +11.6 ps
+     - unchanged
+
+Hold repair at SS in the check round left one endpoint under its margin (RSZ-0064 on ``u_config.address_a_q[10]``'s
+scan input) before the route, which then read +29.6 ps. Setup repair by sizing and Vt moved nothing at 833.3 ps.
+
+Clock report (``tools/clock_report.tcl``) on the final database with its SPEF::
+
+   clock       sinks  earliest    latest      mean  credit    skew  limit  insertion  limit  result
+   clk_core     2997     265.1     348.0     329.5     5.1    77.8     80      348.0    350  PASS
+   clk_half     2071     274.2     350.2     336.9    19.3    56.7     80      350.2    420  PASS
+   clk_qtr      1222     272.3     357.8     338.9    22.5    63.0     80      357.8    420  PASS
+
+   rank    spread late       launch  capture   crpr   spread   capture   launch   crpr   spread  from       to
+       1     68.2 capture     335.0    306.6    5.1     23.3     357.4    284.1    5.1     68.2  clk_half   clk_qtr
+             u_tracker.prompt_power[28]$_SDFFE_PP0P_/CLK / u_config.read_data_b_q[60]$_SDFF_PN0_/D
+   Pairs: 3585, over 80 ps: 0.
+   Utilization  57.9% (7896.5 um2 of standard cells and 6601.1 um2 of macros in 25031.8 um2 of core)
+   SLVT         3.9% (2277 of 58471 standard cells), limit 32%  PASS
+   CLOCK REPORT PASS
+
+Every domain's insertion, skew and crossing spread is within its limit: ``clk_core``'s latest sink at 348.0 ps against
+350 ps, its skew 77.8 ps against 80 ps, and the worst of the 3,585 pairs 68.2 ps against 80 ps (75.8 ps on the
+layout of commit 196638d's RTL).
+
+Sign-off
+--------
+
+The first sign-off at 1.0 GHz (``signoff run signoff/akialoa_tsu.toml -D final=eco -j 4 --record``, signoff 1.6d,
+19:39 to 20:23 UTC, from the worktree of commit 09bedff) failed ``gatesim``: the bench's new rail runs found no sum
+near the lower rail from seeds 2 and 3, on the synthesized and the final netlist alike::
+
+   fail synth/test=tracking: fails from seed2, seed3: BENCH FAIL, after: 476163.5 ns ERROR bench: RATE past the
+        lower rail: no sum came within 4 of the rail
+
+The rail runs read occasions 256 samples apart from a stream that repeated every 1,024 samples, so their later
+occasions met uncorrelated samples. Commit f296fd5 repeats the stream with the period and moves the lower path, and
+holds ``check_rate_bound``'s delay to the bound's pace rather than to the path, which the loop at the bound can leave
+(7.18 samples at seed 3 on the RTL). The tracking test then passed on the RTL from seeds 1 to 10. Every other check
+of that first run passed but ``rtl``.
+
+Sign-off at 1.0 GHz again, from the worktree of commit f296fd5 (same command, ``--out build/signoff/full_r2``, 20:15
+to 20:56 UTC)::
+
+   SIGNOFF OPEN akialoa_tsu (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS / TT / FF, ``func``
+     - +125.0 / +213.0 / +236.0 ps (``u_peak.scaled[1]`` into ``u_peak.total[31]`` at SS)
+   * - Hold at SS / TT / FF, ``func`` and ``shift``
+     - +32.9 / +21.0 / +11.6 ps (``u_tracker.u_squarer.low_square_q[13]`` into ``u_tracker.prompt_power[16]``'s
+       scan input at FF)
+   * - Clock slew, port skew
+     - 58.2 ps at TT (limit 60, ``u_ingress.packet_word[123]``); port skew at SS 16.1 / 9.3 / 18.0 ps (``clk_core`` /
+       ``clk_half`` / ``clk_qtr``)
+   * - Power, IR drop
+     - 118.82 mW at SS on the workload; 2.14%
+   * - Cells, area, wires
+     - 50,318 synthesized (46,531 logic), 58,471 placed, 7,750.0 um2 of cells, 57.9% of the core, 369,610 um of wire,
+       577,608 vias, 0 router violations, 0 DRC violations
+   * - Bench, coverage, mutants
+     - 14 of 14 items, 878 of 878 lines and 342 of 342 branches, 28 of 30 and 18 of 20 (the known four survivors;
+       mutant 24, on the upper rail's compare, caught by the tracking run)
+   * - ``gatesim``, ``equiv``
+     - passed: the bench on the synthesized and final netlists from three random starts and all ones (22 of 22
+       items); the final netlist proved equal to the synthesized one
+
+``rtl`` reported 3,161 of 5,955 registers' next states and 20 of 2,572 macro inputs differing from the RTL over random
+cycles, first ``u_correlator.group_q[1][2]`` and ``[2][2]``, as on the earlier layouts. Its row in ``signoff/pending``
+begins with ``tool:``. ``make rtl-proof``, which stands in for it, passed on this RTL's synthesized netlist.
+
+Sign-off at 1.2 GHz of the same database (``signoff run signoff/akialoa_tsu_1g2.toml -D final=eco -j 4 --record
+--out build/signoff/full_1g2_r2``, from the worktree of commit f296fd5, 20:15 to 20:55 UTC; a first run from 19:39 was
+stopped when the bench was changed)::
+
+   SIGNOFF OPEN akialoa_tsu-1g2 (not signed off): 26 passed; open: rtl, slack; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   slack  setup/func/SS: -0.041746 ns (at least 0), u_peak.scaled[1]$_SDFF_PP1_/QN to u_peak.total[31]$_DFFE_PP_/D;
+          9 of 14842 endpoints miss, by 0.2297 ns in all
+
+Setup at TT and FF is +46.3 and +69.3 ps, hold as at 1.0 GHz, power 133.81 mW at SS and IR drop 2.49%. The record
+check wrote both runs' figures to ``runs/signoff.csv``.
+
+The project's scripts on the same database, from the worktree of commit 09bedff (19:39 to 20:03 UTC): the clock
+report passed (above); the scan shift simulation passed on all 8 chains (783 or 784 flops, 1,569 or 1,570 bits each,
+0 wrong), and its broken link case failed chain 7 alone, as it must; the four-state bench passed with the netlist's
+results equal to the RTL's, and ``phase_netlist_fourstate`` failed with ``PEAK x`` as its listed miss states; the
+floorplan check (6,265 scan flops on 8 chains), both spare reports (as built, and with release 2.1's 13 cells taken)
+and the clock level breakdown passed.
