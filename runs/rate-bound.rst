@@ -176,3 +176,50 @@ report passed (above); the scan shift simulation passed on all 8 chains (783 or 
 results equal to the RTL's, and ``phase_netlist_fourstate`` failed with ``PEAK x`` as its listed miss states; the
 floorplan check (6,265 scan flops on 8 chains), both spare reports (as built, and with release 2.1's 13 cells taken)
 and the clock level breakdown passed.
+
+Hand-off and integration trial
+------------------------------
+
+The hand-offs of both grades ran side by side on three threads each (``make handoff`` with ``HANDOFF_PERIOD`` 833.3
+into ``build/handoff`` and 1000 into ``build/handoff_1g0``, 19:39 to 21:17 UTC, from the worktree of commit 09bedff).
+Both passed and wrote 23 views each. Power in ``func`` with the workload's activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - SS
+     - TT
+     - FF
+     - Spare cells at SS / TT / FF
+   * - 1.0 GHz
+     - 118.83 mW
+     - 120.07 mW
+     - 124.18 mW
+     - 0.14 / 0.15 / 0.19 mW
+   * - 1.2 GHz
+     - 133.82 mW
+     - 135.47 mW
+     - 140.41 mW
+     - 0.16 / 0.18 / 0.23 mW
+
+In the block's own timing at 1.2 GHz, ingress hold at the ``clk_core`` pin edge is +13.3 ps at FF (``ingress_data``).
+
+The integration trial (``tests/integration/run.sh build/handoff``, 21:17 to 21:36 UTC) failed::
+
+   integration: SS: 4 pins beyond the abstracts' limits: tsu0/ingress_valid tsu1/ingress_valid tsu2/ingress_valid
+                tsu3/ingress_valid
+   integration: FAIL func at SS, driven by BUFx2_ASAP7_75t_L, loaded with 5, 1 of 92 port group figures or checks
+                out of tolerance (5.0 ps)
+   integration: FAIL
+
+The same holds for ``shift`` and for 30 fF, so 4 of the 30 tables over the range fail; the flat tables, the other
+26 and all seven negative cases behave as they must. ``ingress_valid``'s capacitance in the SS abstract is 2.66 fF,
+against 1.96 fF in the views of commit 196638d's layout, and a ``BUFx2`` at SS then drives it past the abstract's
+``max_transition`` of 20 ps. Why the pin's load grew in this layout was not looked into; the trial is open.
+
+Not run
+-------
+
+``make signoff`` from a clean checkout was not run on this RTL, and ``signoff run --release`` was not run. The clock
+slew of 58.2 ps at TT against 60 ps (38.0 ps on the previous layout) was not looked into.
