@@ -20,10 +20,12 @@ set ::clock_tree_built [expr {$::env(HANDOFF_STAGE) eq "routed"}]
 read_sdc $::env(HANDOFF_SDC)
 
 # Table indices, transitions in ps and loads in fF. The clock and load indices are the kit's own table breakpoints.
-# BUFx2_ASAP7_75t_L to BUFx8_ASAP7_75t_L make 9.6 to 68 ps at the clock pins and 4.4 to 15 ps at the data pins
-# over the three corners, and the outputs are specified for 5 to 30 fF.
+# The inputs are specified for drivers from BUFx2_ASAP7_75t_L to BUFx8_ASAP7_75t_L and the outputs for 5 to 30 fF.
+# The data index reaches 40 ps: BUFx2_ASAP7_75t_L at SS drives an input of 2.5 fF or more past 20 ps, the last point
+# of an index that ended there, and ingress_valid of the layout of commit a839417's RTL takes 2.66 fF at SS (its first
+# cell lies 11.4 um from the pin), so the integration trial found it beyond the abstract's max_transition.
 set clock_transitions {5 10 20 40 80}
-set data_transitions {4 10 20}
+set data_transitions {4 10 20 40}
 set loads {1.44 2.88 5.76 11.52 23.04 46.08}
 set load_limit 30
 

@@ -121,6 +121,22 @@ with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoin
 with_output_to_variable limit_text { report_check_types -max_slew -max_capacitance -violators }
 set beyond [regexp -all -line -inline {^tsu\d/\S+(?=\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $limit_text]
 
+# the largest transition at tsu0's clock pins and at its other inputs (scan_mode is a constant in both modes), which
+# the abstract's indices must span
+set transitions {clock {0 -} data {0 -}}
+dict for {port width} $widths {
+    if {[dict get $directions $port] ne "input" || $port in $static} continue
+    set kind [expr {$port in {clk_core scan_clk} ? "clock" : "data"}]
+    foreach pin [get_pins [expr {$width ? "tsu0/$port\[*\]" : "tsu0/$port"}]] {
+        set value [expr {[get_property $pin slew_max] * 1.0}]
+        if {$value > [lindex [dict get $transitions $kind] 0]} {
+            dict set transitions $kind [list $value [get_full_name $pin]]
+        }
+    }
+}
+set transition_text [format "largest transition %.1f ps at a clock pin (%s), %.1f ps at a data pin (%s)" \
+    {*}[dict get $transitions clock] {*}[dict get $transitions data]]
+
 # worst slack of each instance's port groups, setup and hold
 set figures {}
 foreach port [get_ports *] {
@@ -218,8 +234,8 @@ if {[regexp {Warning|unconstrained|no clock} $setup_text]} {
 }
 if {$failures} {
     puts "integration: FAIL $mode at $corner$variant, $failures of $compared port group figures or checks out of\
-        tolerance ($tolerance ps)"
+        tolerance ($tolerance ps), $transition_text"
     exit 1
 }
 puts "integration: PASS $mode at $corner$variant, $compared port group figures within $tolerance ps of the block's,\
-    every port constrained"
+    every port constrained, $transition_text"
