@@ -269,8 +269,8 @@ Every arc is a table, measured on the routed database with its extracted parasit
 corner and mode. Setup and hold arcs are indexed by the transition at the clock pin (``clk_core`` in ``func``,
 ``scan_clk`` in ``shift``) and by the transition at the data pin. Clock-to-output arcs and output transitions are
 indexed by the transition at the clock pin and the load on the output. The clock pin's minimum and maximum tree paths
-are tables over its transition. The clock transitions are 5, 10, 20, 40 and 80 ps, the data transitions 4, 10 and 20
-ps, and the loads 1.44, 2.88, 5.76, 11.52, 23.04 and 46.08 fF, the kit's own breakpoints. Each input carries the
+are tables over its transition. The clock transitions are 5, 10, 20, 40 and 80 ps, the data transitions 4, 10, 20 and
+40 ps, and the loads 1.44, 2.88, 5.76, 11.52, 23.04 and 46.08 fF, the kit's own breakpoints. Each input carries the
 capacitance of its routed net and loads, each timed input the last point of its index as its ``max_transition``, and
 each output a ``max_capacitance`` of 30 fF. The driving cell itself is left out of the arcs, and the top level adds the
 delay of its own driver into the pin capacitance that the abstract gives. Outputs ``egress_tag[31:29]`` are tied low in
@@ -278,12 +278,14 @@ the layout and have no arc (``egress_tag[31:28]`` in release 2.0, before ``SATUR
 for hold, read with ``read_liberty -max`` and ``-min``.
 
 The arcs hold for any driver from ``BUFx2_ASAP7_75t_L`` to ``BUFx8_ASAP7_75t_L`` at every input, the clock pins
-included, and for any load from 5 to 30 fF at every output. Over the three corners these drivers make 9.6 to 68 ps at
-the clock pins and 4.4 to 15 ps at the data pins. The integration trial times the block's netlist and the four-instance
-top level with the same driver and load at the four corners of this range, at SS, TT and FF in both modes (`Checks`_).
-The table gives the largest difference in either direction between a port group figure of the top level and the block's
-(ps), over 5 fF and 30 fF. The SS and FF figures are from the release run. TT was first timed in a later run of the
-trial on the release run's hand-off views, which gave the same SS and FF figures.
+included, and for any load from 5 to 30 fF at every output. On the views of the layout of commit a839417's RTL these
+drivers make at most 57.4 ps at the clock pins (``scan_clk``) and at most 20.5 ps at the data pins (``ingress_valid``,
+2.66 fF at SS), both behind ``BUFx2_ASAP7_75t_L`` at SS, as the integration trial on that layout's hand-off views of
+commit 122486b reports them. The integration trial times the block's netlist and the four-instance top level with the
+same driver and load at the four corners of this range, at SS, TT and FF in both modes (`Checks`_). The table gives the
+largest difference in either direction between a port group figure of the top level and the block's (ps), over 5 fF and
+30 fF. The SS and FF figures are from the release run. TT was first timed in a later run of the trial on the release
+run's hand-off views, which gave the same SS and FF figures.
 
 .. list-table::
    :header-rows: 1

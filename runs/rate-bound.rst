@@ -213,13 +213,73 @@ The integration trial (``tests/integration/run.sh build/handoff``, 21:17 to 21:3
                 out of tolerance (5.0 ps)
    integration: FAIL
 
-The same holds for ``shift`` and for 30 fF, so 4 of the 30 tables over the range fail; the flat tables, the other
-26 and all seven negative cases behave as they must. ``ingress_valid``'s capacitance in the SS abstract is 2.66 fF,
-against 1.96 fF in the views of commit 196638d's layout, and a ``BUFx2`` at SS then drives it past the abstract's
-``max_transition`` of 20 ps. Why the pin's load grew in this layout was not looked into; the trial is open.
+The same held for ``shift`` and for 30 fF, so 4 of the 24 tables over the range failed (the record of that run first
+said 4 of 30); the nominal and flat tables, the other 20 and all seven negative cases behaved as they must. ``ingress_valid``'s capacitance in the SS abstract is 2.66 fF,
+against 1.96 fF in the views of commit 196638d's layout, and a ``BUFx2`` at SS then drove it past the abstract's
+``max_transition`` of 20 ps, the last point of the data transition index.
+
+Cause: ``ingress_valid`` drives one cell, the flow's hold buffer ``hold14648`` (``HB4xp67_ASAP7_75t_L``), which the flow
+placed 11.4 um from the pin (read from the ECO stage's ``6_final.odb``, which has it where the flow's own
+``6_final.odb`` has it). The hold buffers (also ``HB4xp67_ASAP7_75t_L``) of the 128 ``ingress_data`` inputs lie 2.3 to
+9.6 um from their pins (centre to centre), and the next largest data input capacitances at SS are 2.48 fF
+(``scan_in[7]``, whose first cell is a ``BUFx12f``) and 1.64 fF (``ingress_data[34]``). With the pin capacitance lumped
+as the top level reads it, ``BUFx2_ASAP7_75t_L`` makes 20.5 ps at ``ingress_valid`` at SS. The layout is within every
+limit of the sign-off; the abstract's index was too short for the drivers that the integration notes state. Commit
+122486b extends the abstracts' data transition index to 4, 10, 20 and 40 ps, so that each timed input carries 40 ps as
+its ``max_transition``, and has each top-level session of the trial name the largest transition at tsu0's clock pins and
+at its other inputs. The layout was not changed.
+
+The hand-offs of both grades again, from commit 122486b on the same database (``make handoff`` with
+``HANDOFF_PERIOD`` 833.3 into ``build/handoff`` and 1000 into ``build/handoff_1g0``, ``HANDOFF_THREADS=6`` each, side
+by side, 22:13 UTC to 23:36 UTC for 1.2 GHz and 23:54 UTC for 1.0 GHz): both passed with 23 views each. Power, spare
+cells' share and ingress hold at the pin edge are as in the table above, to the 0.01 mW and 0.1 ps.
+
+The integration trial on the 1.2 GHz views (``tests/integration/run.sh build/handoff``, 23:36 to 23:54 UTC) passed::
+
+   integration: PASS func at SS, driven by BUFx2_ASAP7_75t_L, loaded with 5, 92 port group figures within 5.0 ps of
+                the block's, every port constrained, largest transition 57.4 ps at a clock pin (tsu0/scan_clk), 20.5
+                ps at a data pin (tsu0/ingress_valid)
+   integration: PASS, clk_core at 833.3 ps
+
+All 6 nominal tables, 6 flat tables and 24 range tables passed and all seven negative cases failed as they must. The
+largest transitions behind ``BUFx2_ASAP7_75t_L`` are 57.4 / 37.7 / 27.5 ps at a clock pin (``scan_clk``) and 20.5 /
+13.7 / 10.7 ps at a data pin at SS / TT / FF (``ingress_valid`` at SS and TT, ``scan_in[7]`` at FF); behind
+``BUFx8_ASAP7_75t_L`` 22.4 / 15.4 / 11.8 ps and 14.0 / 9.2 / 7.2 ps. The largest difference between the top level and
+the block over the range, in either direction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - ``BUFx2_ASAP7_75t_L``
+     - ``BUFx8_ASAP7_75t_L``
+   * - ``func``
+     - SS / TT / FF
+     - 2.7 / 2.6 / 2.5
+     - 1.7 / 1.7 / 1.6
+   * - ``shift``
+     - SS / TT / FF
+     - 5.0 / 4.2 / 3.7
+     - 3.4 / 2.9 / 2.3
+
+The largest, 5.0 ps of the 5 ps tolerance, is the hold of ``egress_valid`` in ``shift`` at SS behind
+``BUFx2_ASAP7_75t_L`` with 30 fF (185.6 ps at the top level against 180.6 ps in the block, the top level optimistic);
+the first trial on this database read the same. It is the ``scan_clk`` pin's ramp against the driven net that the
+integration notes describe, larger here than the 4.5 ps of release 2.0's views.
+
+The sign-off's ``rtl`` check was run again on the same database (``signoff run signoff/akialoa_tsu.toml -D final=eco
+-j 2 --only rtl``, signoff 1.6d, 22:14 to 22:24 UTC), as the sign-off's notes ask of every ``tool:`` row. It reported
+the same 3,161 of 5,955 registers and 20 of 2,572 macro inputs differing, first ``u_correlator.group_q[1][2]``, so
+its row stands.
 
 Not run
 -------
 
-``make signoff`` from a clean checkout was not run on this RTL, and ``signoff run --release`` was not run. The clock
-slew of 58.2 ps at TT against 60 ps (38.0 ps on the previous layout) was not looked into.
+``make signoff`` from a clean checkout was not run on this RTL, and ``signoff run --release`` was not run.
+
+The clock slew of 58.2 ps at TT against 60 ps (38.0 ps on the previous layout) was read but not repaired. The pin is
+``u_ingress.packet_word[123]``'s clock, at (5.7, 105.8) um, on the leaf net ``clock_leaf_clk_qtr_free_6``: one
+``BUFx12_ASAP7_75t_SL`` at (43.3, 52.9) um drives 18 registers spread over 44.6 by 72.4 um, and this one is the
+farthest, about 90 um of Manhattan distance from the buffer. The tree stage's leaf clusters for ``clk_qtr_free``
+gathered it there; a repair needs a change to the tree stage and a new layout.

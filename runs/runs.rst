@@ -480,7 +480,7 @@ stage did not produce the figure.
    * - RTL of commit a839417 (rate bound) at 833.3 ps, ``make eco`` from an empty build folder with the scripts of
        4d6613d, sign-off at both grades
      - ECO database, sign-off at 1.0 GHz (all but ``rtl``, a ``tool:`` row) and 1.2 GHz, project scripts, clock
-       report passed
+       report passed; hand-offs of both grades and the integration trial passed with the views of commit 122486b
      - +125.0 at 1.0 GHz, -41.7 at 1.2 GHz
      - -229.7 at 1.2 GHz
      - +11.6 (+32.9 at SS)
