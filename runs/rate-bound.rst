@@ -273,10 +273,22 @@ The sign-off's ``rtl`` check was run again on the same database (``signoff run s
 the same 3,161 of 5,955 registers and 20 of 2,572 macro inputs differing, first ``u_correlator.group_q[1][2]``, so
 its row stands.
 
+Rebuild from a clean clone
+--------------------------
+
+``make eco THREADS=8 FLOW_THREADS=8`` in a clean clone of commit a2342fd, with an empty HOME, ran from 00:15 to 03:35
+UTC (signoff not included). Its final DEF and netlist equal those of the database of record byte for byte (ECO stage
+``6_final.def`` MD5 9224898ec7591443ae6cfa10a40e19ad, ``6_final.v`` 87a2d74c18e79982569cbc5638b451e5; the flow's own
+``6_final.def`` 159777d7d55683e7aa2a18262bdf4fee as well), and every ECO round logged the same figures. The
+synthesized netlist differs only in the source paths that its attributes carry, and the ``.odb`` and GDS files differ
+in bytes (paths and dates); they were not compared further. ``make ci THREADS=4 FLOW_THREADS=4`` on another clean
+clone of that commit, with an empty HOME, passed in 41.5 minutes (``ci: 11 passed, 0 failed``).
+
 Not run
 -------
 
-``make signoff`` from a clean checkout was not run on this RTL, and ``signoff run --release`` was not run.
+``make signoff`` from a clean checkout, with its sign-off, scripts, hand-offs and trial in one command, was not run on
+this RTL; only its ``make eco`` part was (above). ``signoff run --release`` was not run.
 
 The clock slew of 58.2 ps at TT against 60 ps (38.0 ps on the previous layout) was read but not repaired. The pin is
 ``u_ingress.packet_word[123]``'s clock, at (5.7, 105.8) um, on the leaf net ``clock_leaf_clk_qtr_free_6``: one
